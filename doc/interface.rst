@@ -1,0 +1,522 @@
+Toubkal-EWC interface
+=====================
+
+This document describes what you see at the ports and registers of ``ewc_top`` in
+the base revision. It is written so that you can verify the block from it. Cycle
+numbers count ``core_clk`` periods. A request "in cycle 0" has ``req_valid`` high
+during cycle 0 and is sampled at the rising edge that ends it (edge 1). An output
+"in cycle n" is driven from a register that was loaded at edge n.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 900 MHz (1111 ps), enters at the centre of the south edge
+   * - ``core_rst_n``
+     - in
+     - core domain reset, active low, asynchronous at the pin
+   * - ``fabric_clk``
+     - in
+     - 400 MHz (2500 ps), asynchronous to ``core_clk``, west edge
+   * - ``fabric_rst_n``
+     - in
+     - fabric domain reset, active low, asynchronous at the pin
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - both 0 in functional mode, both 1 in scan shift
+   * - ``scan_in[24:0]``, ``scan_out[24:0]``
+     - in, out
+     - 25 scan chains (see `Scan`_)
+
+Every register in the block has a synchronous reset or none. Each reset pin is
+synchronized into both clock domains by two flip-flops, so a reset takes effect
+two cycles of the receiving clock after the pin falls and ends two cycles after
+it rises. Each reset must be held low for at least 20 ns, which is 18
+``core_clk`` cycles and 8 ``fabric_clk`` cycles. Both clocks must run during a
+reset.
+
+Sketch link (south)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``sk_valid``
+     - in
+     - a sketch is offered
+   * - ``sk_layer[2:0]``
+     - in
+     - the layer whose experts are to be predicted
+   * - ``sk_data[255:0]``
+     - in
+     - 32 signed INT8 values, value ``k`` in bits ``8k+7:8k``
+   * - ``sk_ready``
+     - out
+     - the block takes the sketch in this cycle if ``sk_valid`` is high
+
+A sketch is accepted in every cycle in which ``sk_valid`` and ``sk_ready`` are
+both high. ``sk_ready`` comes from a register. It is high only while the core is
+out of reset, the configuration copy is complete, ``CTRL.ENABLE`` and
+``CTRL.PREDICT`` are both set and no gate-row write is waiting. The block accepts
+at most one sketch every 256/``LANES`` cycles (16 at 16 lanes) and sustains that
+rate while the conditions above hold.
+
+Scoring
+~~~~~~~
+
+Each of the 64 experts of a layer has a gate row of 32 signed INT8 weights. Expert
+``e`` is held by slice ``e / 8`` at row ``layer * 8 + e % 8`` of its gate store.
+The score of expert ``e`` is the signed sum over ``k`` of
+``sketch[k] * weight[e][k]``, a 21-bit signed value that never overflows. The
+prediction for the layer is the four experts with the highest scores, best first.
+Equal scores are ordered by the lower expert number.
+
+The result is visible in the ``PREDICTION`` register and acts on the directory
+(`Prediction and prefetch`_).
+
+Request and stall port (south)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``req_valid``
+     - in
+     - a request is sent in this cycle
+   * - ``req_op[1:0]``
+     - in
+     - 0 READ, 1 COMMIT (reserved in the base revision), 2 and 3 reserved
+   * - ``req_layer[2:0]``
+     - in
+     - layer of the tile
+   * - ``req_data[23:0]``
+     - in
+     - READ: expert in bits 9:4, tile in bits 3:0, bits 23:10 ignored
+   * - ``req_stall``
+     - out
+     - the cluster must wait, driven from a register
+
+A tile is 1 KB of weights, returned as 32 beats of 256 bits. Each expert has 16
+tiles in each of the 8 layers.
+
+Request rule
+~~~~~~~~~~~~
+
+The cluster must obey these rules, and the block ignores a request sent in a
+cycle in which ``req_stall`` is high.
+
+* No request is sent in a cycle in which ``req_stall`` is high.
+* After a request in cycle R, the next request is sent in cycle R + 32 or later.
+* After a READ that stalled, the next request is also sent no earlier than 32
+  cycles after the first cycle in which ``req_stall`` was low again.
+
+READ outcome
+~~~~~~~~~~~~
+
+For a READ in cycle 0:
+
+* If the tile is held valid (a hit), ``req_stall`` stays low in cycle 3 and the
+  32 beats leave in cycles 8 to 39 on ``rd_data`` with ``rd_valid`` high and
+  ``rd_last`` high on the last beat.
+* Otherwise (a miss, or a tile that is still filling), ``req_stall`` is high from
+  cycle 3. A miss allocates a slot and issues a demand fetch. A READ of a filling
+  tile fetches nothing and waits for that fill. When the tile has been written,
+  ``req_stall`` falls in some cycle F and the beats leave in cycles F + 5 to
+  F + 36.
+* If the fill of the tile ends with an AXI error, ``req_stall`` falls in the same
+  way and the 32 beats carry all-zero data (`AXI error`_).
+
+The worst stall answer is therefore 3 cycles and a hit's first beat leaves 8
+cycles after its request. Beats are returned in request order, one a cycle.
+
+``req_stall`` is also high while the core is in reset, while the configuration
+copy is incomplete, and while ``CTRL.ENABLE`` is clear. Beats of a READ that was
+already accepted are still returned while ``req_stall`` is high for those
+reasons.
+
+A request with a reserved opcode is ignored. It raises no stall, sets
+``STATUS.RESERVED_OP`` and counts in ``RESERVED_OPS``.
+
+Read data (south)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rd_valid``
+     - out
+     - a beat is on ``rd_data``
+   * - ``rd_last``
+     - out
+     - the last of the 32 beats of a tile
+   * - ``rd_data[255:0]``
+     - out
+     - beat ``b`` holds bytes ``32b`` to ``32b + 31`` of the tile
+
+``rd_data`` is zero in cycles in which ``rd_valid`` is low.
+
+AXI4 read master (north)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - read address handshake
+   * - ``axi_arid[3:0]``
+     - out
+     - 0 for a demand fetch, 1 to 4 for prefetches
+   * - ``axi_araddr[39:0]``
+     - out
+     - ``WEIGHT_BASE + ((layer * 64 + expert) * 16 + tile) * 1024``
+   * - ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``
+     - out
+     - constant 31, 5 and 1 (INCR): 32 beats of 32 bytes
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - read data handshake, ``axi_rready`` driven from a register
+   * - ``axi_rid[3:0]``, ``axi_rdata[255:0]``, ``axi_rresp[1:0]``, ``axi_rlast``
+     - in
+     - read data
+
+The AXI subordinate must be reset together with ``core_rst_n``. While the core is
+in reset ``axi_arvalid`` and ``axi_rready`` are low.
+
+``axi_arvalid`` stays high until ``axi_arready``, with the address held. At most
+one demand fetch and at most four prefetches are outstanding, each under its own
+ID, so the subordinate may return bursts in any order and may interleave their
+beats. The beats of a burst are written to the slot in order. A beat whose ID has
+no burst outstanding is accepted, discarded, sets ``STATUS.ORPHAN_BEAT`` and
+counts in ``ORPHAN_BEATS``.
+
+A demand fetch is presented ahead of every queued prefetch, but an address that
+is already presented is never withdrawn.
+
+When a beat and a READ need the same slice in one cycle, the READ wins and the
+beat waits, with ``axi_rready`` low if the block's two-entry buffer is full.
+
+AXI error
+~~~~~~~~~
+
+A burst with any beat whose ``axi_rresp`` is not OKAY is taken whole. After its
+last beat the slot becomes invalid with a use count of 0, ``STATUS.AXI_ERROR`` is
+set and ``AXI_ERRORS`` counts once. A READ waiting for that tile is answered with
+32 beats of zero data, and a later READ of the tile misses and fetches it again.
+
+Directory
+---------
+
+The block holds 64 slots of one tile each. Slot ``s`` lives in slice ``s / 8``
+as its local slot ``s % 8``. Each slot has a state (invalid, filling or valid),
+the tile's layer, expert and tile number, an 8-bit use count, a predicted flag and
+an in-use count. No two slots ever hold the same tile in the filling or valid
+state.
+
+* Use count: rises by one, saturating at 255, each time a READ returns beats from
+  the slot (a hit, or a stalled READ when its tile arrives). A new fill starts at
+  0. Every ``DECAY.TOKENS`` accepted sketches all counts halve (rounded down). If
+  a halving and an increment land in the same cycle the count becomes
+  ``count / 2 + 1``. ``DECAY.TOKENS`` of 0 never halves.
+* Predicted: set while the slot holds tile 0 of one of the four experts of the
+  most recent prediction for its layer. At most 32 slots are predicted.
+* In use: while the slot fills, and while a READ that hit it has not sent its
+  last beat.
+
+Replacement
+~~~~~~~~~~~
+
+A fill takes a victim slot. Invalid slots are taken first, lowest number first.
+Otherwise the valid slot with the lowest use count is taken, ties to the lowest
+slot number, among slots that are neither predicted nor in use. A demand fetch
+that finds no such slot takes the predicted slot with the lowest use count that is
+not in use. A prefetch that finds no victim is dropped and counts in
+``PREFETCH_DROPS``.
+
+Allocation looks the tile up again in the cycle it takes the victim, including
+allocations made in earlier cycles. A prefetch whose tile is by then filling or
+valid is cancelled without a count. A demand fetch whose tile is by then filling
+or valid fetches nothing, and its READ is served from that slot once it is
+valid.
+
+Prediction and prefetch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When a sketch for layer L is accepted in cycle 0, the prediction for layer L is
+ready about 26 cycles later. It replaces the previous prediction for layer L,
+which moves the predicted flags, and is written to ``PREDICTION``. Each of the
+four experts whose tile 0 of layer L is neither filling nor valid gets a prefetch
+queued, best-ranked expert first. A newer prediction for layer L removes every
+prefetch of layer L that is still queued and counts each in
+``PREFETCH_REPLACED``.
+
+A queued prefetch issues its address as soon as fewer than four prefetches are
+outstanding and no demand fetch is waiting. While fewer than four prefetches are
+outstanding when the prediction is ready, its first prefetch address issues at
+most 32 cycles after the sketch was accepted at 16 lanes (256 / ``LANES`` + 16
+cycles at other lane counts). Under a sustained stream of predictions that all
+miss the AXI read channel carries one tile every 32 cycles, so prefetches then
+wait in the queue. The order in which queued prefetches of different layers
+issue is free.
+
+Requests that meet on one tile or slot
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A READ of a tile whose demand fetch or prefetch is in flight
+     - answered as a miss, fetches nothing, its beats leave after the fill
+   * - A prefetch of a tile that a demand fetch allocated after the prediction's
+       lookup
+     - the prefetch is cancelled at allocation
+   * - A demand fetch of a tile that a prefetch allocated after the request's
+       lookup
+     - the READ waits for that fill
+   * - A READ that hits the slot chosen as victim in the same cycle
+     - the allocation is rejected and retried with a new victim, the READ hits
+   * - A fill beat and a READ for one slice in one cycle
+     - the READ goes first, the beat waits
+   * - A halving and a use-count increment in one cycle
+     - the count becomes ``count / 2 + 1``
+   * - An AHB-Lite access to a core-side register during a core reset
+     - ERROR response
+   * - A COMMIT in the base revision
+     - ignored, no stall, ``STATUS.RESERVED_OP`` set
+
+AHB-Lite slave (west, ``fabric_clk``)
+-------------------------------------
+
+The slave follows AHB-Lite. Only 32-bit accesses at word addresses are supported.
+Fabric-side registers answer without wait states. A read of a core-side register
+inserts wait states while the value crosses into the fabric domain, about 10
+``fabric_clk`` cycles. An access to a core-side register while the core domain is
+in reset, as seen from the fabric domain, gets a two-cycle ERROR response. An
+address that is not in the map reads as 0 and ignores writes. While the fabric
+domain is in reset ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no
+transfer is taken.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Side
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - fabric
+     - RO
+     - 0x45574331
+     - block identifier
+   * - 0x004
+     - CTRL
+     - fabric
+     - RW
+     - 0
+     - bit 0 ENABLE (serve requests), bit 1 PREDICT (accept sketches)
+   * - 0x008
+     - DECAY
+     - fabric
+     - RW
+     - 0
+     - bits 15:0 TOKENS, accepted sketches between halvings
+   * - 0x00C
+     - WEIGHT_BASE_LO
+     - fabric
+     - RW
+     - 0
+     - bits 31:10 of the weight base address, bits 9:0 read 0
+   * - 0x010
+     - WEIGHT_BASE_HI
+     - fabric
+     - RW
+     - 0
+     - bits 7:0 are address bits 39:32
+   * - 0x014
+     - GATE_ROW
+     - fabric
+     - RW
+     - 0
+     - bits 5:0 row, bits 10:8 slice; a write starts a gate-row write
+   * - 0x018
+     - GATE_STATUS
+     - fabric
+     - RO
+     - 0
+     - bit 0 BUSY, a gate-row write is waiting
+   * - 0x020 to 0x03C
+     - GATE_DATA0 to GATE_DATA7
+     - fabric
+     - RW
+     - 0
+     - word k holds bits 32k+31:32k of the gate row
+   * - 0x100
+     - STATUS
+     - core
+     - RO
+     - 0
+     - bit 0 READY, bit 1 RESERVED_OP, bit 2 AXI_ERROR, bit 3 ORPHAN_BEAT;
+       bits 1 to 3 are sticky and clear when read
+   * - 0x104
+     - TOKENS
+     - core
+     - RO
+     - 0
+     - sketches accepted
+   * - 0x108
+     - READS
+     - core
+     - RO
+     - 0
+     - READ requests accepted
+   * - 0x10C
+     - HITS
+     - core
+     - RO
+     - 0
+     - READs answered without a stall
+   * - 0x110
+     - DEMAND_FETCHES
+     - core
+     - RO
+     - 0
+     - demand fetch addresses issued
+   * - 0x114
+     - PREFETCHES
+     - core
+     - RO
+     - 0
+     - prefetch addresses issued
+   * - 0x118
+     - PREFETCH_DROPS
+     - core
+     - RO
+     - 0
+     - prefetches dropped for want of a victim
+   * - 0x11C
+     - PREFETCH_REPLACED
+     - core
+     - RO
+     - 0
+     - queued prefetches removed by a newer prediction
+   * - 0x120
+     - AXI_ERRORS
+     - core
+     - RO
+     - 0
+     - bursts that carried an error response
+   * - 0x124
+     - ORPHAN_BEATS
+     - core
+     - RO
+     - 0
+     - beats discarded for an ID with no burst outstanding
+   * - 0x128
+     - RESERVED_OPS
+     - core
+     - RO
+     - 0
+     - requests with a reserved opcode
+   * - 0x12C
+     - PREDICTION
+     - core
+     - RO
+     - 0
+     - bits 5:0 first expert, 11:6 second, 17:12 third, 23:18 fourth,
+       26:24 layer of the most recent prediction
+
+Counters are 32 bits wide and wrap. ``STATUS.READY`` is set while the core has a
+complete configuration copy with ``CTRL.ENABLE`` set.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+The core works from its own copy of CTRL, DECAY and WEIGHT_BASE. The fabric side
+sends the whole set after every write to one of these registers, and once after
+either domain leaves reset. The core's copy is marked incomplete while the core or
+the fabric domain is in reset, and complete when the next whole set arrives. A
+change of WEIGHT_BASE does not invalidate tiles that are already held.
+
+Gate-row write
+~~~~~~~~~~~~~~
+
+Write GATE_DATA0 to GATE_DATA7, then GATE_ROW. The row is written into the gate
+store of the named slice while ``sk_ready`` is held low between two sketches. A
+write to GATE_ROW while GATE_STATUS.BUSY is set gets wait states until the
+previous write has finished. A gate-row write that is waiting when either domain
+enters reset is discarded. Gate rows are kept across a reset of either domain.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` alone
+     - The directory is emptied, all counts, counters, status bits, queues and
+       outstanding bursts are cleared. ``req_stall`` is high, ``sk_ready``,
+       ``rd_valid``, ``axi_arvalid`` and ``axi_rready`` are low. Core-side
+       register accesses get ERROR. After the reset the fabric side sends the
+       configuration again, and ``req_stall`` falls once it has arrived with
+       ``CTRL.ENABLE`` set.
+   * - ``fabric_rst_n`` alone
+     - Fabric-side registers return to their reset values and a pending register
+       access or gate-row write is abandoned. The core's configuration copy is
+       marked incomplete, so ``req_stall`` rises and ``sk_ready`` falls; READs and
+       fills already accepted complete. After the reset the fabric side sends its
+       configuration, with ``CTRL.ENABLE`` clear, so the block stays stalled
+       until software enables it again.
+   * - both
+     - both of the above
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+   * - ``scan_in[2k]``, ``scan_in[2k+1]`` to ``scan_out[2k]``, ``scan_out[2k+1]``, k = 0 to 7
+     - ``core_clk``
+     - the flip-flops of slice k
+   * - ``scan_in[23:16]`` to ``scan_out[23:16]``
+     - ``core_clk``
+     - the top's core-domain flip-flops
+   * - ``scan_in[24]`` to ``scan_out[24]``
+     - ``fabric_clk``
+     - the top's fabric-domain flip-flops
+
+No chain is longer than 1,200 flip-flops, mixes clock domains or ends on the first
+stage of a synchronizer. In scan shift both clocks run at 100 MHz with
+``scan_en`` and ``scan_mode`` high, and every clock gate is open.
