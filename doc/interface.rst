@@ -310,8 +310,8 @@ AHB-Lite slave (west, ``fabric_clk``)
 
 The slave follows AHB-Lite. Only 32-bit accesses at word addresses are supported.
 Fabric-side registers answer without wait states. A read of a core-side register
-inserts wait states while the value crosses into the fabric domain, about 10
-``fabric_clk`` cycles. An access to a core-side register while the core domain is
+inserts wait states while the value crosses into the fabric domain, 3 to 7
+``fabric_clk`` cycles depending on the clock phases (4 at 1111 ps and 2500 ps). An access to a core-side register while the core domain is
 in reset, as seen from the fabric domain, gets a two-cycle ERROR response. An
 address that is not in the map reads as 0 and ignores writes. While the fabric
 domain is in reset ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no
@@ -471,7 +471,8 @@ Write GATE_DATA0 to GATE_DATA7, then GATE_ROW. The row is written into the gate
 store of the named slice while ``sk_ready`` is held low between two sketches. A
 write to GATE_ROW while GATE_STATUS.BUSY is set gets wait states until the
 previous write has finished. A gate-row write that is waiting when either domain
-enters reset is discarded. Gate rows are kept across a reset of either domain.
+enters reset is discarded, and so is a write to GATE_ROW while the core is in
+reset as seen from the fabric domain. Gate rows are kept across a reset of either domain.
 
 Resets
 ------

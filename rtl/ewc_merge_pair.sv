@@ -1,0 +1,62 @@
+// Top four of two sorted lists
+
+module ewc_merge_pair
+  import ewc_pkg::*;
+(
+  input  logic [3:0][SCORE_W-1:0] first_score,
+  input  logic [3:0][5:0]  first_expert,
+  input  logic [3:0][SCORE_W-1:0] second_score,
+  input  logic [3:0][5:0]  second_expert,
+  output logic [3:0][SCORE_W-1:0] merged_score,
+  output logic [3:0][5:0]  merged_expert
+);
+
+  // Every expert of the first list is numbered below every expert of the second, so the
+  // first list wins equal scores. Only pairs with i + j < 4 can decide a place in the top four.
+  logic [3:0][3:0] ahead;
+  logic [3:0][3:0] first_at;
+  logic [3:0][3:0] second_at;
+
+  // compare heads
+  for (genvar i = 0; i < 4; i++) begin : g_compare_first
+    for (genvar j = 0; j < 4; j++) begin : g_compare_second
+      if (i + j < 4) begin : g_used
+        assign ahead[i][j] = $signed(first_score[i]) >= $signed(second_score[j]);
+      end else begin : g_unused
+        assign ahead[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // First entry i lands at place k when exactly k - i second entries are ahead of it,
+  // and second entry j at place k when exactly k - j first entries are.
+  for (genvar k = 0; k < 4; k++) begin : g_place
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      if (i == k) begin : g_head
+        assign first_at[i][k] = ahead[i][0];
+        assign second_at[i][k] = !ahead[0][i];
+      end else if (i < k) begin : g_behind
+        assign first_at[i][k] = ahead[i][k-i] && !ahead[i][k-i-1];
+        assign second_at[i][k] = !ahead[k-i][i] && ahead[k-i-1][i];
+      end else begin : g_none
+        assign first_at[i][k] = 1'b0;
+        assign second_at[i][k] = 1'b0;
+      end
+    end
+  end
+
+  // select by place
+  for (genvar k = 0; k < 4; k++) begin : g_select
+    logic [3:0][SCORE_W-1:0] score_term;
+    logic [3:0][5:0]         expert_term;
+
+    for (genvar i = 0; i < 4; i++) begin : g_term
+      assign score_term[i] = ({SCORE_W{first_at[i][k]}} & first_score[i]) | ({SCORE_W{second_at[i][k]}} & second_score[i]);
+      assign expert_term[i] = ({6{first_at[i][k]}} & first_expert[i]) | ({6{second_at[i][k]}} & second_expert[i]);
+    end
+
+    assign merged_score[k] = score_term[0] | score_term[1] | score_term[2] | score_term[3];
+    assign merged_expert[k] = expert_term[0] | expert_term[1] | expert_term[2] | expert_term[3];
+  end
+
+endmodule
