@@ -46,6 +46,7 @@
       "rtl/ewc_fill_engine.sv",
       "rtl/ewc_tile_control.sv",
       "rtl/ewc_sketch_frontend.sv",
+      "rtl/ewc_merge_pair.sv",
       "rtl/ewc_merge.sv",
       "rtl/ewc_read_return.sv",
       "rtl/ewc_ahb_regs.sv",
@@ -59,7 +60,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scoring",
+      "+test=registers",
+      "+test=hits",
+      "+test=directory",
+      "+test=all_miss",
+      "+test=axi",
+      "+test=reset_fabric",
+      "+test=reset_core",
+      "+test=reset_both"
     ],
     "instance": "dut.u_slice0"
   },
@@ -71,7 +81,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/ewc_slice/config.mk",
+    "config": "flow/ewc_slice/setup.tcl",
     "sdc": [
       "constraints/ewc_slice_func.sdc"
     ]

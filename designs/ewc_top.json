@@ -19,6 +19,7 @@
     "rtl/ewc_fill_engine.sv",
     "rtl/ewc_tile_control.sv",
     "rtl/ewc_sketch_frontend.sv",
+    "rtl/ewc_merge_pair.sv",
     "rtl/ewc_merge.sv",
     "rtl/ewc_read_return.sv",
     "rtl/ewc_ahb_regs.sv",
@@ -54,7 +55,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scoring",
+      "+test=registers",
+      "+test=hits",
+      "+test=directory",
+      "+test=all_miss",
+      "+test=axi",
+      "+test=reset_fabric",
+      "+test=reset_core",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",
@@ -65,7 +75,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/ewc_top/config.mk",
+    "config": "flow/ewc_top/setup.tcl",
     "sdc": [
       "constraints/ewc_top_func.sdc"
     ]

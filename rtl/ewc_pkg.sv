@@ -3,7 +3,7 @@
 package ewc_pkg;
 
   // sizing
-  parameter int LANES = 16;
+  parameter int LANES = 32;
   parameter int ROW_CYCLES = 32 / LANES;
   parameter int TOKEN_CYCLES = 8 * ROW_CYCLES;
 

@@ -21,3 +21,33 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+# Port budgets of the slice. They are the project's own, not the
+# specification's: every slice input comes from a top register over a long
+# wire and every output goes to a top register, so 60% of the period is
+# given to the outside part (constraints/ewc_slice_func.sdc derives it).
+[[timing.port]]
+name = ["fill_*", "sk_*", "rd_valid", "rd_row*", "rst_n"]
+modes = ["func"]
+input_ns = [0.04, 0.667]
+
+[[timing.port]]
+name = ["rd_data*", "res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [3.6, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.4, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

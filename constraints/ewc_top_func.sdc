@@ -1,0 +1,125 @@
+# Toubkal-EWC top, functional mode
+
+set core_period 1111
+set fabric_period 2500
+
+# core_clk
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# fabric_clk
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+
+# clock margins
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold the test controls low, because functional mode never shifts.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# request and stall port
+set request_in [get_ports {req_valid req_op[*] req_layer[*] req_data[*]}]
+set_input_delay {*}$core_outside -max 722 $request_in
+set_input_delay {*}$core_outside -min 0 $request_in
+set_output_delay {*}$core_outside -max 722 [get_ports req_stall]
+set_output_delay {*}$core_outside -min 0 [get_ports req_stall]
+
+# read data
+set read_out [get_ports {rd_valid rd_last rd_data[*]}]
+set_output_delay {*}$core_outside -max 500 $read_out
+set_output_delay {*}$core_outside -min 0 $read_out
+
+# sketch link
+set sketch_in [get_ports {sk_valid sk_layer[*] sk_data[*]}]
+set_input_delay {*}$core_outside -max 450 $sketch_in
+set_input_delay {*}$core_outside -min 0 $sketch_in
+set_output_delay {*}$core_outside -max 450 [get_ports sk_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports sk_ready]
+
+# AXI4 read master
+set axi_in [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
+set axi_out [get_ports {axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
+set_input_delay {*}$core_outside -max 555 $axi_in
+set_input_delay {*}$core_outside -min 0 $axi_in
+set_output_delay {*}$core_outside -max 555 $axi_out
+set_output_delay {*}$core_outside -min 0 $axi_out
+
+# AHB-Lite slave
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$fabric_outside -max 1250 $ahb_in
+set_input_delay {*}$fabric_outside -min 0 $ahb_in
+set_output_delay {*}$fabric_outside -max 1250 $ahb_out
+set_output_delay {*}$fabric_outside -min 0 $ahb_out
+
+# scan ports, 40% of the period of their chain's clock
+set core_scan_budget [expr {0.4 * $core_period}]
+set fabric_scan_budget [expr {0.4 * $fabric_period}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 24} {incr chain} {
+    lappend core_scan_in [get_ports scan_in\[$chain\]]
+    lappend core_scan_out [get_ports scan_out\[$chain\]]
+}
+set fabric_scan_in [get_ports {scan_in[24]}]
+set fabric_scan_out [get_ports {scan_out[24]}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_in
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
+
+# test controls reach flops of both domains
+set test_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -max $core_scan_budget $test_controls
+set_input_delay {*}$core_outside -min 0 $test_controls
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget -add_delay $test_controls
+set_input_delay {*}$fabric_outside -min 0 -add_delay $test_controls
+
+# resets and crossings
+set crossing_bound $core_period
+set reset_pins [get_ports {core_rst_n fabric_rst_n}]
+set sync_inputs [get_pins {*u_sync_*stage1_q*/D}]
+
+# Synthesis names a register after the net that it drives, which for the crossings' hold
+# registers is often the top's own net: match both names.
+set fabric_held [get_cells -regexp {(u_config_cdc\.)?(cfg_hold_q|read_index_hold_q|gate_slice_hold_q|gate_row_hold_q|gate_data_hold_q|gate_slice|gate_row|gate_data)\[[0-9]+\].*}]
+set core_held [get_cells -regexp {(u_counters\.)?read_data(_q)?\[[0-9]+\].*}]
+
+# Bound each reset pin to one core period and drop its hold check, because the pin is
+# asynchronous and enters every domain through a reset synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# Bound every synchronizer's first stage to one core period and drop its hold check, because it
+# samples a toggle launched by the other clock and its second stage resolves metastability.
+set_max_delay $crossing_bound -ignore_clock_latency -to $sync_inputs
+set_false_path -hold -to $sync_inputs
+
+# Bound the configuration, gate-row and read-index hold registers into the core domain. They stay
+# unchanged from the request toggle until the acknowledge has crossed back, so hold cannot fail.
+set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_held -to [get_clocks core_clk]
+set_false_path -hold -from $fabric_held -to [get_clocks core_clk]
+
+# Bound the counter read value into the fabric domain. It is held from the core's acknowledge until
+# the next read, so the fabric samples it settled and hold cannot fail.
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_held -to [get_clocks fabric_clk]
+set_false_path -hold -from $core_held -to [get_clocks fabric_clk]

@@ -1,0 +1,3 @@
+# Slice ECO
+
+# No ECO has been made on the slice yet.

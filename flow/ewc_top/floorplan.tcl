@@ -1,0 +1,190 @@
+# Toubkal-EWC top floorplan
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_near {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# find the slices
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend slices [$inst getName]
+    }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 8} {
+    error "expected 8 instances of $slice_master, found [llength $slices]: $slices"
+}
+set master [[ord::get_db] findMaster $slice_master]
+set slice_width [ord::dbu_to_microns [$master getWidth]]
+set slice_height [ord::dbu_to_microns [$master getHeight]]
+puts "slice outline $slice_width x $slice_height um"
+
+# derive the outline from the slice and the bands
+set column_pitch [snap_near [expr {$slice_width + $slice_channel}] $slice_grid_x]
+set lower_y [snap_up $south_band $slice_grid_y]
+set upper_y [snap_near [expr {$lower_y + $slice_height + $slice_channel}] $slice_grid_y]
+set die_width [expr {3 * $column_pitch + $slice_width}]
+set die_height [snap_up [expr {$upper_y + $slice_height + $north_band}] $slice_grid_y]
+set column_gap [expr {$column_pitch - $slice_width}]
+set row_gap [expr {$upper_y - $lower_y - $slice_height}]
+foreach gap [list $column_gap $row_gap] {
+    if {$gap > $channel_limit} {
+        error "slice channel of $gap um is wider than $channel_limit um"
+    }
+}
+puts [format "outline %.3f x %.3f um, aspect %.3f, channels %.3f and %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $column_gap $row_gap]
+
+# Inset the rows from the south and north edges, so that the outer rails and their vias stay
+# inside the die.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $core_inset $die_width [expr {$die_height - $core_inset}]] -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place u_slice0 to u_slice3 west to east in the lower row and u_slice4 to u_slice7 above them,
+# so that each column holds the pair that one read-return column register merges.
+foreach name $slices {
+    set index [string range $name [string length u_slice] end]
+    set column [expr {$index % 4}]
+    set y [expr {$index < 4 ? $lower_y : $upper_y}]
+    set inst [$block findInst $name]
+    $inst setOrient R0
+    $inst setLocation [ord::microns_to_dbu [expr {$column * $column_pitch}]] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+# keep the top's cells off the slices
+foreach name $slices {
+    set box [[$block findInst $name] getBBox]
+    set halo [ord::microns_to_dbu $slice_halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# Place a bus's ports bit by bit in index order, and ports one after another as listed.
+proc ordered_ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found {}
+        foreach port [get_ports $pattern] {
+            lappend found [get_full_name $port]
+        }
+        if {![llength $found]} {
+            error "no port matches $pattern"
+        }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+
+# Spread ports evenly over a stretch of one edge, each on a routing track of its layer.
+proc place_edge_pins {names edge layer from to} {
+    global tech block die_width die_height pin_depth
+    set layer_object [$tech findLayer $layer]
+    set width [ord::dbu_to_microns [$layer_object getWidth]]
+    set track_pitch [ord::dbu_to_microns [$layer_object getPitch]]
+    set grid [$block findTrackGrid $layer_object]
+    if {$edge in {south north}} {
+        set track_offset [ord::dbu_to_microns [lindex [$grid getGridX] 0]]
+    } else {
+        set track_offset [ord::dbu_to_microns [lindex [$grid getGridY] 0]]
+    }
+    set count [llength $names]
+    set tracks [expr {int(($to - $from) / $track_pitch)}]
+    set step [expr {max(1, $tracks / max(1, $count))}]
+    if {$step * ($count - 1) > $tracks} {
+        error "$count pins do not fit on $layer between $from and $to um"
+    }
+    set first [expr {ceil(($from - $track_offset) / $track_pitch) + ($tracks - $step * ($count - 1)) / 2}]
+    set index 0
+    foreach name $names {
+        set along [expr {$track_offset + ($first + $index * $step) * $track_pitch}]
+        switch $edge {
+            south { set location [list $along [expr {$pin_depth / 2}]]; set size [list $width $pin_depth] }
+            north { set location [list $along [expr {$die_height - $pin_depth / 2}]]; set size [list $width $pin_depth] }
+            west { set location [list [expr {$pin_depth / 2}] $along]; set size [list $pin_depth $width] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+        incr index
+    }
+    puts "placed $count pins on the $edge edge between $from and $to um"
+}
+
+# south edge: sketch link and request inputs, core clock at the centre, stall and read data
+set centre [expr {$die_width / 2}]
+set margin $pin_edge_margin
+place_edge_pins [ordered_ports {sk_valid sk_layer[*] sk_data[*] sk_ready req_valid req_op[*] req_layer[*] req_data[*] core_rst_n}] \
+    south $pin_layer_vertical $margin [expr {$centre - $margin}]
+place_edge_pins [ordered_ports {core_clk}] south $pin_layer_vertical [expr {$centre - 0.1}] [expr {$centre + 0.1}]
+place_edge_pins [ordered_ports {req_stall rd_valid rd_last rd_data[*]}] \
+    south $pin_layer_vertical [expr {$centre + $margin}] [expr {$die_width - $margin}]
+
+# north edge: AXI4 read address, then read data
+place_edge_pins [ordered_ports {axi_arvalid axi_arready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*]
+    axi_rvalid axi_rready axi_rid[*] axi_rresp[*] axi_rlast axi_rdata[*]}] \
+    north $pin_layer_vertical $margin [expr {$die_width - $margin}]
+
+# west edge, south band: fabric clock and reset, AHB-Lite, scan of the lower row and of the top
+place_edge_pins [ordered_ports {fabric_clk fabric_rst_n ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_haddr[*]
+    ahb_hwdata[*] ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_mode scan_en
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]
+    scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24]}] \
+    west $pin_layer_horizontal 1.0 [expr {$lower_y - $slice_halo - 1.0}]
+
+# west edge, middle channel: scan of the upper row, whose ports face this channel
+place_edge_pins [ordered_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] \
+    west $pin_layer_horizontal [expr {$lower_y + $slice_height + $slice_halo + 0.5}] [expr {$upper_y - $slice_halo - 0.5}]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# cell rails and the band straps, as in a slice
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7, M8 and M9 over the whole die, each rail at every half pitch
+foreach layer {M7 M8 M9} settings [list $grid_m7 $grid_m8 $grid_m9] {
+    set width [dict get $settings width]
+    set pitch [dict get $settings pitch]
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+        -pitch $pitch -offset [dict get $settings offset]
+}
+
+# Give the stacked vias a wider cut pitch on V6 and V8, because the default arrays break the
+# kit's via spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# join each slice's M6 supply pins from the M7 straps above it
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
+    -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+pdngen
+
+# The platform gives M8 and M9 no resistance, which stops the flow's own grid analysis.
+set_layer_rc -layer M8 -resistance $layer_resistance_m8
+set_layer_rc -layer M9 -resistance $layer_resistance_m9

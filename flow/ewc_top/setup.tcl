@@ -1,0 +1,126 @@
+# Toubkal-EWC top settings
+
+set design ewc_top
+set macro_masters {ewc_slice}
+set sdc_func constraints/ewc_top_func.sdc
+set sdc_shift constraints/ewc_top_shift.sdc
+
+# slice abstract
+set slice_master ewc_slice
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/ewc_slice/final"}]
+
+# Take the slice's LEF and per-corner Liberty from its own flow, and any other macro from the kit.
+# A session that reads one corner names it in corners, a multi-corner one loops over corner.
+rename macro_lefs kit_macro_lefs
+rename macro_liberty kit_macro_liberty
+
+proc macro_lefs {masters} {
+    global slice_master slice_views
+    set files {}
+    foreach master $masters {
+        if {$master eq $slice_master} {
+            lappend files $slice_views/$master.lef
+        } else {
+            lappend files {*}[kit_macro_lefs $master]
+        }
+    }
+    return $files
+}
+
+proc macro_liberty {masters} {
+    global slice_master slice_views
+    upvar 1 corner loop_corner corners session_corners
+    set corner slow
+    if {[info exists session_corners] && [llength $session_corners] == 1} {
+        set corner $session_corners
+    } elseif {[info exists loop_corner]} {
+        set corner $loop_corner
+    }
+    set files {}
+    foreach master $masters {
+        if {$master eq $slice_master} {
+            set view $slice_views/${master}_$corner.lib
+            if {![file exists $view]} {
+                error "missing slice view $view"
+            }
+            lappend files $view
+        } else {
+            lappend files {*}[kit_macro_liberty $master]
+        }
+    }
+    return $files
+}
+
+# libraries
+set flow_vts {L R SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# synthesis
+set synth_vt L
+set clock_period 1111
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# floorplan: two rows of four slices between a south and a north band
+set south_band 30.0
+set north_band 12.0
+set slice_channel 10.0
+set channel_limit 12.0
+set slice_grid_x 0.432
+set slice_grid_y 2.16
+set slice_halo 1.0
+set core_inset 0.54
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_depth 0.2
+set pin_edge_margin 2.0
+
+# power grid: M7 and M8 over everything, M9 on top
+set grid_m7 {width 0.544 pitch 10.8 offset 2.0}
+set grid_m8 {width 1.6 pitch 10.8 offset 2.0}
+set grid_m9 {width 1.6 pitch 10.8 offset 2.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set layer_resistance_m8 8.4e-3
+set layer_resistance_m9 8.9e-3
+
+# placement
+set place_density 0.55
+set place_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+set port_buffer BUFx2_ASAP7_75t_L
+set test_enables {scan_en scan_mode}
+set test_enable_clock core_clk
+set test_enable_delay 444
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_routing_layers M4-M7
+set wire_rc_clock_layer M5
+
+# scan chains of the top's own flops: scan input, scan output, clock port
+set scan_chains {
+    {scan_in[16] scan_out[16] core_clk}
+    {scan_in[17] scan_out[17] core_clk}
+    {scan_in[18] scan_out[18] core_clk}
+    {scan_in[19] scan_out[19] core_clk}
+    {scan_in[20] scan_out[20] core_clk}
+    {scan_in[21] scan_out[21] core_clk}
+    {scan_in[22] scan_out[22] core_clk}
+    {scan_in[23] scan_out[23] core_clk}
+    {scan_in[24] scan_out[24] fabric_clk}
+}
+set scan_enable scan_en
+set scan_chain_max 1200
+set scan_chain_end_avoid {*stage1_q*}
+
+# floorplan and scan targets
+set aspect_target 1.3
+set pin_sides {ahb_* west fabric_* west scan_* west axi_* north * south}
