@@ -14,7 +14,7 @@ foreach lib [concat $cell_libs [macro_liberty $macro_masters]] {
 
 # read the design
 set rtl [split [string trim $::env(RTL)]]
-yosys read_slang --top $design {*}$rtl
+yosys read_slang --ignore-assertions --top $design {*}$rtl
 yosys hierarchy -check -top $design
 
 # generic synthesis, flat

@@ -1,0 +1,248 @@
+Model checking of the tile protocol
+===================================
+
+The directory, the request pipeline and the fill engine share one protocol. A READ
+looks a tile up in the 64-slot directory, allocation writes tags, the fill engine
+turns a filling slot valid or invalid, and a prediction moves the predicted flags
+and the prefetch queue. Two Murphi models check that protocol at the smallest size
+at which requests collide. They were run with Rumur before the RTL of
+``ewc_tile_control`` was written, and again after the RTL was finished.
+
+Running the models
+------------------
+
+Run ``model/murphi/run.sh`` from the repository, or ``make model``. The script
+translates each model with ``rumur``, compiles the verifier with
+``cc -O2 -mcx16 -pthread`` and runs it for at most 5 minutes with 3 threads. It
+fails on a missing tool, a translation or compile error, an error trace, a
+liveness violation, or a time-out. Builds and logs go to ``build/model``. You can
+name one model (``run.sh ewc_pipeline``) and change the limits with
+``MODEL_THREADS``, ``MODEL_SECONDS`` and ``MODEL_BUILD``.
+
+The models
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it holds
+     - Size
+   * - ``ewc_messages.m``
+     - Messages between the cluster, the tile control and the AXI subordinate:
+       READ, hit, miss, stall release, read beats, allocation, address, R beats
+       (interleaved between IDs, OKAY or error), eviction, prefetch drop and
+       cancel, orphan beats and a core reset that resets the subordinate too.
+       Each receiver flags a message that its state does not expect.
+     - 2 slots, 3 tiles (two of them tile 0 of a predictable expert), demand ID
+       and 2 prefetch IDs, bursts of 2 beats, 2 READs outstanding, 2-entry
+       address channel
+   * - ``ewc_pipeline.m``
+     - The tile control cycle by cycle: input registers, the compare and hit
+       vector, the stage-2 encode with its allocation compare, the waiting READ,
+       the read stream, the directory (state, tag, use count, predicted flag,
+       in-use count), the prefetch queue, the candidate register, the victim
+       result and held result, the allocation record, the burst table, the
+       issue queue and address register, the two-entry R register slice with
+       its registered ready, and the slot rows as the SRAM holds them.
+     - 2 slots sharing one slice port, 3 tiles, demand ID and 1 prefetch ID,
+       2-beat tiles, use counts 0 to 1, a request at most every 3 cycles, a
+       prediction at most every other cycle
+
+Every idle field is undefined (a free slot has no tag, an empty register slice
+entry has no data), because defined idle fields multiply the state count.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Property
+     - Models
+   * - ownership
+     - no two slots hold one tile filling or valid
+     - both
+   * - ownership
+     - a filling slot has exactly one burst, and a busy ID fills its slot
+     - both
+   * - ownership
+     - the in-use count of a slot equals the READs that hold it
+     - pipeline
+   * - ownership
+     - a queued prefetch is for a tile that no slot holds
+     - pipeline
+   * - data
+     - every beat read carries the tile that its READ asked for (a beat from an
+       unwritten row is an error)
+     - both
+   * - order
+     - READs start streaming in request order, beats of a READ in order, and a
+       fill's beats arrive in order for the tile of their burst
+     - both
+   * - order
+     - a fill beat never meets a read on one slice port
+     - pipeline
+   * - progress
+     - a waiting READ always has a fill in flight for its tile, a valid tile, or
+       an invalid slot that answers it with zero data
+     - both
+   * - progress
+     - liveness: from every state the model can reach a state with no READ
+       outstanding, and a state with ``req_stall`` low
+     - both
+
+A core reset can end any wait, so each run allows one reset. Without that bound
+the liveness checks pass trivially.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (3 threads)
+     - Result
+   * - ``ewc_messages``
+     - 2,698,184
+     - 22,360,852
+     - 71 s
+     - no error
+   * - ``ewc_pipeline``
+     - 888,006
+     - 13,814,229
+     - 155 s
+     - no error
+
+The liveness check was seen to fail once on a bad input: a copy of the message
+model in which a waiting READ is released only by a valid tile reports both
+liveness properties violated.
+
+What the models leave out
+-------------------------
+
+The pipeline model was cut down to finish within 5 minutes. With three slots,
+two prefetch IDs or a three-stage victim search it ran past that limit with its
+state queue still growing. The cut-down model leaves out:
+
+* decay (halving only lowers use counts, which rank victims but decide no
+  ownership),
+* the configuration gate on ``req_stall`` and the reserved opcodes, which only
+  raise or skip a stall,
+* more than one layer and the newest-layer-first choice between layers,
+* more than one core reset, orphan beat and error response in one run,
+* the three register stages of the victim search. The model's result is the
+  lowest key of the cycle before. Every result is checked again in the cycle
+  that uses it, so an older result can only be rejected or be one that the
+  check accepts as it stands.
+
+The message model has no use counts. Its victim is any slot that the replacement
+rule allows, so it covers every ranking.
+
+Decisions
+---------
+
+These are the rules that the writer had to decide. Most were checked by removing
+them from the pipeline model, which then fails as the last column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Reason
+     - Without it
+   * - The held victim is checked again in the allocation cycle: state, in-use
+       count, predicted flag, the stage-1 compare and the stage-2 hit vector.
+     - a READ in flight may hit the victim
+     - a READ streams another tile
+   * - Stage 2 compares the allocation of the cycle before, and the waiting
+       READ compares the allocation of the cycle after.
+     - an allocation can land between the compare and the stall answer
+     - a second copy of a tile can be allocated
+   * - No allocation in the cycle a prediction lands.
+     - the prediction looks up its four experts in that cycle
+     - a prefetch is queued for a tile that is already filling
+   * - Every allocation cancels queued prefetches of its tile, and a prefetch
+       is only queued for an absent tile, so allocation needs no second lookup.
+     - keeps the allocation to one compare against the last allocation
+     - not removed on its own
+   * - A burst counts as outstanding from its address handshake, and a beat is
+       classed as an orphan when it enters the register slice.
+     - an orphan can wait in the slice while its ID is allocated again
+     - an orphan beat is written as data of the new burst
+   * - After an error the slot keeps the in-use reference of the waiting READ
+       until the READ starts its zero beats, and an invalid slot in use is no
+       victim.
+     - the READ learns of the error one cycle later
+     - the slot is refilled with another tile before the READ is answered
+   * - In use ends with the last read command of a READ.
+     - a fill of the slot reaches its SRAM at least 6 cycles later
+     - not removed on its own
+   * - A fill beat waits when a read command goes to its slice in the same
+       cycle.
+     - the slice has one port
+     - a fill and a read meet on one port
+   * - Prefetches wait while a demand fetch waits, and a waiting prefetch
+       keeps its candidate place.
+     - demand ahead of prefetches, best-ranked expert first
+     - not a model property; in simulation the ranks of one prediction issued
+       out of order
+
+Counterexamples
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found in
+     - Trace
+     - Decision it forced
+     - Directed test
+   * - ``ewc_messages``, first run
+     - An orphan beat for ID 1 is taken while no burst is outstanding. A
+       prefetch is allocated ID 1 before the beat is processed, and the beat is
+       taken as beat 0 of the new burst.
+     - orphan status fixed on entry to the register slice, outstanding from the
+       address handshake
+     - ``orphan_beat_on_id_being_allocated``
+   * - ``ewc_messages``, second run
+     - A READ waits on a filling tile. The fill ends with an error and the slot
+       becomes invalid with in-use 0. A prefetch takes the slot for another
+       tile before the READ is answered, and the READ then waits on the wrong
+       fill.
+     - the error keeps the waiting READ's in-use reference
+     - ``error_fill_slot_not_reused_before_zero_read``
+
+The decisions checked by removal give these further directed tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Removed from the pipeline model
+     - Failing property
+     - Directed test
+   * - in-flight hit check of the victim
+     - a streaming slot holds the tile read
+     - ``read_hits_victim_in_allocation_cycle``
+   * - stage-2 allocation compare
+     - an unassigned READ has no copy
+     - ``read_of_tile_allocated_one_cycle_after_lookup``
+   * - allocation compare of the waiting READ
+     - an unassigned READ has no copy
+     - ``read_of_tile_allocated_two_cycles_after_lookup``
+   * - allocation hold in the prediction cycle
+     - a queued prefetch is for an absent tile
+     - ``prediction_lands_in_allocation_cycle``
+   * - orphan class on entry
+     - read of undefined data (a beat taken for a burst)
+     - ``orphan_beat_before_address_accepted``
+   * - in-use kept across an error
+     - in-use counts match the READs
+     - ``error_fill_releases_in_use_once``
+   * - fill waits for a read on its slice
+     - fill and read on one slice port
+     - ``fill_beat_and_read_same_slice``

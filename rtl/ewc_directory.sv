@@ -1,0 +1,155 @@
+// Slot directory
+
+module ewc_directory
+  import ewc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_enable,
+
+  input  logic                    alloc_valid,
+  input  logic [5:0]              alloc_slot,
+  input  logic [12:0]             alloc_tag,
+  input  logic                    alloc_predicted,
+  input  logic                    alloc_demand,
+
+  input  logic                    complete_valid,
+  input  logic [5:0]              complete_slot,
+  input  logic                    complete_error,
+
+  input  logic [SLOTS-1:0]        use_start,
+  input  logic [SLOTS-1:0]        in_use_add,
+  input  logic [SLOTS-1:0]        in_use_remove,
+  input  logic                    decay,
+
+  input  logic                    pred_valid,
+  input  logic [2:0]              pred_layer,
+  input  logic [23:0]             pred_experts,
+  output logic [3:0]              pred_present,
+
+  output logic [SLOTS-1:0]        valid_slots,
+  output logic [SLOTS-1:0]        filling_slots,
+  output logic [SLOTS-1:0]        predicted_slots,
+  output logic [SLOTS-1:0]        in_use_slots,
+  output logic [SLOTS-1:0][12:0]  slot_tag,
+  output logic [SLOTS-1:0][7:0]   slot_count
+);
+
+  logic [SLOTS-1:0][3:0] expert_match;
+  logic [SLOTS-1:0]      layer_match;
+
+  // prediction lookup of the four experts at tile 0
+  always_comb begin
+    pred_present = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      layer_match[s] = (valid_slots[s] || filling_slots[s]) && slot_tag[s][12:10] == pred_layer && slot_tag[s][3:0] == 4'd0;
+      for (int k = 0; k < 4; k++) begin
+        expert_match[s][k] = layer_match[s] && slot_tag[s][9:4] == pred_experts[6*k +: 6];
+      end
+      pred_present = pred_present | expert_match[s];
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic written;
+    logic completed;
+    logic predicted_update;
+    logic enable;
+    logic gated_clk;
+    logic [7:0] halved;
+    logic [1:0] in_use_next;
+    logic       valid_q;
+    logic       filling_q;
+    logic       predicted_q;
+    logic [7:0] count_q;
+    logic [1:0] in_use_q;
+    logic [12:0] tag_q;
+
+    assign written = alloc_valid && alloc_slot == 6'(s);
+    assign completed = complete_valid && complete_slot == 6'(s);
+    assign predicted_update = pred_valid && layer_match[s];
+    assign enable = !rst_n || written || completed || predicted_update || use_start[s] || in_use_add[s] || in_use_remove[s] || decay;
+
+    ewc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    // halve and count in one step
+    always_comb begin
+      halved = decay ? {1'b0, count_q[7:1]} : count_q;
+      if (use_start[s] && halved != 8'hff) begin
+        halved = halved + 8'd1;
+      end
+      in_use_next = in_use_q + {1'b0, in_use_add[s]} - {1'b0, in_use_remove[s]};
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        filling_q <= 1'b0;
+        predicted_q <= 1'b0;
+        count_q <= '0;
+        in_use_q <= '0;
+      end else if (written) begin
+        valid_q <= 1'b0;
+        filling_q <= 1'b1;
+        predicted_q <= alloc_predicted;
+        count_q <= '0;
+        in_use_q <= {1'b0, alloc_demand};
+      end else begin
+        in_use_q <= in_use_next;
+        count_q <= halved;
+        if (predicted_update) begin
+          predicted_q <= |expert_match[s];
+        end
+
+        // an error leaves the in-use count to the READ that waited on the tile
+        if (completed && complete_error) begin
+          valid_q <= 1'b0;
+          filling_q <= 1'b0;
+          predicted_q <= 1'b0;
+          count_q <= '0;
+        end else if (completed) begin
+          valid_q <= 1'b1;
+          filling_q <= 1'b0;
+        end
+      end
+    end
+
+    // tags need no reset, every compare is qualified by the state
+    logic tag_clk;
+
+    ewc_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (written),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= alloc_tag;
+    end
+
+    assign valid_slots[s] = valid_q;
+    assign filling_slots[s] = filling_q;
+    assign predicted_slots[s] = predicted_q;
+    assign slot_count[s] = count_q;
+    assign slot_tag[s] = tag_q;
+    assign in_use_slots[s] = in_use_q != 2'd0;
+  end
+
+  // one copy of a tile at most
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int a = 0; a < SLOTS; a++) begin
+        for (int b = a + 1; b < SLOTS; b++) begin
+          assert (!((valid_slots[a] || filling_slots[a]) && (valid_slots[b] || filling_slots[b]) && slot_tag[a] == slot_tag[b]));
+        end
+      end
+    end
+  end
+
+endmodule
