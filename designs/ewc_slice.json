@@ -69,7 +69,8 @@
       "+test=axi",
       "+test=reset_fabric",
       "+test=reset_core",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=model_cases"
     ],
     "instance": "dut.u_slice0"
   },

@@ -64,14 +64,16 @@
       "+test=axi",
       "+test=reset_fabric",
       "+test=reset_core",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ewc_ref_pkg.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "ewc_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -205,9 +205,11 @@ in reset ``axi_arvalid`` and ``axi_rready`` are low.
 ``axi_arvalid`` stays high until ``axi_arready``, with the address held. At most
 one demand fetch and at most four prefetches are outstanding, each under its own
 ID, so the subordinate may return bursts in any order and may interleave their
-beats. The beats of a burst are written to the slot in order. A beat whose ID has
-no burst outstanding is accepted, discarded, sets ``STATUS.ORPHAN_BEAT`` and
-counts in ``ORPHAN_BEATS``.
+beats. The beats of a burst are written to the slot in order. A burst is
+outstanding from the cycle its address is accepted (``axi_arvalid`` and
+``axi_arready`` both high) until its last beat. A beat whose ID has no burst
+outstanding is accepted, discarded, sets ``STATUS.ORPHAN_BEAT`` and counts in
+``ORPHAN_BEATS``.
 
 A demand fetch is presented ahead of every queued prefetch, but an address that
 is already presented is never withdrawn.
@@ -222,6 +224,8 @@ A burst with any beat whose ``axi_rresp`` is not OKAY is taken whole. After its
 last beat the slot becomes invalid with a use count of 0, ``STATUS.AXI_ERROR`` is
 set and ``AXI_ERRORS`` counts once. A READ waiting for that tile is answered with
 32 beats of zero data, and a later READ of the tile misses and fetches it again.
+The slot stays in use, and so is never a victim, until those zero beats have
+started.
 
 Directory
 ---------
@@ -239,8 +243,9 @@ state.
   ``count / 2 + 1``. ``DECAY.TOKENS`` of 0 never halves.
 * Predicted: set while the slot holds tile 0 of one of the four experts of the
   most recent prediction for its layer. At most 32 slots are predicted.
-* In use: while the slot fills, and while a READ that hit it has not sent its
-  last beat.
+* In use: while the slot fills, and while a READ that hit it has not issued its
+  last read to the slot store. That read leaves ``rd_data`` 5 cycles later, so
+  a new fill of the slot never overtakes a beat still on its way out.
 
 Replacement
 ~~~~~~~~~~~
@@ -251,6 +256,12 @@ slot number, among slots that are neither predicted nor in use. A demand fetch
 that finds no such slot takes the predicted slot with the lowest use count that is
 not in use. A prefetch that finds no victim is dropped and counts in
 ``PREFETCH_DROPS``.
+
+The victim search runs all the time and takes four cycles over the 64 slots,
+so it ranks use counts and states as they stood up to four cycles before an
+allocation. The rule above holds exactly for slots whose count and state did not
+change in those four cycles. Among slots that changed in that window, which one
+is taken is free, but never a slot that is in use or, for a prefetch, predicted.
 
 Allocation looks the tile up again in the cycle it takes the victim, including
 allocations made in earlier cycles. A prefetch whose tile is by then filling or

@@ -68,6 +68,20 @@ foreach name $slices {
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
+# Keep global placement out of the channels with soft blockages, so that the merge and the request
+# logic settle in the south band. Repair buffers may still stand in the channels.
+set channel_boxes [list [list 0 [expr {$lower_y + $slice_height}] $die_width $upper_y]]
+for {set column 0} {$column < 3} {incr column} {
+    set west [expr {$column * $column_pitch + $slice_width}]
+    lappend channel_boxes [list $west $lower_y [expr {$west + $column_gap}] [expr {$upper_y + $slice_height}]]
+}
+foreach box $channel_boxes {
+    lassign $box x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+        [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    $blockage setSoft
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $slice_halo -halo_width_y $slice_halo
 
@@ -148,6 +162,54 @@ place_edge_pins [ordered_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] sc
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] \
     west $pin_layer_horizontal [expr {$lower_y + $slice_height + $slice_halo + 0.5}] [expr {$upper_y - $slice_halo - 0.5}]
 
+# Buffer the ports now, because timing-driven placement adds buffers of its own behind a port
+# that fans out (the resets reach synchronizers in both domains), and the port then has no buffer.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Give every net that reaches more than one slice column a buffer per column, placed in the band
+# beside the column's pins. Each column's pair of pins then hangs on one straight M7 drop over the
+# other row, instead of a second trunk along the middle channel, which has too few horizontal tracks
+# for the sketch and fill buses.
+set split_nets 0
+set column_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $slice_master || ![$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+            continue
+        }
+        set index [string range [$inst getName] [string length u_slice] end]
+        dict lappend groups [expr {$index % 4}] $iterm
+    }
+    if {[dict size $groups] < 2} {
+        continue
+    }
+    set base [regsub -all {\W+} [$net getName] _]
+    dict for {column iterms} $groups {
+        set pins {}
+        set x 0
+        set south 1
+        foreach iterm $iterms {
+            lappend pins [get_pins [$iterm getName]]
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set slice_box [[$iterm getInst] getBBox]
+            set south [expr {[$box yMin] - [$slice_box yMin] < [$slice_box yMax] - [$box yMax]}]
+        }
+        set y [expr {$south ? $lower_y - 2 * $slice_halo : $upper_y + $slice_height + 2 * $slice_halo}]
+        insert_buffer -buffer_cell $column_buffer -net [$net getName] -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] $y] \
+            -buffer_name ${base}_column$column -net_name ${base}_column$column
+        incr column_buffers
+    }
+    incr split_nets
+}
+puts "column buffers: $column_buffers on $split_nets nets that reach several slice columns"
+
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -161,12 +223,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7, M8 and M9 over the whole die, each rail at every half pitch
+# M7, M8 and M9 over the whole die, each rail at every half pitch, the upper two out to the
+# die's edges where the bumps sit
 foreach layer {M7 M8 M9} settings [list $grid_m7 $grid_m8 $grid_m9] {
     set width [dict get $settings width]
     set pitch [dict get $settings pitch]
+    set extend [expr {$layer eq "M7" ? "" : "-extend_to_boundary"}]
     add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
-        -pitch $pitch -offset [dict get $settings offset]
+        -pitch $pitch -offset [dict get $settings offset] {*}$extend
 }
 
 # Give the stacked vias a wider cut pitch on V6 and V8, because the default arrays break the

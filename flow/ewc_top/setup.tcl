@@ -72,6 +72,7 @@ set channel_limit 12.0
 set slice_grid_x 0.432
 set slice_grid_y 2.16
 set slice_halo 1.0
+set column_buffer BUFx4_ASAP7_75t_L
 set core_inset 0.54
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

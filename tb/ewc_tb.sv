@@ -1,0 +1,3134 @@
+// Toubkal-EWC top-level testbench
+
+module ewc_tb;
+
+  import ewc_pkg::*;
+  import ewc_ref_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_DECAY = 12'h008;
+  localparam logic [11:0] REG_WEIGHT_BASE_LO = 12'h00C;
+  localparam logic [11:0] REG_WEIGHT_BASE_HI = 12'h010;
+  localparam logic [11:0] REG_GATE_ROW = 12'h014;
+  localparam logic [11:0] REG_GATE_STATUS = 12'h018;
+  localparam logic [11:0] REG_GATE_DATA = 12'h020;
+  localparam logic [11:0] REG_STATUS = 12'h100;
+  localparam logic [11:0] REG_TOKENS = 12'h104;
+  localparam logic [11:0] REG_READS = 12'h108;
+  localparam logic [11:0] REG_HITS = 12'h10C;
+  localparam logic [11:0] REG_DEMAND_FETCHES = 12'h110;
+  localparam logic [11:0] REG_PREFETCHES = 12'h114;
+  localparam logic [11:0] REG_PREFETCH_DROPS = 12'h118;
+  localparam logic [11:0] REG_PREFETCH_REPLACED = 12'h11C;
+  localparam logic [11:0] REG_AXI_ERRORS = 12'h120;
+  localparam logic [11:0] REG_ORPHAN_BEATS = 12'h124;
+  localparam logic [11:0] REG_RESERVED_OPS = 12'h128;
+  localparam logic [11:0] REG_PREDICTION = 12'h12C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4557_4331;
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_PREDICT = 32'h2;
+  localparam int STATUS_READY = 0;
+  localparam int STATUS_RESERVED_OP = 1;
+  localparam int STATUS_AXI_ERROR = 2;
+  localparam int STATUS_ORPHAN_BEAT = 3;
+
+  localparam int OP_READ = 0;
+
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_ABANDONED = 2;
+
+  localparam int READ_ANSWER = 0;
+  localparam int READ_STALLED = 1;
+  localparam int READ_STREAM = 2;
+
+  localparam int OUTCOME_UNKNOWN = -1;
+  localparam int OUTCOME_HIT = 0;
+  localparam int OUTCOME_STALL = 1;
+
+  // a prediction is certainly ready this many cycles after its sketch
+  localparam int PREDICTION_SETTLED = PREFETCH_BOUND + 16;
+  // and cannot be ready before its scoring and merge
+  localparam int PREDICTION_EARLIEST = TOKEN_CYCLES + 6;
+  localparam real RESET_MIN_NS = 20.0;
+
+  // pins
+
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic core_rst_n = 1;
+  logic fabric_rst_n = 1;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [24:0] scan_in = '0;
+  logic [24:0] scan_out;
+
+  logic sk_valid = 0;
+  logic [2:0] sk_layer = '0;
+  logic [255:0] sk_data = '0;
+  logic sk_ready;
+
+  logic req_valid = 0;
+  logic [1:0] req_op = '0;
+  logic [2:0] req_layer = '0;
+  logic [23:0] req_data = '0;
+  logic req_stall;
+
+  logic rd_valid;
+  logic rd_last;
+  logic [255:0] rd_data;
+
+  logic axi_arvalid;
+  logic axi_arready = 0;
+  logic [3:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid = 0;
+  logic axi_rready;
+  logic [3:0] axi_rid = '0;
+  logic [255:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = '0;
+  logic axi_rlast = 0;
+
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = '0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  // A single subordinate sits on the bus, so its HREADYOUT is the bus HREADY.
+  assign ahb_hready = ahb_hreadyout;
+
+  ewc_top dut (
+    .core_clk (core_clk),
+    .core_rst_n (core_rst_n),
+    .fabric_clk (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .scan_en (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in (scan_in),
+    .scan_out (scan_out),
+    .sk_valid (sk_valid),
+    .sk_layer (sk_layer),
+    .sk_data (sk_data),
+    .sk_ready (sk_ready),
+    .req_valid (req_valid),
+    .req_op (req_op),
+    .req_layer (req_layer),
+    .req_data (req_data),
+    .req_stall (req_stall),
+    .rd_valid (rd_valid),
+    .rd_last (rd_last),
+    .rd_data (rd_data),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid (axi_arid),
+    .axi_araddr (axi_araddr),
+    .axi_arlen (axi_arlen),
+    .axi_arsize (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid (axi_rvalid),
+    .axi_rready (axi_rready),
+    .axi_rid (axi_rid),
+    .axi_rdata (axi_rdata),
+    .axi_rresp (axi_rresp),
+    .axi_rlast (axi_rlast),
+    .ahb_hsel (ahb_hsel),
+    .ahb_haddr (ahb_haddr),
+    .ahb_htrans (ahb_htrans),
+    .ahb_hwrite (ahb_hwrite),
+    .ahb_hsize (ahb_hsize),
+    .ahb_hwdata (ahb_hwdata),
+    .ahb_hready (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata (ahb_hrdata),
+    .ahb_hresp (ahb_hresp)
+  );
+
+  // run control
+
+  string test_name = "workload";
+  int errors = 0;
+  bit abort_run = 0;
+  longint cycle = 0;
+  longint fabric_cycle = 0;
+  real watchdog_us = 400.0;
+
+  ewc_gate_model gate;
+  ewc_directory_model directory;
+  ewc_directory_model directory_saved;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL [%s] core cycle %0d: %s", test_name, cycle, message);
+    if (errors >= 20) abort_run = 1;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%s] %0.1f ns, core cycle %0d: %s", test_name, $realtime, cycle, message);
+  endfunction
+
+  // Deterministic stimulus, so that a run's traffic does not depend on the simulator's seed
+  int unsigned stimulus_state = 32'h2545_F491;
+
+  function automatic int unsigned stimulus();
+    stimulus_state = stimulus_state ^ (stimulus_state << 13);
+    stimulus_state = stimulus_state ^ (stimulus_state >> 17);
+    stimulus_state = stimulus_state ^ (stimulus_state << 5);
+    return stimulus_state;
+  endfunction
+
+  function automatic int stimulus_range(int low, int high);
+    return low + int'(stimulus() % 32'(high - low + 1));
+  endfunction
+
+  // clocks
+
+  real core_period_ns = 1.111;
+  real core_high_ns = 0.555;
+  real core_low_ns = 0.556;
+  real fabric_phase_ns = 0.0;
+  bit clocks_configured = 0;
+
+  initial begin : core_clock
+    wait (clocks_configured);
+    forever begin
+      #(core_low_ns) core_clk = 1;
+      #(core_high_ns) core_clk = 0;
+    end
+  end
+
+  initial begin : fabric_clock
+    wait (clocks_configured);
+    #(fabric_phase_ns);
+    forever begin
+      #(1.25) fabric_clk = 1;
+      #(1.25) fabric_clk = 0;
+    end
+  end
+
+  // reset tracking
+
+  int core_low_edges = 0;
+  int fabric_low_core_edges = 0;
+  int core_high_edges = 1000;
+  int core_last_low_run = 0;
+  int fabric_low_edges = 0;
+  int fabric_high_edges = 1000;
+  int fabric_last_low_run = 0;
+  bit core_checks = 0;
+  bit fabric_checks = 0;
+
+  // The block must show its reset state from two edges after a pin falls to two edges after it rises.
+  function automatic bit core_reset_visible();
+    if (!core_rst_n) return core_low_edges >= 5;
+    return core_high_edges <= 2 && core_last_low_run >= 5;
+  endfunction
+
+  function automatic bit fabric_reset_visible();
+    if (!fabric_rst_n) return fabric_low_edges >= 5;
+    return fabric_high_edges <= 2 && fabric_last_low_run >= 5;
+  endfunction
+
+  // AHB-Lite master
+
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    int tag;
+  } ahb_command_t;
+
+  ahb_command_t ahb_queue [$];
+  int ahb_status [int];
+  logic [31:0] ahb_rdata [int];
+  int ahb_waits [int];
+  int ahb_next_tag = 1;
+  bit ahb_address_busy = 0;
+  ahb_command_t ahb_address_command;
+  bit ahb_data_busy = 0;
+  ahb_command_t ahb_data_command;
+  int ahb_data_waits = 0;
+  bit ahb_error_pending = 0;
+  bit ahb_junk = 0;
+  bit ahb_live = 0;
+  longint ahb_checks_from = 0;
+
+  function automatic void ahb_abandon();
+    if (ahb_address_busy) ahb_status[ahb_address_command.tag] = AHB_ABANDONED;
+    if (ahb_data_busy) ahb_status[ahb_data_command.tag] = AHB_ABANDONED;
+    foreach (ahb_queue[index]) ahb_status[ahb_queue[index].tag] = AHB_ABANDONED;
+    ahb_queue.delete();
+    ahb_address_busy = 0;
+    ahb_data_busy = 0;
+    ahb_error_pending = 0;
+    ahb_checks_from = fabric_cycle + 4;
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    // follow the reset pin
+    if (!fabric_rst_n) begin
+      fabric_low_edges++;
+      fabric_high_edges = 0;
+    end else begin
+      if (fabric_high_edges == 0) fabric_last_low_run = fabric_low_edges;
+      fabric_low_edges = 0;
+      fabric_high_edges++;
+    end
+
+    // check the reset state
+    if (fabric_checks && fabric_reset_visible()) begin
+      if (!ahb_hreadyout || ahb_hresp) fail("AHB-Lite answers other than ready and OKAY while the fabric domain is in reset");
+    end
+
+    if (ahb_live && fabric_cycle >= ahb_checks_from) begin
+      // check the two-cycle ERROR response
+      if (ahb_error_pending && !(ahb_hresp && ahb_hreadyout)) fail("an ERROR response did not end with HRESP and HREADYOUT high");
+      if (!ahb_error_pending && ahb_hresp && ahb_hreadyout) fail("an ERROR response lasted one cycle");
+      if (ahb_hresp && !ahb_data_busy) fail("HRESP high with no transfer in its data phase");
+      if (!ahb_hreadyout && !ahb_data_busy) fail("HREADYOUT low with no transfer in its data phase");
+    end
+    if (ahb_live) begin
+      ahb_error_pending = ahb_hresp && !ahb_hreadyout;
+
+      // step the pipeline
+      if (ahb_hreadyout) begin
+        if (ahb_data_busy && !ahb_hresp && fabric_cycle >= ahb_checks_from) check_wait_states();
+        if (ahb_data_busy) begin
+          ahb_status[ahb_data_command.tag] = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+          ahb_rdata[ahb_data_command.tag] = ahb_hrdata;
+          ahb_waits[ahb_data_command.tag] = ahb_data_waits;
+        end
+        ahb_data_busy = ahb_address_busy;
+        ahb_data_command = ahb_address_command;
+        ahb_data_waits = 0;
+        ahb_address_busy = 0;
+        if (ahb_queue.size() > 0) begin
+          ahb_address_command = ahb_queue.pop_front();
+          ahb_address_busy = 1;
+        end
+      end else if (ahb_data_busy) begin
+        ahb_data_waits++;
+      end
+    end
+    fabric_cycle++;
+  end
+
+  always @(negedge fabric_clk) begin
+    if (ahb_junk) begin
+      ahb_hsel <= 1'($urandom);
+      ahb_haddr <= 12'($urandom);
+      ahb_htrans <= 2'($urandom);
+      ahb_hwrite <= 1'($urandom);
+      ahb_hsize <= 3'($urandom);
+      ahb_hwdata <= $urandom;
+    end else begin
+      ahb_hsel <= ahb_address_busy;
+      ahb_htrans <= ahb_address_busy ? 2'b10 : 2'b00;
+      ahb_haddr <= ahb_address_command.address;
+      ahb_hwrite <= ahb_address_busy && ahb_address_command.write;
+      ahb_hsize <= 3'b010;
+      if (ahb_data_busy && ahb_data_command.write) ahb_hwdata <= ahb_data_command.data;
+    end
+  end
+
+  // Fabric-side registers answer at once, GATE_ROW writes behind a busy one aside; core-side reads wait 3 to 7 cycles.
+  function automatic void check_wait_states();
+    logic [11:0] address;
+    address = ahb_data_command.address;
+    if (address < 12'h100 && !(ahb_data_command.write && address == REG_GATE_ROW) && ahb_data_waits != 0) begin
+      fail($sformatf("access to fabric-side address %h waited %0d cycles", address, ahb_data_waits));
+    end
+    if (address >= REG_STATUS && address <= REG_PREDICTION && !ahb_data_command.write && (ahb_data_waits < 3 || ahb_data_waits > 7)) begin
+      fail($sformatf("read of core-side address %h waited %0d cycles, not 3 to 7", address, ahb_data_waits));
+    end
+  endfunction
+
+  function automatic int ahb_post(bit write, logic [11:0] address, logic [31:0] data);
+    ahb_command_t command;
+    command.write = write;
+    command.address = address;
+    command.data = data;
+    command.tag = ahb_next_tag;
+    ahb_next_tag++;
+    ahb_queue.push_back(command);
+    return command.tag;
+  endfunction
+
+  task automatic ahb_collect(int tag, output int status, output logic [31:0] data, output int waits);
+    int guard;
+    guard = 0;
+    while (!ahb_status.exists(tag)) begin
+      @(posedge fabric_clk);
+      guard++;
+      if (guard > 400) begin
+        fail($sformatf("AHB-Lite transfer %0d did not complete in 400 fabric cycles", tag));
+        abort_run = 1;
+        status = AHB_ABANDONED;
+        data = '0;
+        waits = guard;
+        return;
+      end
+    end
+    status = ahb_status[tag];
+    data = ahb_rdata.exists(tag) ? ahb_rdata[tag] : '0;
+    waits = ahb_waits.exists(tag) ? ahb_waits[tag] : 0;
+    ahb_status.delete(tag);
+    ahb_rdata.delete(tag);
+    ahb_waits.delete(tag);
+  endtask
+
+  task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] wdata, output int status, output logic [31:0] rdata,
+                            output int waits);
+    int tag;
+    tag = ahb_post(write, address, wdata);
+    ahb_collect(tag, status, rdata, waits);
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    int status;
+    logic [31:0] unused;
+    int waits;
+    ahb_access(1, address, data, status, unused, waits);
+    if (status != AHB_OKAY) fail($sformatf("AHB-Lite write of %h to %h answered %0d", data, address, status));
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    int status;
+    int waits;
+    ahb_access(0, address, '0, status, data, waits);
+    if (status != AHB_OKAY) fail($sformatf("AHB-Lite read of %h answered %0d", address, status));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if ((value & mask) !== (expected & mask)) fail($sformatf("%s reads %h, expected %h (mask %h)", name, value, expected, mask));
+  endtask
+
+  task automatic ahb_drain();
+    int guard;
+    guard = 0;
+    while (ahb_queue.size() > 0 || ahb_address_busy || ahb_data_busy) begin
+      @(posedge fabric_clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("the AHB-Lite master did not drain");
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  // configuration as written
+
+  logic [31:0] config_ctrl = '0;
+  logic [31:0] config_decay = '0;
+  logic [39:0] config_base = '0;
+  logic [39:0] expected_base = '0;
+  logic [39:0] alternate_base = '0;
+  bit alternate_base_valid = 0;
+  logic [31:0] gate_data_shadow [8];
+
+  task automatic write_base(logic [39:0] base);
+    ahb_write(REG_WEIGHT_BASE_LO, {base[31:10], 10'b0});
+    ahb_write(REG_WEIGHT_BASE_HI, {24'b0, base[39:32]});
+    config_base = base;
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    ahb_write(REG_CTRL, value);
+    config_ctrl = value;
+  endtask
+
+  task automatic write_decay(int tokens);
+    ahb_write(REG_DECAY, 32'(tokens));
+    config_decay = 32'(tokens);
+  endtask
+
+  // Wait until the block serves requests, seen as req_stall low.
+  task automatic wait_ready(string why);
+    int guard;
+    int low;
+    guard = 0;
+    low = 0;
+    while (low < 2) begin
+      @(posedge core_clk);
+      low = req_stall ? 0 : low + 1;
+      guard++;
+      if (guard > 3000) begin
+        fail($sformatf("req_stall stayed high after %s", why));
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic configure(logic [39:0] base, int decay, logic [31:0] ctrl);
+    write_base(base);
+    write_decay(decay);
+    write_ctrl(ctrl);
+    expected_base = base;
+    alternate_base_valid = 0;
+    if (ctrl[0]) wait_ready("configuration");
+  endtask
+
+  // gate rows
+
+  // Plain rows hold +64 (even expert) or -64 (odd expert) at byte expert / 2 and zero elsewhere, so a
+  // sketch with a large value of the right sign at that byte selects the expert exactly.
+  function automatic row_t plain_row(int expert);
+    row_t row;
+    row = '0;
+    row[8 * (expert / 2) +: 8] = (expert % 2 == 0) ? 8'sd64 : -8'sd64;
+    return row;
+  endfunction
+
+  // Noisy rows add small weights everywhere, for scoring activity in the workload.
+  function automatic row_t noisy_row(int expert);
+    row_t row;
+    for (int k = 0; k < 32; k++) row[8 * k +: 8] = 8'(stimulus_range(-24, 23));
+    row[8 * (expert / 2) +: 8] = (expert % 2 == 0) ? 8'sd100 : -8'sd100;
+    return row;
+  endfunction
+
+  // Random rows cover the whole INT8 range, extremes included.
+  function automatic row_t random_row();
+    row_t row;
+    int pick;
+    for (int k = 0; k < 32; k++) begin
+      pick = stimulus_range(0, 15);
+      if (pick == 0) row[8 * k +: 8] = 8'h80;
+      else if (pick == 1) row[8 * k +: 8] = 8'h7F;
+      else row[8 * k +: 8] = 8'(stimulus());
+    end
+    return row;
+  endfunction
+
+  // Sketch that ranks the given experts in order over plain rows: 120, 110, 100, 90 at their bytes.
+  function automatic row_t select_sketch(int first, int second, int third, int fourth);
+    row_t sketch;
+    int chosen [4];
+    int magnitude;
+    chosen[0] = first;
+    chosen[1] = second;
+    chosen[2] = third;
+    chosen[3] = fourth;
+    sketch = '0;
+    for (int rank = 0; rank < 4; rank++) begin
+      if (chosen[rank] >= 0) begin
+        magnitude = 120 - 10 * rank;
+        sketch[8 * (chosen[rank] / 2) +: 8] = (chosen[rank] % 2 == 0) ? 8'(magnitude) : 8'(-magnitude);
+      end
+    end
+    return sketch;
+  endfunction
+
+  task automatic wait_gate_idle();
+    logic [31:0] value;
+    int guard;
+    guard = 0;
+    value = 32'h1;
+    while (value[0]) begin
+      ahb_read(REG_GATE_STATUS, value);
+      guard++;
+      if (guard > 100) begin
+        fail("GATE_STATUS.BUSY stayed set");
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Write only the data words that differ from the registers, then GATE_ROW, and wait for BUSY to clear.
+  task automatic gate_write(int slice, int row, row_t data);
+    int tags [$];
+    int status;
+    logic [31:0] unused;
+    int waits;
+    for (int word = 0; word < 8; word++) begin
+      if (gate_data_shadow[word] !== data[32 * word +: 32]) begin
+        tags.push_back(ahb_post(1, REG_GATE_DATA + 12'(4 * word), data[32 * word +: 32]));
+        gate_data_shadow[word] = data[32 * word +: 32];
+      end
+    end
+    tags.push_back(ahb_post(1, REG_GATE_ROW, {21'b0, 3'(slice), 2'b0, 6'(row)}));
+    foreach (tags[index]) begin
+      ahb_collect(tags[index], status, unused, waits);
+      if (status != AHB_OKAY) fail($sformatf("gate-row write to slice %0d row %0d answered %0d", slice, row, status));
+    end
+    @(posedge fabric_clk);
+    wait_gate_idle();
+    gate.write(slice, row, data);
+  endtask
+
+  // style: 0 plain, 1 noisy, 2 random
+  task automatic load_layer(int layer, int style);
+    row_t data;
+    note($sformatf("loading the gate rows of layer %0d", layer));
+    for (int expert = 0; expert < EXPERTS; expert++) begin
+      if (style == 0) data = plain_row(expert);
+      else if (style == 1) data = noisy_row(expert);
+      else data = random_row();
+      gate_write(expert / 8, layer * 8 + expert % 8, data);
+      if (abort_run) return;
+    end
+  endtask
+
+  // sketch source
+
+  typedef struct {
+    int layer;
+    row_t data;
+    longint not_before;
+    bit has_alternate;
+    logic [23:0] alternate;
+  } sketch_t;
+
+  typedef struct {
+    longint accepted;
+    int layer;
+    logic [23:0] experts;
+    bit known;
+    bit has_alternate;
+    logic [23:0] alternate;
+    longint first_address;
+    bit saw_full;
+    bit saw_blocked;
+  } token_t;
+
+  sketch_t sketch_queue [$];
+  token_t tokens [$];
+  longint accept_cycles [$];
+  bit core_junk = 0;
+  bit core_live = 0;
+  longint last_accept = -100000;
+  int tokens_accepted = 0;
+  int decay_count = 0;
+  logic [31:0] expected_prediction = '0;
+  bit prediction_known = 1;
+  bit record_accepts = 0;
+
+  function automatic void push_sketch(int layer, row_t data, longint not_before);
+    sketch_t sketch;
+    sketch.layer = layer;
+    sketch.data = data;
+    sketch.not_before = not_before;
+    sketch.has_alternate = 0;
+    sketch.alternate = '0;
+    sketch_queue.push_back(sketch);
+  endfunction
+
+  task automatic send_sketch(int layer, row_t data, output longint accepted);
+    int earlier;
+    int guard;
+    earlier = tokens_accepted;
+    push_sketch(layer, data, 0);
+    guard = 0;
+    while (tokens_accepted == earlier) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("a sketch was not accepted in 2000 cycles");
+        abort_run = 1;
+        accepted = cycle;
+        return;
+      end
+    end
+    accepted = last_accept;
+  endtask
+
+  // cluster model
+
+  typedef struct {
+    int op;
+    int layer;
+    int expert;
+    int tile;
+    logic [23:0] raw;
+    bit deliberate;
+    bit race;
+    longint not_before;
+  } request_t;
+
+  typedef struct {
+    int key;
+    longint request_cycle;
+    int phase;
+    int first_stall;
+    bit hit;
+    bit loose;
+    bit dying;
+    bit race;
+    int expect_outcome;
+    longint start_cycle;
+    longint stall_cycle;
+    longint fall_cycle;
+    longint last_beat_cycle;
+    int beats;
+    bit demand_wait;
+    int demand_waited;
+    int model_slot;
+    logic [39:0] content;
+    bit zero;
+  } read_t;
+
+  request_t request_queue [$];
+  read_t reads [$];
+  longint last_request_cycle = -100000;
+  bit rule_wait_fall = 0;
+  longint rule_fall_cycle = -100000;
+  bit request_deliberate = 0;
+  bit request_race_flag = 0;
+  bit request_on_pins = 0;
+  bit loose_reads = 0;
+  bit directory_checks = 0;
+  longint last_read_cycle = -100000;
+  longint last_fall_cycle = -100000;
+  bit last_read_hit = 0;
+
+  // figures and tallies
+  int worst_stall = -1;
+  int worst_hit = -1;
+  int worst_demand_stall = -1;
+  int reads_sent = 0;
+  int hits_seen = 0;
+  int loose_hits = 0;
+  int reserved_sent = 0;
+  int ignored_requests = 0;
+  longint reserved_watch_until = -1;
+  bit expect_reserved_status = 0;
+
+  function automatic void push_request(int op, int layer, int expert, int tile, longint not_before, bit race);
+    request_t request;
+    request.op = op;
+    request.layer = layer;
+    request.expert = expert;
+    request.tile = tile;
+    request.raw = {14'(stimulus()), 6'(expert), 4'(tile)};
+    request.deliberate = 0;
+    request.race = race;
+    request.not_before = not_before;
+    request_queue.push_back(request);
+  endfunction
+
+  function automatic longint earliest_request();
+    longint earliest;
+    if (rule_wait_fall) return 64'h7FFF_FFFF_FFFF;
+    earliest = last_request_cycle + 32;
+    if (rule_fall_cycle + 32 > earliest) earliest = rule_fall_cycle + 32;
+    return earliest;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_requests_sent();
+    int guard;
+    guard = 0;
+    while (request_queue.size() > 0 || request_on_pins) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 20000) begin
+        fail("requests were not sent in 20000 cycles");
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads_done();
+    int guard;
+    guard = 0;
+    while (request_queue.size() > 0 || request_on_pins || reads.size() > 0) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 20000) begin
+        fail($sformatf("%0d READs still outstanding after 20000 cycles", reads.size()));
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Send one READ and wait for all of its beats; return whether it hit.
+  // The victim search may hold a result a few cycles old, so a READ that can miss waits until a slot
+  // released by the previous READ is seen as free.
+  task automatic read_tile(int layer, int expert, int tile, output bit hit);
+    wait_reads_done();
+    wait_cycles(16);
+    push_request(OP_READ, layer, expert, tile, 0, 0);
+    wait_reads_done();
+    hit = last_read_hit;
+  endtask
+
+  function automatic string outcome_name(bit hit);
+    string name;
+    name = hit ? "a hit" : "a stall";
+    return name;
+  endfunction
+
+  task automatic expect_read(int layer, int expert, int tile, bit expect_hit, string why);
+    bit hit;
+    read_tile(layer, expert, tile, hit);
+    if (hit != expect_hit) fail($sformatf("%s: READ of %s gave %s, expected %s", why, key_name(tile_key(layer, expert, tile)),
+                                          outcome_name(hit), outcome_name(expect_hit)));
+  endtask
+
+  // AXI4 read subordinate model
+
+  typedef struct {
+    logic [3:0] id;
+    logic [39:0] address;
+    int key;
+    longint accepted;
+    longint ready;
+    int beats;
+    int error_beat;
+    logic [1:0] error_response;
+  } burst_t;
+
+  burst_t bursts [$];
+  bit axi_junk = 0;
+  bit axi_in_order = 1;
+  int axi_latency_min = 12;
+  int axi_latency_max = 12;
+  int axi_arready_percent = 100;
+  int axi_gap_percent = 0;
+  int axi_error_key = -1;
+  int axi_error_beat = 0;
+  logic [1:0] axi_error_response = 2'b10;
+  int axi_orphans = 0;
+  logic [3:0] axi_orphan_id = 4'd9;
+
+  bit r_present = 0;
+  int r_burst_id = -1;
+  logic [3:0] r_id_next = '0;
+  logic [255:0] r_data_next = '0;
+  logic [1:0] r_resp_next = '0;
+  logic r_last_next = 0;
+
+  bit ar_held = 0;
+  logic [3:0] ar_held_id = '0;
+  logic [39:0] ar_held_address = '0;
+
+  // tallies
+  int demand_fetches = 0;
+  int prefetches = 0;
+  int error_bursts = 0;
+  int orphan_beats = 0;
+  bit expect_error_status = 0;
+  bit expect_orphan_status = 0;
+  int address_count [int];
+  logic [39:0] fill_address [int];
+  bit fill_error [int];
+  longint fill_cycle [int];
+  longint last_activity = 0;
+  longint prefetch_done_cycle [$];
+  int expected_prefetches [$];
+
+  // prefetch latency
+  int worst_prefetch = -1;
+  int worst_prefetch_any = -1;
+  int prefetch_measured = 0;
+
+  function automatic void axi_reset_model();
+    bursts.delete();
+    r_present = 0;
+    ar_held = 0;
+    prefetch_done_cycle.delete();
+  endfunction
+
+  function automatic int outstanding_prefetches();
+    int total;
+    total = 0;
+    foreach (bursts[index]) total += int'(bursts[index].id != 0);
+    foreach (prefetch_done_cycle[index]) total += int'(cycle - prefetch_done_cycle[index] <= 2);
+    return total;
+  endfunction
+
+  function automatic bit tile_in_flight(int key);
+    foreach (bursts[index]) begin
+      if (bursts[index].key == key) return 1;
+    end
+    if (fill_cycle.exists(key) && cycle - fill_cycle[key] <= 12) return 1;
+    return 0;
+  endfunction
+
+  // core-side monitor
+
+  function automatic int token_rank(logic [23:0] experts, int expert);
+    for (int rank = 0; rank < 4; rank++) begin
+      if (ranked_expert(experts, rank) == expert) return rank;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit token_names(token_t token, int expert);
+    if (!token.known) return 0;
+    if (token_rank(token.experts, expert) >= 0) return 1;
+    return token.has_alternate && token_rank(token.alternate, expert) >= 0;
+  endfunction
+
+  // Attribute a prefetch address to the newest ready prediction of its layer that names the expert.
+  function automatic void prefetch_presented(int key);
+    int owner;
+    int settled;
+    int latency;
+    token_t token;
+    owner = -1;
+    settled = -1;
+    for (int index = tokens.size() - 1; index >= 0; index--) begin
+      if (tokens[index].layer == key_layer(key) && cycle - tokens[index].accepted >= PREDICTION_EARLIEST) begin
+        if (owner < 0 && token_names(tokens[index], key_expert(key))) owner = index;
+        if (cycle - tokens[index].accepted >= PREDICTION_SETTLED) begin
+          settled = index;
+          break;
+        end
+      end
+    end
+    if (owner < 0) begin
+      fail($sformatf("prefetch of %s, which no recent prediction of its layer names", key_name(key)));
+      return;
+    end
+    if (settled >= 0 && owner < settled) begin
+      fail($sformatf("prefetch of %s for a prediction that a newer one of its layer replaced", key_name(key)));
+      return;
+    end
+    token = tokens[owner];
+    if (token.has_alternate) begin
+      // Two candidate predictions: settle on one once a prefetch names an expert of only one of them.
+      if (token_rank(token.experts, key_expert(key)) < 0) begin
+        token.experts = token.alternate;
+        token.has_alternate = 0;
+      end else if (token_rank(token.alternate, key_expert(key)) < 0) begin
+        token.has_alternate = 0;
+      end
+    end
+    if (token.first_address < 0) begin
+      token.first_address = cycle;
+      latency = int'(cycle - token.accepted);
+      if (latency > worst_prefetch_any) worst_prefetch_any = latency;
+      if (!token.saw_full && !token.saw_blocked) begin
+        prefetch_measured++;
+        if (latency > worst_prefetch) worst_prefetch = latency;
+        if (latency > PREFETCH_BOUND) begin
+          fail($sformatf("first prefetch address %0d cycles after the sketch, bound %0d", latency, PREFETCH_BOUND));
+        end
+      end
+    end
+    tokens[owner] = token;
+
+    // A READ whose lookup came before this allocation now waits for this fill.
+    foreach (reads[index]) begin
+      if (reads[index].key == key && reads[index].demand_wait) reads[index].demand_wait = 0;
+    end
+
+    // Demand fetches go ahead of queued prefetches.
+    foreach (reads[index]) begin
+      if (reads[index].demand_wait && cycle - reads[index].stall_cycle > 8) begin
+        fail($sformatf("prefetch of %s presented while the demand fetch of %s waited", key_name(key), key_name(reads[index].key)));
+      end
+    end
+  endfunction
+
+  function automatic void address_accepted();
+    burst_t burst;
+    int key;
+    int slot;
+    int found;
+    key = address_key(expected_base, axi_araddr);
+    if (key < 0 && alternate_base_valid) key = address_key(alternate_base, axi_araddr);
+    if (key < 0) fail($sformatf("AR address %h is no tile address for the weight base %h", axi_araddr, expected_base));
+    if (axi_arid > 4) fail($sformatf("AR ID %0d is outside 0 to 4", axi_arid));
+    foreach (bursts[index]) begin
+      if (bursts[index].id == axi_arid) fail($sformatf("AR ID %0d reused while its burst is outstanding", axi_arid));
+      if (key >= 0 && bursts[index].key == key) fail($sformatf("%s fetched twice while its fill is in flight", key_name(key)));
+    end
+    if (key >= 0 && fill_cycle.exists(key) && cycle - fill_cycle[key] <= 2) begin
+      fail($sformatf("%s fetched again right after its fill ended", key_name(key)));
+    end
+    if (key >= 0) address_count[key] = address_count.exists(key) ? address_count[key] + 1 : 1;
+    last_activity = cycle;
+
+    if (axi_arid == 0) begin
+      // match the demand fetch to its missed READ
+      demand_fetches++;
+      found = 0;
+      foreach (reads[index]) begin
+        if (!found && reads[index].key == key && (reads[index].phase == READ_STALLED || reads[index].race || reads[index].loose)) begin
+          reads[index].demand_wait = 0;
+          found = 1;
+        end
+      end
+      if (!found && key >= 0) fail($sformatf("demand fetch of %s with no missed READ waiting for it", key_name(key)));
+      for (int index = expected_prefetches.size() - 1; index >= 0; index--) begin
+        if (expected_prefetches[index] == key) expected_prefetches.delete(index);
+      end
+    end else begin
+      prefetches++;
+      if (key >= 0 && key_tile(key) != 0) fail($sformatf("prefetch of %s, not a tile 0", key_name(key)));
+      if (directory_checks && key >= 0) begin
+        found = -1;
+        foreach (expected_prefetches[index]) begin
+          if (found < 0 && expected_prefetches[index] == key) found = index;
+        end
+        if (found < 0) fail($sformatf("prefetch of %s that the reference model does not expect", key_name(key)));
+        else begin
+          for (int index = 0; index < found; index++) begin
+            if (key_layer(expected_prefetches[index]) == key_layer(key)) begin
+              fail($sformatf("prefetch of %s ahead of %s of the same prediction", key_name(key), key_name(expected_prefetches[index])));
+            end
+          end
+          expected_prefetches.delete(found);
+        end
+      end
+    end
+
+    if (directory_checks && key >= 0) begin
+      if (directory.find(key) >= 0) fail($sformatf("the reference model already holds %s", key_name(key)));
+      slot = directory.allocate(key, axi_arid == 0);
+      if (slot < 0) fail($sformatf("the reference model finds no victim for %s", key_name(key)));
+    end
+
+    burst.id = axi_arid;
+    burst.address = axi_araddr;
+    burst.key = key;
+    burst.accepted = cycle;
+    burst.ready = cycle + longint'(stimulus_range(axi_latency_min, axi_latency_max));
+    burst.beats = 0;
+    burst.error_beat = -1;
+    burst.error_response = 2'b00;
+    if (key >= 0 && key == axi_error_key) begin
+      burst.error_beat = axi_error_beat;
+      burst.error_response = axi_error_response;
+      axi_error_key = -1;
+    end
+    bursts.push_back(burst);
+  endfunction
+
+  function automatic void beat_taken();
+    burst_t burst;
+    int found;
+    last_activity = cycle;
+    if (r_burst_id < 0) begin
+      orphan_beats++;
+      expect_orphan_status = 1;
+      r_present = 0;
+      return;
+    end
+    found = -1;
+    foreach (bursts[index]) begin
+      if (found < 0 && int'(bursts[index].id) == r_burst_id) found = index;
+    end
+    r_present = 0;
+    if (found < 0) return;
+    burst = bursts[found];
+    burst.beats++;
+    if (burst.beats < 32) begin
+      bursts[found] = burst;
+      return;
+    end
+    bursts.delete(found);
+    if (burst.id != 0) prefetch_done_cycle.push_back(cycle);
+    if (burst.error_beat >= 0) begin
+      error_bursts++;
+      expect_error_status = 1;
+    end
+    if (burst.key >= 0) begin
+      fill_address[burst.key] = burst.address;
+      fill_error[burst.key] = burst.error_beat >= 0;
+      fill_cycle[burst.key] = cycle;
+      if (directory_checks) directory.fill_done(burst.key, burst.error_beat >= 0);
+    end
+  endfunction
+
+  function automatic void choose_beat();
+    int candidates [$];
+    int pick;
+    bit busy_id;
+    burst_t burst;
+    if (r_present) return;
+    if (axi_orphans > 0) begin
+      busy_id = 0;
+      foreach (bursts[index]) busy_id |= bursts[index].id == axi_orphan_id;
+      if (!busy_id && (bursts.size() == 0 || stimulus_range(0, 3) == 0)) begin
+        r_present = 1;
+        r_burst_id = -1;
+        r_id_next = axi_orphan_id;
+        r_data_next = {8{stimulus()}};
+        r_resp_next = 2'b00;
+        r_last_next = 1'(stimulus());
+        axi_orphans--;
+        return;
+      end
+    end
+    if (axi_gap_percent > 0 && stimulus_range(0, 99) < axi_gap_percent) return;
+    foreach (bursts[index]) begin
+      if (bursts[index].ready <= cycle && (!axi_in_order || index == 0)) candidates.push_back(index);
+    end
+    if (candidates.size() == 0) return;
+    pick = candidates[stimulus_range(0, candidates.size() - 1)];
+    burst = bursts[pick];
+    r_present = 1;
+    r_burst_id = int'(burst.id);
+    r_id_next = burst.id;
+    r_resp_next = burst.beats == burst.error_beat ? burst.error_response : 2'b00;
+    r_data_next = burst.beats == burst.error_beat ? {8{stimulus()}} : beat_data(burst.address, burst.beats);
+    r_last_next = burst.beats == 31;
+  endfunction
+
+  function automatic void monitor_axi();
+    bit fresh;
+    int key;
+    // check the address channel
+    if (axi_arvalid) begin
+      if (axi_arlen != 8'd31 || axi_arsize != 3'd5 || axi_arburst != 2'd1) begin
+        fail($sformatf("AR with len %0d, size %0d, burst %0d", axi_arlen, axi_arsize, axi_arburst));
+      end
+      fresh = !ar_held;
+      if (ar_held && (axi_arid != ar_held_id || axi_araddr != ar_held_address)) fail("AR address or ID changed before arready");
+      if (fresh) begin
+        key = address_key(expected_base, axi_araddr);
+        if (key < 0 && alternate_base_valid) key = address_key(alternate_base, axi_araddr);
+        if (key >= 0 && axi_arid != 0) prefetch_presented(key);
+      end
+      if (axi_arready) begin
+        address_accepted();
+        ar_held = 0;
+      end else begin
+        ar_held = 1;
+        ar_held_id = axi_arid;
+        ar_held_address = axi_araddr;
+      end
+    end else begin
+      if (ar_held) fail("axi_arvalid fell before arready");
+      ar_held = 0;
+    end
+
+    // take the data beat
+    if (axi_rvalid && axi_rready) beat_taken();
+
+    // track the prefetch bound's condition
+    for (int index = prefetch_done_cycle.size() - 1; index >= 0; index--) begin
+      if (cycle - prefetch_done_cycle[index] > 2) prefetch_done_cycle.delete(index);
+    end
+    if (outstanding_prefetches() >= 4 || (axi_arvalid && !axi_arready)) begin
+      foreach (tokens[index]) begin
+        if (tokens[index].first_address < 0) begin
+          if (outstanding_prefetches() >= 4) tokens[index].saw_full = 1;
+          if (axi_arvalid && !axi_arready) tokens[index].saw_blocked = 1;
+        end
+      end
+    end
+
+    choose_beat();
+  endfunction
+
+  function automatic void monitor_request();
+    read_t entry;
+    int slot;
+    if (!req_valid) return;
+    last_activity = cycle;
+    if (request_deliberate) begin
+      if (!req_stall) fail("a request meant for a stalled cycle went out while req_stall was low");
+      ignored_requests++;
+      return;
+    end
+
+    // check the request rule
+    assert (!req_stall) else $error("cluster model broke the request rule: request while req_stall is high");
+    assert (cycle >= last_request_cycle + 32) else $error("cluster model broke the request rule: requests %0d cycles apart", cycle - last_request_cycle);
+    assert (!rule_wait_fall && cycle >= rule_fall_cycle + 32) else $error("cluster model broke the request rule: request too soon after a stall fell");
+    last_request_cycle = cycle;
+
+    if (req_op != 2'd0) begin
+      reserved_sent++;
+      expect_reserved_status = 1;
+      reserved_watch_until = cycle + 8;
+      return;
+    end
+
+    entry.key = tile_key(int'(req_layer), int'(req_data[9:4]), int'(req_data[3:0]));
+    entry.request_cycle = cycle;
+    entry.phase = READ_ANSWER;
+    entry.first_stall = -1;
+    entry.hit = 0;
+    entry.loose = loose_reads;
+    entry.dying = 0;
+    entry.race = request_race_flag;
+    entry.expect_outcome = OUTCOME_UNKNOWN;
+    entry.start_cycle = -1;
+    entry.stall_cycle = -1;
+    entry.fall_cycle = -1;
+    entry.last_beat_cycle = -1;
+    entry.beats = 0;
+    entry.demand_wait = 0;
+    entry.demand_waited = 0;
+    entry.model_slot = -1;
+    entry.content = '0;
+    entry.zero = 0;
+    if (directory_checks && !entry.race) begin
+      slot = directory.find(entry.key);
+      entry.expect_outcome = (slot >= 0 && directory.state[slot] == SLOT_VALID) ? OUTCOME_HIT : OUTCOME_STALL;
+      if (entry.expect_outcome == OUTCOME_HIT) begin
+        entry.model_slot = slot;
+        directory.read_begin(slot);
+      end
+    end
+    reads.push_back(entry);
+    reads_sent++;
+    last_read_cycle = cycle;
+  endfunction
+
+  function automatic void monitor_answers();
+    read_t entry;
+    longint offset;
+    for (int index = 0; index < reads.size(); index++) begin
+      entry = reads[index];
+      offset = cycle - entry.request_cycle;
+      if (entry.dying) continue;
+      if (entry.phase == READ_ANSWER) begin
+        if (offset >= 1 && offset <= 3 && req_stall && entry.first_stall < 0) entry.first_stall = int'(offset);
+        if (offset == 3 && req_stall && entry.request_cycle == last_request_cycle) rule_wait_fall = 1;
+        if (offset == 3 && !entry.loose) begin
+          if (req_stall) begin
+            entry.phase = READ_STALLED;
+            entry.stall_cycle = cycle;
+            if (entry.first_stall > worst_stall) worst_stall = entry.first_stall;
+            if (!entry.race && !tile_in_flight(entry.key)) entry.demand_wait = 1;
+            if (entry.expect_outcome == OUTCOME_HIT) fail($sformatf("READ of %s stalled, the reference model holds it valid", key_name(entry.key)));
+          end else begin
+            entry.phase = READ_STREAM;
+            entry.hit = 1;
+            entry.start_cycle = entry.request_cycle + 8;
+            hits_seen++;
+            if (entry.expect_outcome == OUTCOME_STALL) fail($sformatf("READ of %s hit, the reference model expects a stall", key_name(entry.key)));
+            if (directory_checks && entry.model_slot < 0) begin
+              entry.model_slot = directory.find(entry.key);
+              directory.read_begin(entry.model_slot);
+            end
+          end
+        end
+      end else if (entry.phase == READ_STREAM && entry.hit && !entry.loose) begin
+        if (offset >= 4 && offset <= 8 && req_stall) fail($sformatf("req_stall rose %0d cycles after a READ that hit", offset));
+      end else if (entry.phase == READ_STALLED) begin
+        if (!req_stall) begin
+          entry.phase = READ_STREAM;
+          entry.fall_cycle = cycle;
+          entry.start_cycle = cycle + 5;
+          if (int'(cycle - entry.request_cycle) > worst_demand_stall) worst_demand_stall = int'(cycle - entry.request_cycle);
+          last_fall_cycle = cycle;
+          if (entry.demand_wait) fail($sformatf("req_stall fell for %s before its demand fetch was issued", key_name(entry.key)));
+          entry.demand_wait = 0;
+          if (directory_checks) begin
+            entry.model_slot = directory.find(entry.key);
+            if (entry.model_slot >= 0 && directory.state[entry.model_slot] == SLOT_VALID) directory.read_begin(entry.model_slot);
+            else entry.model_slot = -1;
+          end
+        end else if (entry.demand_wait) begin
+          if (!(axi_arvalid && !axi_arready)) entry.demand_waited++;
+          if (entry.demand_waited > 24) begin
+            fail($sformatf("no demand fetch for the missed READ of %s", key_name(entry.key)));
+            entry.demand_wait = 0;
+          end
+        end
+      end
+      reads[index] = entry;
+    end
+
+    // The cluster may send again 32 cycles after the first cycle with req_stall low.
+    if (rule_wait_fall && !req_stall) begin
+      rule_wait_fall = 0;
+      rule_fall_cycle = cycle;
+    end
+    if (cycle <= reserved_watch_until && req_stall && !loose_reads) fail("req_stall rose after a request with a reserved opcode");
+  endfunction
+
+  function automatic void monitor_beats();
+    read_t entry;
+    row_t expected;
+    if (!rd_valid) begin
+      if (rd_data != '0) fail("rd_data is not zero while rd_valid is low");
+      if (rd_last) fail("rd_last is high while rd_valid is low");
+      if (reads.size() > 0) begin
+        entry = reads[0];
+        if (!entry.dying && !entry.loose && entry.phase == READ_STREAM && cycle >= entry.start_cycle + entry.beats) begin
+          fail($sformatf("beat %0d of the READ of %s missing in cycle %0d after the request", entry.beats, key_name(entry.key),
+                         cycle - entry.request_cycle));
+          entry.loose = 1;
+          reads[0] = entry;
+        end
+      end
+      return;
+    end
+    last_activity = cycle;
+    if (reads.size() == 0) begin
+      fail("a beat with no READ outstanding");
+      return;
+    end
+    entry = reads[0];
+    if (!entry.dying && !entry.loose) begin
+      if (entry.phase != READ_STREAM) fail($sformatf("a beat for %s while its READ is still stalled", key_name(entry.key)));
+      else if (cycle != entry.start_cycle + entry.beats) begin
+        fail($sformatf("beat %0d of %s in cycle %0d after the request, expected %0d", entry.beats, key_name(entry.key),
+                       cycle - entry.request_cycle, entry.start_cycle + entry.beats - entry.request_cycle));
+      end
+    end else if (entry.beats > 0 && cycle != entry.last_beat_cycle + 1) begin
+      fail($sformatf("beats of %s not in consecutive cycles", key_name(entry.key)));
+    end
+    if (entry.beats == 0) begin
+      if (entry.phase == READ_ANSWER) begin
+        // classify a READ of a loose window by its first beat
+        entry.hit = cycle == entry.request_cycle + 8;
+        loose_hits += int'(entry.hit);
+        entry.phase = READ_STREAM;
+      end
+      if (entry.first_stall < 0 && entry.hit) begin
+        if (int'(cycle - entry.request_cycle) > worst_hit) worst_hit = int'(cycle - entry.request_cycle);
+      end
+      if (fill_address.exists(entry.key)) begin
+        entry.content = fill_address[entry.key];
+        entry.zero = fill_error[entry.key];
+        if (entry.hit && entry.zero) fail($sformatf("READ of %s hit a tile whose fill failed", key_name(entry.key)));
+      end else begin
+        fail($sformatf("beats for %s, which was never fetched", key_name(entry.key)));
+      end
+    end
+    expected = entry.zero ? '0 : beat_data(entry.content, entry.beats);
+    if (rd_data !== expected) begin
+      fail($sformatf("beat %0d of %s carries wrong data (%h..., expected %h...)", entry.beats, key_name(entry.key), rd_data[255:224],
+                     expected[255:224]));
+    end
+    if (rd_last != (entry.beats == 31)) fail($sformatf("rd_last is %0d on beat %0d of %s", rd_last, entry.beats, key_name(entry.key)));
+    entry.beats++;
+    entry.last_beat_cycle = cycle;
+    if (entry.beats == 32) begin
+      last_read_hit = entry.hit;
+      if (directory_checks) directory.read_end(entry.model_slot);
+      void'(reads.pop_front());
+    end else begin
+      reads[0] = entry;
+    end
+  endfunction
+
+  function automatic void monitor_sketch();
+    sketch_t sketch;
+    token_t token;
+    int misses [4];
+    int total;
+    if (!(sk_valid && sk_ready)) return;
+    last_activity = cycle;
+    if (sketch_queue.size() == 0) begin
+      fail("a sketch was accepted while none was offered");
+      return;
+    end
+    sketch = sketch_queue.pop_front();
+    if (cycle - last_accept < TOKEN_CYCLES) fail($sformatf("sketches accepted %0d cycles apart, at most one every %0d", cycle - last_accept, TOKEN_CYCLES));
+    last_accept = cycle;
+    tokens_accepted++;
+    if (record_accepts) accept_cycles.push_back(cycle);
+
+    token.accepted = cycle;
+    token.layer = sketch.layer;
+    token.known = gate.layer_known(sketch.layer);
+    token.experts = token.known ? gate.predict(sketch.data, sketch.layer) : '0;
+    token.has_alternate = sketch.has_alternate;
+    token.alternate = sketch.alternate;
+    token.first_address = -1;
+    token.saw_full = 0;
+    token.saw_blocked = 0;
+    tokens.push_back(token);
+    if (tokens.size() > 64) void'(tokens.pop_front());
+    expected_prediction = prediction_word(sketch.layer, token.experts);
+    prediction_known = token.known && !token.has_alternate;
+
+    if (directory_checks) begin
+      total = directory.predict(sketch.layer, token.experts, misses);
+      for (int rank = 0; rank < total; rank++) expected_prefetches.push_back(misses[rank]);
+      if (config_decay != 0) begin
+        decay_count++;
+        if (decay_count >= int'(config_decay[15:0])) begin
+          decay_count = 0;
+          directory.halve();
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_core_outputs();
+    if (core_reset_visible()) begin
+      if (!req_stall) fail("req_stall is low while the core is in reset");
+      if (sk_ready) fail("sk_ready is high while the core is in reset");
+      if (rd_valid) fail("rd_valid is high while the core is in reset");
+      if (axi_arvalid) fail("axi_arvalid is high while the core is in reset");
+      if (axi_rready) fail("axi_rready is high while the core is in reset");
+    end
+    if (axi_arlen != 8'd31 || axi_arsize != 3'd5 || axi_arburst != 2'd1) begin
+      fail($sformatf("AR constants read len %0d, size %0d, burst %0d", axi_arlen, axi_arsize, axi_arburst));
+    end
+    // A fabric reset leaves the core's configuration copy incomplete.
+    if (fabric_low_core_edges >= 5 && (!req_stall || sk_ready)) fail("req_stall low or sk_ready high while the fabric domain is in reset");
+  endfunction
+
+  // Take the READs outstanding now as READs of a window in which req_stall may also mean the configuration.
+  function automatic void loosen_reads();
+    loose_reads = 1;
+    for (int index = 0; index < reads.size(); index++) reads[index].loose = 1;
+  endfunction
+
+  // Drop READs that a core reset cut off; their late beats are checked while they last.
+  function automatic void core_reset_cut();
+    for (int index = 0; index < reads.size(); index++) reads[index].dying = 1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    // follow the reset pin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 5) reads.delete();
+    end else begin
+      if (core_high_edges == 0) core_last_low_run = core_low_edges;
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+
+    fabric_low_core_edges = fabric_rst_n ? 0 : fabric_low_core_edges + 1;
+    if (core_checks) check_core_outputs();
+    if (core_live && core_rst_n) begin
+      monitor_request();
+      monitor_answers();
+      monitor_beats();
+      monitor_sketch();
+    end else if (core_live && reads.size() > 0) begin
+      monitor_beats();
+    end
+    if (core_live && core_rst_n) monitor_axi();
+    request_on_pins = 0;
+    cycle++;
+  end
+
+  // Drive core-side inputs half a cycle after the edge.
+
+  always @(negedge core_clk) begin
+    request_t request;
+    bit send;
+    // drive requests
+    send = 0;
+    request_deliberate <= 0;
+    request_race_flag <= 0;
+    if (core_junk) begin
+      req_valid <= 1'($urandom);
+      req_op <= 2'($urandom);
+      req_layer <= 3'($urandom);
+      req_data <= 24'($urandom);
+    end else begin
+      if (request_queue.size() > 0 && core_rst_n && core_live) begin
+        request = request_queue[0];
+        if (request.deliberate) send = cycle >= request.not_before;
+        else send = !req_stall && cycle >= earliest_request() && cycle >= request.not_before;
+      end
+      if (send) begin
+        void'(request_queue.pop_front());
+        request_on_pins = 1;
+        req_valid <= 1;
+        req_op <= 2'(request.op);
+        req_layer <= 3'(request.layer);
+        req_data <= request.raw;
+        request_deliberate <= request.deliberate;
+        request_race_flag <= request.race;
+      end else begin
+        req_valid <= 0;
+        req_op <= 2'(stimulus());
+        req_layer <= 3'(stimulus());
+        req_data <= 24'(stimulus());
+      end
+    end
+
+    // drive sketches
+    if (core_junk) begin
+      sk_valid <= 1'($urandom);
+      sk_layer <= 3'($urandom);
+      sk_data <= {8{$urandom}};
+    end else if (sketch_queue.size() > 0 && core_rst_n && core_live && cycle >= sketch_queue[0].not_before) begin
+      sk_valid <= 1;
+      sk_layer <= 3'(sketch_queue[0].layer);
+      sk_data <= sketch_queue[0].data;
+    end else begin
+      sk_valid <= 0;
+    end
+
+    // drive the AXI subordinate
+    if (axi_junk) begin
+      axi_arready <= 1'($urandom);
+      axi_rvalid <= 1'($urandom);
+      axi_rid <= 4'($urandom);
+      axi_rdata <= {8{$urandom}};
+      axi_rresp <= 2'($urandom);
+      axi_rlast <= 1'($urandom);
+    end else if (!core_rst_n) begin
+      axi_arready <= 0;
+      axi_rvalid <= 0;
+    end else begin
+      // Hold arready while an orphan beat of the same ID is offered, since the block classes a beat
+      // at the edge it takes it and the order of the two handshakes at one edge is not defined.
+      axi_arready <= stimulus_range(0, 99) < axi_arready_percent && !(r_present && r_burst_id < 0 && axi_arvalid && axi_arid == r_id_next);
+      axi_rvalid <= r_present;
+      axi_rid <= r_id_next;
+      axi_rdata <= r_data_next;
+      axi_rresp <= r_resp_next;
+      axi_rlast <= r_last_next;
+    end
+  end
+
+  // resets
+
+  function automatic void core_reset_falls();
+    core_reset_cut();
+    axi_reset_model();
+    tokens.delete();
+    expected_prefetches.delete();
+    directory.clear();
+    fill_address.delete();
+    fill_error.delete();
+    fill_cycle.delete();
+    address_count.delete();
+    demand_fetches = 0;
+    prefetches = 0;
+    error_bursts = 0;
+    orphan_beats = 0;
+    tokens_accepted = 0;
+    reads_sent = 0;
+    hits_seen = 0;
+    loose_hits = 0;
+    reserved_sent = 0;
+    decay_count = 0;
+    expect_reserved_status = 0;
+    expect_error_status = 0;
+    expect_orphan_status = 0;
+    expected_prediction = '0;
+    prediction_known = 1;
+    last_accept = -100000;
+  endfunction
+
+  function automatic void fabric_reset_falls();
+    ahb_abandon();
+    for (int word = 0; word < 8; word++) gate_data_shadow[word] = '0;
+    config_ctrl = '0;
+    config_decay = '0;
+    config_base = '0;
+  endfunction
+
+  task automatic assert_core_reset();
+    core_rst_n = 0;
+    core_reset_falls();
+  endtask
+
+  task automatic assert_fabric_reset();
+    fabric_rst_n = 0;
+    fabric_reset_falls();
+  endtask
+
+  // Junk stops as the pin rises, so the inputs are idle before the first edge that could take them.
+  task automatic release_core_reset();
+    core_rst_n = 1;
+    if (core_junk) begin
+      core_junk = 0;
+      req_valid = 0;
+      sk_valid = 0;
+    end
+    if (axi_junk) begin
+      axi_junk = 0;
+      axi_rvalid = 0;
+      axi_arready = 0;
+    end
+  endtask
+
+  task automatic release_fabric_reset();
+    fabric_rst_n = 1;
+    if (ahb_junk) begin
+      ahb_junk = 0;
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+    end
+  endtask
+
+  // Both pins low for length_ns at unrelated times. Junk goes on the inputs only once both resets are
+  // seen, so that no port that is still live takes it, and stops as each pin rises.
+  task automatic reset_pair(real length_ns, bit junk);
+    real skew;
+    skew = real'($urandom_range(0, 2999)) / 1000.0;
+    #(real'($urandom_range(0, 1110)) / 1000.0);
+    assert_core_reset();
+    #(skew);
+    assert_fabric_reset();
+    #(8.0);
+    core_checks = 1;
+    fabric_checks = 1;
+    if (junk) begin
+      core_junk = 1;
+      axi_junk = 1;
+      ahb_junk = 1;
+    end
+    #(length_ns - skew - 8.0);
+    release_core_reset();
+    #(skew);
+    release_fabric_reset();
+    repeat (4) @(posedge fabric_clk);
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic start_run(real length_ns);
+    core_junk = 1;
+    axi_junk = 1;
+    ahb_junk = 1;
+    repeat (12) @(posedge core_clk);
+    reset_pair(length_ns, 1);
+    core_live = 1;
+    ahb_live = 1;
+    note("out of reset");
+  endtask
+
+  // common checks
+
+  task automatic wait_quiet(int idle_cycles);
+    int guard;
+    guard = 0;
+    while (sketch_queue.size() > 0 || request_queue.size() > 0 || request_on_pins || reads.size() > 0 || bursts.size() > 0 || r_present ||
+           axi_arvalid || cycle - last_activity < idle_cycles || cycle - last_accept < PREDICTION_SETTLED + 8) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 40000) begin
+        fail($sformatf("the block did not go quiet: %0d sketches, %0d requests, %0d READs, %0d bursts outstanding",
+                       sketch_queue.size(), request_queue.size(), reads.size(), bursts.size()));
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    ahb_read(REG_STATUS, value);
+  endtask
+
+  // Compare STATUS with the events since it was last read; its sticky bits clear on the read.
+  task automatic check_status(bit ready, string where);
+    logic [31:0] value;
+    read_status(value);
+    if (value[STATUS_READY] != ready) fail($sformatf("%s: STATUS.READY reads %0d", where, value[STATUS_READY]));
+    if (value[STATUS_RESERVED_OP] != expect_reserved_status) fail($sformatf("%s: STATUS.RESERVED_OP reads %0d", where, value[STATUS_RESERVED_OP]));
+    if (value[STATUS_AXI_ERROR] != expect_error_status) fail($sformatf("%s: STATUS.AXI_ERROR reads %0d", where, value[STATUS_AXI_ERROR]));
+    if (value[STATUS_ORPHAN_BEAT] != expect_orphan_status) fail($sformatf("%s: STATUS.ORPHAN_BEAT reads %0d", where, value[STATUS_ORPHAN_BEAT]));
+    expect_reserved_status = 0;
+    expect_error_status = 0;
+    expect_orphan_status = 0;
+  endtask
+
+  // replaced: the expected PREFETCH_REPLACED, or -1 when the run cannot know it
+  task automatic check_counters(string where, int replaced);
+    note($sformatf("checking the counters (%s)", where));
+    wait_quiet(40);
+    expect_register(REG_TOKENS, 32'(tokens_accepted), '1, {where, ": TOKENS"});
+    expect_register(REG_READS, 32'(reads_sent), '1, {where, ": READS"});
+    if (!loose_reads) expect_register(REG_HITS, 32'(hits_seen + loose_hits), '1, {where, ": HITS"});
+    expect_register(REG_DEMAND_FETCHES, 32'(demand_fetches), '1, {where, ": DEMAND_FETCHES"});
+    expect_register(REG_PREFETCHES, 32'(prefetches), '1, {where, ": PREFETCHES"});
+    expect_register(REG_PREFETCH_DROPS, 32'h0, '1, {where, ": PREFETCH_DROPS"});
+    if (replaced >= 0) expect_register(REG_PREFETCH_REPLACED, 32'(replaced), '1, {where, ": PREFETCH_REPLACED"});
+    expect_register(REG_AXI_ERRORS, 32'(error_bursts), '1, {where, ": AXI_ERRORS"});
+    expect_register(REG_ORPHAN_BEATS, 32'(orphan_beats), '1, {where, ": ORPHAN_BEATS"});
+    expect_register(REG_RESERVED_OPS, 32'(reserved_sent), '1, {where, ": RESERVED_OPS"});
+    if (prediction_known) expect_register(REG_PREDICTION, expected_prediction, 32'h07FF_FFFF, {where, ": PREDICTION"});
+    if (directory_checks && expected_prefetches.size() > 0) begin
+      fail($sformatf("%s: %0d prefetches that the reference model expects never issued, first %s", where, expected_prefetches.size(),
+                     key_name(expected_prefetches[0])));
+      expected_prefetches.delete();
+    end
+  endtask
+
+  task automatic check_prediction(string where);
+    int guard;
+    guard = 0;
+    while (cycle - last_accept < PREDICTION_SETTLED + 8) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    expect_register(REG_PREDICTION, expected_prediction, 32'h07FF_FFFF, {where, ": PREDICTION"});
+  endtask
+
+  // figures
+
+  function automatic void print_figures();
+    $display("FIGURE lanes %0d", LANES);
+    if (worst_stall >= 0) $display("FIGURE stall_cycles %0d", worst_stall);
+    if (worst_hit >= 0) $display("FIGURE hit_cycles %0d", worst_hit);
+  endfunction
+
+  function automatic void print_prefetch_figure();
+    if (prefetch_measured > 0) $display("FIGURE prefetch_cycles %0d", worst_prefetch);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL [%s]: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // test utilities
+
+  function automatic logic [23:0] pack_experts(int first, int second, int third, int fourth);
+    return {6'(fourth), 6'(third), 6'(second), 6'(first)};
+  endfunction
+
+  function automatic int fetch_count(int layer, int expert, int tile);
+    int key;
+    key = tile_key(layer, expert, tile);
+    return address_count.exists(key) ? address_count[key] : 0;
+  endfunction
+
+  // Newest accepted token of a layer whose experts are known, or -1.
+  function automatic int newest_token(int layer);
+    for (int index = tokens.size() - 1; index >= 0; index--) begin
+      if (tokens[index].layer == layer && tokens[index].known) return index;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_until_stalled();
+    int guard;
+    guard = 0;
+    while (reads.size() == 0 || reads[reads.size() - 1].phase != READ_STALLED) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 400) begin
+        fail("the READ did not stall");
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_prefetch_address(int layer, int expert);
+    int guard;
+    guard = 0;
+    while (!(axi_arvalid && axi_arid != 0 && address_key(expected_base, axi_araddr) == tile_key(layer, expert, 0))) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 400) begin
+        fail($sformatf("no prefetch address for %s", key_name(tile_key(layer, expert, 0))));
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  // First-address latency of the newest token, or -1 when it issued none.
+  function automatic int newest_prefetch_latency();
+    if (tokens.size() == 0 || tokens[tokens.size() - 1].first_address < 0) return -1;
+    return int'(tokens[tokens.size() - 1].first_address - tokens[tokens.size() - 1].accepted);
+  endfunction
+
+  // sustained workload
+
+  task automatic test_workload();
+    localparam int TOKEN_COUNT = 384;
+    row_t topic_sketch [2][6];
+    int topic_expert [2][6][4];
+    int pool [$];
+    int position_used [32];
+    int expert;
+    int layer;
+    int topic;
+    int newest;
+    int pick;
+    int tile;
+    real per_token;
+    int span;
+
+    watchdog_us = 150.0;
+    start_run(RESET_MIN_NS);
+    axi_latency_min = 18;
+    axi_latency_max = 30;
+    configure(40'h00_4000_0000, 64, CTRL_ENABLE);
+    load_layer(0, 1);
+    load_layer(1, 1);
+    write_ctrl(CTRL_ENABLE | CTRL_PREDICT);
+    wait_ready("enabling prediction");
+
+    // build topics of four experts each
+    for (layer = 0; layer < 2; layer++) begin
+      for (topic = 0; topic < 6; topic++) begin
+        for (int position = 0; position < 32; position++) position_used[position] = 0;
+        topic_sketch[layer][topic] = '0;
+        for (int k = 0; k < 32; k++) topic_sketch[layer][topic][8 * k +: 8] = 8'(stimulus_range(-6, 6));
+        for (int rank = 0; rank < 4; rank++) begin
+          do expert = stimulus_range(0, 63); while (position_used[expert / 2] != 0);
+          position_used[expert / 2] = 1;
+          topic_expert[layer][topic][rank] = expert;
+          topic_sketch[layer][topic][8 * (expert / 2) +: 8] = (expert % 2 == 0) ? 8'(120 - 10 * rank) : 8'(10 * rank - 120);
+          pool.push_back(expert);
+        end
+      end
+    end
+
+    // queue tokens at the full rate
+    note($sformatf("workload: %0d tokens over layers 0 and 1 with READs under the request rule", TOKEN_COUNT));
+    record_accepts = 1;
+    for (int token = 0; token < TOKEN_COUNT; token++) begin
+      layer = token % 2;
+      pick = stimulus_range(0, 20);
+      topic = pick < 6 ? 0 : pick < 11 ? 1 : pick < 15 ? 2 : pick < 18 ? 3 : pick < 20 ? 4 : 5;
+      push_sketch(layer, topic_sketch[layer][topic] ^ {8'(stimulus_range(0, 3)), 248'b0} ^ 256'(stimulus_range(0, 3)), 0);
+    end
+
+    // read tiles of predicted experts, some mispredicted
+    while (sketch_queue.size() > 0 && !abort_run) begin
+      if (request_queue.size() == 0) begin
+        layer = stimulus_range(0, 1);
+        newest = newest_token(layer);
+        pick = stimulus_range(0, 99);
+        if (newest >= 0 && pick < 80) expert = ranked_expert(tokens[newest].experts, stimulus_range(0, 3));
+        else expert = pool[stimulus_range(0, pool.size() - 1)];
+        pick = stimulus_range(0, 99);
+        tile = pick < 50 ? 0 : pick < 75 ? 1 : pick < 90 ? 2 : 3;
+        push_request(OP_READ, layer, expert, tile, 0, 0);
+      end
+      @(posedge core_clk);
+      if (accept_cycles.size() > 0 && accept_cycles.size() % 64 == 0 && cycle == accept_cycles[accept_cycles.size() - 1] + 1) begin
+        note($sformatf("%0d tokens accepted, %0d READs, %0d hits", accept_cycles.size(), reads_sent, hits_seen));
+      end
+    end
+    record_accepts = 0;
+    wait_reads_done();
+
+    // measure throughput
+    span = int'(accept_cycles[accept_cycles.size() - 1] - accept_cycles[0]);
+    per_token = real'(span) / real'(accept_cycles.size() - 1);
+    note($sformatf("%0d tokens in %0d cycles, %0.2f cycles per token", accept_cycles.size(), span, per_token));
+    note($sformatf("%0d READs: %0d hits, %0d demand fetches, %0d prefetches", reads_sent, hits_seen, demand_fetches, prefetches));
+    if (hits_seen == 0 || hits_seen == reads_sent || prefetches == 0) fail("the workload did not mix hits, misses and prefetches");
+    check_counters("workload", -1);
+    print_figures();
+    $display("FIGURE cycles_per_token %0.2f", per_token);
+    print_prefetch_figure();
+  endtask
+
+  // scoring, sorting and merging
+
+  task automatic check_sketch(int layer, row_t sketch, string what);
+    longint accepted;
+    send_sketch(layer, sketch, accepted);
+    check_prediction(what);
+  endtask
+
+  task automatic test_scoring();
+    row_t sketch;
+    longint accepted;
+    int kind;
+
+    watchdog_us = 120.0;
+    start_run(RESET_MIN_NS);
+    configure(40'h00_0000_0000, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(7, 2);
+    load_layer(6, 0);
+
+    // score random sketches over random rows
+    note("scoring random sketches over random gate rows");
+    for (int trial = 0; trial < 36; trial++) begin
+      kind = trial % 4;
+      for (int k = 0; k < 32; k++) begin
+        if (kind == 0) sketch[8 * k +: 8] = 8'(stimulus());
+        else if (kind == 1) sketch[8 * k +: 8] = stimulus_range(0, 1) ? 8'h80 : 8'h7F;
+        else if (kind == 2) sketch[8 * k +: 8] = stimulus_range(0, 5) == 0 ? 8'(stimulus()) : 8'h00;
+        else sketch[8 * k +: 8] = 8'(stimulus_range(-3, 3));
+      end
+      check_sketch(7, sketch, $sformatf("random sketch %0d", trial));
+      if (abort_run) return;
+    end
+    check_sketch(7, {32{8'h80}}, "all -128");
+    check_sketch(7, {32{8'h7F}}, "all 127");
+
+    // rank equal scores
+    note("scoring ties");
+    check_sketch(6, '0, "all scores zero");
+    sketch = '0;
+    sketch[8 * 12 +: 8] = 8'd100;
+    sketch[8 * 8 +: 8] = 8'd100;
+    sketch[8 * 4 +: 8] = 8'd100;
+    sketch[8 * 0 +: 8] = 8'd100;
+    check_sketch(6, sketch, "ties across four slices");
+    sketch = '0;
+    sketch[8 * 3 +: 8] = -8'sd100;
+    sketch[8 * 1 +: 8] = 8'd100;
+    sketch[8 * 0 +: 8] = 8'd100;
+    check_sketch(6, sketch, "ties within a slice");
+    sketch = '0;
+    sketch[8 * 31 +: 8] = -8'sd50;
+    sketch[8 * 20 +: 8] = 8'd50;
+    sketch[8 * 9 +: 8] = -8'sd50;
+    sketch[8 * 2 +: 8] = 8'd50;
+    sketch[8 * 17 +: 8] = 8'd50;
+    check_sketch(6, sketch, "five equal scores");
+
+    // send sketches back to back
+    note("sixteen sketches back to back");
+    for (int trial = 0; trial < 16; trial++) begin
+      for (int k = 0; k < 32; k++) sketch[8 * k +: 8] = 8'(stimulus());
+      push_sketch(trial % 4 == 3 ? 6 : 7, sketch, 0);
+    end
+    wait_quiet(40);
+    check_prediction("last of sixteen");
+    check_counters("scoring", -1);
+    print_figures();
+    print_prefetch_figure();
+  endtask
+
+  // AHB-Lite registers
+
+  task automatic test_ahb();
+    int status;
+    logic [31:0] value;
+    int waits;
+    int tag;
+    int second;
+    longint accepted;
+    logic [11:0] counters [11];
+
+    watchdog_us = 80.0;
+    start_run(RESET_MIN_NS);
+    counters = '{REG_STATUS, REG_TOKENS, REG_READS, REG_HITS, REG_DEMAND_FETCHES, REG_PREFETCHES, REG_PREFETCH_DROPS,
+                 REG_PREFETCH_REPLACED, REG_AXI_ERRORS, REG_ORPHAN_BEATS, REG_RESERVED_OPS};
+
+    // check reset values
+    note("register reset values");
+    expect_register(REG_ID, ID_VALUE, '1, "ID");
+    expect_register(REG_CTRL, 32'h0, '1, "CTRL");
+    expect_register(REG_DECAY, 32'h0, '1, "DECAY");
+    expect_register(REG_WEIGHT_BASE_LO, 32'h0, '1, "WEIGHT_BASE_LO");
+    expect_register(REG_WEIGHT_BASE_HI, 32'h0, '1, "WEIGHT_BASE_HI");
+    expect_register(REG_GATE_ROW, 32'h0, '1, "GATE_ROW");
+    expect_register(REG_GATE_STATUS, 32'h0, '1, "GATE_STATUS");
+    for (int word = 0; word < 8; word++) expect_register(REG_GATE_DATA + 12'(4 * word), 32'h0, '1, $sformatf("GATE_DATA%0d", word));
+    foreach (counters[index]) expect_register(counters[index], 32'h0, '1, $sformatf("core register %h", counters[index]));
+    expect_register(REG_PREDICTION, 32'h0, '1, "PREDICTION");
+    expect_register(12'h01C, 32'h0, '1, "unmapped 0x01C");
+    expect_register(12'h040, 32'h0, '1, "unmapped 0x040");
+    expect_register(12'h130, 32'h0, '1, "unmapped 0x130");
+    expect_register(12'hFFC, 32'h0, '1, "unmapped 0xFFC");
+    if (!req_stall || sk_ready) fail("with CTRL clear, req_stall must be high and sk_ready low");
+
+    // write and read back
+    note("register access");
+    ahb_write(REG_CTRL, 32'hFFFF_FFFC);
+    expect_register(REG_CTRL, 32'h0, 32'h3, "CTRL after writing its reserved bits");
+    ahb_write(REG_DECAY, 32'hFFFF_1234);
+    expect_register(REG_DECAY, 32'h0000_1234, 32'h0000_FFFF, "DECAY");
+    ahb_write(REG_DECAY, 32'h0);
+    ahb_write(REG_WEIGHT_BASE_LO, 32'hFFFF_FFFF);
+    expect_register(REG_WEIGHT_BASE_LO, 32'hFFFF_FC00, '1, "WEIGHT_BASE_LO, bits 9:0 read 0");
+    ahb_write(REG_WEIGHT_BASE_HI, 32'hFFFF_FFAB);
+    expect_register(REG_WEIGHT_BASE_HI, 32'h0000_00AB, 32'h0000_00FF, "WEIGHT_BASE_HI");
+    write_base(40'h0);
+    for (int word = 0; word < 8; word++) begin
+      ahb_write(REG_GATE_DATA + 12'(4 * word), 32'hA5C3_0000 | 32'(word * 32'h1111));
+      gate_data_shadow[word] = 32'hA5C3_0000 | 32'(word * 32'h1111);
+    end
+    for (int word = 0; word < 8; word++) begin
+      expect_register(REG_GATE_DATA + 12'(4 * word), 32'hA5C3_0000 | 32'(word * 32'h1111), '1, $sformatf("GATE_DATA%0d", word));
+    end
+
+    // write read-only and unmapped addresses
+    ahb_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, '1, "ID after a write");
+    ahb_write(REG_GATE_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_GATE_STATUS, 32'h0, 32'h1, "GATE_STATUS after a write");
+    ahb_write(12'h040, 32'hFFFF_FFFF);
+    expect_register(12'h040, 32'h0, '1, "unmapped 0x040 after a write");
+
+    // read right behind a write
+    tag = ahb_post(1, REG_DECAY, 32'h0000_0077);
+    second = ahb_post(0, REG_DECAY, '0);
+    ahb_collect(tag, status, value, waits);
+    ahb_collect(second, status, value, waits);
+    if (status != AHB_OKAY || value[15:0] != 16'h0077) fail($sformatf("DECAY read right after its write gave %h", value));
+    ahb_write(REG_DECAY, 32'h0);
+
+    // start gate-row writes back to back
+    note("gate-row writes");
+    tag = ahb_post(1, REG_GATE_ROW, {21'b0, 3'd5, 2'b0, 6'd42});
+    ahb_collect(tag, status, value, waits);
+    @(posedge fabric_clk);
+    expect_register(REG_GATE_ROW, {21'b0, 3'd5, 2'b0, 6'd42}, 32'h0000_073F, "GATE_ROW");
+    tag = ahb_post(1, REG_GATE_ROW, {21'b0, 3'd2, 2'b0, 6'd7});
+    second = ahb_post(1, REG_GATE_ROW, {21'b0, 3'd3, 2'b0, 6'd9});
+    ahb_collect(tag, status, value, waits);
+    ahb_collect(second, status, value, waits);
+    if (waits == 0) fail("a GATE_ROW write while BUSY got no wait states");
+    note($sformatf("a GATE_ROW write behind another waited %0d fabric cycles", waits));
+    tag = ahb_post(0, REG_GATE_STATUS, '0);
+    ahb_collect(tag, status, value, waits);
+    if (!value[0]) fail("GATE_STATUS.BUSY clear right after a GATE_ROW write");
+    wait_gate_idle();
+
+    // read a core-side register
+    ahb_access(0, REG_TOKENS, '0, status, value, waits);
+    note($sformatf("a core-side read waited %0d fabric cycles", waits));
+    if (status != AHB_OKAY) fail($sformatf("core-side read answered %0d", status));
+    ahb_access(1, REG_TOKENS, 32'h55, status, value, waits);
+    if (status != AHB_OKAY) fail("a write to a read-only core-side register was not OKAY");
+    expect_register(REG_TOKENS, 32'h0, '1, "TOKENS after a write");
+
+    // access registers during a core reset
+    note("core-side access during a core reset");
+    @(negedge fabric_clk);
+    assert_core_reset();
+    repeat (5) @(posedge fabric_clk);
+    ahb_access(0, REG_TOKENS, '0, status, value, waits);
+    if (status != AHB_ERROR) fail("a core-side read during a core reset was not answered ERROR");
+    ahb_access(1, REG_RESERVED_OPS, 32'h1, status, value, waits);
+    if (status != AHB_ERROR) fail("a core-side write during a core reset was not answered ERROR");
+    tag = ahb_post(0, REG_STATUS, '0);
+    second = ahb_post(0, REG_ID, '0);
+    ahb_collect(tag, status, value, waits);
+    if (status != AHB_ERROR) fail("STATUS read during a core reset was not answered ERROR");
+    ahb_collect(second, status, value, waits);
+    if (status != AHB_OKAY || value != ID_VALUE) fail("ID read behind an ERROR response went wrong");
+    ahb_write(REG_DECAY, 32'h0000_0005);
+    expect_register(REG_DECAY, 32'h0000_0005, 32'h0000_FFFF, "DECAY written during a core reset");
+    config_decay = 32'h5;
+    #(RESET_MIN_NS);
+    @(negedge fabric_clk);
+    release_core_reset();
+
+    // read in the first cycle after the core reset
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    tag = ahb_post(0, REG_TOKENS, '0);
+    ahb_collect(tag, status, value, waits);
+    if (status != AHB_OKAY || value != 0) fail($sformatf("the first core-side read after a core reset answered %0d with %h", status, value));
+    ahb_write(REG_DECAY, 32'h0);
+    config_decay = 0;
+
+    // toggle CTRL.ENABLE and CTRL.PREDICT
+    note("enable and predict");
+    load_layer(3, 0);
+    write_ctrl(CTRL_ENABLE);
+    wait_ready("enabling");
+    check_status(1, "enabled");
+    push_sketch(3, select_sketch(2, 13, 24, 35), 0);
+    wait_cycles(100);
+    if (tokens_accepted != 0) fail("a sketch was accepted with CTRL.PREDICT clear");
+    write_ctrl(CTRL_ENABLE | CTRL_PREDICT);
+    wait_quiet(40);
+    if (tokens_accepted != 1) fail("the sketch was not accepted after CTRL.PREDICT was set");
+    check_prediction("after the first sketch");
+    write_ctrl(CTRL_PREDICT);
+    wait_cycles(40);
+    if (!req_stall) fail("req_stall low with CTRL.ENABLE clear");
+    check_status(0, "disabled");
+    push_request(OP_READ, 3, 2, 0, 0, 0);
+    wait_cycles(60);
+    if (reads_sent != 0) fail("a READ went out while req_stall was high");
+    write_ctrl(CTRL_ENABLE | CTRL_PREDICT);
+    wait_reads_done();
+
+    // send reserved opcodes
+    note("reserved opcodes");
+    push_request(1, 3, 13, 0, 0, 0);
+    push_request(2, 3, 24, 0, 0, 0);
+    push_request(3, 3, 35, 0, 0, 0);
+    wait_requests_sent();
+    wait_cycles(40);
+    check_status(1, "after reserved opcodes");
+    check_status(1, "STATUS read again");
+
+    // check every counter after a miss and a hit
+    push_request(OP_READ, 3, 13, 4, 0, 0);
+    push_request(OP_READ, 3, 13, 4, 0, 0);
+    wait_reads_done();
+    check_counters("registers", 0);
+    print_figures();
+    print_prefetch_figure();
+  endtask
+  // hits, repeated misses and the allocation race
+
+  task automatic test_hits();
+    longint accepted;
+    longint first_request;
+    int latency;
+    int first_latency;
+    int fresh;
+    bit hit;
+    int held [4];
+
+    watchdog_us = 120.0;
+    start_run(RESET_MIN_NS);
+    axi_latency_min = 10;
+    axi_latency_max = 10;
+    configure(40'h01_2345_6400, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(0, 0);
+    directory_checks = 1;
+
+    // predict four missing experts from idle
+    note("all-miss prediction from idle");
+    send_sketch(0, select_sketch(10, 20, 30, 40), accepted);
+    wait_quiet(40);
+    first_latency = newest_prefetch_latency();
+    note($sformatf("first prefetch address %0d cycles after the sketch", first_latency));
+    if (first_latency < 0 || first_latency > PREFETCH_BOUND) fail($sformatf("first prefetch address after %0d cycles", first_latency));
+    if (fetch_count(0, 10, 0) + fetch_count(0, 20, 0) + fetch_count(0, 30, 0) + fetch_count(0, 40, 0) != 4) fail("the four misses did not all prefetch");
+    held = '{10, 20, 30, 40};
+
+    // stream hits 32 cycles apart
+    note("sixteen hits 32 cycles apart");
+    for (int index = 0; index < 16; index++) push_request(OP_READ, 0, held[index % 4], 0, 0, 0);
+    wait_cycles(2);
+    first_request = last_request_cycle;
+    wait_reads_done();
+    if (last_request_cycle - first_request != 15 * 32) fail($sformatf("sixteen hits took %0d cycles of requests", last_request_cycle - first_request));
+    if (hits_seen != 16) fail($sformatf("%0d of sixteen READs hit", hits_seen));
+
+    // hit 32 cycles after a stall fell
+    note("a hit 32 cycles after a stall fell");
+    push_request(OP_READ, 0, 10, 5, 0, 0);
+    push_request(OP_READ, 0, 20, 0, 0, 0);
+    wait_reads_done();
+    if (!last_read_hit) fail("the READ after the stall fell did not hit");
+    if (last_request_cycle != last_fall_cycle + 32) fail($sformatf("the READ after the stall went out %0d cycles after it fell", last_request_cycle - last_fall_cycle));
+    expect_read(0, 10, 5, 1, "tile fetched on a miss");
+
+    // read a tile being prefetched
+    note("READ of a tile being prefetched");
+    push_sketch(0, select_sketch(50, 52, 54, 56), 0);
+    wait_prefetch_address(0, 50);
+    push_request(OP_READ, 0, 50, 0, 0, 0);
+    wait_reads_done();
+    if (last_read_hit) fail("the READ of a tile being prefetched hit");
+    wait_quiet(40);
+    if (fetch_count(0, 50, 0) != 1) fail($sformatf("tile L0/E50/T0 fetched %0d times", fetch_count(0, 50, 0)));
+
+    // predict a tile that is missing on demand
+    note("prediction of a tile that is missing on demand");
+    axi_latency_min = 40;
+    axi_latency_max = 40;
+    push_request(OP_READ, 0, 60, 0, 0, 0);
+    wait_until_stalled();
+    push_sketch(0, select_sketch(60, 10, 20, 30), 0);
+    wait_reads_done();
+    wait_quiet(40);
+    if (fetch_count(0, 60, 0) != 1) fail($sformatf("tile L0/E60/T0 fetched %0d times", fetch_count(0, 60, 0)));
+    expect_read(0, 60, 0, 1, "tile fetched once");
+    axi_latency_min = 10;
+    axi_latency_max = 10;
+
+    // race a prefetch and a demand fetch of one tile
+    note($sformatf("prefetch and demand fetch of one tile, READ placed around cycle %0d after the sketch", first_latency - 4));
+    fresh = 1;
+    for (int offset = -6; offset <= 6; offset++) begin
+      while (fresh == 10 || fresh == 20 || fresh == 30 || fresh == 40 || fresh == 50 || fresh == 52 || fresh == 54 || fresh == 56 ||
+             fresh == 60 || fresh / 2 == 5 || fresh / 2 == 10 || fresh / 2 == 15) fresh += 2;
+      wait_cycles(40);
+      send_sketch(0, select_sketch(fresh, 10, 20, 30), accepted);
+      push_request(OP_READ, 0, fresh, 0, accepted + first_latency - 4 + offset, 1);
+      wait_reads_done();
+      if (last_request_cycle != accepted + first_latency - 4 + offset) begin
+        fail($sformatf("the racing READ went out %0d cycles after the sketch, planned %0d", last_request_cycle - accepted, first_latency - 4 + offset));
+      end
+      wait_quiet(40);
+      if (fetch_count(0, fresh, 0) != 1) fail($sformatf("racing prefetch and READ fetched L0/E%0d/T0 %0d times", fresh, fetch_count(0, fresh, 0)));
+      expect_read(0, fresh, 0, 1, "tile after the race");
+      fresh += 2;
+      if (abort_run) return;
+    end
+
+    check_counters("hits", 0);
+    print_figures();
+    print_prefetch_figure();
+  endtask
+
+  // directory, replacement and the victim race
+
+  function automatic int model_victim_key();
+    int slot;
+    slot = directory.victim(0);
+    return slot < 0 ? -1 : directory.key[slot];
+  endfunction
+
+  task automatic test_directory();
+    longint accepted;
+    int experts [4];
+    int victim_key;
+    int next_key;
+    int prefetch_key;
+    int victim_slot;
+    int slot;
+    int fresh;
+    int earlier;
+    int first_latency;
+    bit hit;
+
+    watchdog_us = 150.0;
+    start_run(RESET_MIN_NS);
+    axi_latency_min = 2;
+    axi_latency_max = 2;
+    configure(40'h00_0000_0000, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(0, 0);
+    load_layer(1, 0);
+    directory_checks = 1;
+
+    // fill all slots with tiles of predicted experts
+    note("filling all 64 slots with the tiles of four predicted experts");
+    experts = '{4, 14, 24, 34};
+    send_sketch(0, select_sketch(experts[0], experts[1], experts[2], experts[3]), accepted);
+    wait_quiet(40);
+    first_latency = newest_prefetch_latency();
+    for (int tile = 0; tile < 16; tile++) begin
+      for (int rank = 0; rank < 4; rank++) push_request(OP_READ, 0, experts[rank], tile, 0, 0);
+    end
+    wait_reads_done();
+    wait_quiet(20);
+    note($sformatf("the reference model holds %0d valid slots, %0d predicted", directory.valid_slots(), directory.predicted_slots()));
+    if (directory.valid_slots() != 64 || directory.predicted_slots() != 4) fail("the fill did not reach 64 valid slots with 4 predicted");
+
+    // prefetch into the full directory
+    note("prefetches into a full directory");
+    earlier = prefetches;
+    send_sketch(1, select_sketch(5, 15, 25, 35), accepted);
+    wait_quiet(40);
+    if (prefetches - earlier != 4) fail($sformatf("%0d of four prefetches issued into a full directory", prefetches - earlier));
+    for (int tile = 1; tile < 3; tile++) begin
+      for (int rank = 0; rank < 4; rank++) begin
+        slot = directory.find(tile_key(0, experts[rank], tile));
+        expect_read(0, experts[rank], tile, slot >= 0, "READ after prefetches replaced slots");
+      end
+    end
+
+    // Raise every other count above the victim's, so that the victim stays the lowest after its own hit
+    // and only its in-use count keeps the next miss off it.
+    note("a miss while a hit on the lowest-count slot streams");
+    victim_slot = -1;
+    for (int index = 0; index < SLOTS; index++) begin
+      if (victim_slot < 0 && directory.state[index] == SLOT_VALID && !directory.predicted(index)) victim_slot = index;
+    end
+    for (int index = 0; index < SLOTS; index++) begin
+      if (index != victim_slot && directory.state[index] == SLOT_VALID && !directory.predicted(index)) begin
+        for (int count = directory.count[index]; count <= directory.count[victim_slot]; count++) begin
+          push_request(OP_READ, key_layer(directory.key[index]), key_expert(directory.key[index]), key_tile(directory.key[index]), 0, 0);
+        end
+      end
+    end
+    wait_reads_done();
+    victim_key = directory.key[victim_slot];
+    push_request(OP_READ, key_layer(victim_key), key_expert(victim_key), key_tile(victim_key), 0, 0);
+    push_request(OP_READ, 2, 45, 0, 0, 0);
+    wait_reads_done();
+    expect_read(key_layer(victim_key), key_expert(victim_key), key_tile(victim_key), 1, "READ of the slot that was in use when a miss allocated");
+
+    // miss while a hit on the victim streams
+    note("a miss while a hit on the victim streams");
+    for (int trial = 0; trial < 3; trial++) begin
+      victim_key = model_victim_key();
+      push_request(OP_READ, key_layer(victim_key), key_expert(victim_key), key_tile(victim_key), 0, 0);
+      push_request(OP_READ, 2, 44, trial, 0, 0);
+      wait_reads_done();
+      expect_read(key_layer(victim_key), key_expert(victim_key), key_tile(victim_key), 1, "victim read while a miss allocated");
+      if (abort_run) return;
+    end
+
+    // race a prefetch allocation and a hit on the victim
+    note("prefetch allocation racing a READ hit on the victim");
+    fresh = 7;
+    for (int offset = -4; offset <= 4; offset++) begin
+      wait_quiet(20);
+      victim_key = model_victim_key();
+      victim_slot = directory.victim(0);
+      prefetch_key = tile_key(1, fresh, 0);
+      directory_saved.copy_from(directory);
+      directory_checks = 0;
+      send_sketch(1, select_sketch(fresh, 5, 15, 25), accepted);
+      push_request(OP_READ, key_layer(victim_key), key_expert(victim_key), key_tile(victim_key), accepted + first_latency - 3 + offset, 0);
+      wait_reads_done();
+      wait_quiet(20);
+      hit = last_read_hit;
+      if (fetch_count(1, fresh, 0) != 1) fail($sformatf("L1/E%0d/T0 fetched %0d times", fresh, fetch_count(1, fresh, 0)));
+
+      // replay the iteration into the model in the order seen
+      directory.copy_from(directory_saved);
+      begin
+        int unused [4];
+        void'(directory.predict(1, pack_experts(fresh, 5, 15, 25), unused));
+      end
+      if (hit) begin
+        directory.read_begin(victim_slot);
+        slot = directory.allocate(prefetch_key, 0);
+        if (slot == victim_slot) fail("the model gave the victim slot of a READ that hit");
+        directory.fill_done(prefetch_key, 0);
+        directory.read_end(victim_slot);
+      end else begin
+        slot = directory.allocate(prefetch_key, 0);
+        if (slot != victim_slot) fail("the victim READ stalled although its slot was not the victim");
+        directory.fill_done(prefetch_key, 0);
+        slot = directory.allocate(victim_key, 1);
+        directory.fill_done(victim_key, 0);
+        directory.read_begin(slot);
+        directory.read_end(slot);
+      end
+      note($sformatf("READ placed %0d cycles after the sketch gave %s", first_latency - 3 + offset, outcome_name(hit)));
+      directory_checks = 1;
+      expect_read(1, fresh, 0, 1, "prefetched tile after the race");
+      expect_read(key_layer(victim_key), key_expert(victim_key), key_tile(victim_key), 1, "victim tile after the race");
+      fresh += 2;
+      while (fresh / 2 == 2 || fresh / 2 == 7 || fresh / 2 == 12) fresh += 2;
+      if (abort_run) return;
+    end
+
+    check_counters("directory", 0);
+    print_figures();
+    print_prefetch_figure();
+  endtask
+
+  // all-miss predictions
+
+  function automatic row_t fresh_set_sketch(int set);
+    int base;
+    base = 8 * (set % 8) + set / 8;
+    return select_sketch(base, base + 2, base + 4, base + 6);
+  endfunction
+
+  task automatic test_all_miss();
+    longint accepted;
+    int sets_sent;
+    int expected_total;
+    int tile;
+    int expert;
+
+    watchdog_us = 150.0;
+    start_run(RESET_MIN_NS);
+    axi_latency_min = 16;
+    axi_latency_max = 16;
+    axi_in_order = 1;
+    configure(40'h00_0800_0000, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(0, 0);
+    load_layer(1, 0);
+
+    // send fresh sets on alternating layers, with demand misses
+    note("32 all-miss predictions at the full rate with demand misses");
+    for (int set = 0; set < 16; set++) begin
+      push_sketch(0, fresh_set_sketch(set), 0);
+      push_sketch(1, fresh_set_sketch(set), 0);
+    end
+    expected_total = 32 * 4;
+    tile = 1;
+    expert = 0;
+    while ((sketch_queue.size() > 0 || bursts.size() > 0) && !abort_run) begin
+      if (request_queue.size() == 0) begin
+        push_request(OP_READ, 5, expert, tile, 0, 0);
+        expert = (expert + 7) % 64;
+        if (expert == 0) tile++;
+      end
+      @(posedge core_clk);
+    end
+    wait_reads_done();
+    wait_quiet(60);
+    note($sformatf("%0d prefetches issued of %0d queued; the rest must count as replaced", prefetches, expected_total));
+    note($sformatf("worst demand stall %0d cycles behind the saturated read channel", worst_demand_stall));
+    check_counters("all-miss", expected_total - prefetches);
+    print_figures();
+    $display("FIGURE demand_stall_cycles %0d", worst_demand_stall);
+    note("the AXI read channel was saturated, so the prefetch figure is printed as prefetch_cycles_saturated");
+    $display("FIGURE prefetch_cycles_saturated %0d", worst_prefetch_any);
+  endtask
+
+  // AXI errors, orphan beats, reordering, back-pressure
+
+  task automatic test_axi();
+    longint accepted;
+    int earlier;
+    int guard;
+
+    watchdog_us = 150.0;
+    start_run(RESET_MIN_NS);
+    axi_latency_min = 8;
+    axi_latency_max = 8;
+    configure(40'hF0_0000_0000, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(0, 0);
+    directory_checks = 1;
+
+    // fail one beat of a demand burst
+    note("SLVERR on beat 13 of a demand burst");
+    axi_error_key = tile_key(0, 3, 7);
+    axi_error_beat = 13;
+    axi_error_response = 2'b10;
+    expect_read(0, 3, 7, 0, "READ whose fill fails");
+    wait_quiet(20);
+    check_status(1, "after an AXI error");
+    expect_register(REG_AXI_ERRORS, 32'h1, '1, "AXI_ERRORS");
+    expect_read(0, 3, 7, 0, "READ after a failed fill");
+    expect_read(0, 3, 7, 1, "READ after the refetch");
+
+    // fail the first beat of a prefetch
+    note("DECERR on a prefetch burst");
+    axi_error_key = tile_key(0, 21, 0);
+    axi_error_beat = 0;
+    axi_error_response = 2'b11;
+    send_sketch(0, select_sketch(11, 21, 31, 41), accepted);
+    wait_quiet(40);
+    expect_read(0, 21, 0, 0, "READ of a tile whose prefetch failed");
+    expect_read(0, 11, 0, 1, "READ of a prefetched tile");
+    check_status(1, "after a failed prefetch");
+
+    // send orphan beats
+    note("orphan beats");
+    wait_quiet(20);
+    axi_orphan_id = 4'd2;
+    axi_orphans = 1;
+    guard = 0;
+    while (orphan_beats == 0 && guard < 200) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (orphan_beats == 0) fail("an orphan beat was not accepted");
+    check_status(1, "after an orphan beat");
+    axi_in_order = 0;
+    axi_orphan_id = 4'd9;
+    push_request(OP_READ, 0, 3, 9, 0, 0);
+    wait_until_stalled();
+    axi_orphans = 2;
+    wait_reads_done();
+    wait_quiet(20);
+    if (orphan_beats != 3) fail($sformatf("%0d of three orphan beats taken", orphan_beats));
+    expect_read(0, 3, 9, 1, "tile filled around orphan beats");
+
+    // reorder and interleave bursts
+    note("out-of-order bursts with interleaved beats");
+    axi_latency_min = 2;
+    axi_latency_max = 40;
+    for (int round = 0; round < 4; round++) begin
+      send_sketch(0, select_sketch(43 + 2 * round, 8 * round + 1, 8 * round + 3, 8 * round + 5), accepted);
+      push_request(OP_READ, 0, 43 + 2 * round, 4, 0, 0);
+      push_request(OP_READ, 0, 8 * round + 1, 0, 0, 0);
+      wait_reads_done();
+      wait_quiet(20);
+      expect_read(0, 8 * round + 3, 0, 1, "prefetched tile after reordering");
+      expect_read(0, 8 * round + 5, 0, 1, "prefetched tile after reordering");
+      if (abort_run) return;
+    end
+
+    // hold back arready and gap the data
+    note("arready back-pressure and data gaps");
+    axi_arready_percent = 30;
+    axi_gap_percent = 30;
+    for (int round = 0; round < 3; round++) begin
+      send_sketch(0, select_sketch(2 * round + 16, 2 * round + 48, 2 * round + 58, 2 * round + 26), accepted);
+      push_request(OP_READ, 0, 17 + 2 * round, 2, 0, 0);
+      push_request(OP_READ, 0, 2 * round + 16, 0, 0, 0);
+      wait_reads_done();
+      wait_quiet(20);
+      if (abort_run) return;
+    end
+    axi_arready_percent = 100;
+    axi_gap_percent = 0;
+
+    // stream hits while fills arrive
+    note("hits streaming while prefetches fill");
+    axi_latency_min = 0;
+    axi_latency_max = 4;
+    for (int round = 0; round < 3; round++) begin
+      push_sketch(0, select_sketch(2 * round + 33, 2 * round + 39, 2 * round + 61, 2 * round + 29), 0);
+      for (int index = 0; index < 8; index++) push_request(OP_READ, 0, 3, index % 2 == 0 ? 7 : 9, 0, 0);
+      wait_reads_done();
+      wait_quiet(20);
+      if (abort_run) return;
+    end
+    axi_in_order = 1;
+
+    check_counters("axi", 0);
+    print_figures();
+    print_prefetch_figure();
+  endtask
+  // reset steps
+
+  // Over plain rows this sketch ranks experts 10, 20, 0, 30 when row 0 of slice 0 holds +64 at byte 0,
+  // 10, 20, 30, 2 when it holds -64 there, and 10, 20, 30, 0 when it holds zeros.
+  function automatic row_t row_check_sketch();
+    row_t sketch;
+    sketch = '0;
+    sketch[8 * 5 +: 8] = 8'd120;
+    sketch[8 * 10 +: 8] = 8'd110;
+    sketch[8 * 0 +: 8] = 8'd50;
+    sketch[8 * 15 +: 8] = 8'd30;
+    return sketch;
+  endfunction
+
+  row_t row_now;
+  int reset_iterations = 0;
+
+  // Find out which of two contents gate row 0 of slice 0 holds; anything else fails.
+  task automatic check_row0(row_t old_row, row_t new_row, string where);
+    logic [23:0] with_old;
+    logic [23:0] with_new;
+    logic [31:0] value;
+    longint accepted;
+    sketch_t sketch;
+    int earlier;
+    int guard;
+    gate.write(0, 0, new_row);
+    with_new = gate.predict(row_check_sketch(), 0);
+    gate.write(0, 0, old_row);
+    with_old = gate.predict(row_check_sketch(), 0);
+    sketch.layer = 0;
+    sketch.data = row_check_sketch();
+    sketch.not_before = 0;
+    sketch.has_alternate = 1;
+    sketch.alternate = with_new;
+    earlier = tokens_accepted;
+    sketch_queue.push_back(sketch);
+    guard = 0;
+    while (tokens_accepted == earlier || cycle - last_accept < PREDICTION_SETTLED + 8) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 3000) begin
+        fail($sformatf("%s: the row check sketch was not accepted", where));
+        abort_run = 1;
+        return;
+      end
+    end
+    ahb_read(REG_PREDICTION, value);
+    if (value[23:0] == with_new && value[26:24] == 3'd0) row_now = new_row;
+    else if (value[23:0] == with_old && value[26:24] == 3'd0) row_now = old_row;
+    else begin
+      fail($sformatf("%s: PREDICTION %h shows gate row 0 of slice 0 holding neither the old nor the new row (%s or %s)", where,
+                     value, experts_name(with_old), experts_name(with_new)));
+      row_now = old_row;
+    end
+    gate.write(0, 0, row_now);
+    expected_prediction = prediction_word(0, value[23:0]);
+    prediction_known = 1;
+  endtask
+
+  function automatic string transfer_name(int kind);
+    string name;
+    if (kind == 0) name = "gate-row write";
+    else if (kind == 1) name = "core-side read";
+    else name = "configuration write";
+    return name;
+  endfunction
+
+  // Start a crossing transfer: 0 gate-row write, 1 core-side register read, 2 configuration write.
+  task automatic start_transfer(int kind, row_t target, logic [39:0] base, output int tag);
+    int status;
+    logic [31:0] unused;
+    int waits;
+    tag = 0;
+    if (kind == 0) begin
+      for (int word = 0; word < 8; word++) begin
+        if (gate_data_shadow[word] !== target[32 * word +: 32]) begin
+          ahb_write(REG_GATE_DATA + 12'(4 * word), target[32 * word +: 32]);
+          gate_data_shadow[word] = target[32 * word +: 32];
+        end
+      end
+      @(negedge fabric_clk);
+      tag = ahb_post(1, REG_GATE_ROW, 32'h0);
+      ahb_collect(tag, status, unused, waits);
+      tag = 0;
+    end else if (kind == 1) begin
+      @(negedge fabric_clk);
+      tag = ahb_post(0, REG_RESERVED_OPS, '0);
+      @(posedge fabric_clk);
+    end else begin
+      @(negedge fabric_clk);
+      tag = ahb_post(1, REG_WEIGHT_BASE_LO, {base[31:10], 10'b0});
+      ahb_collect(tag, status, unused, waits);
+      config_base = {config_base[39:32], base[31:10], 10'b0};
+      tag = 0;
+    end
+  endtask
+
+  // Send a reserved opcode, so that RESERVED_OPS moves.
+  task automatic bump_reserved_ops();
+    push_request(2, 0, 0, 0, 0, 0);
+    wait_requests_sent();
+    wait_cycles(12);
+  endtask
+
+  // fabric reset alone
+
+  task automatic fabric_reset_during(int kind, int offset);
+    row_t target;
+    int tag;
+    int status;
+    logic [31:0] value;
+    int waits;
+    logic [39:0] base;
+    int before_ops;
+
+    target = row_now == plain_row(0) ? plain_row(1) : plain_row(0);
+    base = 40'(32'h0010_0000 + 32'(offset) * 32'h400);
+    if (kind == 1) bump_reserved_ops();
+    before_ops = reserved_sent;
+    start_transfer(kind, target, base, tag);
+    repeat (offset) @(posedge fabric_clk);
+
+    // reset for exactly 20 ns from a falling fabric edge
+    @(negedge fabric_clk);
+    alternate_base = expected_base;
+    alternate_base_valid = 1;
+    assert_fabric_reset();
+    repeat (5) @(negedge fabric_clk);
+    tag = ahb_post(1, REG_DECAY, 32'h0000_1234);
+    repeat (3) @(negedge fabric_clk);
+    release_fabric_reset();
+    ahb_collect(tag, status, value, waits);
+
+    // write in the first cycle after the reset
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    tag = ahb_post(1, REG_CTRL, CTRL_ENABLE | CTRL_PREDICT);
+    ahb_collect(tag, status, value, waits);
+    if (status != AHB_OKAY) fail("the write in the first cycle after a fabric reset was not OKAY");
+    config_ctrl = CTRL_ENABLE | CTRL_PREDICT;
+    expected_base = '0;
+
+    // check the registers
+    expect_register(REG_CTRL, CTRL_ENABLE | CTRL_PREDICT, 32'h3, "CTRL written in the first cycle after a fabric reset");
+    expect_register(REG_DECAY, 32'h0, '1, "DECAY written during a fabric reset");
+    expect_register(REG_GATE_STATUS, 32'h0, '1, "GATE_STATUS after a fabric reset");
+    expect_register(REG_GATE_DATA, 32'h0, '1, "GATE_DATA0 after a fabric reset");
+    expect_register(REG_WEIGHT_BASE_LO, 32'h0, '1, "WEIGHT_BASE_LO after a fabric reset");
+    wait_ready("a fabric reset");
+    alternate_base_valid = 0;
+
+    // check the transfer completed or left no trace
+    if (kind == 0) check_row0(row_now, target, $sformatf("fabric reset %0d cycles into a gate-row write", offset));
+    if (kind == 1) begin
+      bump_reserved_ops();
+      expect_register(REG_RESERVED_OPS, 32'(reserved_sent), '1, $sformatf("RESERVED_OPS after a fabric reset %0d cycles into its read", offset));
+      if (reserved_sent != before_ops + 1) fail("reserved opcodes went uncounted");
+    end
+    if (kind == 2) begin
+      push_request(OP_READ, 4, offset, 2 + reset_iterations % 14, 0, 0);
+      wait_reads_done();
+    end
+    reset_iterations++;
+  endtask
+
+  task automatic test_reset_fabric();
+    int tag;
+    int status;
+    logic [31:0] value;
+    int waits;
+    int gate_cycles;
+    int read_cycles;
+    longint start;
+
+    watchdog_us = 200.0;
+    start_run(RESET_MIN_NS);
+    configure(40'h00_0000_0000, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(0, 0);
+    row_now = plain_row(0);
+    for (int expert = 0; expert <= 30; expert += 2) begin
+      if (expert == 0 || expert == 2 || expert == 10 || expert == 20 || expert == 30) push_request(OP_READ, 0, expert, 0, 0, 0);
+    end
+    wait_reads_done();
+
+    // time the crossings undisturbed
+    start = fabric_cycle;
+    start_transfer(0, plain_row(1), '0, tag);
+    wait_gate_idle();
+    gate_cycles = int'(fabric_cycle - start);
+    check_row0(row_now, plain_row(1), "undisturbed gate-row write");
+    if (row_now != plain_row(1)) fail("an undisturbed gate-row write did not land");
+    ahb_access(0, REG_RESERVED_OPS, '0, status, value, waits);
+    read_cycles = waits + 2;
+    note($sformatf("a gate-row write takes about %0d fabric cycles, a core-side read %0d", gate_cycles, read_cycles));
+
+    // reset in each cycle of each transfer
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("fabric reset in each cycle of a %s", transfer_name(kind)));
+      for (int offset = 0; offset <= (kind == 0 ? gate_cycles + 2 : kind == 1 ? read_cycles + 2 : 12); offset++) begin
+        fabric_reset_during(kind, offset);
+        if (abort_run) return;
+      end
+    end
+
+    // reset in mid-traffic
+    note("fabric reset in mid-traffic");
+    axi_latency_min = 20;
+    axi_latency_max = 20;
+    for (int round = 0; round < 3; round++) begin
+      push_sketch(0, select_sketch(41 + 2 * round, 51 + 2 * round, 10, 20), 0);
+      push_request(OP_READ, 1, 7 + round, 3, 0, 0);
+      wait_until_stalled();
+      wait_cycles(8 * round);
+      loosen_reads();
+      @(negedge fabric_clk);
+      assert_fabric_reset();
+      repeat (8) @(negedge fabric_clk);
+      release_fabric_reset();
+      wait_reads_done();
+      write_ctrl(CTRL_ENABLE | CTRL_PREDICT);
+      wait_ready("a fabric reset in mid-traffic");
+      wait_quiet(40);
+      loose_reads = 0;
+      expect_read(1, 7 + round, 3, 1, "READ accepted before a fabric reset");
+      if (abort_run) return;
+    end
+
+    check_counters("fabric resets", -1);
+    print_figures();
+    print_prefetch_figure();
+  endtask
+
+  // core reset alone
+
+  task automatic core_reset_during(int kind, int offset);
+    row_t target;
+    int tag;
+    int status;
+    logic [31:0] value;
+    int waits;
+    logic [39:0] base;
+    int before_ops;
+
+    target = row_now == plain_row(0) ? plain_row(1) : plain_row(0);
+    base = 40'(32'h0020_0000 + 32'(offset) * 32'h400);
+    if (kind == 1) begin
+      bump_reserved_ops();
+      bump_reserved_ops();
+    end
+    before_ops = reserved_sent;
+    start_transfer(kind, target, base, tag);
+    repeat (offset) @(posedge core_clk);
+
+    // reset for exactly 20 ns
+    @(negedge core_clk);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+
+    // an interrupted read is answered ERROR, or OKAY with the value from before the reset
+    if (kind == 1) begin
+      ahb_collect(tag, status, value, waits);
+      if (!(status == AHB_ERROR || (status == AHB_OKAY && value == 32'(before_ops)))) begin
+        fail($sformatf("a read cut by a core reset %0d cycles in answered %0d with %h, expected ERROR or %h", offset, status, value, before_ops));
+      end
+    end
+    if (kind == 2) expected_base = config_base;
+    wait_ready("a core reset");
+    wait_gate_idle();
+    expect_register(REG_READS, 32'h0, '1, "READS after a core reset");
+
+    if (kind == 0) check_row0(row_now, target, $sformatf("core reset %0d cycles into a gate-row write", offset));
+    if (kind == 1) begin
+      bump_reserved_ops();
+      expect_register(REG_RESERVED_OPS, 32'h1, '1, $sformatf("RESERVED_OPS after a core reset %0d cycles into its read", offset));
+    end
+    if (kind == 2) begin
+      push_request(OP_READ, 4, offset % 64, 2 + reset_iterations % 14, 0, 0);
+      wait_reads_done();
+    end
+    reset_iterations++;
+  endtask
+
+  task automatic test_reset_core();
+    int tag;
+    int status;
+    logic [31:0] value;
+    int waits;
+    int gate_cycles;
+    int read_cycles;
+    longint start;
+    longint first_low;
+    int earlier;
+
+    watchdog_us = 250.0;
+    start_run(RESET_MIN_NS);
+    configure(40'h00_0000_0000, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(0, 0);
+    row_now = plain_row(0);
+
+    // time the crossings undisturbed, in core cycles
+    start = cycle;
+    start_transfer(0, plain_row(1), '0, tag);
+    wait_gate_idle();
+    gate_cycles = int'(cycle - start);
+    check_row0(row_now, plain_row(1), "undisturbed gate-row write");
+    start = cycle;
+    ahb_access(0, REG_RESERVED_OPS, '0, status, value, waits);
+    read_cycles = int'(cycle - start);
+    note($sformatf("a gate-row write takes about %0d core cycles, a core-side read %0d", gate_cycles, read_cycles));
+
+    // reset in each cycle of each transfer
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("core reset in each cycle of a %s", transfer_name(kind)));
+      for (int offset = 0; offset <= (kind == 0 ? gate_cycles + 2 : kind == 1 ? read_cycles + 2 : 24); offset++) begin
+        core_reset_during(kind, offset);
+        if (abort_run) return;
+      end
+    end
+
+    // read right after a core reset, weight base not zero
+    note("READ in the first cycles after a core reset, weight base not zero");
+    write_base(40'h3C_8000_0400);
+    wait_cycles(60);
+    @(negedge core_clk);
+    assert_core_reset();
+    repeat (19) @(negedge core_clk);
+    release_core_reset();
+    expected_base = config_base;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    begin
+      request_t request;
+      request.op = OP_READ;
+      request.layer = 0;
+      request.expert = 7;
+      request.tile = 7;
+      request.raw = {14'b0, 6'd7, 4'd7};
+      request.deliberate = 1;
+      request.race = 0;
+      request.not_before = 0;
+      request_queue.push_back(request);
+    end
+    push_sketch(0, select_sketch(12, 22, 32, 42), 0);
+    push_request(OP_READ, 0, 9, 9, 0, 0);
+    first_low = -1;
+    while (first_low < 0) begin
+      @(negedge core_clk);
+      if (!req_stall) first_low = cycle;
+    end
+    wait_reads_done();
+    if (ignored_requests != 1) fail("the request sent while req_stall was high was not seen");
+    if (last_read_cycle != first_low) fail($sformatf("the READ went out %0d cycles after req_stall fell", last_read_cycle - first_low));
+    if (fetch_count(0, 9, 9) != 1) fail("the first READ after a core reset did not fetch from the weight base");
+    wait_quiet(40);
+    if (fetch_count(0, 7, 7) != 0) fail("the request sent while req_stall was high was served");
+    expect_register(REG_READS, 32'h1, '1, "READS after an ignored request");
+
+    // read in the first fabric cycle after a core reset
+    @(negedge fabric_clk);
+    assert_core_reset();
+    repeat (8) @(negedge fabric_clk);
+    release_core_reset();
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    tag = ahb_post(0, REG_TOKENS, '0);
+    ahb_collect(tag, status, value, waits);
+    if (status != AHB_OKAY || value != 0) fail($sformatf("the first core-side read after a core reset answered %0d with %h", status, value));
+    wait_ready("a core reset");
+
+    // write GATE_ROW during a core reset
+    note("GATE_ROW written during a core reset");
+    begin
+      row_t previous;
+      row_t target;
+      previous = row_now;
+      target = row_now == plain_row(0) ? plain_row(1) : plain_row(0);
+      for (int word = 0; word < 8; word++) begin
+        if (gate_data_shadow[word] !== target[32 * word +: 32]) begin
+          ahb_write(REG_GATE_DATA + 12'(4 * word), target[32 * word +: 32]);
+          gate_data_shadow[word] = target[32 * word +: 32];
+        end
+      end
+      @(negedge fabric_clk);
+      assert_core_reset();
+      repeat (5) @(posedge fabric_clk);
+      ahb_write(REG_GATE_ROW, 32'h0);
+      expect_register(REG_GATE_STATUS, 32'h0, 32'h1, "GATE_STATUS after a GATE_ROW write during a core reset");
+      repeat (2) @(negedge fabric_clk);
+      release_core_reset();
+      wait_ready("a core reset");
+      check_row0(previous, target, "GATE_ROW written during a core reset");
+      if (row_now != previous) fail("a GATE_ROW write during a core reset changed the gate row");
+    end
+
+    // reset in mid-burst with the subordinate
+    note("core reset in mid-burst");
+    axi_latency_min = 4;
+    axi_latency_max = 4;
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) push_sketch(0, select_sketch(44, 54, 13, 23), 0);
+      push_request(OP_READ, 0, 5, 3 + round, 0, 0);
+      wait_until_stalled();
+      while (bursts.size() == 0 || bursts[0].beats < 6 + 10 * round) begin
+        @(posedge core_clk);
+        if (abort_run) return;
+      end
+      @(negedge core_clk);
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      wait_ready("a core reset in mid-burst");
+      expect_read(0, 5, 3 + round, 0, "READ after a core reset in mid-burst");
+      expect_read(0, 5, 3 + round, 1, "READ after the refetch");
+      if (abort_run) return;
+    end
+
+    check_counters("core resets", -1);
+    print_figures();
+    print_prefetch_figure();
+  endtask
+
+  // both resets together
+
+  task automatic test_reset_both();
+    longint accepted;
+    logic [31:0] value;
+    int tag;
+    int status;
+    int waits;
+
+    watchdog_us = 120.0;
+    start_run(RESET_MIN_NS);
+    configure(40'h00_0000_0000, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(0, 0);
+
+    for (int round = 0; round < 6; round++) begin
+      note($sformatf("both resets together, round %0d", round));
+      if (round % 2 == 1) begin
+        // start traffic
+        push_sketch(0, select_sketch(2 * round, 2 * round + 16, 2 * round + 32, 2 * round + 48), 0);
+        push_request(OP_READ, 0, round, 1, 0, 0);
+        wait_cycles(20 + 7 * round);
+      end
+      reset_pair(RESET_MIN_NS, 1);
+
+      // check reset values
+      expect_register(REG_CTRL, 32'h0, '1, "CTRL after both resets");
+      expect_register(REG_GATE_STATUS, 32'h0, '1, "GATE_STATUS after both resets");
+      expect_register(REG_TOKENS, 32'h0, '1, "TOKENS after both resets");
+      expect_register(REG_STATUS, 32'h0, '1, "STATUS after both resets");
+      expect_register(REG_PREDICTION, 32'h0, '1, "PREDICTION after both resets");
+      if (!req_stall || sk_ready) fail("req_stall low or sk_ready high before the configuration after both resets");
+
+      // configure, then miss, hit and predict from kept gate rows
+      configure(40'(round) << 30, 0, CTRL_ENABLE | CTRL_PREDICT);
+      expect_read(0, 60, round, 0, "first READ after both resets");
+      expect_read(0, 60, round, 1, "second READ after both resets");
+      send_sketch(0, select_sketch(1, 11, 21, 31), accepted);
+      check_prediction("prediction from gate rows kept across both resets");
+      check_counters($sformatf("both resets, round %0d", round), 0);
+      if (abort_run) return;
+    end
+    print_figures();
+    print_prefetch_figure();
+  endtask
+
+  // model-checker counterexamples
+
+  int fresh_pool [2][$];
+
+  function automatic void fill_fresh_pool();
+    for (int layer = 0; layer < 2; layer++) begin
+      fresh_pool[layer].delete();
+      for (int expert = 3; expert < 64; expert += 2) begin
+        if (expert != 11 && expert != 21 && expert != 31 && expert != 41) fresh_pool[layer].push_back(expert);
+      end
+    end
+  endfunction
+
+  function automatic int fresh_expert(int layer);
+    return fresh_pool[layer].pop_front();
+  endfunction
+
+  // Place a READ of tile 0 of a fresh expert at an offset from the cycle the sketch that predicts it was
+  // accepted; exactly one address and the right data must follow, whichever allocation wins.
+  task automatic allocation_race(string name, int first_offset, int last_offset);
+    longint accepted;
+    int fresh;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      fresh = fresh_expert(0);
+      wait_quiet(20);
+      send_sketch(0, select_sketch(fresh, 10, 20, 30), accepted);
+      push_request(OP_READ, 0, fresh, 0, accepted + offset, 1);
+      wait_reads_done();
+      if (last_request_cycle != accepted + offset) fail($sformatf("%s: the READ went out %0d cycles after the sketch, planned %0d", name, last_request_cycle - accepted, offset));
+      wait_quiet(20);
+      if (fetch_count(0, fresh, 0) != 1) fail($sformatf("%s: L0/E%0d/T0 fetched %0d times", name, fresh, fetch_count(0, fresh, 0)));
+      expect_read(0, fresh, 0, 1, name);
+      if (abort_run) return;
+    end
+  endtask
+
+  task automatic test_model_cases();
+    longint accepted;
+    int first_latency;
+    int fresh;
+    int earlier;
+    int guard;
+    int experts [4];
+
+    watchdog_us = 150.0;
+    start_run(RESET_MIN_NS);
+    axi_latency_min = 0;
+    axi_latency_max = 0;
+    configure(40'h00_2000_0000, 0, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(0, 0);
+    load_layer(1, 0);
+    fill_fresh_pool();
+
+    // fill_beat_and_read_same_slice: the first fills of an empty directory all go to slice 0
+    note("fill_beat_and_read_same_slice");
+    expect_read(0, 1, 1, 0, "fill_beat_and_read_same_slice");
+    push_sketch(0, select_sketch(10, 20, 30, 40), 0);
+    for (int index = 0; index < 8; index++) push_request(OP_READ, 0, 1, 1, 0, 0);
+    wait_reads_done();
+    wait_quiet(20);
+    first_latency = tokens.size() > 0 && tokens[tokens.size() - 1].first_address >= 0 ? newest_prefetch_latency() : PREFETCH_BOUND;
+    foreach (experts[index]) experts[index] = 10 * (index + 1);
+    foreach (experts[index]) expect_read(0, experts[index], 0, 1, "fill_beat_and_read_same_slice");
+
+    // the tile's prefetch allocated one and two cycles after the READ's lookup
+    axi_latency_min = 12;
+    axi_latency_max = 12;
+    note("read_of_tile_allocated_one_cycle_after_lookup");
+    allocation_race("read_of_tile_allocated_one_cycle_after_lookup", first_latency - 5, first_latency - 3);
+    note("read_of_tile_allocated_two_cycles_after_lookup");
+    allocation_race("read_of_tile_allocated_two_cycles_after_lookup", first_latency - 6, first_latency - 4);
+
+    // a demand allocation in the cycle the prediction of its tile lands
+    note("prediction_lands_in_allocation_cycle");
+    allocation_race("prediction_lands_in_allocation_cycle", first_latency - 10, first_latency - 6);
+
+    // an orphan beat with the ID of a prefetch address that waits for arready
+    note("orphan_beat_before_address_accepted");
+    wait_quiet(20);
+    axi_arready_percent = 0;
+    fresh = fresh_expert(1);
+    push_sketch(1, select_sketch(fresh, 10, 20, 30), 0);
+    guard = 0;
+    while (!axi_arvalid && guard < 200) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    earlier = orphan_beats;
+    axi_orphan_id = axi_arid;
+    axi_orphans = 1;
+    guard = 0;
+    while (orphan_beats == earlier && guard < 200) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (orphan_beats == earlier) fail("orphan_beat_before_address_accepted: the orphan beat was not taken");
+    wait_cycles(4);
+    axi_arready_percent = 100;
+    wait_quiet(20);
+    expect_read(1, fresh, 0, 1, "orphan_beat_before_address_accepted");
+
+    // an orphan beat on prefetch ID 1 around the cycle that allocates ID 1
+    note("orphan_beat_on_id_being_allocated");
+    for (int offset = -3; offset <= 1; offset++) begin
+      wait_quiet(20);
+      fresh = fresh_expert(1);
+      send_sketch(1, select_sketch(fresh, 10, 20, 30), accepted);
+      while (cycle < accepted + first_latency + offset) @(posedge core_clk);
+      axi_orphan_id = 4'd1;
+      axi_orphans = 1;
+      wait_quiet(20);
+      axi_orphans = 0;
+      expect_read(1, fresh, 0, 1, "orphan_beat_on_id_being_allocated");
+      if (abort_run) return;
+    end
+
+    // a READ waits on a prefetch that fails while the next prediction allocates
+    note("error_fill_slot_not_reused_before_zero_read, error_fill_releases_in_use_once");
+    for (int offset = 0; offset < 3; offset++) begin
+      wait_quiet(20);
+      fresh = fresh_expert(0);
+      axi_latency_min = 30;
+      axi_latency_max = 30;
+      axi_error_key = tile_key(0, fresh, 0);
+      axi_error_beat = 31;
+      axi_error_response = 2'b10;
+      send_sketch(0, select_sketch(fresh, 10, 20, 30), accepted);
+      wait_prefetch_address(0, fresh);
+      push_request(OP_READ, 0, fresh, 0, 0, 0);
+      experts[0] = fresh_expert(1);
+      experts[1] = fresh_expert(1);
+      push_sketch(1, select_sketch(experts[0], experts[1], 10, 20), cycle + 36 - first_latency + 4 * offset);
+      wait_reads_done();
+      if (last_read_hit) fail("error_fill_slot_not_reused_before_zero_read: the READ of a failing fill hit");
+      wait_quiet(20);
+      axi_latency_min = 12;
+      axi_latency_max = 12;
+      expect_read(1, experts[0], 0, 1, "error_fill_releases_in_use_once");
+      expect_read(1, experts[1], 0, 1, "error_fill_releases_in_use_once");
+      expect_read(0, fresh, 0, 0, "error_fill_releases_in_use_once");
+      expect_read(0, fresh, 0, 1, "error_fill_releases_in_use_once");
+      if (abort_run) return;
+    end
+    check_status(1, "model-checker cases");
+
+    check_counters("model-checker cases", 0);
+    print_figures();
+    print_prefetch_figure();
+  endtask
+
+  // dispatch
+
+  task automatic run_test();
+    note($sformatf("test %s", test_name));
+    case (test_name)
+      "workload": test_workload();
+      "scoring": test_scoring();
+      "registers": test_ahb();
+      "hits": test_hits();
+      "directory": test_directory();
+      "all_miss": test_all_miss();
+      "axi": test_axi();
+      "reset_fabric": test_reset_fabric();
+      "reset_core": test_reset_core();
+      "reset_both": test_reset_both();
+      "model_cases": test_model_cases();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
+
+  // main
+
+  initial begin : main
+    gate = new;
+    directory = new;
+    directory_saved = new;
+    for (int word = 0; word < 8; word++) gate_data_shadow[word] = '0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_high_ns = real'($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
+    core_low_ns = core_period_ns - core_high_ns;
+    fabric_phase_ns = real'($urandom_range(0, 2499)) / 1000.0;
+    clocks_configured = 1;
+    note($sformatf("core clock %0.3f ns, fabric clock 2.5 ns at %0.3f ns phase, %0d lanes", core_period_ns, fabric_phase_ns, LANES));
+
+    run_test();
+    finish_run();
+  end
+
+  initial begin : abort_watch
+    wait (abort_run);
+    note("run aborted");
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (clocks_configured);
+    while ($realtime < watchdog_us * 1000.0) #1000;
+    fail($sformatf("watchdog: the run exceeded %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+endmodule
