@@ -206,8 +206,9 @@ in reset ``axi_arvalid`` and ``axi_rready`` are low.
 one demand fetch and at most four prefetches are outstanding, each under its own
 ID, so the subordinate may return bursts in any order and may interleave their
 beats. The beats of a burst are written to the slot in order. A burst is
-outstanding from the cycle its address is accepted (``axi_arvalid`` and
-``axi_arready`` both high) until its last beat. A beat whose ID has no burst
+outstanding from the cycle after its address is accepted (``axi_arvalid`` and
+``axi_arready`` both high) until the cycle of its last beat, since AXI allows no
+read data before the address handshake. A beat whose ID has no burst
 outstanding is accepted, discarded, sets ``STATUS.ORPHAN_BEAT`` and counts in
 ``ORPHAN_BEATS``.
 

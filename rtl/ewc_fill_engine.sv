@@ -233,11 +233,16 @@ module ewc_fill_engine (
       if (address_taken) begin
         issued[axi_arid[2:0]] <= 1'b1;
       end
+
+      // end the burst at its last R handshake, while that beat may still wait in the slice
+      if (accept && axi_rlast && !accept_orphan) begin
+        issued[axi_rid[2:0]] <= 1'b0;
+      end
+
       if (head_write) begin
         failed[head_id] <= complete_error;
         if (entry_last[read_pointer]) begin
           busy[head_id] <= 1'b0;
-          issued[head_id] <= 1'b0;
         end
       end
       if (fire) begin

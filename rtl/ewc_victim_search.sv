@@ -106,6 +106,7 @@ module ewc_victim_search
   // check the held result again: state, in use, predicted and the hits in flight
   logic held_state_ok;
   logic result_usable;
+  logic result_better;
   logic keep;
 
   always_comb begin
@@ -119,15 +120,19 @@ module ewc_victim_search
     result_usable = result_valid_q && !(held_valid && result_q.slot == held_slot) &&
                     !(recent_valid && result_q.slot == recent_slot);
     keep = held_ok && !consume;
+
+    // An equal key from a lower slot also replaces the held result. The search leaves the
+    // held slot out, so a strict key compare would pin a higher slot of equal count for good.
+    result_better = result_usable && {result_q.key, result_q.slot} < {held_key, held_slot};
   end
 
-  // held result: kept until used or changed, replaced by a lower key
+  // held result: kept until used or changed, replaced by a lower key or slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_slot <= '0;
       held_key <= '0;
-    end else if (keep && !(result_usable && result_q.key < held_key)) begin
+    end else if (keep && !result_better) begin
       if (decay) begin
         held_key.count <= {1'b0, held_key.count[7:1]};
       end
