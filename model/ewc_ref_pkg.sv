@@ -249,35 +249,59 @@ package ewc_ref_pkg;
       return total;
     endfunction
 
-    // Invalid slots first, then the lowest count that is neither predicted nor in use.
-    function int victim(bit demand);
+    // Invalid slots first, then the lowest count that is neither predicted nor in use, among slots not skipped.
+    function int victim_among(bit demand, bit skip [SLOTS]);
       int best;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (state[slot] == SLOT_INVALID) return slot;
+        if (!skip[slot] && state[slot] == SLOT_INVALID) return slot;
       end
       best = -1;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (state[slot] == SLOT_VALID && readers[slot] == 0 && !predicted(slot)) begin
+        if (!skip[slot] && state[slot] == SLOT_VALID && readers[slot] == 0 && !predicted(slot)) begin
           if (best < 0 || count[slot] < count[best]) best = slot;
         end
       end
       if (best >= 0 || !demand) return best;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (state[slot] == SLOT_VALID && readers[slot] == 0) begin
+        if (!skip[slot] && state[slot] == SLOT_VALID && readers[slot] == 0) begin
           if (best < 0 || count[slot] < count[best]) best = slot;
         end
       end
       return best;
     endfunction
 
-    function int allocate(int tile, bit demand);
-      int slot;
-      slot = victim(demand);
-      if (slot < 0) return -1;
+    function int victim(bit demand);
+      bit skip [SLOTS];
+      for (int slot = 0; slot < SLOTS; slot++) skip[slot] = 0;
+      return victim_among(demand, skip);
+    endfunction
+
+    // The search ranks states up to four cycles old. A slot that changed in that window may be taken
+    // instead of the best settled slot, unless it is in use or, for a prefetch, predicted.
+    function void legal_victims(bit demand, bit changed [SLOTS], ref int candidates [$]);
+      int settled;
+      candidates.delete();
+      settled = victim_among(demand, changed);
+      if (settled >= 0) candidates.push_back(settled);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (changed[slot] && slot != settled && state[slot] != SLOT_FILLING && readers[slot] == 0 && (demand || !predicted(slot))) begin
+          candidates.push_back(slot);
+        end
+      end
+    endfunction
+
+    function void place(int slot, int tile);
       state[slot] = SLOT_FILLING;
       key[slot] = tile;
       count[slot] = 0;
       readers[slot] = 0;
+    endfunction
+
+    function int allocate(int tile, bit demand);
+      int slot;
+      slot = victim(demand);
+      if (slot < 0) return -1;
+      place(slot, tile);
       return slot;
     endfunction
 

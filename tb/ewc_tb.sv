@@ -2169,6 +2169,68 @@ module ewc_tb;
     return slot < 0 ? -1 : directory.key[slot];
   endfunction
 
+  function automatic string slot_list(int slots [$]);
+    string text;
+    text = "";
+    foreach (slots[index]) text = {text, index == 0 ? "" : ",", $sformatf("%0d", slots[index])};
+    return text;
+  endfunction
+
+  // Learn which legal victim an allocation took by reading the candidates' tiles until one misses,
+  // then bring the model up to date. The model is off while this runs and is replayed in order.
+  task automatic settle_allocation(int key, int candidates [$], bit served, string what);
+    int chosen;
+    int probed [$];
+    int missed;
+    int slot;
+    bit hit;
+    chosen = -1;
+    missed = -1;
+    if (candidates.size() == 0) begin
+      fail($sformatf("the reference model finds no legal victim for the %s", what));
+      return;
+    end
+    foreach (candidates[index]) begin
+      if (chosen < 0 && directory.state[candidates[index]] == SLOT_VALID) begin
+        read_tile(key_layer(directory.key[candidates[index]]), key_expert(directory.key[candidates[index]]),
+                  key_tile(directory.key[candidates[index]]), hit);
+        if (hit) probed.push_back(candidates[index]);
+        else begin
+          chosen = candidates[index];
+          missed = directory.key[chosen];
+        end
+      end
+    end
+    if (chosen < 0) begin
+      foreach (candidates[index]) begin
+        if (chosen < 0 && directory.state[candidates[index]] == SLOT_INVALID) chosen = candidates[index];
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("the %s took none of the legal slots %s, whose tiles all still hit", what, slot_list(candidates)));
+      chosen = candidates[0];
+    end
+    note($sformatf("the %s took slot %0d of legal slots %s", what, chosen, slot_list(candidates)));
+
+    // replay the fill, then the probes that hit, then the probe that missed
+    directory.place(chosen, key);
+    directory.fill_done(key, 0);
+    if (served) begin
+      directory.read_begin(chosen);
+      directory.read_end(chosen);
+    end
+    foreach (probed[index]) begin
+      directory.read_begin(probed[index]);
+      directory.read_end(probed[index]);
+    end
+    if (missed >= 0) begin
+      slot = directory.allocate(missed, 1);
+      directory.fill_done(missed, 0);
+      directory.read_begin(slot);
+      directory.read_end(slot);
+    end
+  endtask
+
   task automatic test_directory();
     longint accepted;
     int experts [4];
@@ -2181,6 +2243,9 @@ module ewc_tb;
     int earlier;
     int first_latency;
     bit hit;
+    bit found;
+    bit changed [SLOTS];
+    int candidates [$];
 
     watchdog_us = 150.0;
     start_run(RESET_MIN_NS);
@@ -2273,25 +2338,32 @@ module ewc_tb;
         int unused [4];
         void'(directory.predict(1, pack_experts(fresh, 5, 15, 25), unused));
       end
+
+      // The prediction moves predicted flags and the READ moves a count close to the allocation, so
+      // those slots are taken as changed inside the search window.
+      for (int index = 0; index < SLOTS; index++) changed[index] = directory.predicted(index) != directory_saved.predicted(index);
+      changed[victim_slot] = 1;
+
       if (hit) begin
         directory.read_begin(victim_slot);
-        slot = directory.allocate(prefetch_key, 0);
-        if (slot == victim_slot) fail("the model gave the victim slot of a READ that hit");
-        directory.fill_done(prefetch_key, 0);
+        directory.legal_victims(0, changed, candidates);
         directory.read_end(victim_slot);
+        settle_allocation(prefetch_key, candidates, 0, $sformatf("prefetch of %s", key_name(prefetch_key)));
       end else begin
-        slot = directory.allocate(prefetch_key, 0);
-        if (slot != victim_slot) fail("the victim READ stalled although its slot was not the victim");
+        directory.legal_victims(0, changed, candidates);
+        found = 0;
+        foreach (candidates[index]) found |= candidates[index] == victim_slot;
+        if (!found) fail($sformatf("the prefetch of %s took slot %0d (%s, count %0d), legal slots %s", key_name(prefetch_key), victim_slot,
+                                   key_name(victim_key), directory.count[victim_slot], slot_list(candidates)));
+        directory.place(victim_slot, prefetch_key);
+        directory.legal_victims(1, changed, candidates);
         directory.fill_done(prefetch_key, 0);
-        slot = directory.allocate(victim_key, 1);
-        directory.fill_done(victim_key, 0);
-        directory.read_begin(slot);
-        directory.read_end(slot);
+        settle_allocation(victim_key, candidates, 1, $sformatf("demand fetch of %s", key_name(victim_key)));
       end
       note($sformatf("READ placed %0d cycles after the sketch gave %s", first_latency - 3 + offset, outcome_name(hit)));
       directory_checks = 1;
       expect_read(1, fresh, 0, 1, "prefetched tile after the race");
-      expect_read(key_layer(victim_key), key_expert(victim_key), key_tile(victim_key), 1, "victim tile after the race");
+      expect_read(key_layer(victim_key), key_expert(victim_key), key_tile(victim_key), directory.find(victim_key) >= 0, "victim tile after the race");
       fresh += 2;
       while (fresh / 2 == 2 || fresh / 2 == 7 || fresh / 2 == 12) fresh += 2;
       if (abort_run) return;
