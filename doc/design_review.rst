@@ -31,7 +31,7 @@ Plan review
      - Requests are spaced at least one tile time apart, and none is sent while
        ``req_stall`` is high. The spacing was later raised to 32 cycles
        (second review, case 4).
-     - ``directed_requests``, ``workload``: the cluster model asserts the rule
+     - ``hits``, ``workload``: the cluster model asserts the rule
        and every hit's latency is checked
    * - 2
      - A READ misses on tile T, and a second lookup of T (another READ or a
@@ -42,7 +42,7 @@ Plan review
      - A slot is allocated, with its tag written as filling, in the cycle
        before its address is issued, so every later lookup hits the filling
        entry.
-     - protocol model (no two entries with one tag), ``directed_requests``
+     - protocol model (no two entries with one tag), ``hits``
        (repeated READs of one missing tile) and a one-hot assertion on every
        hit vector
    * - 3
@@ -53,7 +53,7 @@ Plan review
      - In the allocation cycle the victim's state, in-use count and predicted
        flag are read again with the hit vectors in flight, and a changed victim
        is rejected.
-     - protocol model of the directory pipeline and ``replacement`` (the
+     - protocol model of the directory pipeline and ``directory`` (the
        lowest-count slot is hit just before a miss allocates)
    * - 4
      - The cluster reads all 16 tiles of each of the four predicted experts. If
@@ -62,7 +62,7 @@ Plan review
      - serious
      - Only a slot holding tile 0 of an expert in the latest prediction for its
        layer is predicted, so at most 32 are.
-     - ``replacement`` (every slot filled with tiles of predicted experts, then
+     - ``directory`` (every slot filled with tiles of predicted experts, then
        the next token's prefetches must issue)
    * - 5
      - At 16 lanes a token every 16 cycles can ask for four tiles, which is 128
@@ -72,7 +72,7 @@ Plan review
      - Demand fetches use their own ID and are presented ahead of every queued
        prefetch, and the prefetches outstanding are limited. The limit of two
        was later replaced by four with a queue (second review, case 3).
-     - ``prefetch`` (all predictions miss, in-order AXI model, worst demand
+     - ``all_miss`` (all predictions miss, in-order AXI model, worst demand
        stall printed, drop and replacement counters checked)
    * - 6
      - Both ends of a toggle handshake stand at 1. The fabric resets alone, its
@@ -84,7 +84,7 @@ Plan review
        handshake are held clear while either domain is in reset. A core-side
        register access during a core reset gets ERROR, and the configuration is
        sent again after a core reset.
-     - ``resets`` (each reset alone in each cycle of a crossing transfer and in
+     - ``reset_core``, ``reset_fabric`` and ``reset_both`` (each reset alone in each cycle of a crossing transfer and in
        mid-traffic, an access in the first cycle after each reset, both resets
        together, at 20 ns, from a random start)
    * - 7
@@ -95,8 +95,8 @@ Plan review
      - The AXI subordinate's port is reset with ``core_rst_n``, as the
        interface states. A beat whose ID has no burst outstanding is accepted,
        discarded and counted.
-     - ``resets`` (core reset in mid-burst, with the AXI model reset alongside) and
-       ``axi_errors`` (beats with no burst outstanding)
+     - ``reset_core`` (core reset in mid-burst, with the AXI model reset alongside) and
+       ``axi`` (beats with no burst outstanding)
    * - 8
      - 144 mW of SRAM power over about 0.115 mm2 is 1.25 W/mm2 before logic. A
        grid of this kit fed at one point a bump, bumps 50 um apart, dropped 2.7%
@@ -136,7 +136,7 @@ Second review
      - ``req_stall`` stays high and ``sk_ready`` low until the whole
        configuration has been copied into the core (interface, "Configuration
        copy" and "Resets").
-     - ``resets`` (a READ in the first cycle after a core reset)
+     - ``reset_core`` (a READ in the first cycles after a core reset)
    * - 2
      - A prediction looks up tile 0 of an expert and misses. A demand miss on
        the same tile then allocates a slot before the prefetch does, and the
@@ -145,7 +145,7 @@ Second review
      - Allocation looks the tile up again in its own cycle, allocations in
        flight included. The prefetch is then cancelled, or a demand fetch waits
        for the slot that already holds the tile.
-     - protocol model (no two entries with one tag) and ``prefetch`` (a READ of a
+     - protocol model (no two entries with one tag) and ``hits`` (a READ of a
        predicted tile between the prediction's lookup and its allocation)
    * - 3
      - With at most two prefetch bursts in flight and a rule to drop a prefetch
@@ -156,7 +156,7 @@ Second review
        until they issue or a newer prediction of their layer replaces them,
        which is counted. The 32-cycle bound holds while fewer than four are
        outstanding.
-     - ``prefetch`` (sustained all-miss predictions, ``PREFETCH_REPLACED``
+     - ``all_miss`` (sustained all-miss predictions, ``PREFETCH_REPLACED``
        checked) and ``workload`` (``prefetch_cycles``)
    * - 4
      - Requests 31 cycles apart were allowed. The previous tile then still
@@ -166,7 +166,7 @@ Second review
      - serious
      - The minimum spacing is 32 cycles, so every hit's first beat leaves 8
        cycles after its request.
-     - ``directed_requests`` (hits at the minimum spacing, every latency
+     - ``hits`` (hits at the minimum spacing, every latency
        checked)
    * - 5
      - A hit sent just after a miss's ``req_stall`` fell had to wait behind the
@@ -176,7 +176,7 @@ Second review
      - After a stalled READ the next request is sent no earlier than 32 cycles
        after ``req_stall`` fell, and the missed tile's beats start 5 cycles
        after the fall.
-     - ``directed_requests`` (a hit at the earliest cycle after a stall)
+     - ``hits`` (a hit at the earliest cycle after a stall)
    * - 6
      - The outcome of an AXI read error was not defined, so neither the slot's
        state nor the waiting READ's data could be checked.
@@ -184,4 +184,4 @@ Second review
      - The burst is taken whole, the slot becomes invalid, ``STATUS.AXI_ERROR``
        is set and ``AXI_ERRORS`` counts once. A waiting READ gets 32 beats of
        zero data.
-     - ``axi_errors``
+     - ``axi``
