@@ -65,7 +65,8 @@
       "+test=reset_fabric",
       "+test=reset_core",
       "+test=reset_both",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=replacement"
     ]
   },
   "spec": "doc/spec.rst",

@@ -713,3 +713,7 @@ Measured
 --------
 
 The figures measured at each stage of the flow appear in the runs record.
+The slice came to 10,330 cells at its first synthesis at 16 lanes and to 15,194
+at 32 lanes (16,361 after placement), so ``LANES`` is 32. A token then takes 8
+cycles and the prefetch bound is 24 cycles after the sketch is accepted. The
+prediction is ready at edge 19 and the first prefetch address leaves at edge 23.

@@ -69,7 +69,7 @@ foreach name $slices {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 # Keep global placement out of the channels with soft blockages, so that the merge and the request
-# logic settle in the south band. Repair buffers may still stand in the channels.
+# logic settle in the south band. Repair buffers may still stand there.
 set channel_boxes [list [list 0 [expr {$lower_y + $slice_height}] $die_width $upper_y]]
 for {set column 0} {$column < 3} {incr column} {
     set west [expr {$column * $column_pitch + $slice_width}]
@@ -143,10 +143,17 @@ place_edge_pins [ordered_ports {core_clk}] south $pin_layer_vertical [expr {$cen
 place_edge_pins [ordered_ports {req_stall rd_valid rd_last rd_data[*]}] \
     south $pin_layer_vertical [expr {$centre + $margin}] [expr {$die_width - $margin}]
 
-# north edge: AXI4 read address, then read data
-place_edge_pins [ordered_ports {axi_arvalid axi_arready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*]
-    axi_rvalid axi_rready axi_rid[*] axi_rresp[*] axi_rlast axi_rdata[*]}] \
-    north $pin_layer_vertical $margin [expr {$die_width - $margin}]
+# North edge: the read address at the centre, above the south band's issue registers, with the read
+# data on both sides, each half nearest the columns that its fill buffers feed.
+set address_pins [ordered_ports {axi_arvalid axi_arready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*]}]
+set data_pins [ordered_ports {axi_rvalid axi_rready axi_rid[*] axi_rresp[*] axi_rlast axi_rdata[*]}]
+set address_span [expr {[llength $address_pins] * $address_pitch / 2}]
+set half [expr {[llength $data_pins] / 2}]
+place_edge_pins [lrange $data_pins 0 [expr {$half - 1}]] \
+    north $pin_layer_vertical $margin [expr {$centre - $address_span - $margin}]
+place_edge_pins $address_pins north $pin_layer_vertical [expr {$centre - $address_span}] [expr {$centre + $address_span}]
+place_edge_pins [lrange $data_pins $half end] \
+    north $pin_layer_vertical [expr {$centre + $address_span + $margin}] [expr {$die_width - $margin}]
 
 # west edge, south band: fabric clock and reset, AHB-Lite, scan of the lower row and of the top
 place_edge_pins [ordered_ports {fabric_clk fabric_rst_n ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_haddr[*]
@@ -164,14 +171,81 @@ place_edge_pins [ordered_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] sc
 
 # Buffer the ports now, because timing-driven placement adds buffers of its own behind a port
 # that fans out (the resets reach synchronizers in both domains), and the port then has no buffer.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+buffer_ports -inputs -buffer_cell $port_buffer
 
-# Give every net that reaches more than one slice column a buffer per column, placed in the band
-# beside the column's pins. Each column's pair of pins then hangs on one straight M7 drop over the
-# other row, instead of a second trunk along the middle channel, which has too few horizontal tracks
-# for the sketch and fill buses.
+# Set cells on free sites of the rows between two heights, each as near its wanted x as the row
+# allows, in the row where it moves least, and fix them. Only fixed cells (taps, end caps and
+# cells set before) block a site, because nothing else is placed yet.
+proc fix_in_rows {wanted low high} {
+    global block
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            lappend fixed [$inst getBBox]
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $low || [$box yMax] > $high} {
+            continue
+        }
+        set taken {}
+        foreach inst_box $fixed {
+            if {[$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin]} {
+                lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+            }
+        }
+        lappend rows [dict create row $row y [$box yMin] x_min [$box xMin] x_max [$box xMax] \
+            site [[$row getSite] getWidth] taken [lsort -integer -index 0 $taken] cursor [$box xMin]]
+    }
+    if {![llength $rows]} {
+        error "no rows between [ord::dbu_to_microns $low] and [ord::dbu_to_microns $high] um"
+    }
+    foreach item [lsort -integer -index 1 $wanted] {
+        lassign $item inst x
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+            set row [lindex $rows $index]
+            set site [dict get $row site]
+            set origin [dict get $row x_min]
+            set start [expr {max([dict get $row cursor], $origin + ($x - $width / 2 - $origin) / $site * $site)}]
+            foreach interval [dict get $row taken] {
+                lassign $interval from to
+                if {$start < $to && $start + $width > $from} {
+                    set start [expr {$origin + ($to - $origin + $site - 1) / $site * $site}]
+                }
+            }
+            if {$start + $width > [dict get $row x_max]} {
+                continue
+            }
+            set cost [expr {abs($start + $width / 2 - $x)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $index $start]
+            }
+        }
+        if {$best eq ""} {
+            error "no free site for [$inst getName] between [ord::dbu_to_microns $low] and [ord::dbu_to_microns $high] um"
+        }
+        lassign $best cost index start
+        set row [lindex $rows $index]
+        $inst setOrient [[dict get $row row] getOrient]
+        $inst setLocation $start [dict get $row y]
+        $inst setPlacementStatus FIRM
+        dict set row cursor [expr {$start + $width}]
+        lset rows $index $row
+    }
+}
+
+# Give every net that reaches more than one slice column a buffer per column, fixed in the band next
+# to the column's pins, so that each column's pair of pins hangs on one straight M7 run over the
+# other row. The sketch buses then run along the south band and the fill buses along the north band,
+# and neither needs the middle channel.
 set split_nets 0
 set column_buffers 0
+set south_wanted {}
+set north_wanted {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue
@@ -200,15 +274,64 @@ foreach net [$block getNets] {
             set slice_box [[$iterm getInst] getBBox]
             set south [expr {[$box yMin] - [$slice_box yMin] < [$slice_box yMax] - [$box yMax]}]
         }
-        set y [expr {$south ? $lower_y - 2 * $slice_halo : $upper_y + $slice_height + 2 * $slice_halo}]
         insert_buffer -buffer_cell $column_buffer -net [$net getName] -load_pins $pins \
-            -location [list [ord::dbu_to_microns $x] $y] \
             -buffer_name ${base}_column$column -net_name ${base}_column$column
+        foreach driver [[[lindex $iterms 0] getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                lappend [expr {$south ? "south_wanted" : "north_wanted"}] [list [$driver getInst] $x]
+            }
+        }
         incr column_buffers
     }
     incr split_nets
 }
 puts "column buffers: $column_buffers on $split_nets nets that reach several slice columns"
+
+set halo [ord::microns_to_dbu $slice_halo]
+fix_in_rows $south_wanted [expr {[ord::microns_to_dbu [expr {$lower_y - $column_strip}]] - $halo}] \
+    [expr {[ord::microns_to_dbu $lower_y] - $halo}]
+fix_in_rows $north_wanted [expr {[ord::microns_to_dbu [expr {$upper_y + $slice_height}]] + $halo}] \
+    [ord::microns_to_dbu [expr {$die_height - $core_inset}]]
+puts "column buffers: [llength $south_wanted] fixed in the south band, [llength $north_wanted] in the north band"
+
+# Keep repair off every net at a slice pin. Such a net crosses the other row in one M7 run, and a
+# repair buffer set on its straight line lands over a slice, so legalisation moves it into a channel
+# and the net then needs horizontal tracks over the slices, where there are none.
+set slice_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $slice_master && [$iterm getSigType] ne "CLOCK"} {
+            $net setDoNotTouch 1
+            incr slice_nets
+            break
+        }
+    }
+}
+puts "column buffers: repair kept off $slice_nets nets at slice pins"
+
+# Fix the fill engine's address-issue registers in the south band below the address pins. The
+# allocation that loads them is in the south band, and the crossing to the north edge is then
+# taken by the output registers' own paths, which have half a period for it.
+set anchors {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach pattern $south_anchors {
+        if {[string match $pattern [$inst getName]]} {
+            lappend anchors [list $inst [ord::microns_to_dbu $centre]]
+            break
+        }
+    }
+}
+if {![llength $anchors]} {
+    error "no register matches $south_anchors"
+}
+fix_in_rows $anchors [ord::microns_to_dbu [expr {$lower_y / 3}]] [ord::microns_to_dbu [expr {2 * $lower_y / 3}]]
+puts "floorplan: [llength $anchors] address-issue registers fixed in the south band"
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -73,6 +73,8 @@ set slice_grid_x 0.432
 set slice_grid_y 2.16
 set slice_halo 1.0
 set column_buffer BUFx4_ASAP7_75t_L
+set column_strip 6.0
+set south_anchors {*u_fill_engine.issue_entry* *u_fill_engine.issue_count* axi_araddr* axi_arid* axi_arvalid*}
 set core_inset 0.54
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -82,6 +84,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_depth 0.2
 set pin_edge_margin 2.0
+set address_pitch 0.384
 
 # power grid: M7 and M8 over everything, M9 on top
 set grid_m7 {width 0.544 pitch 10.8 offset 2.0}
