@@ -40,11 +40,14 @@ The models
    * - ``ewc_pipeline.m``
      - The tile control cycle by cycle: input registers, the compare and hit
        vector, the stage-2 encode with its allocation compare, the waiting READ,
-       the read stream, the directory (state, tag, use count, predicted flag,
-       in-use count), the prefetch queue, the candidate register, the victim
-       result and held result, the allocation record, the burst table, the
-       issue queue and address register, the two-entry R register slice with
-       its registered ready, and the slot rows as the SRAM holds them.
+       the registered release state, the read stream, the directory (state,
+       tag, use count, predicted flag, in-use count), the prefetch queue, the
+       candidate register, the victim result, held result and spare, the
+       allocation record, the burst table, the issue register, the fill
+       engine's issue queue and address register with the allocator's count of
+       allocations sent, the two-entry R register slice with its registered
+       ready, the fill register, the registered completion, and the slot rows
+       as the SRAM holds them.
      - 2 slots sharing one slice port, 3 tiles, demand ID and 1 prefetch ID,
        2-beat tiles, use counts 0 to 1, a request at most every 3 cycles, a
        prediction at most every other cycle
@@ -110,13 +113,20 @@ Results
    * - ``ewc_messages``
      - 2,698,184
      - 22,360,852
-     - 71 s
+     - 125 s
      - no error
    * - ``ewc_pipeline``
-     - 888,006
-     - 13,814,229
-     - 155 s
-     - no error
+     - 2,338,097
+     - 33,277,157
+     - 730 s
+     - no error, past the 5-minute limit
+
+The pipeline model grew from 888,006 states with the issue register, the fill
+register, the registered completion and release, and the spare victim. Its search
+finishes in about 235 s, but the liveness proof that follows takes the run to
+730 s, so ``make model`` fails it on the 5-minute limit. The figure above comes
+from ``MODEL_SECONDS=1200 model/murphi/run.sh ewc_pipeline``. The model has not
+yet been cut down to fit the limit.
 
 The liveness check was seen to fail once on a bad input: a copy of the message
 model in which a waiting READ is released only by a valid tile reports both
@@ -138,7 +148,13 @@ state queue still growing. The cut-down model leaves out:
 * the three register stages of the victim search. The model's result is the
   lowest key of the cycle before. Every result is checked again in the cycle
   that uses it, so an older result can only be rejected or be one that the
-  check accepts as it stands.
+  check accepts as it stands,
+* the second register on each report from the fill engine to the allocator and
+  the directory (address taken, burst complete). The model has one register
+  where the RTL has two, and the extra cycle only delays a release that is
+  already conservative,
+* the copy of the held slot's tag. The model checks the stage-1 compare of the
+  held slot itself, which is what the copy stands for while the slot is valid.
 
 The message model has no use counts. Its victim is any slot that the replacement
 rule allows, so it covers every ranking.
@@ -183,9 +199,24 @@ them from the pipeline model, which then fails as the last column says.
      - a fill of the slot reaches its SRAM at least 6 cycles later
      - not removed on its own
    * - A fill beat waits when a read command goes to its slice in the same
-       cycle.
+       cycle. The fill register holds the beat, and the read command register
+       of that cycle gates its enable.
      - the slice has one port
      - a fill and a read meet on one port
+   * - The allocation that cancels queued prefetches of its tile does so one
+       cycle later, and the candidate is not live while it matches the
+       allocation of the cycle before.
+     - keeps the cancel compare off the allocation path
+     - not removed on its own
+   * - The spare victim is a valid slot, not in use, whose predicted flag the
+       last prediction cleared, and a READ in stage 1 blocks it.
+     - the search ranks the old flags for four cycles after a prediction
+     - not removed on its own
+   * - A tile becomes valid after its last beat has been written from the fill
+       register, and the waiting READ is released from state registered one
+       cycle earlier.
+     - no directory logic on the fill engine's side of the die
+     - not removed on its own
    * - Prefetches wait while a demand fetch waits, and a waiting prefetch
        keeps its candidate place.
      - demand ahead of prefetches, best-ranked expert first

@@ -95,6 +95,16 @@ search runs every cycle as a pipelined minimum over the 64 use counts, so its
 result is normally waiting when an allocation needs it. A result serves one
 allocation and is then invalid until it has been computed again.
 
+The search takes three register stages, each a four-way minimum whose six key
+compares run side by side, and a held result behind them. When a prediction moves
+the predicted flags, the results in the pipeline still rank the old flags for four
+cycles, and the held slot may just have become predicted. The search therefore
+keeps a spare for three cycles from the second cycle after a prediction: the
+lowest valid slot that the prediction released from its predicted flag. Its state
+changed inside the search window, so taking it keeps to the replacement rule, and
+it lets the prediction's first prefetch be allocated without waiting for the
+search to catch up.
+
 SRAMs, clock gates and synchronizers sit behind wrappers: ``ewc_sram_64x256``,
 ``ewc_sram_256x64``, ``ewc_clock_gate`` (the kit's ICG cell), ``ewc_sync`` and
 ``ewc_reset_sync``.
@@ -175,7 +185,9 @@ that every hit vector is one-hot. A hit raises the slot's in-use count at edge 3
 A READ of a filling tile is answered like a miss but fetches nothing. A miss
 allocates a slot and queues a demand fetch ahead of every queued prefetch. When
 the tile has been written, the read command and the falling ``req_stall`` are
-loaded at the same edge F, so the first beat leaves in cycle F + 5.
+loaded at the same edge F, so the first beat leaves in cycle F + 5. The waited
+slot's state is registered one cycle ahead of F, so the release reads no
+directory state through a slot-number select.
 
 The cluster must keep to the rule in *Toubkal-EWC interface*, section "Request
 rule". Requests one tile time apart keep at most one tile streaming, so each hit's
@@ -246,25 +258,45 @@ counts the scoring takes ``TOKEN_CYCLES`` and every later step moves by
        at tile 0 and the misses queued best-ranked first
    * - 29
      - allocation, the tile looked up again and the victim's tag written as
-       filling
+       filling, and the allocator's issue register (ID, slot and address)
+       loaded in the south band
    * - 30
-     - ``axi_arvalid`` and the address from a register
+     - ``axi_arvalid`` and the address from the fill engine's address register in
+       the north band, loaded straight from the issue register when no earlier
+       allocation waits
 
 The allocation cycle looks the tile up again, allocations made in earlier cycles
 included, and reads the victim's state, in-use count and predicted flag together
-with the hit vectors in flight. A victim that has changed is rejected and the
-allocation waits for a new result. A prefetch whose tile is by then filling or
+with the hit vectors in flight. The held slot is kept one-hot, so each of these
+checks is a reduction over the slots, and a READ still in its compare cycle is
+matched against a copy of the held slot's tag taken with the result. A victim that
+has changed is rejected and the allocation uses the spare or waits for a new
+result. A prefetch whose tile is by then filling or
 valid is cancelled, and a demand fetch in that case waits for the slot that holds
 the tile. Allocating the tag in the cycle before the AR is what keeps one tile out
 of two slots.
+
+The allocation and the fill engine sit at opposite edges of the die, about
+300 um apart, so every signal between them leaves a register on one side and
+enters a register on the other with no logic in between. The issue register is
+loaded in the allocation cycle, and the fill engine queues up to two allocations
+behind its address register. The allocator counts the allocations that the fill
+engine has not yet moved into its address register and tracks the busy IDs
+itself. Both are released by the fill engine's registered reports (address taken,
+burst written), which are registered once more on the south side before they
+reach the allocator and the directory. A tile is therefore marked valid three
+cycles after its last beat has gone to its slice.
 
 Up to four prefetches are outstanding, each under its own ID (1 to 4), and the
 demand fetch uses ID 0. The R channel carries one tile every 32 cycles, so under a
 stream of predictions that all miss, prefetches wait in the queue. A newer
 prediction for a layer removes that layer's queued prefetches and counts them. R
 beats pass a two-entry register slice with ``axi_rready`` from a register, then
-the fill registers that drive the slices' fill pins. A READ to the same slice in
-the same cycle goes first and the beat waits.
+the fill registers that drive the slices' fill pins. A fill register holds its
+beat while the read command register drives a read to the same slice, so the READ
+goes first and the beat waits. The slice's fill enable is the fill register gated
+by that read command register, so the decision needs no logic from the request
+pipeline in the south band.
 
 Slice scoring
 ~~~~~~~~~~~~~

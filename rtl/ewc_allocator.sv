@@ -1,9 +1,12 @@
 // Slot allocator
 
-module ewc_allocator (
+module ewc_allocator
+  import ewc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic [39:10] cfg_weight_base,
 
   // demand from the waiting READ
   input  logic        demand_waiting,
@@ -29,21 +32,32 @@ module ewc_allocator (
   input  logic        held_valid,
   input  logic        held_ok,
   input  logic [5:0]  held_slot,
+  input  logic [SLOTS-1:0] held_onehot,
   input  logic        held_excluded,
   input  logic        held_predicted,
+  input  logic        spare_ok,
+  input  logic [5:0]  spare_slot,
+  input  logic [SLOTS-1:0] spare_onehot,
+  output logic        held_used,
+  output logic        spare_used,
 
-  // fetch resources
-  input  logic        demand_id_free,
-  input  logic        prefetch_id_free,
-  input  logic [2:0]  prefetch_id,
-  input  logic        issue_room,
+  // fill engine: address register taken and bursts written, both registered on this side
+  input  logic        issue_taken,
+  input  logic        burst_done,
+  input  logic [2:0]  burst_done_id,
 
   output logic        fire,
   output logic        fire_demand,
   output logic [5:0]  fire_slot,
+  output logic [SLOTS-1:0] fire_onehot,
   output logic [12:0] fire_tag,
-  output logic [2:0]  fire_id,
   output logic        fire_predicted,
+
+  // issue register, read by the fill engine across the die
+  output logic        issue_valid,
+  output logic [2:0]  issue_id,
+  output logic [5:0]  issue_slot,
+  output logic [39:10] issue_address,
   output logic        drop,
   output logic [2:0]  drop_layer,
   output logic [1:0]  drop_rank,
@@ -58,6 +72,8 @@ module ewc_allocator (
   logic [2:0]  candidate_layer;
   logic [1:0]  candidate_rank;
   logic [12:0] candidate_tag;
+  logic [31:0] candidate_entry;
+  logic        candidate_predicted;
   logic [7:0][23:0] prediction;
 
   // prediction table, one clock gate a layer
@@ -92,16 +108,67 @@ module ewc_allocator (
     end
   end
 
-  // candidate still wanted
+  // Burst IDs, 0 for the demand fetch and 1 to 4 for prefetches. An ID is taken at allocation
+  // and freed once its burst has been written, as the fill engine reports it.
+  localparam int IDS = 5;
+
+  logic [IDS-1:0] busy;
+  logic [1:0]     issue_pending;
+  logic           demand_id_free;
+  logic           prefetch_id_free;
+  logic [2:0]     prefetch_id;
+  logic [2:0]     fire_id;
+  logic           issue_room;
+
+  always_comb begin
+    demand_id_free = !busy[0];
+    prefetch_id_free = 1'b0;
+    prefetch_id = 3'd1;
+    for (int i = IDS - 1; i >= 1; i--) begin
+      if (!busy[i]) begin
+        prefetch_id_free = 1'b1;
+        prefetch_id = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      if (burst_done) begin
+        busy[burst_done_id] <= 1'b0;
+      end
+      if (fire) begin
+        busy[fire_id] <= 1'b1;
+      end
+    end
+  end
+
+  // The fill engine holds two allocations ahead of its address register. Count them here,
+  // released by its registered report, so the room never waits on a path across the die.
+  assign issue_room = issue_pending != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pending <= '0;
+    end else begin
+      issue_pending <= issue_pending + 2'(fire) - 2'(issue_taken);
+    end
+  end
+
+  // candidate still wanted; the queue entry of last cycle's allocation is cancelled one cycle late
   logic live;
   logic resources;
+  logic held_fits;
   logic [23:0] layer_prediction;
 
   always_comb begin
     if (candidate_demand) begin
       live = candidate_valid && demand_waiting && !attach && demand_tag == candidate_tag;
     end else begin
-      live = candidate_valid && entry_valid[{candidate_layer, candidate_rank}];
+      live = candidate_valid && |(entry_valid & candidate_entry) &&
+             !(recent_valid && recent_tag == candidate_tag);
     end
 
     // prefetches wait while a demand fetch is waiting; nothing is allocated in the
@@ -109,20 +176,77 @@ module ewc_allocator (
     resources = !pred_valid && issue_room &&
                 (candidate_demand ? demand_id_free : (prefetch_id_free && !demand_waiting));
 
-    fire = live && resources && held_ok && (candidate_demand || !held_predicted);
-    drop = live && resources && !candidate_demand &&
+    // take the held result if it serves, else the spare
+    held_fits = held_ok && (candidate_demand || !held_predicted);
+    fire = live && resources && (held_fits || spare_ok);
+    drop = live && resources && !candidate_demand && !spare_ok &&
            ((held_valid && held_excluded) || (held_ok && held_predicted));
-
-    layer_prediction = prediction[candidate_tag[12:10]];
-    fire_predicted = candidate_tag[3:0] == 4'd0 && predicted_layers[candidate_tag[12:10]] &&
-                     (layer_prediction[5:0] == candidate_tag[9:4] || layer_prediction[11:6] == candidate_tag[9:4] ||
-                      layer_prediction[17:12] == candidate_tag[9:4] || layer_prediction[23:18] == candidate_tag[9:4]);
+    held_used = fire && held_fits;
+    spare_used = fire && !held_fits;
   end
 
+  // A queued prefetch always belongs to its layer's latest prediction, so it is predicted. A
+  // demand tile is looked up when it becomes the candidate; a prediction clears the candidate.
+  logic demand_predicted;
+
+  always_comb begin
+    layer_prediction = prediction[demand_tag[12:10]];
+    demand_predicted = demand_tag[3:0] == 4'd0 && predicted_layers[demand_tag[12:10]] &&
+                       (layer_prediction[5:0] == demand_tag[9:4] || layer_prediction[11:6] == demand_tag[9:4] ||
+                        layer_prediction[17:12] == demand_tag[9:4] || layer_prediction[23:18] == demand_tag[9:4]);
+  end
+
+  assign fire_predicted = candidate_predicted;
+
   assign fire_demand = candidate_demand;
-  assign fire_slot = held_slot;
+  assign fire_slot = held_fits ? held_slot : spare_slot;
+  assign fire_onehot = held_fits ? held_onehot : spare_onehot;
   assign fire_tag = candidate_tag;
   assign fire_id = candidate_demand ? 3'd0 : prefetch_id;
+
+  // issue register: ID, slot and the burst address, ready for the fill engine
+  logic issue_clk;
+
+  ewc_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  // Add the tile offset to the base's low bits only and pick the upper bits from two
+  // registered copies, so that no 30-bit carry sits behind the allocation.
+  logic [39:10] base_q;
+  logic [39:23] base_upper_next_q;
+  logic [13:0]  offset_sum;
+
+  always_ff @(posedge clk) begin
+    base_q <= cfg_weight_base;
+    base_upper_next_q <= cfg_weight_base[39:23] + 17'd1;
+  end
+
+  assign offset_sum = {1'b0, base_q[22:10]} + {1'b0, candidate_tag};
+
+  always_ff @(posedge issue_clk) begin
+    issue_id <= fire_id;
+    issue_slot <= fire_slot;
+    issue_address <= {offset_sum[13] ? base_upper_next_q : base_q[39:23], offset_sum[12:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && fire) begin
+      assert (!busy[fire_id]);
+      assert (issue_pending != 2'd2);
+    end
+  end
   assign drop_layer = candidate_layer;
   assign drop_rank = candidate_rank;
 
@@ -139,12 +263,16 @@ module ewc_allocator (
       candidate_layer <= '0;
       candidate_rank <= '0;
       candidate_tag <= '0;
+      candidate_entry <= '0;
+      candidate_predicted <= 1'b0;
     end else if (pred_valid) begin
       candidate_valid <= 1'b0;
     end else if (demand_waiting && !attach && !(fire && candidate_demand)) begin
       candidate_valid <= 1'b1;
       candidate_demand <= 1'b1;
       candidate_tag <= demand_tag;
+      candidate_entry <= '0;
+      candidate_predicted <= demand_predicted;
     end else if (live && !candidate_demand && !fire && !drop) begin
       // a prefetch that waits for a victim or an ID keeps its place, best rank first
       candidate_valid <= 1'b1;
@@ -154,6 +282,14 @@ module ewc_allocator (
       candidate_layer <= select_layer;
       candidate_rank <= select_rank;
       candidate_tag <= {select_layer, select_expert, 4'd0};
+      candidate_entry <= 32'd1 << {select_layer, select_rank};
+      candidate_predicted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && candidate_valid && !candidate_demand) begin
+      assert (candidate_entry == 32'd1 << {candidate_layer, candidate_rank});
     end
   end
 
@@ -166,7 +302,7 @@ module ewc_allocator (
     end else begin
       recent_valid <= fire;
       if (fire) begin
-        recent_slot <= held_slot;
+        recent_slot <= fire_slot;
         recent_tag <= candidate_tag;
       end
     end

@@ -53,10 +53,14 @@ module ewc_counters (
   assign increment[8] = {2'b00, ev_orphan_beat};
   assign increment[9] = {2'b00, ev_reserved_op};
 
-  // 32-bit wrapping counters
+  // 32-bit wrapping counters, in two halves
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        counter_clk;
-    logic [31:0] count_q;
+    logic        high_clk;
+    logic [15:0] low_q;
+    logic [15:0] high_q;
+    logic [15:0] high_next_q;
+    logic        carry;
 
     ewc_clock_gate u_clock_gate (
       .clk         (clk),
@@ -65,15 +69,45 @@ module ewc_counters (
       .gated_clk   (counter_clk)
     );
 
+    // Take the carry into the upper half from the lower half's register, not from its sum.
+    // An increment is at most 4, so the lower half wraps only from 0xFFFC or above. The upper
+    // half's successor is kept in a register of its own, so no carry runs through all 32 bits.
+    assign carry = &low_q[15:2] && ({1'b0, low_q[1:0]} + increment[k]) >= 3'd4;
+
+    // The upper half has a clock gate of its own, so that the carry enables it and never
+    // enters its adder.
+    ewc_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (carry || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (high_clk)
+    );
+
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        count_q <= '0;
+        low_q <= '0;
       end else begin
-        count_q <= count_q + {29'd0, increment[k]};
+        low_q <= low_q + {13'd0, increment[k]};
       end
     end
 
-    assign count[k] = count_q;
+    always_ff @(posedge high_clk) begin
+      if (!rst_n) begin
+        high_q <= '0;
+        high_next_q <= 16'd1;
+      end else begin
+        high_q <= high_next_q;
+        high_next_q <= high_next_q + 16'd1;
+      end
+    end
+
+    assign count[k] = {high_q, low_q};
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (high_next_q == high_q + 16'd1);
+      end
+    end
   end
 
   // sticky status bits, cleared by a read that does not lose a new event

@@ -8,7 +8,7 @@ module ewc_directory
   input  logic                    test_enable,
 
   input  logic                    alloc_valid,
-  input  logic [5:0]              alloc_slot,
+  input  logic [SLOTS-1:0]        alloc_onehot,
   input  logic [12:0]             alloc_tag,
   input  logic                    alloc_predicted,
   input  logic                    alloc_demand,
@@ -26,6 +26,7 @@ module ewc_directory
   input  logic [2:0]              pred_layer,
   input  logic [23:0]             pred_experts,
   output logic [3:0]              pred_present,
+  output logic [SLOTS-1:0]        released_slots,
 
   output logic [SLOTS-1:0]        valid_slots,
   output logic [SLOTS-1:0]        filling_slots,
@@ -50,6 +51,13 @@ module ewc_directory
     end
   end
 
+  // slots whose predicted flag the landing prediction clears
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      released_slots[s] = pred_valid && layer_match[s] && predicted_slots[s] && expert_match[s] == 4'd0;
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic written;
     logic completed;
@@ -65,7 +73,7 @@ module ewc_directory
     logic [1:0] in_use_q;
     logic [12:0] tag_q;
 
-    assign written = alloc_valid && alloc_slot == 6'(s);
+    assign written = alloc_valid && alloc_onehot[s];
     assign completed = complete_valid && complete_slot == 6'(s);
     assign predicted_update = pred_valid && layer_match[s];
     assign enable = !rst_n || written || completed || predicted_update || use_start[s] || in_use_add[s] || in_use_remove[s] || decay;

@@ -4,20 +4,19 @@ module ewc_fill_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
-  input  logic [39:10] cfg_weight_base,
 
-  input  logic         fire,
-  input  logic [2:0]   fire_id,
-  input  logic [5:0]   fire_slot,
-  input  logic [12:0]  fire_tag,
-  output logic         demand_id_free,
-  output logic         prefetch_id_free,
-  output logic [2:0]   prefetch_id,
-  output logic         issue_room,
+  // allocations from the issue register on the far side of the die
+  input  logic         issue_valid,
+  input  logic [2:0]   issue_id,
+  input  logic [5:0]   issue_slot,
+  input  logic [39:10] issue_address,
+  output logic         issue_taken,
 
-  input  logic [7:0]   slice_read_next,
+  // slice reads in this cycle, which win over a fill beat
+  input  logic [7:0]   slice_rd_valid,
   output logic         complete_valid,
   output logic [5:0]   complete_slot,
+  output logic [2:0]   complete_id,
   output logic         complete_error,
 
   output logic [7:0]   slice_fill_valid,
@@ -47,7 +46,6 @@ module ewc_fill_engine (
   localparam int IDS = 5;
 
   // bursts: ID 0 demand, 1 to 4 prefetch
-  logic [IDS-1:0]      busy;
   logic [IDS-1:0]      issued;
   logic [IDS-1:0]      failed;
   logic [IDS-1:0][5:0] burst_slot;
@@ -57,33 +55,33 @@ module ewc_fill_engine (
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'd1;
 
-  always_comb begin
-    demand_id_free = !busy[0];
-    prefetch_id_free = 1'b0;
-    prefetch_id = 3'd1;
-    for (int i = IDS - 1; i >= 1; i--) begin
-      if (!busy[i]) begin
-        prefetch_id_free = 1'b1;
-        prefetch_id = 3'(i);
-      end
-    end
-  end
-
-  // issue queue between the allocation and the address register
-  logic [1:0][15:0] issue_entry;
+  // Issue queue behind the address register. An allocation goes straight into the address
+  // register when the queue is empty, so the queue costs no cycle on the prefetch path.
+  logic [1:0][32:0] issue_entry;
   logic [1:0]       issue_count;
+  logic             address_free;
   logic             address_load;
   logic             address_taken;
+  logic             queue_push;
+  logic             queue_pop;
+  logic [32:0]      address_next;
 
-  assign issue_room = issue_count != 2'd2;
-  assign address_taken = axi_arvalid && axi_arready;
-  assign address_load = issue_count != 2'd0 && (!axi_arvalid || axi_arready);
+  always_comb begin
+    address_taken = axi_arvalid && axi_arready;
+    address_free = !axi_arvalid || axi_arready;
+    address_load = address_free && (issue_count != 2'd0 || issue_valid);
+    queue_pop = address_load && issue_count != 2'd0;
+    queue_push = issue_valid && !(address_free && issue_count == 2'd0);
+    address_next = issue_count != 2'd0 ? issue_entry[0] : {issue_id, issue_address};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_count <= '0;
+      issue_taken <= 1'b0;
     end else begin
-      issue_count <= issue_count + 2'(fire) - 2'(address_load);
+      issue_count <= issue_count + 2'(queue_push) - 2'(queue_pop);
+      issue_taken <= address_load;
     end
   end
 
@@ -91,18 +89,18 @@ module ewc_fill_engine (
 
   ewc_clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (fire || address_load),
+    .enable      (queue_push || queue_pop),
     .test_enable (test_enable),
     .gated_clk   (issue_clk)
   );
 
-  // shift on every address load; a new entry goes behind what stays
+  // shift on every pop; a new entry goes behind what stays
   always_ff @(posedge issue_clk) begin
-    if (address_load) begin
+    if (queue_pop) begin
       issue_entry[0] <= issue_entry[1];
     end
-    if (fire) begin
-      issue_entry[address_load ? 1'b0 : issue_count[0]] <= {fire_id, fire_tag};
+    if (queue_push) begin
+      issue_entry[issue_count[1] || (issue_count[0] && !queue_pop)] <= {issue_id, issue_address};
     end
   end
 
@@ -117,8 +115,8 @@ module ewc_fill_engine (
   );
 
   always_ff @(posedge address_clk) begin
-    axi_arid <= {1'b0, issue_entry[0][15:13]};
-    axi_araddr <= {cfg_weight_base + {17'd0, issue_entry[0][12:0]}, 10'd0};
+    axi_arid <= {1'b0, address_next[32:30]};
+    axi_araddr <= {address_next[29:0], 10'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -134,6 +132,12 @@ module ewc_fill_engine (
       end
       ev_demand_fetch <= address_taken && axi_arid == 4'd0;
       ev_prefetch <= address_taken && axi_arid != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && issue_valid) begin
+      assert (issue_count != 2'd2 || address_free);
     end
   end
 
@@ -185,7 +189,23 @@ module ewc_fill_engine (
     end
   end
 
-  // head beat into its slot unless a READ holds that slice in the same cycle
+  // Fill register. Its beat goes to the slice in any cycle in which that slice has no read,
+  // and the head beat moves in behind it in the same cycle.
+  logic [7:0] fill_pending;
+  logic       fill_last;
+  logic       fill_error;
+  logic [5:0] fill_slot;
+  logic [2:0] fill_id;
+  logic       fill_written;
+  logic       fill_free;
+
+  always_comb begin
+    slice_fill_valid = fill_pending & ~slice_rd_valid;
+    fill_written = |slice_fill_valid;
+    fill_free = fill_pending == 8'd0 || fill_written;
+  end
+
+  // head beat into the fill register
   logic       head_valid;
   logic       head_orphan;
   logic [2:0] head_id;
@@ -198,11 +218,8 @@ module ewc_fill_engine (
     head_orphan = entry_orphan[read_pointer];
     head_id = entry_id[read_pointer];
     head_slot = burst_slot[head_id];
-    head_write = head_valid && !head_orphan && !slice_read_next[head_slot[5:3]];
+    head_write = head_valid && !head_orphan && fill_free;
     pop = head_write || (head_valid && head_orphan);
-    complete_valid = head_write && entry_last[read_pointer];
-    complete_slot = head_slot;
-    complete_error = failed[head_id] || entry_error[read_pointer];
   end
 
   always_ff @(posedge clk) begin
@@ -212,21 +229,18 @@ module ewc_fill_engine (
       read_pointer <= 1'b0;
       axi_rready <= 1'b0;
       ev_orphan_beat <= 1'b0;
-      ev_axi_error <= 1'b0;
     end else begin
       entry_count <= entry_count + 2'(accept) - 2'(pop);
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ pop;
       axi_rready <= (entry_count + 2'(accept) - 2'(pop)) < 2'd2;
       ev_orphan_beat <= head_valid && head_orphan;
-      ev_axi_error <= complete_valid && complete_error;
     end
   end
 
-  // burst table
+  // burst table, cleared when the allocation arrives
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= '0;
       issued <= '0;
       failed <= '0;
     end else begin
@@ -240,15 +254,11 @@ module ewc_fill_engine (
       end
 
       if (head_write) begin
-        failed[head_id] <= complete_error;
-        if (entry_last[read_pointer]) begin
-          busy[head_id] <= 1'b0;
-        end
+        failed[head_id] <= failed[head_id] || entry_error[read_pointer];
       end
-      if (fire) begin
-        busy[fire_id] <= 1'b1;
-        issued[fire_id] <= 1'b0;
-        failed[fire_id] <= 1'b0;
+      if (issue_valid) begin
+        issued[issue_id] <= 1'b0;
+        failed[issue_id] <= 1'b0;
       end
     end
   end
@@ -257,22 +267,22 @@ module ewc_fill_engine (
 
   ewc_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (fire || head_write),
+    .enable      (issue_valid || head_write),
     .test_enable (test_enable),
     .gated_clk   (table_clk)
   );
 
   always_ff @(posedge table_clk) begin
-    if (fire) begin
-      burst_slot[fire_id] <= fire_slot;
-      burst_beat[fire_id] <= '0;
+    if (issue_valid) begin
+      burst_slot[issue_id] <= issue_slot;
+      burst_beat[issue_id] <= '0;
     end
     if (head_write) begin
       burst_beat[head_id] <= burst_beat[head_id] + 5'd1;
     end
   end
 
-  // fill registers that drive the slices
+  // fill register contents
   logic fill_clk;
 
   ewc_clock_gate u_fill_gate (
@@ -285,13 +295,38 @@ module ewc_fill_engine (
   always_ff @(posedge fill_clk) begin
     slice_fill_row <= {head_slot[2:0], burst_beat[head_id]};
     slice_fill_data <= entry_data[read_pointer];
+    fill_last <= entry_last[read_pointer];
+    fill_error <= failed[head_id] || entry_error[read_pointer];
+    fill_slot <= head_slot;
+    fill_id <= head_id;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_fill_valid <= '0;
+      fill_pending <= '0;
+    end else if (head_write) begin
+      fill_pending <= 8'd1 << head_slot[5:3];
+    end else if (fill_written) begin
+      fill_pending <= '0;
+    end
+  end
+
+  // a burst completes once its last beat has gone to the slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_valid <= 1'b0;
+      ev_axi_error <= 1'b0;
     end else begin
-      slice_fill_valid <= head_write ? (8'd1 << head_slot[5:3]) : 8'd0;
+      complete_valid <= fill_written && fill_last;
+      ev_axi_error <= fill_written && fill_last && fill_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_written && fill_last) begin
+      complete_slot <= fill_slot;
+      complete_id <= fill_id;
+      complete_error <= fill_error;
     end
   end
 

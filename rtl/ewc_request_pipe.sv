@@ -19,7 +19,9 @@ module ewc_request_pipe
   input  logic [SLOTS-1:0]       valid_slots,
   input  logic [SLOTS-1:0]       filling_slots,
   input  logic [SLOTS-1:0][12:0] slot_tag,
-  output logic [SLOTS-1:0]       in_flight,
+  output logic                   request_read,
+  output logic [12:0]            request_tag,
+  output logic [SLOTS-1:0]       hit_pending,
   output logic [SLOTS-1:0]       use_start,
   output logic [SLOTS-1:0]       in_use_add,
   output logic [SLOTS-1:0]       in_use_remove,
@@ -29,6 +31,7 @@ module ewc_request_pipe
   input  logic [12:0]            recent_tag,
   input  logic                   demand_fire,
   input  logic [5:0]             fire_slot,
+  input  logic [SLOTS-1:0]       fire_onehot,
   output logic                   demand_waiting,
   output logic [12:0]            demand_tag,
   output logic                   attach,
@@ -37,7 +40,6 @@ module ewc_request_pipe
   output logic [7:0]             slice_rd_row,
   output logic                   beat_valid,
   output logic                   beat_last,
-  output logic [7:0]             slice_read_next,
 
   output logic                   ev_read,
   output logic                   ev_hit,
@@ -114,8 +116,10 @@ module ewc_request_pipe
     end
   end
 
-  // the hits in flight, for the allocation's check of its victim
-  assign in_flight = ({SLOTS{read1}} & match1) | ({SLOTS{read2}} & hit2);
+  // READs in flight, for the allocation's check of its victim
+  assign request_read = read1;
+  assign request_tag = tag_q;
+  assign hit_pending = {SLOTS{read2}} & hit2;
 
   // cycle 2: encode, and compare the allocation of the last cycle
   logic       hit_valid;
@@ -124,8 +128,12 @@ module ewc_request_pipe
   logic [5:0] hit_slot;
   logic [5:0] slot2;
   logic [7:0] hit_slices;
+  logic [SLOTS-1:0] hit_onehot;
+  logic [SLOTS-1:0] recent_onehot;
 
   always_comb begin
+    recent_onehot = SLOTS'(1) << recent_slot;
+    hit_onehot = {SLOTS{read2}} & hit2 & valid_slots;
     hit_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (hit2[s]) begin
@@ -145,9 +153,13 @@ module ewc_request_pipe
   logic       waiting_q;
   logic       assigned_q;
   logic [5:0] wait_slot_q;
+  logic [SLOTS-1:0] wait_onehot_q;
   logic [12:0] wait_tag_q;
   logic       release_valid;
   logic       release_zero;
+  logic       ready_valid_q;
+  logic       ready_zero_q;
+  logic [7:0] slice_read_next;
 
   assign demand_waiting = waiting_q && !assigned_q;
   assign demand_tag = wait_tag_q;
@@ -170,8 +182,8 @@ module ewc_request_pipe
     continuing = beat_valid && !beat_last;
 
     // a stalled READ is released once its tile is valid, or with zeros after an error
-    release_valid = waiting_q && assigned_q && !continuing && valid_slots[wait_slot_q];
-    release_zero = waiting_q && assigned_q && !continuing && !valid_slots[wait_slot_q] && !filling_slots[wait_slot_q];
+    release_valid = ready_valid_q && !continuing;
+    release_zero = ready_zero_q && !continuing;
 
     start = hit_valid || release_valid || release_zero;
     start_zero = !hit_valid && release_zero;
@@ -199,20 +211,25 @@ module ewc_request_pipe
       slice_read_next = '0;
     end
 
-    use_start = '0;
-    use_start[start_slot] = start && !start_zero;
+    if (hit_valid) begin
+      use_start = hit_onehot;
+    end else begin
+      use_start = {SLOTS{release_valid}} & wait_onehot_q;
+    end
 
-    // in use ends when the last read command goes out
-    in_use_remove = '0;
-    in_use_remove[slot_next] = active_next && !zero_next && beat_next == 5'd31;
-    if (release_zero) begin
-      in_use_remove[wait_slot_q] = 1'b1;
+    // In use ends when the last read command goes out. A stream never starts on the cycle
+    // of another stream's last command, because requests are 32 cycles apart.
+    in_use_remove = {SLOTS{release_zero}} & wait_onehot_q;
+    if (continuing && !stream_zero_q && stream_beat_q == 5'd30) begin
+      in_use_remove = in_use_remove | (SLOTS'(1) << stream_slot_q);
     end
 
     in_use_add = '0;
-    in_use_add[slot2] = hit_valid || hit_filling;
+    if (hit_valid || hit_filling) begin
+      in_use_add = bypass ? recent_onehot : hit2;
+    end
     if (attach) begin
-      in_use_add[recent_slot] = 1'b1;
+      in_use_add = in_use_add | recent_onehot;
     end
   end
 
@@ -269,11 +286,43 @@ module ewc_request_pipe
   always_ff @(posedge clk) begin
     if (read2 && !hit_valid) begin
       wait_slot_q <= slot2;
+      wait_onehot_q <= bypass ? recent_onehot : hit2;
       wait_tag_q <= tag2;
     end else if (attach) begin
       wait_slot_q <= recent_slot;
+      wait_onehot_q <= recent_onehot;
     end else if (demand_waiting && demand_fire) begin
       wait_slot_q <= fire_slot;
+      wait_onehot_q <= fire_onehot;
+    end
+  end
+
+  // Look at the waited slot's state one cycle ahead of the release. The slot is in use from
+  // its allocation, so once valid, or invalid after an error, it stays so until released.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_valid_q <= 1'b0;
+      ready_zero_q <= 1'b0;
+    end else begin
+      ready_valid_q <= waiting_q && assigned_q && !release_valid && !release_zero &&
+                       |(wait_onehot_q & valid_slots);
+      ready_zero_q <= waiting_q && assigned_q && !release_valid && !release_zero &&
+                      !(|(wait_onehot_q & (valid_slots | filling_slots)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (ready_valid_q || ready_zero_q)) begin
+      assert (waiting_q && assigned_q);
+      assert (valid_slots[wait_slot_q] == ready_valid_q);
+      assert (wait_onehot_q == SLOTS'(1) << wait_slot_q);
+    end
+  end
+
+  // a hit never starts a stream over one still running
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(hit_valid && beat_valid && !beat_last));
     end
   end
 

@@ -63,18 +63,21 @@ module ewc_tile_control
   logic [SLOTS-1:0]       in_use_slots;
   logic [SLOTS-1:0][12:0] slot_tag;
   logic [SLOTS-1:0][7:0]  slot_count;
-  logic [SLOTS-1:0]       in_flight;
+  logic                   request_read;
+  logic [12:0]            request_tag;
+  logic [SLOTS-1:0]       hit_pending;
   logic [SLOTS-1:0]       use_start;
   logic [SLOTS-1:0]       in_use_add;
   logic [SLOTS-1:0]       in_use_remove;
   logic [3:0]             pred_present;
+  logic [SLOTS-1:0]       released_slots;
 
   // allocation
   logic        fire;
   logic        fire_demand;
   logic [5:0]  fire_slot;
+  logic [SLOTS-1:0] fire_onehot;
   logic [12:0] fire_tag;
-  logic [2:0]  fire_id;
   logic        fire_predicted;
   logic        drop;
   logic [2:0]  drop_layer;
@@ -90,8 +93,14 @@ module ewc_tile_control
   logic       held_valid;
   logic       held_ok;
   logic [5:0] held_slot;
+  logic [SLOTS-1:0] held_onehot;
   logic       held_excluded;
   logic       held_predicted;
+  logic       held_used;
+  logic       spare_ok;
+  logic [5:0] spare_slot;
+  logic [SLOTS-1:0] spare_onehot;
+  logic       spare_used;
 
   // queue
   logic        select_valid;
@@ -104,14 +113,20 @@ module ewc_tile_control
   logic [1:0]  skip_rank;
 
   // fill side
-  logic       demand_id_free;
-  logic       prefetch_id_free;
-  logic [2:0] prefetch_id;
-  logic       issue_room;
-  logic [7:0] slice_read_next;
-  logic       complete_valid;
-  logic [5:0] complete_slot;
-  logic       complete_error;
+  logic        issue_valid;
+  logic [2:0]  issue_id;
+  logic [5:0]  issue_slot;
+  logic [39:10] issue_address;
+  logic        issue_taken;
+  logic        complete_valid;
+  logic [5:0]  complete_slot;
+  logic [2:0]  complete_id;
+  logic        complete_error;
+  logic        taken_valid;
+  logic        done_valid;
+  logic [5:0]  done_slot;
+  logic [2:0]  done_id;
+  logic        done_error;
 
   // decay: counts halve every DECAY.TOKENS accepted sketches
   logic [15:0] token_count;
@@ -147,7 +162,9 @@ module ewc_tile_control
     .valid_slots     (valid_slots),
     .filling_slots   (filling_slots),
     .slot_tag        (slot_tag),
-    .in_flight       (in_flight),
+    .request_read    (request_read),
+    .request_tag     (request_tag),
+    .hit_pending     (hit_pending),
     .use_start       (use_start),
     .in_use_add      (in_use_add),
     .in_use_remove   (in_use_remove),
@@ -156,6 +173,7 @@ module ewc_tile_control
     .recent_tag      (recent_tag),
     .demand_fire     (fire && fire_demand),
     .fire_slot       (fire_slot),
+    .fire_onehot     (fire_onehot),
     .demand_waiting  (demand_waiting),
     .demand_tag      (demand_tag),
     .attach          (attach),
@@ -163,7 +181,6 @@ module ewc_tile_control
     .slice_rd_row    (slice_rd_row),
     .beat_valid      (beat_valid),
     .beat_last       (beat_last),
-    .slice_read_next (slice_read_next),
     .ev_read         (ev_read),
     .ev_hit          (ev_hit),
     .ev_reserved_op  (ev_reserved_op)
@@ -174,13 +191,13 @@ module ewc_tile_control
     .rst_n           (rst_n),
     .test_enable     (test_enable),
     .alloc_valid     (fire),
-    .alloc_slot      (fire_slot),
+    .alloc_onehot    (fire_onehot),
     .alloc_tag       (fire_tag),
     .alloc_predicted (fire_predicted),
     .alloc_demand    (fire_demand),
-    .complete_valid  (complete_valid),
-    .complete_slot   (complete_slot),
-    .complete_error  (complete_error),
+    .complete_valid  (done_valid),
+    .complete_slot   (done_slot),
+    .complete_error  (done_error),
     .use_start       (use_start),
     .in_use_add      (in_use_add),
     .in_use_remove   (in_use_remove),
@@ -189,6 +206,7 @@ module ewc_tile_control
     .pred_layer      (pred_layer),
     .pred_experts    (pred_experts),
     .pred_present    (pred_present),
+    .released_slots  (released_slots),
     .valid_slots     (valid_slots),
     .filling_slots   (filling_slots),
     .predicted_slots (predicted_slots),
@@ -204,17 +222,26 @@ module ewc_tile_control
     .filling_slots   (filling_slots),
     .predicted_slots (predicted_slots),
     .in_use_slots    (in_use_slots),
+    .slot_tag        (slot_tag),
     .slot_count      (slot_count),
-    .in_flight       (in_flight),
     .decay           (decay),
-    .consume         (fire),
+    .request_read    (request_read),
+    .request_tag     (request_tag),
+    .hit_pending     (hit_pending),
+    .released_slots  (released_slots),
+    .spare_used      (spare_used),
+    .consume         (held_used),
     .recent_valid    (recent_valid),
     .recent_slot     (recent_slot),
     .held_valid      (held_valid),
     .held_ok         (held_ok),
     .held_slot       (held_slot),
+    .held_onehot     (held_onehot),
     .held_excluded   (held_excluded),
-    .held_predicted  (held_predicted)
+    .held_predicted  (held_predicted),
+    .spare_ok        (spare_ok),
+    .spare_slot      (spare_slot),
+    .spare_onehot    (spare_onehot)
   );
 
   ewc_prefetch_queue u_prefetch_queue (
@@ -225,8 +252,8 @@ module ewc_tile_control
     .pred_layer    (pred_layer),
     .pred_experts  (pred_experts),
     .pred_present  (pred_present),
-    .cancel_valid  (fire),
-    .cancel_tag    (fire_tag),
+    .cancel_valid  (recent_valid),
+    .cancel_tag    (recent_tag),
     .remove_valid  (drop),
     .remove_layer  (drop_layer),
     .remove_rank   (drop_rank),
@@ -245,6 +272,7 @@ module ewc_tile_control
     .clk              (clk),
     .rst_n            (rst_n),
     .test_enable      (test_enable),
+    .cfg_weight_base  (cfg_weight_base),
     .demand_waiting   (demand_waiting),
     .demand_tag       (demand_tag),
     .attach           (attach),
@@ -262,18 +290,27 @@ module ewc_tile_control
     .held_valid       (held_valid),
     .held_ok          (held_ok),
     .held_slot        (held_slot),
+    .held_onehot      (held_onehot),
     .held_excluded    (held_excluded),
     .held_predicted   (held_predicted),
-    .demand_id_free   (demand_id_free),
-    .prefetch_id_free (prefetch_id_free),
-    .prefetch_id      (prefetch_id),
-    .issue_room       (issue_room),
+    .spare_ok         (spare_ok),
+    .spare_slot       (spare_slot),
+    .spare_onehot     (spare_onehot),
+    .held_used        (held_used),
+    .spare_used       (spare_used),
+    .issue_taken      (taken_valid),
+    .burst_done       (done_valid),
+    .burst_done_id    (done_id),
     .fire             (fire),
     .fire_demand      (fire_demand),
     .fire_slot        (fire_slot),
+    .fire_onehot      (fire_onehot),
     .fire_tag         (fire_tag),
-    .fire_id          (fire_id),
     .fire_predicted   (fire_predicted),
+    .issue_valid      (issue_valid),
+    .issue_id         (issue_id),
+    .issue_slot       (issue_slot),
+    .issue_address    (issue_address),
     .drop             (drop),
     .drop_layer       (drop_layer),
     .drop_rank        (drop_rank),
@@ -286,18 +323,15 @@ module ewc_tile_control
     .clk              (clk),
     .rst_n            (rst_n),
     .test_enable      (test_enable),
-    .cfg_weight_base  (cfg_weight_base),
-    .fire             (fire),
-    .fire_id          (fire_id),
-    .fire_slot        (fire_slot),
-    .fire_tag         (fire_tag),
-    .demand_id_free   (demand_id_free),
-    .prefetch_id_free (prefetch_id_free),
-    .prefetch_id      (prefetch_id),
-    .issue_room       (issue_room),
-    .slice_read_next  (slice_read_next),
+    .issue_valid      (issue_valid),
+    .issue_id         (issue_id),
+    .issue_slot       (issue_slot),
+    .issue_address    (issue_address),
+    .issue_taken      (issue_taken),
+    .slice_rd_valid   (slice_rd_valid),
     .complete_valid   (complete_valid),
     .complete_slot    (complete_slot),
+    .complete_id      (complete_id),
     .complete_error   (complete_error),
     .slice_fill_valid (slice_fill_valid),
     .slice_fill_row   (slice_fill_row),
@@ -320,6 +354,26 @@ module ewc_tile_control
     .ev_axi_error     (ev_axi_error),
     .ev_orphan_beat   (ev_orphan_beat)
   );
+
+  // Take the fill engine's reports into registers on this side of the die, so that no path
+  // runs from its logic across the die into the directory or the allocator.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+      done_valid <= 1'b0;
+    end else begin
+      taken_valid <= issue_taken;
+      done_valid <= complete_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete_valid) begin
+      done_slot <= complete_slot;
+      done_id <= complete_id;
+      done_error <= complete_error;
+    end
+  end
 
   // prefetch drops, registered like every other event
   always_ff @(posedge clk) begin

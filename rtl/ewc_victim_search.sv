@@ -10,9 +10,18 @@ module ewc_victim_search
   input  logic [SLOTS-1:0]       filling_slots,
   input  logic [SLOTS-1:0]       predicted_slots,
   input  logic [SLOTS-1:0]       in_use_slots,
+  input  logic [SLOTS-1:0][12:0] slot_tag,
   input  logic [SLOTS-1:0][7:0]  slot_count,
-  input  logic [SLOTS-1:0]       in_flight,
   input  logic                   decay,
+
+  // READs that have compared but not yet marked their slot in use
+  input  logic                   request_read,
+  input  logic [12:0]            request_tag,
+  input  logic [SLOTS-1:0]       hit_pending,
+
+  // slots that a landing prediction leaves unpredicted
+  input  logic [SLOTS-1:0]       released_slots,
+  input  logic                   spare_used,
 
   input  logic                   consume,
   input  logic                   recent_valid,
@@ -21,8 +30,13 @@ module ewc_victim_search
   output logic                   held_valid,
   output logic                   held_ok,
   output logic [5:0]             held_slot,
+  output logic [SLOTS-1:0]       held_onehot,
   output logic                   held_excluded,
-  output logic                   held_predicted
+  output logic                   held_predicted,
+
+  output logic                   spare_ok,
+  output logic [5:0]             spare_slot,
+  output logic [SLOTS-1:0]       spare_onehot
 );
 
   // key: excluded, predicted, valid, count; the lowest key wins, ties to the lower slot
@@ -38,15 +52,35 @@ module ewc_victim_search
     logic [5:0] slot;
   } candidate_t;
 
-  function automatic candidate_t lower(candidate_t a, candidate_t b);
-    if (b.key < a.key) begin
-      return b;
-    end
-    return a;
+  // Lowest of four candidates in slot order. The six compares run side by side and a one-hot
+  // select follows, which halves the depth of two chained pairwise steps.
+  function automatic candidate_t lowest(candidate_t c0, candidate_t c1, candidate_t c2, candidate_t c3);
+    logic ahead01;
+    logic ahead02;
+    logic ahead03;
+    logic ahead12;
+    logic ahead13;
+    logic ahead23;
+    logic [3:0] pick;
+    candidate_t chosen;
+
+    ahead01 = c0.key <= c1.key;
+    ahead02 = c0.key <= c2.key;
+    ahead03 = c0.key <= c3.key;
+    ahead12 = c1.key <= c2.key;
+    ahead13 = c1.key <= c3.key;
+    ahead23 = c2.key <= c3.key;
+    pick[0] = ahead01 && ahead02 && ahead03;
+    pick[1] = !ahead01 && ahead12 && ahead13;
+    pick[2] = !ahead02 && !ahead12 && ahead23;
+    pick[3] = !ahead03 && !ahead13 && !ahead23;
+    chosen = ({$bits(candidate_t){pick[0]}} & c0) | ({$bits(candidate_t){pick[1]}} & c1) |
+             ({$bits(candidate_t){pick[2]}} & c2) | ({$bits(candidate_t){pick[3]}} & c3);
+    return chosen;
   endfunction
 
   key_t       held_key;
-  logic [SLOTS-1:0] held_onehot;
+  logic [12:0] held_tag;
   candidate_t leaf [SLOTS];
   candidate_t level16_d [16];
   candidate_t level16_q [16];
@@ -59,8 +93,6 @@ module ewc_victim_search
 
   // keys of the snapshot; the held result is left out so the next result is the runner-up
   always_comb begin
-    held_onehot = '0;
-    held_onehot[held_slot] = held_valid;
     for (int s = 0; s < SLOTS; s++) begin
       leaf[s].slot = 6'(s);
       leaf[s].key.excluded = filling_slots[s] || in_use_slots[s] || held_onehot[s];
@@ -73,19 +105,19 @@ module ewc_victim_search
   // stage 1: 64 to 16
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      level16_d[g] = lower(lower(leaf[4*g], leaf[4*g+1]), lower(leaf[4*g+2], leaf[4*g+3]));
+      level16_d[g] = lowest(leaf[4*g], leaf[4*g+1], leaf[4*g+2], leaf[4*g+3]);
     end
   end
 
   // stage 2: 16 to 4
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      level4_d[g] = lower(lower(level16_q[4*g], level16_q[4*g+1]), lower(level16_q[4*g+2], level16_q[4*g+3]));
+      level4_d[g] = lowest(level16_q[4*g], level16_q[4*g+1], level16_q[4*g+2], level16_q[4*g+3]);
     end
   end
 
   // stage 3: 4 to 1
-  assign result_d = lower(lower(level4_q[0], level4_q[1]), lower(level4_q[2], level4_q[3]));
+  assign result_d = lowest(level4_q[0], level4_q[1], level4_q[2], level4_q[3]);
 
   always_ff @(posedge clk) begin
     level16_q <= level16_d;
@@ -103,20 +135,27 @@ module ewc_victim_search
     end
   end
 
-  // check the held result again: state, in use, predicted and the hits in flight
-  logic held_state_ok;
+  // Check the held result again against the live state. The held slot is kept one-hot, so each
+  // check is a reduction over the slots, and a READ still in its compare cycle is matched
+  // against the held slot's own tag.
+  logic [SLOTS-1:0] held_state_bad;
+  logic held_read_race;
   logic result_usable;
   logic result_better;
   logic keep;
 
   always_comb begin
-    if (held_key.valid) begin
-      held_state_ok = valid_slots[held_slot];
-    end else begin
-      held_state_ok = !valid_slots[held_slot] && !filling_slots[held_slot];
+    for (int s = 0; s < SLOTS; s++) begin
+      if (held_key.valid) begin
+        held_state_bad[s] = !valid_slots[s];
+      end else begin
+        held_state_bad[s] = valid_slots[s] || filling_slots[s];
+      end
+      held_state_bad[s] = held_state_bad[s] || in_use_slots[s] || hit_pending[s] ||
+                          predicted_slots[s] != held_key.predicted;
     end
-    held_ok = held_valid && !held_key.excluded && held_state_ok && !in_use_slots[held_slot] &&
-              predicted_slots[held_slot] == held_key.predicted && !in_flight[held_slot];
+    held_read_race = request_read && held_key.valid && request_tag == held_tag;
+    held_ok = held_valid && !held_key.excluded && !held_read_race && !(|(held_onehot & held_state_bad));
     result_usable = result_valid_q && !(held_valid && result_q.slot == held_slot) &&
                     !(recent_valid && result_q.slot == recent_slot);
     keep = held_ok && !consume;
@@ -131,6 +170,7 @@ module ewc_victim_search
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_slot <= '0;
+      held_onehot <= '0;
       held_key <= '0;
     end else if (keep && !result_better) begin
       if (decay) begin
@@ -139,13 +179,114 @@ module ewc_victim_search
     end else if (result_usable) begin
       held_valid <= 1'b1;
       held_slot <= result_q.slot;
+      held_onehot <= SLOTS'(1) << result_q.slot;
       held_key <= result_q.key;
     end else begin
       held_valid <= 1'b0;
+      held_onehot <= '0;
+    end
+  end
+
+  // A slot's tag changes only when it is written, which also fails the state check, so the
+  // tag taken with the result stays right for as long as the result is usable.
+  always_ff @(posedge clk) begin
+    if (!(keep && !result_better) && result_usable) begin
+      held_tag <= slot_tag[result_q.slot];
+    end
+  end
+
+  // Spare victim. When a prediction moves the predicted flags, every result in the search
+  // still ranks the old flags for four cycles, and the held slot may just have become
+  // predicted. A slot that the prediction released is one whose state changed in that
+  // window, so it may be taken, and it bridges the gap until the search has caught up.
+  logic [SLOTS-1:0] released_q;
+  logic [SLOTS-1:0] spare_candidates;
+  logic [SLOTS-1:0] spare_first;
+  logic [5:0]       spare_first_slot;
+  logic             spare_valid;
+  logic [1:0]       spare_age;
+
+  // Take the released slots first and pick one a cycle later, so that the spare is ready in
+  // the second cycle after the prediction, when its first prefetch can be allocated.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_q <= '0;
+    end else begin
+      released_q <= released_slots;
+    end
+  end
+
+  // find the lowest candidate in two steps of eight, to keep the pick shallow
+  logic [7:0]      group_any;
+  logic [7:0]      group_first;
+  logic [7:0][7:0] local_first;
+  logic [7:0][2:0] local_slot;
+  logic [2:0]      group_slot;
+
+  always_comb begin
+    spare_candidates = released_q & valid_slots & ~in_use_slots;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |spare_candidates[8*g +: 8];
+      local_first[g] = '0;
+      local_slot[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (spare_candidates[8*g + i]) begin
+          local_first[g] = 8'd1 << i;
+          local_slot[g] = 3'(i);
+        end
+      end
+    end
+    group_first = '0;
+    group_slot = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_first = 8'd1 << g;
+        group_slot = 3'(g);
+      end
+    end
+    for (int g = 0; g < 8; g++) begin
+      spare_first[8*g +: 8] = group_first[g] ? local_first[g] : 8'd0;
+    end
+    spare_first_slot = {group_slot, local_slot[group_slot]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_age <= '0;
+      spare_onehot <= '0;
+      spare_slot <= '0;
+    end else if (spare_candidates != '0) begin
+      spare_valid <= 1'b1;
+      spare_age <= '0;
+      spare_onehot <= spare_first;
+      spare_slot <= spare_first_slot;
+    end else if (spare_used || spare_age == 2'd2) begin
+      spare_valid <= 1'b0;
+      spare_onehot <= '0;
+    end else begin
+      spare_age <= spare_age + 2'd1;
+    end
+  end
+
+  // A READ in its compare cycle blocks the spare, since no tag of it is kept.
+  assign spare_ok = spare_valid && !request_read &&
+                    !(|(spare_onehot & (~valid_slots | filling_slots | in_use_slots | hit_pending | predicted_slots)));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && spare_valid) begin
+      assert (spare_onehot == SLOTS'(1) << spare_slot);
     end
   end
 
   assign held_excluded = held_key.excluded;
   assign held_predicted = held_key.predicted;
+
+  // the one-hot copy follows the slot number
+  always_ff @(posedge clk) begin
+    if (rst_n && held_valid) begin
+      assert (held_onehot == SLOTS'(1) << held_slot);
+    end
+  end
 
 endmodule

@@ -85,6 +85,29 @@ type
     tag: tag_t;
   end;
 
+  fill_t: record
+    valid: boolean;
+    id: id_t;
+    slot: slot_t;
+    beat: beat_t;
+    tag: tag_t;
+    failed: boolean;
+    last: boolean;
+  end;
+
+  report_t: record
+    valid: boolean;
+    id: id_t;
+    slot: slot_t;
+    failed: boolean;
+  end;
+
+  spare_t: record
+    valid: boolean;
+    slot: slot_t;
+    age: 0..2;
+  end;
+
   r_entry_t: record
     orphan: boolean;
     id: id_t;
@@ -108,16 +131,25 @@ type
     stage2: stage_t;
     hit2: array [slot_t] of boolean;
     waiting: waiting_t;
+    ready_valid: boolean;
+    ready_zero: boolean;
     stall: boolean;
     stream: stream_t;
     candidate: candidate_t;
     allocation: allocation_t;
     result: victim_t;
     held: victim_t;
+    released: array [slot_t] of boolean;
+    spare: spare_t;
     fetches: array [id_t] of fetch_t;
+    issue_register: address_t;
+    issue_pending: 0..2;
     issue: array [0..1] of address_t;
     issue_count: 0..2;
     address: address_t;
+    taken: boolean;
+    fill: fill_t;
+    complete: report_t;
     r_slice: array [0..1] of r_entry_t;
     r_count: 0..2;
     r_ready: boolean;
@@ -211,22 +243,33 @@ begin
   d.stage1.valid := false;
   d.stage2.valid := false;
   d.waiting.valid := false;
+  d.ready_valid := false;
+  d.ready_zero := false;
   d.stall := true;
   d.stream.active := false;
   d.candidate.valid := false;
   d.allocation.valid := false;
   d.result.valid := false;
   d.held.valid := false;
+  for s: slot_t do
+    d.released[s] := false;
+  end;
+  d.spare.valid := false;
   for i: id_t do
     d.fetches[i].busy := false;
     d.fetches[i].issued := false;
     undefine bursts[i];
     bursts[i].active := false;
   end;
+  d.issue_register.valid := false;
+  d.issue_pending := 0;
   d.issue[0].valid := false;
   d.issue[1].valid := false;
   d.issue_count := 0;
   d.address.valid := false;
+  d.taken := false;
+  d.fill.valid := false;
+  d.complete.valid := false;
   d.r_count := 0;
   d.r_ready := false;
   -- the cluster gives up what the reset lost
@@ -271,8 +314,8 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
   var start_slot: slot_t;
   var start_tag: tag_t;
   var result_ok, keep: boolean;
-  var read_slice: 0..1;
-  var read_next: boolean;
+  var continuing, held_fits, spare_ok, spare_found: boolean;
+  var written, fill_free, address_free, loaded: boolean;
   var head: r_entry_t;
   var fs: slot_t;
   var orphan_id: id_t;
@@ -310,9 +353,10 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
       slot2 := d.allocation.slot;
     end;
 
-    -- waiting READ
-    release_valid := d.waiting.valid & d.waiting.assigned & d.directory[d.waiting.slot].state = VALID;
-    release_zero := d.waiting.valid & d.waiting.assigned & d.directory[d.waiting.slot].state = INVALID;
+    -- waiting READ, released from the state registered in the cycle before
+    continuing := d.stream.active & d.stream.beat != BEATS - 1;
+    release_valid := d.ready_valid & !continuing;
+    release_zero := d.ready_zero & !continuing;
     attach := d.waiting.valid & !d.waiting.assigned & d.allocation.valid & d.allocation.tag = d.waiting.tag;
     demand_waiting := d.waiting.valid & !d.waiting.assigned;
 
@@ -321,7 +365,8 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
       if d.candidate.demand then
         live := demand_waiting & !attach & d.waiting.tag = d.candidate.tag;
       else
-        live := d.queue[d.candidate.rank].valid & d.queue[d.candidate.rank].tag = d.candidate.tag;
+        live := d.queue[d.candidate.rank].valid & d.queue[d.candidate.rank].tag = d.candidate.tag &
+                !(d.allocation.valid & d.allocation.tag = d.candidate.tag);
       end;
     else
       live := false;
@@ -341,7 +386,7 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
         end;
       end;
     end;
-    resources := predict = 0 & d.issue_count < 2 & id_found & d.candidate.valid & (d.candidate.demand | !demand_waiting);
+    resources := predict = 0 & d.issue_pending < 2 & id_found & d.candidate.valid & (d.candidate.demand | !demand_waiting);
     held_ok := false;
     if d.held.valid & !d.held.key.excluded then
       victim := d.held.slot;
@@ -354,8 +399,22 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
     else
       undefine victim;
     end;
-    fire := live & resources & held_ok & (d.candidate.demand | !d.held.key.predicted);
-    drop := live & resources & !d.candidate.demand &
+    held_fits := false;
+    if d.candidate.valid then
+      held_fits := held_ok & (d.candidate.demand | !d.held.key.predicted);
+    end;
+
+    -- the spare: a slot that the last prediction released, blocked by a READ in stage 1
+    spare_ok := false;
+    if d.spare.valid then
+      spare_ok := !d.stage1.valid & d.directory[d.spare.slot].state = VALID & d.directory[d.spare.slot].in_use = 0 &
+                  !d.directory[d.spare.slot].predicted & !(d.stage2.valid & d.hit2[d.spare.slot]);
+    end;
+    if !held_fits & spare_ok then
+      victim := d.spare.slot;
+    end;
+    fire := live & resources & (held_fits | spare_ok);
+    drop := live & resources & !d.candidate.demand & !spare_ok &
             ((d.held.valid & d.held.key.excluded) | (held_ok & d.held.key.predicted));
 
     -- read stream: the stream register is the slice read command
@@ -414,12 +473,6 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
     if n.stream.active & !n.stream.zero & n.stream.beat = BEATS - 1 then
       delta[n.stream.slot] := delta[n.stream.slot] - 1;
     end;
-    read_next := n.stream.active & !n.stream.zero;
-    if read_next then
-      read_slice := slice_of(n.stream.slot);
-    else
-      undefine read_slice;
-    end;
 
     -- request pipeline registers
     n.stage1.valid := request != TAGS;
@@ -469,9 +522,21 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
       end;
     end;
 
-    -- allocation: tag written as filling, address queued for the next cycle
+    -- the allocation of the cycle before cancels queued prefetches of its tile
+    if d.allocation.valid then
+      for k: rank_t do
+        if d.queue[k].valid & d.queue[k].tag = d.allocation.tag then
+          undefine n.queue[k];
+          n.queue[k].valid := false;
+        end;
+      end;
+    end;
+
+    -- allocation: tag written as filling, issue register loaded for the fill engine
     undefine n.allocation;
     n.allocation.valid := false;
+    undefine n.issue_register;
+    n.issue_register.valid := false;
     if fire then
       n.directory[victim].state := FILLING;
       n.directory[victim].tag := d.candidate.tag;
@@ -493,12 +558,9 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
       n.allocation.valid := true;
       n.allocation.slot := victim;
       n.allocation.tag := d.candidate.tag;
-      for k: rank_t do
-        if d.queue[k].valid & d.queue[k].tag = d.candidate.tag then
-          undefine n.queue[k];
-          n.queue[k].valid := false;
-        end;
-      end;
+      n.issue_register.valid := true;
+      n.issue_register.id := id;
+      n.issue_register.tag := d.candidate.tag;
     end;
     if drop then
       undefine n.queue[d.candidate.rank];
@@ -543,7 +605,7 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
     -- held result: kept until used or changed, replaced by a better one
     result_ok := d.result.valid & !(d.held.valid & d.result.slot = d.held.slot) &
                  !(d.allocation.valid & d.result.slot = d.allocation.slot);
-    keep := held_ok & !fire;
+    keep := held_ok & !(fire & held_fits);
     if keep then
       if result_ok & key_less(d.result.key, d.held.key) then
         n.held := d.result;
@@ -563,66 +625,103 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
       bursts[d.address.id].beat := 0;
       n.fetches[d.address.id].issued := true;
     end;
-    if !d.address.valid | ar_ready then
+    -- The address register takes the queue head, or the issue register straight when
+    -- the queue is empty. The allocator counts what it sent until the load is reported.
+    address_free := !d.address.valid | ar_ready;
+    loaded := false;
+    if address_free then
       if d.issue_count > 0 then
         n.address := d.issue[0];
         n.issue[0] := d.issue[1];
         undefine n.issue[1];
         n.issue[1].valid := false;
         n.issue_count := d.issue_count - 1;
+        loaded := true;
+      elsif d.issue_register.valid then
+        n.address := d.issue_register;
+        loaded := true;
       else
         undefine n.address;
         n.address.valid := false;
       end;
     end;
-    if fire then
-      n.issue[n.issue_count].valid := true;
-      n.issue[n.issue_count].id := id;
-      n.issue[n.issue_count].tag := d.candidate.tag;
+    if d.issue_register.valid & !(address_free & d.issue_count = 0) then
+      assert n.issue_count < 2 "issue queue overflow";
+      n.issue[n.issue_count] := d.issue_register;
       n.issue_count := n.issue_count + 1;
     end;
+    n.taken := loaded;
+    n.issue_pending := d.issue_pending + (fire ? 1 : 0) - (d.taken ? 1 : 0);
 
-    -- fill engine: head of the register slice into its slot, unless the slice is read
+    -- fill register: its beat goes to the slot unless the read command of this cycle
+    -- goes to the same slice
+    written := d.fill.valid & !(d.stream.active & !d.stream.zero & slice_of(d.stream.slot) = slice_of(d.fill.slot));
+    undefine n.complete;
+    n.complete.valid := false;
+    if written then
+      if d.directory[d.fill.slot].state != FILLING | d.directory[d.fill.slot].tag != d.fill.tag then
+        error "fill beat for a slot that is not filling this tile";
+      end;
+      rows[d.fill.slot][d.fill.beat] := d.fill.tag;
+      if d.fill.last then
+        n.complete.valid := true;
+        n.complete.id := d.fill.id;
+        n.complete.slot := d.fill.slot;
+        n.complete.failed := d.fill.failed;
+      end;
+      undefine n.fill;
+      n.fill.valid := false;
+    end;
+    fill_free := !d.fill.valid | written;
+
+    -- completion, registered on its way from the fill engine
+    if d.complete.valid then
+      fs := d.complete.slot;
+      if d.directory[fs].state != FILLING then
+        error "completion for a slot that is not filling";
+      end;
+      if d.complete.failed then
+        undefine rows[fs];
+        n.directory[fs].state := INVALID;
+        undefine n.directory[fs].tag;
+        n.directory[fs].count := 0;
+        n.directory[fs].predicted := false;
+      else
+        n.directory[fs].state := VALID;
+      end;
+      undefine n.fetches[d.complete.id];
+      n.fetches[d.complete.id].busy := false;
+      n.fetches[d.complete.id].issued := false;
+    end;
+
+    -- head of the register slice into the fill register
     if d.r_count > 0 then
       head := d.r_slice[0];
       if head.orphan then
         n.r_slice[0] := d.r_slice[1];
         undefine n.r_slice[1];
         n.r_count := d.r_count - 1;
-      else
+      elsif fill_free then
         if !d.fetches[head.id].busy | !d.fetches[head.id].issued then
           error "beat for no burst";
         end;
-        fs := d.fetches[head.id].slot;
-        if !(read_next & read_slice = slice_of(fs)) then
-          if d.directory[fs].state != FILLING | d.directory[fs].tag != head.tag then
-            error "fill beat for a slot that is not filling this tile";
-          end;
-          if head.beat != d.fetches[head.id].beat then
-            error "fill beat out of order";
-          end;
-          rows[fs][head.beat] := head.tag;
-          n.fetches[head.id].failed := d.fetches[head.id].failed | head.failed;
-          if head.last then
-            if d.fetches[head.id].failed | head.failed then
-              undefine rows[fs];
-              n.directory[fs].state := INVALID;
-              undefine n.directory[fs].tag;
-              n.directory[fs].count := 0;
-              n.directory[fs].predicted := false;
-            else
-              n.directory[fs].state := VALID;
-            end;
-            undefine n.fetches[head.id];
-            n.fetches[head.id].busy := false;
-            n.fetches[head.id].issued := false;
-          else
-            n.fetches[head.id].beat := d.fetches[head.id].beat + 1;
-          end;
-          n.r_slice[0] := d.r_slice[1];
-          undefine n.r_slice[1];
-          n.r_count := d.r_count - 1;
+        if head.beat != d.fetches[head.id].beat then
+          error "fill beat out of order";
         end;
+        n.fill.valid := true;
+        n.fill.id := head.id;
+        n.fill.slot := d.fetches[head.id].slot;
+        n.fill.beat := head.beat;
+        n.fill.tag := head.tag;
+        n.fill.failed := d.fetches[head.id].failed | head.failed;
+        n.fill.last := head.last;
+        n.fetches[head.id].failed := d.fetches[head.id].failed | head.failed;
+        if !head.last then
+          n.fetches[head.id].beat := d.fetches[head.id].beat + 1;
+        end;
+        n.r_slice[0] := d.r_slice[1];
+        undefine n.r_slice[1];
+        n.r_count := d.r_count - 1;
       end;
     end;
 
@@ -676,6 +775,10 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
       end;
       n.prediction[0] := predict = 1 | predict >= 3;
       n.prediction[1] := predict = 2 | predict >= 3;
+      for s: slot_t do
+        n.released[s] := d.directory[s].state != INVALID & tile_zero(d.directory[s].tag) &
+                         d.directory[s].predicted & !n.prediction[d.directory[s].tag];
+      end;
       present0 := false;
       present1 := false;
       for s: slot_t do
@@ -699,6 +802,11 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
         n.queue[1].tag := e1;
       end;
     end;
+    if predict = 0 then
+      for s: slot_t do
+        n.released[s] := false;
+      end;
+    end;
     last_prediction := predict != 0;
 
     -- use counts: one more for each READ that starts on data
@@ -709,6 +817,33 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
         end;
       end;
       n.directory[s].in_use := n.directory[s].in_use + delta[s];
+    end;
+
+    -- the waited slot's state, for the release in the next cycle
+    n.ready_valid := false;
+    n.ready_zero := false;
+    if d.waiting.valid & d.waiting.assigned & !release_valid & !release_zero then
+      n.ready_valid := d.directory[d.waiting.slot].state = VALID;
+      n.ready_zero := d.directory[d.waiting.slot].state = INVALID;
+    end;
+
+    -- spare: picked from the slots released in the cycle before, kept three cycles
+    spare_found := false;
+    for s: slot_t do
+      if !spare_found & d.released[s] & d.directory[s].state = VALID & d.directory[s].in_use = 0 then
+        spare_found := true;
+        n.spare.valid := true;
+        n.spare.slot := s;
+        n.spare.age := 0;
+      end;
+    end;
+    if !spare_found & d.spare.valid then
+      if (fire & !held_fits) | d.spare.age = 2 then
+        undefine n.spare;
+        n.spare.valid := false;
+      else
+        n.spare.age := d.spare.age + 1;
+      end;
     end;
 
     -- req_stall straight from its register
@@ -766,7 +901,8 @@ invariant "a streaming slot holds the tile read"
 
 invariant "a queued prefetch is for an absent tile"
   forall k: rank_t do
-    d.queue[k].valid -> !exists s: slot_t do d.directory[s].state != INVALID & d.directory[s].tag = d.queue[k].tag end
+    d.queue[k].valid & !(d.allocation.valid & d.allocation.tag = d.queue[k].tag) ->
+      !exists s: slot_t do d.directory[s].state != INVALID & d.directory[s].tag = d.queue[k].tag end
   end;
 
 -- a stalled READ always waits on something that will end
