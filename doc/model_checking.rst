@@ -12,12 +12,37 @@ Running the models
 ------------------
 
 Run ``model/murphi/run.sh`` from the repository, or ``make model``. The script
-translates each model with ``rumur``, compiles the verifier with
-``cc -O2 -mcx16 -pthread`` and runs it for at most 5 minutes with 3 threads. It
-fails on a missing tool, a translation or compile error, an error trace, a
-liveness violation, or a time-out. Builds and logs go to ``build/model``. You can
-name one model (``run.sh ewc_pipeline``) and change the limits with
-``MODEL_THREADS``, ``MODEL_SECONDS`` and ``MODEL_BUILD``.
+makes the three runs below. For each run it copies the model into ``build/model``
+with the run's constants, translates it with ``rumur --pack-state off``, compiles
+the verifier with ``cc -O2 -mcx16 -pthread`` and runs it for at most 5 minutes
+with 3 threads. It fails on a missing tool, a constant that the model lacks, a
+translation or compile error, an error trace, a deadlock, a liveness violation,
+or a time-out. The log of each run is ``build/model/<run>.log``. You can name
+runs (``run.sh ewc_pipeline``) and change the limits with ``MODEL_THREADS``,
+``MODEL_SECONDS`` and ``MODEL_BUILD``. ``MODEL_SOURCE`` puts another model file
+in place of the runs' own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Model and constants
+     - Checks
+   * - ``ewc_messages``
+     - ``ewc_messages.m`` as written
+     - invariants, deadlock, liveness
+   * - ``ewc_pipeline``
+     - ``ewc_pipeline.m`` as written (``PROVE_LIVENESS`` false)
+     - invariants, deadlock
+   * - ``ewc_pipeline_liveness``
+     - ``ewc_pipeline.m`` with ``PROVE_LIVENESS`` true and ``ORPHANS`` 0
+     - invariants, deadlock, liveness
+
+Deadlock is Rumur's default check (a state with no successor other than
+itself). Rumur proves liveness on one thread after the search, and in the full
+pipeline model that proof took twice as long as the search. The pipeline model
+therefore proves liveness in a second run without the orphan beat, and its
+liveness properties hold trivially while ``PROVE_LIVENESS`` is false.
 
 The models
 ----------
@@ -48,12 +73,21 @@ The models
        allocations sent, the two-entry R register slice with its registered
        ready, the fill register, the registered completion, and the slot rows
        as the SRAM holds them.
-     - 2 slots sharing one slice port, 3 tiles, demand ID and 1 prefetch ID,
-       2-beat tiles, use counts 0 to 1, a request at most every 3 cycles, a
-       prediction at most every other cycle
+     - 2 slots sharing one slice port, 3 tiles (two of them tile 0 of a
+       predictable expert), demand ID and 1 prefetch ID, 2-beat tiles, use
+       counts 0 to 1, a request at most every 3 cycles, a prediction at most
+       every other cycle, one orphan beat and one error response per run, no
+       core reset
 
 Every idle field is undefined (a free slot has no tag, an empty register slice
-entry has no data), because defined idle fields multiply the state count.
+entry has no data), because defined idle fields multiply the state count. The
+pipeline model's request gap counter is cleared while ``req_stall`` is high,
+since the counter restarts when the stall falls.
+
+Neither model uses symmetry reduction. In both, the demand ID and the prefetch
+IDs have different roles and only two of the three tiles can be named by a
+prediction. In the pipeline model the slots are not alike either, because victim
+ties go to the lower slot.
 
 Properties
 ~~~~~~~~~~
@@ -94,43 +128,108 @@ Properties
    * - progress
      - liveness: from every state the model can reach a state with no READ
        outstanding, and a state with ``req_stall`` low
-     - both
+     - messages, pipeline liveness run
 
-A core reset can end any wait, so each run allows one reset. Without that bound
-the liveness checks pass trivially.
+The message model allows one core reset per run. A reset can end any wait, and
+without that bound its liveness checks would pass trivially. The pipeline model
+has no reset, so its liveness proof covers every state that it reaches.
 
 Results
 -------
 
+The figures below are from ``time make model`` with 3 threads, run on
+24 December 2026 at 01:19 UTC. The three runs took 7 min 18 s in all, with
+translation and compilation. The machine was shared with other jobs (load
+average 8 to 13 on 15 cores), so the times vary. An earlier run at 01:09 UTC,
+before an edit to the pipeline model that changed no rule, reached the same
+state counts in 103 s, 104 s and 95 s at a load average near 18.
+
 .. list-table::
    :header-rows: 1
 
-   * - Model
+   * - Run
      - States
      - Rules fired
-     - Time (3 threads)
+     - Search time
+     - Time
      - Result
    * - ``ewc_messages``
      - 2,698,184
      - 22,360,852
-     - 125 s
+     - 60 s
+     - 128 s
      - no error
    * - ``ewc_pipeline``
-     - 2,338,097
-     - 33,277,157
-     - 730 s
-     - no error, past the 5-minute limit
+     - 1,168,693
+     - 16,049,776
+     - 116 s
+     - 118 s
+     - no error
+   * - ``ewc_pipeline_liveness``
+     - 424,059
+     - 4,634,808
+     - 36 s
+     - 124 s
+     - no error
 
 The pipeline model grew from 888,006 states with the issue register, the fill
-register, the registered completion and release, and the spare victim. Its search
-finishes in about 235 s, but the liveness proof that follows takes the run to
-730 s, so ``make model`` fails it on the 5-minute limit. The figure above comes
-from ``MODEL_SECONDS=1200 model/murphi/run.sh ewc_pipeline``. The model has not
-yet been cut down to fit the limit.
+register, the registered completion and release, and the spare victim. Before it
+was cut down, one run with the core reset and the liveness proof reached
+2,338,097 states and 33,277,157 rules fired in 730 s
+(``MODEL_SECONDS=1200 model/murphi/run.sh ewc_pipeline``). Its search ended at
+about 235 s, and the single-threaded liveness proof took the rest. Taking out the
+reset, with the gap counter cleared while stalled, halved the state count, and
+moving the liveness proof to its own run
+without the orphan beat brought both pipeline runs to about 2 minutes:
 
-The liveness check was seen to fail once on a bad input: a copy of the message
-model in which a waiting READ is released only by a valid tile reports both
-liveness properties violated.
+.. list-table::
+   :header-rows: 1
+
+   * - Pipeline model
+     - States
+     - Time
+   * - with reset and liveness
+     - 2,338,097
+     - 730 s
+   * - pipeline run
+     - 1,168,693
+     - 118 s
+   * - liveness run
+     - 424,059
+     - 124 s
+
+Bad inputs
+~~~~~~~~~~
+
+``model/murphi/selftest.sh`` shows that the check fails on bad input. It runs
+the pipeline model with a 1-second limit, and two broken copies of it that are
+kept as patches under ``tests/cases``. The script passes only when each case
+fails with its own message. It was run at 01:15 UTC on the model files
+above and passed in 3 min 23 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Failure seen
+   * - 1-second limit (``MODEL_SECONDS=1``)
+     - ``ewc_pipeline``
+     - ``FAIL: ewc_pipeline ran past 1 s``
+   * - ``model_victim_in_flight.patch``: the held victim is not checked against
+       the READs in flight
+     - ``ewc_pipeline``
+     - invariant "a streaming slot holds the tile read" failed, after 184,135
+       states in 11 s
+   * - ``model_zero_release_removed.patch``: a READ that waits on a failed fill
+       is never released with zero data
+     - ``ewc_pipeline_liveness``
+     - liveness properties "every READ completes" and "every stall falls"
+       violated, after 415,316 states in 113 s
+
+A copy of the message model in which a waiting READ is released only by a valid
+tile was also seen to report both liveness properties violated. That copy is not
+kept.
 
 What the models leave out
 -------------------------
@@ -139,12 +238,16 @@ The pipeline model was cut down to finish within 5 minutes. With three slots,
 two prefetch IDs or a three-stage victim search it ran past that limit with its
 state queue still growing. The cut-down model leaves out:
 
+* the core reset. In this model a reset returns every register, the slot rows
+  and the AXI subordinate to the start state, so it reaches no state that a run
+  without it does not reach, and it doubled the state count. The message model
+  keeps the reset with traffic in flight and SRAM rows left from before it,
 * decay (halving only lowers use counts, which rank victims but decide no
   ownership),
 * the configuration gate on ``req_stall`` and the reserved opcodes, which only
   raise or skip a stall,
 * more than one layer and the newest-layer-first choice between layers,
-* more than one core reset, orphan beat and error response in one run,
+* more than one orphan beat and more than one error response in one run,
 * the three register stages of the victim search. The model's result is the
   lowest key of the cycle before. Every result is checked again in the cycle
   that uses it, so an older result can only be rejected or be one that the
@@ -155,6 +258,11 @@ state queue still growing. The cut-down model leaves out:
   already conservative,
 * the copy of the held slot's tag. The model checks the stage-1 compare of the
   held slot itself, which is what the copy stands for while the slot is valid.
+
+The pipeline run makes no liveness proof. The liveness run makes it, with every
+invariant, but without the orphan beat. An orphan beat holds a register slice
+entry for one cycle and is then dropped, so it can delay a fill beat but never
+starts or ends a wait. The pipeline run keeps one orphan beat per run.
 
 The message model has no use counts. Its victim is any slot that the replacement
 rule allows, so it covers every ranking.
