@@ -5,6 +5,38 @@ set block_name $::env(BLOCK)
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$block_name/setup.tcl"}]
 source $settings
 source flow/lib/scan.tcl
+
+# Trace clocks through a built tree too. The flow's own trace stops at 20 cells, which is
+# enough before the tree but not after it, where the top's delay buffers make it 21 deep.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 200} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm A]
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
 set database $::env(DATABASE)
 set failures 0
 
@@ -32,28 +64,88 @@ set core [$block getCoreArea]
 puts "check_floorplan: $database with $settings"
 
 # utilization of cells and macros over the core
-set used 0.0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+if {[info exists utilization_limits]} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+    }
+    set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+    lassign $utilization_limits low high
+    verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
+        [format "%.1f%% (target %s%%, allowed %s to %s%%)" $utilization $utilization_target $low $high]
 }
-set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-lassign $utilization_limits low high
-verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
-    [format "%.1f%% (target %s%%, allowed %s to %s%%)" $utilization $utilization_target $low $high]
+
+# outline aspect ratio
+if {[info exists aspect_target]} {
+    set aspect_tolerance 0.01
+    set width [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
+    set aspect [expr {$width / $height}]
+    verdict [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_tolerance}] outline \
+        [format "%.3f x %.3f um, aspect %.3f (target %s within %.0f%%)" $width $height $aspect $aspect_target [expr {100 * $aspect_tolerance}]]
+}
+
+# Measure the channel between each macro and its nearest neighbour to the
+# east and to the north, among those that face it across the gap.
+if {[info exists channel_limit]} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $macro_masters} {
+            lappend boxes [list [$inst getName] [$inst getBBox]]
+        }
+    }
+    set channels {}
+    foreach this $boxes {
+        lassign $this name box
+        set east ""
+        set north ""
+        foreach other $boxes {
+            lassign $other other_name other_box
+            if {[$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax] && [$other_box xMin] >= [$box xMax]} {
+                set gap [expr {[$other_box xMin] - [$box xMax]}]
+                if {$east eq "" || $gap < [lindex $east 1]} {
+                    set east [list $other_name $gap]
+                }
+            }
+            if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] && [$other_box yMin] >= [$box yMax]} {
+                set gap [expr {[$other_box yMin] - [$box yMax]}]
+                if {$north eq "" || $gap < [lindex $north 1]} {
+                    set north [list $other_name $gap]
+                }
+            }
+        }
+        foreach neighbour [list $east $north] {
+            if {$neighbour ne ""} {
+                lappend channels [list $name {*}$neighbour]
+            }
+        }
+    }
+    set widest [lindex [lsort -integer -index 2 $channels] end]
+    set narrowest [lindex [lsort -integer -index 2 $channels] 0]
+    verdict [expr {[llength $channels] > 0 && [lindex $widest 2] <= round($channel_limit * $dbu)}] channels \
+        [expr {[llength $channels] ? "[llength $channels] between [llength $boxes] macros, [um [lindex $narrowest 2]] to [um [lindex $widest 2]] um (at most $channel_limit), widest [lindex $widest 0] to [lindex $widest 1]" : "none found among [llength $boxes] macros"}]
+}
 
 # Find each SRAM's pin edge from where its signal pins lie, then require a
 # hard blockage and no cell in front of it, and room to the core boundary.
 set macros {}
+if {![info exists keepout_masters]} {
+    set keepout_masters {}
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $keepout_masters} {
         lappend macros $inst
     }
 }
-verdict [expr {[llength $macros] > 0 || ![llength $keepout_masters]}] "macros" "[llength $macros] of $keepout_masters"
+if {[llength $keepout_masters]} {
+    verdict [expr {[llength $macros] > 0}] "macros" "[llength $macros] of $keepout_masters"
+}
 
-set keepout [expr {round($pin_keepout * $dbu)}]
-set clearance [expr {round($pin_edge_clearance * $dbu)}]
+if {[llength $macros]} {
+    set keepout [expr {round($pin_keepout * $dbu)}]
+    set clearance [expr {round($pin_edge_clearance * $dbu)}]
+}
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
@@ -134,28 +226,35 @@ set placed [dict remove $sides wrong]
 verdict [expr {![dict exists $sides wrong]}] "pin sides" \
     "[join [lmap {side count} $placed {list $count $side}] {, }][expr {[dict exists $sides wrong] ? "; wrong: [lrange [dict get $sides wrong] 0 4]" : ""}]"
 
-# routing layers against the locked limit
+# Hold signal pins to the locked top layer, and supply pins to the locked
+# supply layer where the limits name one.
 set limits signoff/$block_name.limits.toml
 set fh [open $limits]
-set locked ""
-regexp -line {^top_layer\s*=\s*"(\w+)"} [read $fh] -> locked
+set text [read $fh]
 close $fh
+set locked ""
+set locked_supply ""
+regexp -line {^top_layer\s*=\s*"(\w+)"} $text -> locked
+regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $text -> locked_supply
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $locked] getRoutingLevel]
+set supply_level [expr {$locked_supply eq "" ? $top_level : [[$tech findLayer $locked_supply] getRoutingLevel]}]
 set high {}
 foreach bterm [$block getBTerms] {
+    set level [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            if {[[$box getTechLayer] getRoutingLevel] > $level} {
                 lappend high [$bterm getName]
             }
         }
     }
 }
 verdict [expr {$locked ne "" && $max_routing_layer eq $locked && ![llength $high]}] "routing layers" \
-    "flow top layer $max_routing_layer, locked top layer '$locked', [llength $high] pins above it"
+    "flow top layer $max_routing_layer, locked top layer '$locked'[expr {$locked_supply eq "" ? "" : ", supplies '$locked_supply'"}], [llength $high] pins above it"
 
-# Follow a net through buffers to the scan inputs and ports that it reaches.
+# Follow a net through buffers and delay cells to the scan inputs and ports
+# that it reaches.
 proc scan_targets {net} {
     set targets {}
     foreach bterm [$net getBTerms] {
@@ -168,7 +267,7 @@ proc scan_targets {net} {
         set term [[$iterm getMTerm] getName]
         if {$term eq "SI"} {
             lappend targets [list flop $inst]
-        } elseif {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
             set next [[$inst findITerm Y] getNet]
             if {$next ne "NULL"} {
                 lappend targets {*}[scan_targets $next]
@@ -178,7 +277,7 @@ proc scan_targets {net} {
     return $targets
 }
 
-# Follow a scan enable pin back through buffers to its port.
+# Follow a scan enable pin back through buffers and delay cells to its port.
 proc enable_root {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -191,7 +290,7 @@ proc enable_root {iterm} {
                 set driver [$candidate getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
             return ""
         }
         set net [[$driver findITerm A] getNet]
