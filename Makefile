@@ -6,13 +6,15 @@ SIGNOFF_JOBS ?= 12
 export THREADS
 
 .PHONY: all ci check-lock bench bench-slice mutants mutants-slice early early-slice early-top \
-        model help
+        model model-selftest help coverage signoff
 
-all: slice-place top-place
+all: slice-final top-final
 
 help:
-	@echo "make ci          what CI runs: lock, bench, mutants, slice placement, early checks"
+	@echo "make ci          what CI runs: lock, bench, mutants, coverage, slice placement, early checks"
 	@echo "make bench       the testbench at both levels (signoff --only design,bench)"
+	@echo "make coverage    line and branch coverage at both levels"
+	@echo "make signoff     both levels to GDS, the full signoff run at each level and the own checks"
 	@echo "make model       the Murphi protocol models (outside CI)"
 	@echo "make slice-place the slice through detailed placement"
 	@echo "make top-place   the top through detailed placement, with slice abstracts"
@@ -20,6 +22,9 @@ help:
 # block flows
 -include flow/ewc_slice/slice.mk
 -include flow/ewc_top/top.mk
+
+# own sign-off scripts
+-include scripts/checks.mk
 
 # locked limits
 check-lock:
@@ -34,9 +39,21 @@ mutants:
 	signoff run signoff/ewc_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ewc_top.mutants
 	signoff run signoff/ewc_slice.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ewc_slice.mutants
 
+# line and branch coverage, both levels
+coverage:
+	signoff run signoff/ewc_top.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/ewc_top.coverage
+	signoff run signoff/ewc_slice.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/ewc_slice.coverage
+
 # protocol models
 model:
 	bash model/murphi/run.sh
 
+# the models' runner, shown failing on a time limit and on two broken models
+model-selftest:
+	bash model/murphi/selftest.sh
+
+# every level from a clean checkout to GDS, signoff in full, then the own scripts
+signoff: slice-signoff top-signoff check-own
+
 # what CI runs
-ci: bench mutants ci-place early check-floorplan
+ci: bench mutants coverage check-own-ci ci-place early check-floorplan

@@ -51,3 +51,9 @@ output_pct = [0.0, 40.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# coverage
+[[coverage.exclude]]
+module = "ewc_scorer"
+text = ["end else if (mult_valid)"]
+reason = "At 32 lanes ROW_CYCLES is 1 and the one-bit phase counter never leaves LAST_PHASE (0), so the arm that steps it is reached only at 8 and 16 lanes, where every gate row steps it. Remove this exclusion if LANES changes."

@@ -605,7 +605,6 @@ module ewc_tb;
     longint first_address;
     bit saw_full;
     bit saw_blocked;
-    bit bound_open;
   } token_t;
 
   sketch_t sketch_queue [$];
@@ -620,7 +619,6 @@ module ewc_tb;
   bit prediction_known = 1;
   bit record_accepts = 0;
   bit prefetch_bound_waived = 0;
-  bit prefetch_bound_open = 0;
 
   function automatic void push_sketch(int layer, row_t data, longint not_before);
     sketch_t sketch;
@@ -926,10 +924,7 @@ module ewc_tb;
       if (!token.saw_full && !token.saw_blocked) begin
         prefetch_measured++;
         if (latency > worst_prefetch) worst_prefetch = latency;
-        if (latency > PREFETCH_BOUND && token.bound_open) begin
-          $display("PREFETCH BOUND MISS: first prefetch address (%s, rank %0d of %s) %0d cycles after the sketch, bound %0d", key_name(key),
-                   token_rank(token.experts, key_expert(key)), experts_name(token.experts), latency, PREFETCH_BOUND);
-        end else if (latency > PREFETCH_BOUND) begin
+        if (latency > PREFETCH_BOUND) begin
           fail($sformatf("first prefetch address (%s, rank %0d of %s) %0d cycles after the sketch, bound %0d", key_name(key),
                          token_rank(token.experts, key_expert(key)), experts_name(token.experts), latency, PREFETCH_BOUND));
         end
@@ -1356,7 +1351,6 @@ module ewc_tb;
     token.first_address = -1;
     token.saw_full = prefetch_bound_waived;
     token.saw_blocked = 0;
-    token.bound_open = prefetch_bound_open;
     tokens.push_back(token);
     if (tokens.size() > 64) void'(tokens.pop_front());
     expected_prediction = prediction_word(sketch.layer, token.experts);
@@ -1882,6 +1876,31 @@ module ewc_tb;
     return sketch;
   endfunction
 
+  // Every row holds the same 24 bytes in its own order, and byte 24 + slice is a slice flag.
+  task automatic load_permuted_layer(int layer);
+    row_t base;
+    row_t row;
+    int order [24];
+    int pick;
+    int held;
+    note($sformatf("loading permuted gate rows into layer %0d", layer));
+    for (int k = 0; k < 24; k++) base[8 * k +: 8] = 8'(stimulus());
+    for (int expert = 0; expert < EXPERTS; expert++) begin
+      for (int k = 0; k < 24; k++) order[k] = k;
+      for (int k = 23; k > 0; k--) begin
+        pick = stimulus_range(0, k);
+        held = order[k];
+        order[k] = order[pick];
+        order[pick] = held;
+      end
+      row = '0;
+      for (int k = 0; k < 24; k++) row[8 * k +: 8] = base[8 * order[k] +: 8];
+      row[8 * (24 + expert / 8) +: 8] = 8'd64;
+      gate_write(expert / 8, layer * 8 + expert % 8, row);
+      if (abort_run) return;
+    end
+  endtask
+
   function automatic bit all_from_slice(int slice);
     logic [31:0] word;
     word = expected_prediction;
@@ -1898,6 +1917,7 @@ module ewc_tb;
     int focused;
     int trials;
     int pairs [8];
+    logic [7:0] level;
 
     watchdog_us = 120.0;
     start_run(RESET_MIN_NS);
@@ -1944,11 +1964,7 @@ module ewc_tb;
     check_sketch(6, sketch, "five equal scores");
 
     // make each slice in turn hold the winners, with close scores
-    // The first prefetch of these tokens was seen 26 cycles after its sketch against a bound of 24 with no
-    // prefetch outstanding. The miss is printed and counted in the prefetch figure, not failed, so that
-    // the other checks and the mutant runs go on while the fault is open.
     load_close_layer(5);
-    prefetch_bound_open = 1;
     note("close scores with the winners in one slice");
     focused = 0;
     trials = 0;
@@ -1972,7 +1988,24 @@ module ewc_tb;
       end
     end
 
-    prefetch_bound_open = 0;
+    // Rows that hold the same bytes in another order tie under a sketch of equal values, so the
+    // lower experts of the flagged slice win only if every lane and bit of the sum is exact.
+    load_permuted_layer(4);
+    load_permuted_layer(3);
+    note("ties between permuted rows");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int trial = 0; trial < 8; trial++) begin
+        level = trial < 2 ? 8'h7F : trial < 4 ? 8'h81 : 8'(stimulus());
+        sketch = '0;
+        for (int k = 0; k < 24; k++) sketch[8 * k +: 8] = level;
+        sketch[8 * (24 + slice) +: 8] = 8'd127;
+        check_sketch(4 - trial % 2, sketch, $sformatf("permuted rows in slice %0d, trial %0d", slice, trial));
+        if (expected_prediction[23:0] != pack_experts(8 * slice, 8 * slice + 1, 8 * slice + 2, 8 * slice + 3)) begin
+          fail($sformatf("the reference model ranks %s for permuted rows in slice %0d", experts_name(expected_prediction[23:0]), slice));
+        end
+        if (abort_run) return;
+      end
+    end
 
     // send sketches back to back
     note("sixteen sketches back to back");
@@ -2575,6 +2608,22 @@ module ewc_tb;
     if (orphan_beats != 3) fail($sformatf("%0d of three orphan beats taken", orphan_beats));
     expect_read(0, 3, 9, 1, "tile filled around orphan beats");
 
+    // Carry ORPHAN_BEATS into its upper half, one beat a cycle.
+    note("65,540 orphan beats back to back");
+    wait_quiet(20);
+    earlier = orphan_beats;
+    axi_orphan_id = 4'd9;
+    axi_orphans = 65540;
+    guard = 0;
+    while (orphan_beats - earlier < 65540 && guard < 140000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (orphan_beats - earlier != 65540) fail($sformatf("%0d of 65,540 orphan beats taken", orphan_beats - earlier));
+    axi_orphans = 0;
+    wait_quiet(20);
+    expect_register(REG_ORPHAN_BEATS, 32'(orphan_beats), '1, "ORPHAN_BEATS past 65,535");
+
     // reorder and interleave bursts
     note("out-of-order bursts with interleaved beats");
     axi_latency_min = 2;
@@ -3108,7 +3157,17 @@ module ewc_tb;
     wait_quiet(40);
   endtask
 
+  // Send a sketch and wait only until its prediction has landed.
+  task automatic send_settled(int layer, row_t sketch);
+    longint accepted;
+    send_sketch(layer, sketch, accepted);
+    while (cycle - accepted < PREDICTION_SETTLED) @(posedge core_clk);
+  endtask
+
   task automatic test_replacement();
+    int saturated_slot;
+    int saturated_key;
+
     watchdog_us = 150.0;
     start_run(RESET_MIN_NS);
     axi_latency_min = 2;
@@ -3177,6 +3236,49 @@ module ewc_tb;
     send_quiet(7, select_sketch(18, 16, 20, 22));
     if (fetch_count(7, 18, 0) != 2) fail($sformatf("L7/E18/T0 fetched %0d times, expected 2", fetch_count(7, 18, 0)));
     for (int expert = 16; expert < 24; expert += 2) expect_read(7, expert, 0, 1, "prefetched tile of layer 7");
+
+    // Read the lowest-count slot until a count that wrapped would be 0, so that it would be the next victim.
+    saturated_slot = directory.victim(0);
+    saturated_key = directory.key[saturated_slot];
+    note($sformatf("%0d READs of %s in slot %0d, count %0d, to saturate its count", 256 - directory.count[saturated_slot],
+                   key_name(saturated_key), saturated_slot, directory.count[saturated_slot]));
+    for (int index = directory.count[saturated_slot]; index < 256; index++) begin
+      push_request(OP_READ, key_layer(saturated_key), key_expert(saturated_key), key_tile(saturated_key), 0, 0);
+    end
+    wait_reads_done();
+    if (directory.count[saturated_slot] != 255) begin
+      fail($sformatf("the reference model counts %0d in slot %0d, expected 255", directory.count[saturated_slot], saturated_slot));
+    end
+    expect_read(0, 55, 1, 0, "miss after a count saturated");
+    expect_read(key_layer(saturated_key), key_expert(saturated_key), key_tile(saturated_key), 1, "slot whose count saturated at 255");
+
+    // check that every tile the model holds still hits
+    note("READs of every tile the reference model holds");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (directory.state[slot] == SLOT_VALID) begin
+        push_request(OP_READ, key_layer(directory.key[slot]), key_expert(directory.key[slot]), key_tile(directory.key[slot]), 0, 0);
+      end
+    end
+    wait_reads_done();
+
+    // Queue two prefetches of layer 7 behind four slow ones, then a newer layer, so that layer 7 is no
+    // longer the latest when its prefetches get their turn. Its lower two ranks are held already, so
+    // its rank 1 is the last entry in the queue, and it must still issue.
+    note("queued prefetches of layer 7 issuing after a newer layer's");
+    push_request(OP_READ, 7, 16, 0, 0, 0);
+    push_request(OP_READ, 7, 18, 0, 0, 0);
+    wait_reads_done();
+    wait_quiet(20);
+    axi_latency_min = 150;
+    axi_latency_max = 150;
+    send_settled(3, select_sketch(40, 42, 44, 46));
+    send_settled(7, select_sketch(40, 42, 16, 18));
+    send_settled(5, select_sketch(40, 42, 44, 46));
+    wait_quiet(40);
+    axi_latency_min = 2;
+    axi_latency_max = 2;
+    expect_read(7, 40, 0, 1, "prefetched tile of layer 7 after a newer layer");
+    expect_read(7, 42, 0, 1, "last queued prefetch of layer 7 after a newer layer");
 
     check_counters("replacement", 0);
     print_figures();

@@ -1,0 +1,113 @@
+Toubkal-EWC code coverage
+=========================
+
+Code coverage is measured on the RTL by the sign-off command, from the same
+testbench runs that ``signoff run ... --only bench`` makes. The top level takes
+the twelve runs of ``designs/ewc_top.json`` and counts every module of the block.
+The slice level takes the eleven runs of ``designs/ewc_slice.json``, in which the
+slices are tested where they stand in the top, and counts only the slice's
+modules. Each module counts once however many instances it has. A line counts
+when some run executes it, and a branch when some run takes it (both arms of
+every ``if`` and ``?:``, and every ``case`` item). Both figures must reach 90% at
+each level.
+
+Running it
+----------
+
+Run both levels from the repository with ``make coverage``, or one level with::
+
+    signoff run signoff/ewc_top.toml -j 3 --only coverage --out build/signoff/ewc_top.coverage
+    signoff run signoff/ewc_slice.toml -j 3 --only coverage --out build/signoff/ewc_slice.coverage
+
+The points that no run reached are listed in ``coverage/uncovered.txt`` under
+the ``--out`` folder, one a line with the file, line, module and kind of point.
+Most of the time goes into the Verilator build with coverage, which uses as many
+jobs as ``-j`` gives, while the runs take a few seconds.
+
+Results
+-------
+
+Measured on the RTL of commit 03989b7 at 32 lanes, with the exclusions below
+(``--only bench,coverage`` runs ``tb2_top`` and ``tb2_slice``). The bench had
+two more cases added after these runs (a layer-7 queued prefetch and a second
+permuted-row layer), so its final version has not yet had a coverage run of its
+own. The wall times are from the earlier runs on commit 00f0502.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Points excluded
+     - Points not reached
+     - Wall time at ``-j 3``
+   * - ``ewc_top``
+     - 1,077 of 1,079 (99.8%)
+     - 393 of 394 (99.7%)
+     - 3 lines, 3 branches
+     - 2 lines, 1 branch
+     - 2 min 53 s to 3 min 39 s
+   * - ``ewc_slice``
+     - 141 of 141 (100%)
+     - 54 of 54 (100%)
+     - 2 lines, 2 branches
+     - none
+     - 2 min 40 s to 3 min 0 s
+
+Exclusions
+----------
+
+Each exclusion is written with its reason under ``[[coverage.exclude]]`` in the
+level's sign-off configuration, and the check fails if one matches nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module and line
+     - Levels
+     - Why no run can reach it
+   * - ``ewc_scorer``, ``end else if (mult_valid)``
+     - top, slice
+     - At 32 lanes ``ROW_CYCLES`` is 1 and the one-bit phase counter stays at
+       ``LAST_PHASE`` (0), so the arm that steps it is used only at 8 and 16
+       lanes. Remove the exclusion if ``LANES`` changes.
+   * - ``ewc_counters``, ``default: read_value``
+     - top
+     - The AHB-Lite slave starts a core-side read only for word indices 0 to 11,
+       and the core loads the read index only with such a read. The index
+       register holds its power-up value before the first read, but nothing
+       takes the mux output then.
+
+Point left open
+---------------
+
+One point at the top is not reached and not excluded: the branch in
+``ewc_prefetch_queue`` that clears a queued prefetch when the allocator drops it
+for want of a victim (``PREFETCH_DROPS``). A prefetch is dropped only when every
+slot that is neither filling nor in use is predicted. At most 32 of the 64 slots
+are predicted (tile 0 of four experts in each of eight layers), and fewer than
+ten are filling or in use (at most five fills are outstanding and READs come one
+tile time apart), so no legal traffic reaches it. It stays in the count because
+this argument rests on the directory, the allocator and the request rule
+together rather than on the module's own code, and a change to any of them
+should show up here.
+
+What the figures do not show
+----------------------------
+
+Line and branch coverage say that code ran, not that a value was reached or
+checked. The ``replacement`` run therefore also reads the lowest-count slot until
+its use count saturates at 255 (a count that wrapped would be 0 and make the slot
+the next victim), sends a miss, and then reads every tile that the reference
+model holds, each of which must hit. ``tests/cases/use_count_wraps.patch`` makes
+the count wrap. It is a ``[[fault]]`` of the top's configuration, so the full
+sign-off run plants it in a copy and requires the ``replacement`` run to fail on
+it (``--only faults``).
+
+Two behaviours of *Toubkal-EWC interface*, section "Directory", still have
+covered code but no run that checks them:
+
+* a halving and a use-count increment in the same cycle (``count / 2 + 1``),
+  which no run aims at;
+* ``PREFETCH_DROPS`` above zero, which every run expects to read 0 (see above).
