@@ -97,12 +97,17 @@ set_input_delay {*}$fabric_outside -min 0 -add_delay $test_controls
 # resets and crossings
 set crossing_bound $core_period
 set reset_pins [get_ports {core_rst_n fabric_rst_n}]
+
+# Start each reset pin on its own clock, so that the bound below has a launch to count from.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
+
 set sync_inputs [get_pins {*u_sync_*stage1_q*/D}]
 
 # Synthesis names a register after the net that it drives, which for the crossings' hold
 # registers is often the top's own net: match both names.
-set fabric_held [get_cells -regexp {(u_config_cdc\.)?(cfg_hold_q|read_index_hold_q|gate_slice_hold_q|gate_row_hold_q|gate_data_hold_q|gate_slice|gate_row|gate_data)\[[0-9]+\].*}]
-set core_held [get_cells -regexp {(u_counters\.)?read_data(_q)?\[[0-9]+\].*}]
+set fabric_held [get_cells -regexp {(u_config_cdc\.)?(cfg_hold_q|read_index_hold_q|gate_slice_hold_q|gate_row_hold_q|gate_data_hold_q|gate_slice|gate_row|gate_data)\\?\[[0-9]+\\?\].*}]
+set core_held [get_cells -regexp {(u_counters\.)?read_data(_q)?\\?\[[0-9]+\\?\].*}]
 
 # Bound each reset pin to one core period and drop its hold check, because the pin is
 # asynchronous and enters every domain through a reset synchronizer.

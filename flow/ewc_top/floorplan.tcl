@@ -25,7 +25,7 @@ if {[llength $slices] != 8} {
 set master [[ord::get_db] findMaster $slice_master]
 set slice_width [ord::dbu_to_microns [$master getWidth]]
 set slice_height [ord::dbu_to_microns [$master getHeight]]
-puts "slice outline $slice_width x $slice_height um"
+puts "floorplan: slice outline $slice_width x $slice_height um"
 
 # derive the outline from the slice and the bands
 set column_pitch [snap_near [expr {$slice_width + $slice_channel}] $slice_grid_x]
@@ -40,7 +40,7 @@ foreach gap [list $column_gap $row_gap] {
         error "slice channel of $gap um is wider than $channel_limit um"
     }
 }
-puts [format "outline %.3f x %.3f um, aspect %.3f, channels %.3f and %.3f um" \
+puts [format "floorplan: outline %.3f x %.3f um, aspect %.3f, channels %.3f and %.3f um" \
     $die_width $die_height [expr {$die_width / $die_height}] $column_gap $row_gap]
 
 # Inset the rows from the south and north edges, so that the outer rails and their vias stay
@@ -62,12 +62,13 @@ foreach name $slices {
 }
 
 # keep the top's cells off the slices
+set halo [ord::microns_to_dbu $slice_halo]
 foreach name $slices {
     set box [[$block findInst $name] getBBox]
-    set halo [ord::microns_to_dbu $slice_halo]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
+
 # Keep global placement out of the channels with soft blockages, so that the merge and the request
 # logic settle in the south band. Repair buffers may still stand there.
 set channel_boxes [list [list 0 [expr {$lower_y + $slice_height}] $die_width $upper_y]]
@@ -131,7 +132,7 @@ proc place_edge_pins {names edge layer from to} {
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         incr index
     }
-    puts "placed $count pins on the $edge edge between $from and $to um"
+    puts "pins: $count on the $edge edge between $from and $to um"
 }
 
 # south edge: sketch link and request inputs, core clock at the centre, stall and read data
@@ -169,8 +170,12 @@ place_edge_pins [ordered_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] sc
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] \
     west $pin_layer_horizontal [expr {$lower_y + $slice_height + $slice_halo + 0.5}] [expr {$upper_y - $slice_halo - 0.5}]
 
-# Buffer the ports now, because timing-driven placement adds buffers of its own behind a port
+# Buffer the input ports now, because timing-driven placement adds buffers of its own behind a port
 # that fans out (the resets reach synchronizers in both domains), and the port then has no buffer.
+# The constraints name the clock ports, which stay unbuffered for the tree, and the test enables are
+# freed as in repair.
+read_sdc $sdc_func
+unset_case_analysis [get_ports $test_enables]
 buffer_ports -inputs -buffer_cell $port_buffer
 
 # Set cells on free sites of the rows between two heights, each as near its wanted x as the row
@@ -265,8 +270,6 @@ foreach net [$block getNets] {
     set base [regsub -all {\W+} [$net getName] _]
     dict for {column iterms} $groups {
         set pins {}
-        set x 0
-        set south 1
         foreach iterm $iterms {
             lappend pins [get_pins [$iterm getName]]
             set box [$iterm getBBox]
@@ -275,7 +278,7 @@ foreach net [$block getNets] {
             set south [expr {[$box yMin] - [$slice_box yMin] < [$slice_box yMax] - [$box yMax]}]
         }
         insert_buffer -buffer_cell $column_buffer -net [$net getName] -load_pins $pins \
-            -buffer_name ${base}_column$column -net_name ${base}_column$column
+            -buffer_name ${base}_column${column}_buffer -net_name ${base}_column$column
         foreach driver [[[lindex $iterms 0] getNet] getITerms] {
             if {[$driver isOutputSignal]} {
                 lappend [expr {$south ? "south_wanted" : "north_wanted"}] [list [$driver getInst] $x]
@@ -285,53 +288,107 @@ foreach net [$block getNets] {
     }
     incr split_nets
 }
-puts "column buffers: $column_buffers on $split_nets nets that reach several slice columns"
+puts "floorplan: $column_buffers column buffers on $split_nets nets that reach several slice columns"
 
-set halo [ord::microns_to_dbu $slice_halo]
+# fix the column buffers in strips along the slices
 fix_in_rows $south_wanted [expr {[ord::microns_to_dbu [expr {$lower_y - $column_strip}]] - $halo}] \
     [expr {[ord::microns_to_dbu $lower_y] - $halo}]
 fix_in_rows $north_wanted [expr {[ord::microns_to_dbu [expr {$upper_y + $slice_height}]] + $halo}] \
     [ord::microns_to_dbu [expr {$die_height - $core_inset}]]
-puts "column buffers: [llength $south_wanted] fixed in the south band, [llength $north_wanted] in the north band"
+puts "floorplan: [llength $south_wanted] column buffers fixed in the south band, [llength $north_wanted] in the north band"
 
-# Keep repair off every net at a slice pin. Such a net crosses the other row in one M7 run, and a
+# Keep repair off the bus nets at slice pins. Such a net crosses the other row in one M7 run, and a
 # repair buffer set on its straight line lands over a slice, so legalisation moves it into a channel
-# and the net then needs horizontal tracks over the slices, where there are none.
+# and the net then needs horizontal tracks over the slices, where there are none. Nets that also
+# fan out into the top's own logic (the scan enables and the resets) stay free, because unbuffered
+# they reach thousands of pins.
 set slice_nets 0
+set shared_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue
     }
+    set at_slice 0
+    set other 0
     foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $slice_master && [$iterm getSigType] ne "CLOCK"} {
-            $net setDoNotTouch 1
-            incr slice_nets
-            break
+        if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
+            incr at_slice
+        } else {
+            incr other
         }
     }
+    if {!$at_slice} {
+        continue
+    }
+    if {$other > $slice_net_terminals} {
+        incr shared_nets
+        continue
+    }
+    $net setDoNotTouch 1
+    incr slice_nets
 }
-puts "column buffers: repair kept off $slice_nets nets at slice pins"
+puts "floorplan: repair kept off $slice_nets bus nets at slice pins, $shared_nets shared nets left free"
 
-# Fix the fill engine's address-issue registers in the south band below the address pins. The
-# allocation that loads them is in the south band, and the crossing to the north edge is then
-# taken by the output registers' own paths, which have half a period for it.
+# Fix the fill engine's control registers (address issue, burst table, read-buffer control, fill row
+# and valid) in the south band below the address pins, next to the directory that they update in the
+# same cycle. Only the read-data buffer's data and the fill data register stay in the north band,
+# each bit below its read-data pin, with the read-data pins' own buffers.
+set data_x [dict create]
+foreach name [ordered_ports {axi_rdata[*]}] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    dict set data_x [regsub -all {\D} $name {}] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
 set anchors {}
+set inputs {}
+set north_anchors {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
         continue
     }
+    set name [$inst getName]
+    set north 0
+    foreach pattern $north_registers {
+        set north [expr {$north || [string match $pattern $name]}]
+    }
+    if {$north} {
+        regexp {(\d+)\\?\][^\[]*$} $name -> bit
+        lappend north_anchors [list $inst [dict get $data_x [expr {$bit % 256}]]]
+        continue
+    }
     foreach pattern $south_anchors {
-        if {[string match $pattern [$inst getName]]} {
+        if {[string match $pattern $name]} {
             lappend anchors [list $inst [ord::microns_to_dbu $centre]]
             break
         }
     }
+    if {[regexp $slice_input_anchors $name -> index]} {
+        set x [expr {($index % 4) * $column_pitch + $slice_width / 2}]
+        lappend inputs [list $inst [ord::microns_to_dbu $x]]
+    }
 }
-if {![llength $anchors]} {
-    error "no register matches $south_anchors"
+foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$bterm getIoType] ne "INPUT" || [$box yMax] < [[$block getDieArea] yMax] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        lappend north_anchors [list [$iterm getInst] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
+if {![llength $anchors] || ![llength $inputs] || ![llength $north_anchors]} {
+    error "no register matches $south_anchors, $north_registers or $slice_input_anchors"
 }
 fix_in_rows $anchors [ord::microns_to_dbu [expr {$lower_y / 3}]] [ord::microns_to_dbu [expr {2 * $lower_y / 3}]]
-puts "floorplan: [llength $anchors] address-issue registers fixed in the south band"
+puts "floorplan: [llength $anchors] fill engine control registers fixed in the south band"
+fix_in_rows $north_anchors [expr {[ord::microns_to_dbu [expr {$upper_y + $slice_height}]] + $halo}] \
+    [ord::microns_to_dbu [expr {$die_height - $core_inset}]]
+puts "floorplan: [llength $north_anchors] read-data registers and pin buffers fixed in the north band"
+
+# Fix the merge's input registers at the foot of their slice's column, so that the merge stays in the
+# south band between the columns and the directory instead of drifting to the north band.
+fix_in_rows $inputs [ord::microns_to_dbu [expr {$lower_y / 2}]] \
+    [expr {[ord::microns_to_dbu [expr {$lower_y - $column_strip}]] - $halo}]
+puts "floorplan: [llength $inputs] merge input registers fixed below their columns"
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -371,7 +428,3 @@ define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
-
-# The platform gives M8 and M9 no resistance, which stops the flow's own grid analysis.
-set_layer_rc -layer M8 -resistance $layer_resistance_m8
-set_layer_rc -layer M9 -resistance $layer_resistance_m9

@@ -65,19 +65,27 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # floorplan: two rows of four slices between a south and a north band
-set south_band 30.0
+set south_band 45.0
 set north_band 12.0
 set slice_channel 10.0
 set channel_limit 12.0
 set slice_grid_x 0.432
 set slice_grid_y 2.16
 set slice_halo 1.0
-set column_buffer BUFx4_ASAP7_75t_L
-set column_strip 6.0
-set south_anchors {*u_fill_engine.issue_entry* *u_fill_engine.issue_count* axi_araddr* axi_arid* axi_arvalid*}
 set core_inset 0.54
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
+
+# column buffers and fixed registers
+set column_buffer BUFx4_ASAP7_75t_L
+set column_strip 6.0
+set slice_net_terminals 2
+set south_anchors {u_tile_control.issue_address* u_tile_control.issue_id* u_tile_control.issue_slot* u_tile_control.issue_valid*
+    u_tile_control.done_* u_tile_control.taken_valid* u_merge.g_level2* u_merge.level1_* u_merge.level2_* pred_*}
+set north_registers {*u_fill_engine.entry_data* slice_fill_data*}
+
+# The database escapes the brackets of flattened names, so the pattern takes them with or without.
+set slice_input_anchors {^u_merge\.g_input\\?\[(\d+)\\?\]\.}
 
 # pins
 set pin_layer_horizontal M4
@@ -92,22 +100,78 @@ set grid_m8 {width 1.6 pitch 10.8 offset 2.0}
 set grid_m9 {width 1.6 pitch 10.8 offset 2.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+
+# The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis: a session that
+# analyses the grid sets these first.
 set layer_resistance_m8 8.4e-3
 set layer_resistance_m9 8.9e-3
 
 # placement
-set place_density 0.55
+set place_density 0.45
 set place_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 set port_buffer BUFx2_ASAP7_75t_L
 set test_enables {scan_en scan_mode}
 set test_enable_clock core_clk
 set test_enable_delay 444
 
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_gate_pattern ICG*
+set clock_gate_reach 20.0
+
+# slice clock taps, with the delay estimates used to pick each tap
+set slice_clock_pin core_clk
+set slice_clock_port core_clk
+set slice_clock_buffer BUFx12_ASAP7_75t_L
+set slice_buffer_delay 60.0
+set clock_wire_delay 0.25
+set slice_tap_passes 4
+set other_clock_ports {fabric_clk}
+
+# timing repair after the tree
+set cts_setup_passes 5
+set hold_margin 10
+set hold_buffer_percent 10
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M7
 set wire_rc_clock_layer M5
+set congestion_iterations 5
+
+# Each of the global router's rounds against overflow takes 40 s to 5 minutes at the top, and
+# after ten it relaxes the clock nets' rules and starts ten more, so the gate reads the overflow
+# after two rounds rather than the default 50.
+set routing_congestion_iterations 2
+set routing_adjustment 0.25
+
+# M7 holds no cell pins and, over the slices, only the crossing buses, so it keeps more of its
+# tracks than the lower layers.
+set routing_adjustment_top 0.0
+
+# The global router takes the top routing layer as blocked over a macro that blocks the layer below
+# it, so M7 would lose every track over the slices, and placement would see the whole crossing
+# traffic as congestion. Give the router M8 as a layer of zero capacity above M7, which keeps M7
+# open over the slices and gives no signal a track on M8. Detailed routing calls the kit's own
+# command, so that it never sees M8.
+if {[info commands set_routing_layers] ne "" && [info commands kit_set_routing_layers] eq ""} {
+    rename set_routing_layers kit_set_routing_layers
+    proc set_routing_layers {args} {
+        set index [lsearch -exact $args -signal]
+        if {$index >= 0} {
+            lset args [expr {$index + 1}] [regsub {M7$} [lindex $args [expr {$index + 1}]] M8]
+        }
+        kit_set_routing_layers {*}$args
+        set_global_routing_layer_adjustment M8 1.0
+    }
+}
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan chains of the top's own flops: scan input, scan output, clock port
 set scan_chains {

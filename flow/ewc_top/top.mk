@@ -1,6 +1,7 @@
 # Toubkal-EWC top flow
 
 THREADS ?= 8
+SIGNOFF_TOP_JOBS ?= 5
 TOP := build/ewc_top
 TOP_SLICE_VIEWS ?= build/ewc_slice/final
 TOP_RUN = BLOCK=ewc_top THREADS=$(THREADS) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
@@ -14,12 +15,18 @@ TOP_SESSION := $(TOP_COMMON) flow/lib/libraries.tcl
 TOP_SDC := constraints/ewc_top_func.sdc constraints/ewc_top_shift.sdc /opt/signoff/sdc.tcl
 TOP_ODB := $(TOP)/place/ewc_top.odb
 
-.PHONY: top-synth top-floorplan top-place top-reports early-top early-top-place FORCE
+.PHONY: top-synth top-floorplan top-place top-reports top-cts top-grt top-route top-final top-gds top-signoff \
+        top-bumps early-top early-top-place FORCE
 
 top-synth: $(TOP)/synth/ewc_top.v
 top-floorplan: $(TOP)/floorplan/ewc_top.odb
 top-place: $(TOP_ODB) $(TOP)/place/reports/ewc_top.png
 top-reports: $(TOP)/place/reports/ewc_top.png
+top-cts: $(TOP)/cts/ewc_top.odb $(TOP)/cts/reports/ewc_top.png
+top-grt: $(TOP)/grt/ewc_top.odb
+top-route: $(TOP)/route/ewc_top.odb $(TOP)/route/reports/ewc_top.png
+top-final: $(TOP)/final/ewc_top.gds $(TOP)/final/reports/ewc_top.png
+top-gds: $(TOP)/final/ewc_top.gds
 
 # Keep a stamp with the hashes of a stage's inputs and settings, rewritten only when they change,
 # so that a stage reruns on new content and never on a new date alone.
@@ -37,7 +44,7 @@ define top_run
 	if ! $(3) > $(2) 2>&1; then \
 		tail -n 25 $(2); echo "top: $(1) FAILED, see $(2)"; exit 1; \
 	fi; \
-	grep -E '^(scan|slice|outline|placed|column buffers|check|report|paths|picture):|Chip area|Number of cells' $(2) || true; \
+	grep -E '^(scan|floorplan|pins|check|report|paths|picture|bumps|clock|grt|route|final|gds):|^Total |Chip area|Number of cells|\[ERROR' $(2) || true; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "top: $(1) done in $$seconds s"; \
 	echo "$(1) $$seconds s at $(THREADS) threads" > $(2:.log=.runtime)
@@ -45,8 +52,10 @@ endef
 
 FORCE:
 
-# synthesis, with the slice as a black box from its slow view
-$(TOP)/synth/inputs.sha1: $(TOP_SLICE_VIEWS)/ewc_slice.lef FORCE
+# Synthesis, with the slice as a black box from its slow view. The slice's views are hashed into
+# each stamp but are no prerequisite, so a top target never rebuilds the slice: a missing view
+# stops the stamp.
+$(TOP)/synth/inputs.sha1: FORCE
 	$(call top_stamp,$(TOP_RTL) designs/ewc_top.json flow/lib/synth.tcl $(TOP_COMMON) $(TOP_SLICE_VIEWS)/ewc_slice_slow.lib)
 
 $(TOP)/synth/ewc_top.v: $(TOP)/synth/inputs.sha1
@@ -75,13 +84,104 @@ $(TOP_ODB): $(TOP)/place/inputs.sha1
 
 # timing in both modes, the known risk paths, congestion and the picture
 $(TOP)/place/reports/inputs.sha1: $(TOP_ODB) FORCE
-	$(call top_stamp,$< flow/lib/report.tcl flow/lib/boxes.tcl flow/lib/picture.py flow/ewc_top/paths.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/lib/report.tcl flow/ewc_top/report.tcl flow/lib/boxes.tcl flow/lib/picture.py flow/ewc_top/paths.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 $(TOP)/place/reports/ewc_top.png: $(TOP)/place/reports/inputs.sha1
 	$(call top_run,shift report,$(TOP)/place/reports/shift.log,$(TOP_RUN) STAGE=place MODE=shift openroad -no_init -exit flow/lib/report.tcl)
 	$(call top_run,risk paths,$(TOP)/place/reports/paths.log,$(TOP_RUN) STAGE=place openroad -no_init -exit flow/ewc_top/paths.tcl)
-	$(call top_run,functional report,$(TOP)/place/reports/func.log,$(TOP_RUN) STAGE=place MODE=func openroad -no_init -exit flow/lib/report.tcl)
+	$(call top_run,functional report,$(TOP)/place/reports/func.log,$(TOP_RUN) STAGE=place MODE=func openroad -no_init -exit flow/ewc_top/report.tcl)
 	$(call top_run,picture,$(TOP)/place/reports/picture.log,$(PYTHON_EXE) flow/lib/picture.py $(TOP)/place/reports/ewc_top.boxes $@)
+
+# Report a stage in both modes at the slow corner, hold at the fast one, clock slew at the
+# typical one, and draw it.
+define top_reports
+$(TOP)/$(1)/reports/inputs.sha1: $(TOP)/$(1)/ewc_top.odb FORCE
+	$$(call top_stamp,$$< flow/ewc_top/report.tcl flow/lib/boxes.tcl flow/lib/picture.py $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+
+$(TOP)/$(1)/reports/ewc_top.png: $(TOP)/$(1)/reports/inputs.sha1
+	$$(call top_run,$(1) shift report,$(TOP)/$(1)/reports/shift.log,$(TOP_RUN) STAGE=$(1) MODE=shift openroad -no_init -exit flow/ewc_top/report.tcl)
+	$$(call top_run,$(1) fast report,$(TOP)/$(1)/reports/fast.log,$(TOP_RUN) STAGE=$(1) MODE=func CORNERS=fast openroad -no_init -exit flow/ewc_top/report.tcl)
+	$$(call top_run,$(1) typical report,$(TOP)/$(1)/reports/typical.log,$(TOP_RUN) STAGE=$(1) MODE=func CORNERS=typical openroad -no_init -exit flow/ewc_top/report.tcl)
+	$$(call top_run,$(1) functional report,$(TOP)/$(1)/reports/func.log,$(TOP_RUN) STAGE=$(1) MODE=func openroad -no_init -exit flow/ewc_top/report.tcl)
+	$$(call top_run,$(1) picture,$(TOP)/$(1)/reports/picture.log,$(PYTHON_EXE) flow/lib/picture.py $(TOP)/$(1)/reports/ewc_top.boxes $$@)
+endef
+
+# clock tree, slice taps, and repair at the slow and fast corners
+$(TOP)/cts/inputs.sha1: $(TOP_ODB) FORCE
+	$(call top_stamp,$< flow/ewc_top/cts.tcl flow/ewc_top/clock.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+
+$(TOP)/cts/ewc_top.odb: $(TOP)/cts/inputs.sha1
+	$(call top_run,clock tree,$(TOP)/cts/cts.log,$(TOP_RUN) CORNERS="slow fast" openroad -no_init -exit flow/ewc_top/cts.tcl)
+
+$(eval $(call top_reports,cts))
+
+# global routing, the overflow gate and hold repair on its wires
+$(TOP)/grt/inputs.sha1: $(TOP)/cts/ewc_top.odb FORCE
+	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+
+TOP_ALLOW_OVERFLOW ?= 0
+$(TOP)/grt/ewc_top.odb: $(TOP)/grt/inputs.sha1
+	$(call top_run,global routing,$(TOP)/grt/grt.log,$(TOP_RUN) CORNERS="slow fast" ALLOW_OVERFLOW=$(TOP_ALLOW_OVERFLOW) openroad -no_init -exit flow/ewc_top/global_route.tcl)
+
+# Detailed routing, antennas and fill. The top's own script names the router's layers and caps its
+# rounds, so that a dirty run still ends with a database that sign-off can read.
+$(TOP)/route/inputs.sha1: $(TOP)/grt/ewc_top.odb FORCE
+	$(call top_stamp,$< flow/ewc_top/route.tcl $(TOP_SESSION) $(TOP_VIEWS))
+
+$(TOP)/route/ewc_top.odb: $(TOP)/route/inputs.sha1
+	$(call top_run,detailed routing,$(TOP)/route/route.log,$(TOP_RUN) openroad -no_init -exit flow/ewc_top/route.tcl)
+
+$(eval $(call top_reports,route))
+
+# ECO on the routed database
+$(TOP)/eco/inputs.sha1: $(TOP)/route/ewc_top.odb FORCE
+	$(call top_stamp,$< flow/lib/eco.tcl flow/ewc_top/eco.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+
+$(TOP)/eco/ewc_top.odb: $(TOP)/eco/inputs.sha1
+	$(call top_run,eco,$(TOP)/eco/eco.log,$(TOP_RUN) openroad -no_init -exit flow/lib/eco.tcl)
+
+# final database, DEF, netlist and SPEF
+$(TOP)/final/inputs.sha1: $(TOP)/eco/ewc_top.odb FORCE
+	$(call top_stamp,$< flow/lib/final.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+
+$(TOP)/final/ewc_top.odb: $(TOP)/final/inputs.sha1
+	$(call top_run,final views,$(TOP)/final/final.log,$(TOP_RUN) CORNERS="slow fast" openroad -no_init -exit flow/lib/final.tcl)
+
+$(eval $(call top_reports,final))
+
+# Stream the GDS with the platform's layer map and merge the cells' and the slice's GDS. Until the
+# slice has a GDS of its own, its cell stays empty and the log says so.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_CELL_GDS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_SLICE_GDS = $(wildcard $(TOP_SLICE_VIEWS)/ewc_slice.gds)
+
+$(TOP)/final/gds.sha1: $(TOP)/final/ewc_top.odb FORCE
+	$(call top_stamp,$< $(TOP_SLICE_VIEWS)/ewc_slice.lef $(TOP_SLICE_GDS) $(TOP_PLATFORM)/KLayout/asap7.lyt)
+
+$(TOP)/final/ewc_top.gds: $(TOP)/final/gds.sha1
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+		--output $(TOP)/final/klayout.lyt --reference-dir $(TOP)/final \
+		--lef-files $(TOP_GDS_LEFS) $(TOP_SLICE_VIEWS)/ewc_slice.lef
+	@if [ -z "$(TOP_SLICE_GDS)" ]; then echo "gds: no $(TOP_SLICE_VIEWS)/ewc_slice.gds, slices left empty and not merged"; fi
+	$(call top_run,gds,$(TOP)/final/gds.log,GDS_ALLOW_EMPTY='$(if $(TOP_SLICE_GDS),fakeram.*,fakeram.*|ewc_slice)' \
+		klayout -zz -rd design_name=ewc_top -rd in_def=$(TOP)/final/ewc_top.def \
+		-rd in_files="$(TOP_CELL_GDS) $(TOP_SLICE_GDS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(TOP)/final/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E '^\[(ERROR|WARNING)\]' $(TOP)/final/gds.log | sort | uniq -c | head -20 || true
+
+# Sign-off of the routed top. The DRC deck is left out while other checks fail, because it takes
+# most of a top run.
+TOP_SIGNOFF_ONLY ?=
+top-signoff: $(TOP)/final/ewc_top.gds
+	signoff run signoff/ewc_top.toml -j $(SIGNOFF_TOP_JOBS) $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) \
+		--out build/signoff/ewc_top
+
+# Write the bump feed points that signoff/ewc_top.toml includes as its power sources. They follow
+# the die and the M9 straps alone, so the floorplan is enough.
+top-bumps: $(TOP)/floorplan/ewc_top.odb
+	$(call top_run,bump sources,$(TOP)/bumps.log,DATABASE=$< OUTPUT=signoff/ewc_top_bumps.toml openroad -no_init -exit scripts/ewc_top_bump_sources.tcl)
 
 # sign-off's early checks, on the synthesized netlist as CI runs them and on the placed top
 early: early-top

@@ -1,0 +1,52 @@
+# Top clock tree and timing repair
+
+source flow/lib/platform.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+source flow/lib/libraries.tcl
+set out build/$block_name/cts
+file mkdir $out
+
+read_db build/$block_name/place/$design.odb
+set_dont_use $dont_use
+set_dont_use $place_dont_use
+source flow/lib/constraints.tcl
+
+# build the tree and hang the slices on it
+source flow/$block_name/clock.tcl
+
+# Read the constraints again on the built tree, so that the port budgets count from the mean
+# register arrival.
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/skew.rpt
+
+# Leave the test enables out of timing repair. Sign-off holds them constant in both modes, and
+# their nets reach every register, so they would take the setup repair's whole effort and
+# thousands of hold buffers. Their nets keep slew and capacitance repair.
+set_false_path -from [get_ports $test_enables]
+
+# Repair slew and capacitance on the built tree first. Without it a merge register far from its
+# driver kept a 95 fF net with 1.9 ns of slew, which set the worst setup path.
+repair_design
+
+# Repair setup on the worst paths only, since the logic's own misses need RTL and floorplan work,
+# then hold at every loaded corner.
+repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes $cts_setup_passes -verbose
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    puts "clock: hold repair stopped: $message"
+}
+puts [format "clock: after repair, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the new cells
+global_connect
+
+report_design_area
+write_db $out/$design.odb

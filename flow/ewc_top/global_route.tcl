@@ -1,0 +1,105 @@
+# Top global routing
+
+source flow/lib/platform.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+source flow/lib/libraries.tcl
+set out build/$block_name/grt
+file mkdir $out
+
+read_db build/$block_name/cts/$design.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+
+# Take the tree's non-default rules off its nets. In the congested bands the router otherwise
+# drops them a few nets at a time, each time starting its rounds against overflow again.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "grt: non-default rules taken off $ndr_nets clock nets"
+
+# route
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $max_routing_layer $routing_adjustment_top
+pin_access
+global_route -allow_congestion -congestion_iterations $routing_congestion_iterations \
+    -congestion_report_file $out/congestion.rpt -verbose
+
+# Sum the overflow that the congestion report lists, gcell by gcell.
+proc congestion_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set fh [open $report]
+        foreach line [split [read $fh] \n] {
+            if {[regexp {overflow:\s*(-?\d+)} $line -> value]} {
+                incr overflow $value
+            }
+        }
+        close $fh
+    }
+    return $overflow
+}
+
+# Stop ahead of detailed routing on any overflow, and keep the database to read the map from.
+# ALLOW_OVERFLOW lets a run go on to detailed routing all the same, to see what the router makes
+# of it; such a run is never a clean one.
+set overflow [congestion_overflow $out/congestion.rpt]
+puts "grt: overflow $overflow"
+if {$overflow > 0} {
+    write_db $out/${design}_congested.odb
+    if {![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW)} {
+        error "grt: $overflow overflow left, see $out/congestion.rpt; detailed routing not started"
+    }
+    puts "grt: overflow $overflow let through to detailed routing (ALLOW_OVERFLOW)"
+}
+
+# Leave the test enables out of timing repair. Sign-off holds them constant in both modes, and
+# their nets reach every register, so they would take the setup repair's whole effort and
+# thousands of hold buffers. Their nets keep slew and capacitance repair.
+set_false_path -from [get_ports $test_enables]
+
+# Repair hold on the routed estimates. Setup is left to the new RTL, whose misses are known.
+# SKIP_REPAIR leaves hold as the tree stage left it, for a run that only needs a routed database.
+estimate_parasitics -global_routing
+puts "grt: before repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+if {[info exists ::env(SKIP_REPAIR)] && $::env(SKIP_REPAIR)} {
+    puts "grt: hold repair skipped (SKIP_REPAIR)"
+    write_guides $out/route.guide
+    write_db $out/$design.odb
+    exit
+}
+global_route -start_incremental
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "grt: hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+check_placement -verbose
+global_connect
+set overflow [congestion_overflow $out/congestion_repair.rpt]
+puts "grt: overflow after repair $overflow"
+if {$overflow > 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
+    write_db $out/${design}_congested.odb
+    error "grt: $overflow overflow after hold repair, see $out/congestion_repair.rpt"
+}
+
+# Repair antennas where the technology LEF has rules. The kit's has none, so the check is the record.
+if {[check_antennas]} {
+    repair_antennas -iterations 3
+}
+check_antennas -report_file $out/antenna.rpt
+
+# reports at each corner
+estimate_parasitics -global_routing
+report_clock_skew -digits 1 > $out/skew.rpt
+foreach corner $corners {
+    puts [format "grt: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner [worst_slack -corner $corner -max] \
+        [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+report_design_area
+write_db $out/$design.odb
