@@ -52,8 +52,15 @@ model:
 model-selftest:
 	bash model/murphi/selftest.sh
 
-# every level from a clean checkout to GDS, signoff in full, then the own scripts
-signoff: slice-signoff top-signoff check-own
+# every level from a clean checkout to GDS, signoff in full, then the own scripts. Each step is a
+# make of its own, so that the top reads the slice views written from the routed slice.
+# A failing level does not stop the others, but fails the target.
+signoff:
+	@status=0; \
+	$(MAKE) slice-signoff || status=1; \
+	$(MAKE) slice-abstract && $(MAKE) top-signoff || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 # what CI runs
 ci: bench mutants coverage check-own-ci ci-place early check-floorplan

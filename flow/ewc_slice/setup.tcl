@@ -39,11 +39,32 @@ set test_enables {scan_en scan_mode}
 set test_enable_clock core_clk
 set test_enable_delay 444
 
+# Clock tree. The SRAMs' clock pins join the register tree after it is
+# built, and the tree's wires are estimated on M5, where it is routed.
+set macro_clock_pin_names {clk}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L}
+# Each SRAM's own buffer is fed five buffers above the registers' leaf
+# level. Fed at the leaf level, the SRAMs were clocked 40 to 60 ps after the
+# registers at FF, and their 50 ps input hold took 1,475 hold buffers.
+set macro_clock_tap_levels 5
+
+# Repair margins. The hold margin covers the 4 to 6 ps by which flat timing
+# reads hold worse inside a block than the block alone.
+set setup_margin 10
+set hold_margin 15
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
 set clock_routing_layers M4-M6
 set wire_rc_clock_layer M5
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Detailed routing starts only when global routing leaves every corner
+# within this many picoseconds of met.
+set route_gate 20
 
 # scan chains: scan input, scan output, clock port
 set scan_chains {

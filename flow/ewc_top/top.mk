@@ -53,9 +53,11 @@ endef
 FORCE:
 
 # Synthesis, with the slice as a black box from its slow view. The slice's views are hashed into
-# each stamp but are no prerequisite, so a top target never rebuilds the slice: a missing view
-# stops the stamp.
-$(TOP)/synth/inputs.sha1: FORCE
+# each stamp but are a prerequisite only while they are missing, so a top target builds them on a
+# clean checkout and never rebuilds the slice afterwards.
+TOP_MISSING_VIEWS = $(if $(wildcard $(TOP_SLICE_VIEWS)/ewc_slice_slow.lib),,$(TOP_SLICE_VIEWS)/ewc_slice.lef)
+
+$(TOP)/synth/inputs.sha1: FORCE | $(TOP_MISSING_VIEWS)
 	$(call top_stamp,$(TOP_RTL) designs/ewc_top.json flow/lib/synth.tcl $(TOP_COMMON) $(TOP_SLICE_VIEWS)/ewc_slice_slow.lib)
 
 $(TOP)/synth/ewc_top.v: $(TOP)/synth/inputs.sha1

@@ -21,11 +21,22 @@ proc set_driving_cell {args} {
     }
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+# Time a routed block on its extracted wires with the tree propagated, and a
+# placed one on estimates with ideal clocks.
+set spef build/$block_name/$::env(SOURCE_STAGE)/$design.spef
+if {[file exists $spef]} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_func
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $wire_rc_clock_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-estimate_parasitics -placement
+if {[file exists $spef]} {
+    read_spef $spef
+    puts "abstract: parasitics from $spef"
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $wire_rc_clock_layer
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+    estimate_parasitics -placement
+}
 
 # One corner is loaded, because with several the fast view takes the slow
 # corner's clock-to-output.
