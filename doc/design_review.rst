@@ -107,14 +107,19 @@ Plan review
        and both are locked. Each bump is modelled as a group of points on the
        M9 straps under its 16 um pad, each rail's bumps 50 um apart.
      - sign-off IR check on ``ewc_slice`` and on ``ewc_top``, with the bump
-       model in the top's power sources
+       model in the top's power sources. The slice read 0.37% on its routed
+       database before the ECO (run ``ewc_slice_signoff_1``); the top has not
+       been routed, so its share is not measured yet.
    * - 9
      - Two rows of 135 um slices and a 10 um channel make 280 um, not 278, so
        the top missed 1:1.3 by 2%. The 64x256 SRAM has 521 signal pins, not 520.
      - minor
      - The slice is drawn 96 um by 133 um and the top 414 um by 318 um. The pin
        count is corrected.
-     - floorplan check script (aspect ratio, channels, utilization)
+     - floorplan check script (aspect ratio, channels, utilization). The slice
+       reads 52.6% (run ``ewc_slice_route_1``) and the channels 9.94 and 10.26 um;
+       the top's aspect is 1.242 since its south band was raised to 45.36 um
+       (run ``ewc_top_place_2``), which the check fails.
 
 Second review
 -------------

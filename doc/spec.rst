@@ -749,3 +749,14 @@ The slice came to 10,330 cells at its first synthesis at 16 lanes and to 15,194
 at 32 lanes (16,361 after placement), so ``LANES`` is 32. A token then takes 8
 cycles and the prefetch bound is 24 cycles after the sketch is accepted. The
 prediction is ready at edge 19 and the first prefetch address leaves at edge 23.
+
+After global routing the slice holds 17,551 cells (2,373.9 um2, of which 853
+are hold buffers), 1,986 taps (57.9 um2) and its five SRAMs (4,365.1 um2) in a
+core of 96.012 x 133.38 um (12,806.1 um2), which is 52.6% utilization counted
+as cells and SRAMs (run ``ewc_slice_route_1``). At 53% the same area would need
+a core of (2,373.9 + 4,365.1) / 0.53 = 12,715 um2, within 1% of the present one.
+These are not yet the freeze figures. The RTL is not frozen, because the top
+still misses timing on paths that need RTL changes (run ``ewc_top_cts_2``), and
+the slice's ECO, which adds hold and repair cells, has not finished. The
+outlines are derived once the RTL is frozen, from the routed cell area after the
+ECO, and the top's from the slice outline, the channels and the two bands.

@@ -57,3 +57,16 @@ load_ff = 10.0
 module = "ewc_scorer"
 text = ["end else if (mult_valid)"]
 reason = "At 32 lanes ROW_CYCLES is 1 and the one-bit phase counter never leaves LAST_PHASE (0), so the arm that steps it is reached only at 8 and 16 lanes, where every gate row steps it. Remove this exclusion if LANES changes."
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "Every register has a synchronous reset or none and the clock gates open on scan_en, so no slice logic needs scan_mode. The port stays so that the slice carries the block's scan interface as the interface document lists it, and a later test-mode function can use it without moving pins."
+
+# scan, stitched during layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops replace the plain ones at floorplan and the chains are stitched by location at global placement, so the RTL and the synthesized netlist tie scan_out low and leave scan_in unread."

@@ -44,3 +44,10 @@ reason = "The AHB-Lite slave starts a core-side read only for word indices 0 to 
 [[fault]]
 patch = "tests/cases/use_count_wraps.patch"
 fails = "bench:run/test=replacement"
+
+# scan, stitched during layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops replace the plain ones at floorplan and the chains are stitched by location at global placement, so the RTL and the synthesized netlist tie scan_out low and leave scan_in unread."

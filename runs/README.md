@@ -10,3 +10,12 @@ clock tree is built.
 | [ewc_slice_place_1](ewc_slice_place_1.rst) | before 03344b3 | slice placement, 16 lanes | +136.1 | 0 | +27.0 | 0 | not run | 6,061 with SRAMs |
 | [ewc_slice_place_2](ewc_slice_place_2.rst) | 03344b3 | slice placement, 32 lanes | +181.1 | 0 | +29.3 | 0 | not run | 6,650 with SRAMs |
 | [ewc_top_place_1](ewc_top_place_1.rst) | e3eee36 | top placement, slice abstracts | -443.7 (request tag to fill-engine issue) | not read | +11.7 (shift) | not run | not run | 418.6 x 321.8 die |
+| [ewc_top_place_3](ewc_top_place_3.rst) run 2 | 6ac6f7c (branch, in 03989b7) | top placement, re-pipelined tile control | -1132.2 (merge input to level 1) | -484,012 | +11.6 | not run | not run | 418.6 x 321.8 die |
+| [ewc_top_place_3](ewc_top_place_3.rst) run 3 | 984ba72 (branch, in 03989b7) | top placement, south-band anchors | -583.3 (directory loop) | -347,529 | +11.5 | not run | not run | 418.6 x 321.8 die |
+| [ewc_top_place_2](ewc_top_place_2.rst) | 00f0502 RTL, flow of 45af1bd | top placement, 45.36 um south band | not read | not read | not read | 40,022 (probe) | not run | 418.6 x 336.96 die |
+| [ewc_top_cts_1](ewc_top_cts_1.rst) | 00f0502 RTL, flow of 45af1bd | top clock tree | -1713.6 | not read | -88.9 (FF) | not run | not run | 418.6 x 336.96 die |
+| [ewc_top_route_1](ewc_top_route_1.rst) | 00f0502 RTL, flow of 45af1bd | global route; detailed route stopped | -1809.9 (estimate) | not read | -152.4 (estimate) | 29,082 | not run | 418.6 x 336.96 die |
+| [ewc_slice_route_1](ewc_slice_route_1.rst) | 6590cb3 | slice detailed route, extracted | -77.1 | -132.8 | -64.3 (FF) | 0 | 0 (router) | 6,797 with SRAMs and taps |
+| [ewc_slice_final_1](ewc_slice_final_1.rst) | 6590cb3 | ECO repair; its route stopped (DRT-1231) | +16.5 (estimate) | not read | +15.0 (FF, estimate) | not read | 462 when stopped | not measured |
+| [ewc_top_cts_2](ewc_top_cts_2.rst) | 45af1bd | top clock tree, re-pipelined tile control; global route stopped at its gate | -444.7 | -260,916 | -135.9 (FF) | 36,960 | not run | 418.6 x 336.96 die |
+| [ewc_slice_signoff_1](ewc_slice_signoff_1.rst) | 6590cb3 | full signoff run on the routed database before the ECO: SIGNOFF FAIL, 19 checks pass | -31.9 | not read | -64.3 (FF) | 0 | not run (no GDS) | 53.1% utilization with taps; IR drop 0.37% |
