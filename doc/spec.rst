@@ -809,11 +809,16 @@ and the same SRAMs in the same core, 53% counted as cells and SRAMs (run
 freeze figures, because the RTL is not frozen: the top still misses timing on
 paths that need RTL changes (run ``ewc_top_cts_4``).
 
-The top has grown from the first estimate. Its own logic is about 46,800 cells,
-and at a south band of 45 um global routing still overflowed by about 4,000 in
-every 40 by 25 um of the band's centre (run ``ewc_top_cts_3``). The band is now
-55 um, and bands of 16.85 um on the west and east sides keep the ratio at
-452.304 / 347.76 = 1.301. The west band also gives slice column 0 a vertical
-channel beside its sketch pins, as the channels between columns give the
-others. The top's outline is derived at freeze from these bands, the slice
-outline and the channels.
+The top has grown from the first estimate. Its own logic is about 47,600
+cells, and at a south band of 45 um global routing still overflowed by about
+4,000 in every 40 by 25 um of the band's centre (run ``ewc_top_cts_3``). At
+55 um and a 12 um north band, ten global-route rounds still left about 4,100
+horizontal overflow in the south band and 2,300 in the north band, where the
+fill bus fans out to the four columns (run ``ewc_top_cts_9``). Every layer that
+overflows there runs horizontally (M2, M4 and M6), and their tracks grow with a
+band's height, so the south band is now 66 um and the north band 20 um. Bands
+of 29.38 um on the west and east sides keep the ratio at 477.36 / 367.2 =
+1.300. The west band also gives slice column 0 a vertical channel beside its
+sketch pins, as the channels between columns give the others. The top's
+outline is derived at freeze from these bands, the slice outline and the
+channels.

@@ -312,7 +312,9 @@ puts "floorplan: [llength $south_wanted] column buffers fixed in the south band,
 # repair buffer set on its straight line lands over a slice, so legalisation moves it into a channel
 # and the net then needs horizontal tracks over the slices, where there are none. Nets that also
 # fan out into the top's own logic (the scan enables and the resets) stay free, because unbuffered
-# they reach thousands of pins.
+# they reach thousands of pins. So do the slices' scan nets to the top's ports, which run along the
+# south band or the row channel, where buffers can stand. Kept off, slice 3's scan output drove
+# 79 fF to its port on the west edge and missed its budget by 102 ps (run ewc_top_cts_9).
 set slice_nets 0
 set shared_nets 0
 foreach net [$block getNets] {
@@ -331,7 +333,7 @@ foreach net [$block getNets] {
     if {!$at_slice} {
         continue
     }
-    if {$other > $slice_net_terminals} {
+    if {$other > $slice_net_terminals || [llength [$net getBTerms]]} {
         incr shared_nets
         continue
     }

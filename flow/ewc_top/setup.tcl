@@ -67,9 +67,13 @@ set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 # floorplan: two rows of four slices between a south and a north band
 # The south band holds about 46,000 cells of the top's own logic against the 16,000 first
 # estimated. At 45 um its global route still overflowed by 4,000 in every 40 by 25 um between
-# x = 160 and 320 um (run ewc_top_cts_3), so it is 55 um tall, and the side bands keep the aspect.
-set south_band 55.0
-set north_band 12.0
+# x = 160 and 320 um (run ewc_top_cts_3), so it went to 55 um. At 55 um, ten global-route rounds
+# still left 4,100 horizontal overflow in it and 2,300 in the 12 um north band, where the fill bus
+# fans out to the four columns (run ewc_top_cts_9). Every overflowing layer there runs horizontally
+# (M2, M4, M6), whose tracks grow with a band's height, so the south band is 66 um and the north
+# band 20 um tall. The side bands keep the aspect.
+set south_band 66.0
+set north_band 20.0
 set slice_channel 10.0
 set channel_limit 12.0
 set slice_grid_x 0.432
@@ -166,7 +170,6 @@ set slice_tap_passes 4
 set other_clock_ports {fabric_clk}
 
 # timing repair after the tree
-set cts_setup_passes 5
 set hold_margin 10
 set hold_buffer_percent 10
 
