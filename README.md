@@ -28,7 +28,7 @@ no detailed route and is not signed off. The RTL is not frozen.
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the new RTL in ewc_slice_signoff_4, c236777 |
-| top timing | 1111 ps at SS | -224.0 ps setup after the clock tree, placement parasitics, TNS -13,775 ps (open) | ewc_top_cts_9, 276d002 |
+| top timing | 1111 ps at SS | after the clock tree on placement parasitics: -67.5 ps setup, TNS -4,231 ps, in the functional report with the slow corner alone (the flow's own two-corner session read -17.8 ps); -416.1 ps on the global route's estimates (open) | ewc_top_cts_10, 6f3f9a4 |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -36,13 +36,13 @@ no detailed route and is not signed off. The RTL is not frozen.
 | slice size | about 22,000 cells | 17,551 after global routing at 32 lanes (15,194 synthesized; 10,330 at 16 lanes) | ewc_slice_route_1, 6590cb3 |
 | top size | about 16,000 cells of its own | 47,601 synthesized (open) | ewc_top_cts_9, 276d002 |
 | slice utilization | 53% | 53% cells and SRAMs (2,399.2 and 4,365.1 um2) in a 96.012 x 133.38 um core, outline not frozen | ewc_slice_signoff_3, 93e868d |
-| top outline | about 1:1.3, channels at most 12 um | 452.304 x 347.76 um (1.301), channels 9.94 and 10.26 um, side bands 16.85 um | ewc_top_cts_4, c8639cb |
+| top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.94 and 10.26 um, side bands 29.38 um, south band 66 um, north band 20 um | ewc_top_cts_10, 6f3f9a4 |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global routing leaves 10,408 overflow after ten rounds (open) | ewc_slice_signoff_3, ewc_top_cts_9 |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global routing leaves 391 overflow after ten rounds (open) | ewc_slice_signoff_3, ewc_top_cts_10 |
 | coverage | 90% of lines and branches | top 99.83% and 99.76%, slice 100% | `make coverage`, 2315c8a |
 | mutants | signoff's bar | top 28 of 30 (93.3%), slice passes the bar in sign-off | `signoff run --only mutants` on 752de17, ewc_slice_signoff_4 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top not run | ewc_slice_signoff_3, 93e868d |
-| hold at FF | met | slice +12.6 ps in signoff; top -26.3 ps after the tree's repair (open) | ewc_slice_signoff_3, ewc_top_cts_9 |
+| hold at FF | met | slice +12.6 ps in signoff; top -35.8 ps at FF after the tree's repair in the functional report (open) | ewc_slice_signoff_3, ewc_top_cts_10 |
 | DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top not run | ewc_slice_signoff_3, 93e868d |
 
 ## Tools
@@ -94,19 +94,20 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- The top misses setup by 224.0 ps after the clock tree (run ewc_top_cts_9).
-  The fill engine now stands whole in the north band and its paths are gone
-  from the placed list; what is left is mostly the clock tree's skew (free
-  registers padded later than gated ones, clock gates standing up to 600 ps
-  ahead of the registers that feed their enables) and the victim search's and
-  merge's comparisons, which ABC maps as carry chains. The RTL is therefore
-  not frozen and the outlines are not derived from it.
-- Global routing of the top leaves 10,408 overflow after ten rounds (run
-  ewc_top_cts_9): about 5,500 in the south band's centre, where column 1's
-  read-data pins meet the tile control, and about 4,300 in the north band's
-  centre. The top has no detailed route, GDS or full `signoff run`.
-- The top's hold repair leaves -26.3 ps at FF (run ewc_top_cts_9); earlier runs
-  stopped at the buffer limit.
+- After the clock tree the top misses setup by 67.5 ps in the functional report
+  at SS (run ewc_top_cts_10), from 224.0 ps in run ewc_top_cts_9, now that the
+  tree stage repairs every failing path. What is left are the AXI read
+  address paths and the fill engine's issue paths, whose registers in the north
+  band are clocked about 165 ps ahead of the clock that the port budgets count
+  from, and the slices' scan inputs. On the global route's estimates the top
+  reads -416.1 ps. The RTL is therefore not frozen and the outlines are not
+  derived from it.
+- Global routing of the top leaves 391 overflow after ten rounds (run
+  ewc_top_cts_10), from 10,408, since the south band is 66 um and the north
+  band 20 um tall; what is left lies in the south band's centre. Detailed
+  routing was started on it; the top has no GDS or full `signoff run` yet.
+- The top's hold repair leaves -35.8 ps at FF (run ewc_top_cts_10), and its
+  repair on the global route's estimates was too slow to finish.
 - The top's own logic is 47,601 cells against an estimate of about 16,000.
 - Flat timing across the hierarchy (`make check-flat-timing`) fails; the top
   has no routed SPEF.

@@ -30,3 +30,4 @@ clock tree is built.
 | [ewc_top_cts_7](ewc_top_cts_7.rst) | c236777 with the fill engine's control spread over 160 um | top clock tree, mean register arrival 868 ps | -373.4 (fill gate; -125.4 at placement) | -42,591 | -112.5 (FF) | 12,045 (ten rounds) | not run | 452.304 x 347.76 die |
 | [ewc_slice_signoff_4](ewc_slice_signoff_4.rst) | c236777 | slice sign-off repeated on the new top RTL: SIGNOFF PASS | +28.8 | 0 | +12.6 (FF) | 0 | 0 judged | 0.374% IR drop, 53% utilization |
 | [ewc_top_cts_9](ewc_top_cts_9.rst) | 276d002 | top clock tree, fill engine's control together, event registers free | -224.0 (victim search; -225.1 at placement) | -13,775 | -26.3 (FF) | 10,408 (ten rounds) | not run | 452.304 x 347.76 die |
+| [ewc_top_cts_10](ewc_top_cts_10.rst) | 6f3f9a4 | top clock tree with full setup repair, bands of 66 and 20 um, ten global-route rounds | -17.8 (flow), -67.5 (functional report: fill-engine issue) | -4,231 (functional report) | -36.3 (FF) | 391 (ten rounds) | see ewc_top_route_2 | 477.36 x 367.2 die |
