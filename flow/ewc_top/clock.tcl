@@ -152,6 +152,8 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+source flow/ewc_top/gate_balance.tcl
+
 foreach port [list $slice_clock_port {*}$other_clock_ports] {
     set arrivals [lsort -real [register_arrivals $port]]
     set count [llength $arrivals]

@@ -34,17 +34,13 @@ set_false_path -from [get_ports $test_enables]
 # driver kept a 95 fF net with 1.9 ns of slew, which set the worst setup path.
 repair_design
 
-# Repair setup on every failing path, then hold at every loaded corner. Kept to the worst path and
+# Repair setup on every failing path. Kept to the worst path and
 # five passes, run ewc_top_cts_9 left x1 gates driving 20 fF on the victim search's path at -224 ps.
 # The full repair took that database to -101.8 ps and TNS -273 ps in 272 s. Pin swaps are left
 # out, because the swap move rewires cells on the slice bus nets that the floorplan keeps untouched
 # and stops the run (ODB-0372, OpenROAD issue 10031).
 repair_timing -setup -repair_tns 100 -skip_pin_swap -verbose
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
-    puts "clock: hold repair stopped: $message"
-}
-puts [format "clock: after repair, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "clock: after setup repair, setup %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # legalise
 detailed_placement
@@ -55,4 +51,4 @@ check_placement -verbose
 global_connect
 
 report_design_area
-write_db $out/$design.odb
+write_db $out/${design}_setup.odb

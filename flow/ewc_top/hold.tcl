@@ -1,0 +1,37 @@
+# Top hold repair after the tree
+
+source flow/lib/platform.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+source flow/lib/libraries.tcl
+set out build/$block_name/cts
+
+read_db $out/${design}_setup.odb
+set_dont_use $dont_use
+set_dont_use $place_dont_use
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+set_false_path -from [get_ports $test_enables]
+estimate_parasitics -placement
+
+# Free the low-Vt delay cells for hold. The dont-use list bars them with every xp cell, and run
+# ewc_top_cts_10 then mended a scan input short by 36 ps with buffers of 10 ps each until it gave up.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+
+# repair hold at both corners
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    puts "clock: hold repair stopped: $message"
+}
+puts [format "clock: after hold repair, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the new cells
+global_connect
+
+report_design_area
+write_db $out/$design.odb
