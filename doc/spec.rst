@@ -698,7 +698,9 @@ and buffers inside the cycle. The margin is derived as follows:
 
 * Start from the period, less the outside budget and the 33 ps setup uncertainty.
 * Take 15 ps for the clock derate, which is 5% of an insertion delay of about
-  300 ps.
+  300 ps. The top's tree arrives at about 750 ps (run ``ewc_top_cts_12``),
+  which takes about 37 ps, so at the top each margin below is 22 ps smaller
+  until the tree is shortened.
 * For an input, take the capture register's setup (about 35 ps for the kit's
   RVT scan flip-flop at SS).
 * Divide by 1.05 for the late derate on the path.

@@ -28,7 +28,7 @@ no detailed route and is not signed off. The RTL is not frozen.
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the new RTL in ewc_slice_signoff_4, c236777 |
-| top timing | 1111 ps at SS | after the clock tree on placement parasitics: -67.5 ps setup, TNS -4,231 ps, in the functional report with the slow corner alone (the flow's own two-corner session read -17.8 ps); -416.1 ps on the global route's estimates (open) | ewc_top_cts_10, 6f3f9a4 |
+| top timing | 1111 ps at SS | after the clock tree on placement parasitics: -27.6 ps setup, TNS -246 ps, 31 endpoints, in the functional report with the slow corner alone (within the trial netlist's -55 ps); -423.4 ps on the global route's estimates; routed timing open | ewc_top_cts_12, bd960e6 |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -38,11 +38,11 @@ no detailed route and is not signed off. The RTL is not frozen.
 | slice utilization | 53% | 53% cells and SRAMs (2,399.2 and 4,365.1 um2) in a 96.012 x 133.38 um core, outline not frozen | ewc_slice_signoff_3, 93e868d |
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.94 and 10.26 um, side bands 29.38 um, south band 66 um, north band 20 um | ewc_top_cts_10, 6f3f9a4 |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global routing leaves 391 overflow after ten rounds (open) | ewc_slice_signoff_3, ewc_top_cts_10 |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global routing leaves 391 overflow after ten rounds, and detailed routing had 43,715 violations after its first round when it was stopped (open) | ewc_slice_signoff_3, ewc_top_cts_10, ewc_top_route_2 |
 | coverage | 90% of lines and branches | top 99.83% and 99.76%, slice 100% | `make coverage`, 2315c8a |
 | mutants | signoff's bar | top 28 of 30 (93.3%), slice passes the bar in sign-off | `signoff run --only mutants` on 752de17, ewc_slice_signoff_4 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top not run | ewc_slice_signoff_3, 93e868d |
-| hold at FF | met | slice +12.6 ps in signoff; top -35.8 ps at FF after the tree's repair in the functional report (open) | ewc_slice_signoff_3, ewc_top_cts_10 |
+| hold at FF | met | slice +12.6 ps in signoff; top +9.4 ps after the tree's repair on placement parasitics (routed hold open) | ewc_slice_signoff_3, ewc_top_cts_12 |
 | DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top not run | ewc_slice_signoff_3, 93e868d |
 
 ## Tools
@@ -94,20 +94,23 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- After the clock tree the top misses setup by 67.5 ps in the functional report
-  at SS (run ewc_top_cts_10), from 224.0 ps in run ewc_top_cts_9, now that the
-  tree stage repairs every failing path. What is left are the AXI read
-  address paths and the fill engine's issue paths, whose registers in the north
-  band are clocked about 165 ps ahead of the clock that the port budgets count
-  from, and the slices' scan inputs. On the global route's estimates the top
-  reads -416.1 ps. The RTL is therefore not frozen and the outlines are not
-  derived from it.
+- After the clock tree the top misses setup by 27.6 ps in the functional
+  report at SS on placement parasitics (run ewc_top_cts_12), within the trial
+  netlist's -55 ps, from 224.0 ps in run ewc_top_cts_9. The tree stage repairs
+  setup with the slow corner alone, as sign-off reads the port budgets, repairs
+  hold with delay cells, and delays clock gates whose registers come early.
+  Hold is +9.4 ps at FF. What is left are the fill engine's issue paths from
+  axi_arready and the slices' scan inputs. The clock still arrives at 749 ps on
+  average, so the 5% derates take about 75 ps from every path that leaves the
+  tree at one end and ends at the other.
 - Global routing of the top leaves 391 overflow after ten rounds (run
   ewc_top_cts_10), from 10,408, since the south band is 66 um and the north
-  band 20 um tall; what is left lies in the south band's centre. Detailed
-  routing was started on it; the top has no GDS or full `signoff run` yet.
-- The top's hold repair leaves -35.8 ps at FF (run ewc_top_cts_10), and its
-  repair on the global route's estimates was too slow to finish.
+  band 20 um tall. Detailed routing on it ended its first round with 43,715
+  violations, mostly on M2 and M3, and was stopped (run ewc_top_route_2). The
+  top has no routed database, GDS or full `signoff run`, so the RTL is not
+  frozen and the outlines are not derived from it.
+- Hold repair on the global route's estimates was too slow to finish at the
+  top (over 25 minutes without a report line).
 - The top's own logic is 47,601 cells against an estimate of about 16,000.
 - Flat timing across the hierarchy (`make check-flat-timing`) fails; the top
   has no routed SPEF.
