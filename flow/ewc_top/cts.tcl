@@ -30,6 +30,32 @@ report_clock_skew -digits 1 > $out/skew.rpt
 # thousands of hold buffers. Their nets keep slew and capacitance repair.
 set_false_path -from [get_ports $test_enables]
 
+# Free the nets from input port buffers to slice pins. The floorplan leaves the nets that reach a
+# port free, but the port buffers put in at placement drive new nets that keep its repair exclusion,
+# so the slices' scan inputs stayed unbuffered: on the global route's estimates slice 3's read
+# -423.4 ps (run ewc_top_cts_12). These nets run along the bands, where buffers can stand.
+set freed_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set port_net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $port_net eq "NULL"} {
+        continue
+    }
+    foreach load [$port_net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        foreach output [[$load getInst] getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} {
+                continue
+            }
+            $net setDoNotTouch 0
+            incr freed_nets
+        }
+    }
+}
+puts "clock: $freed_nets nets from port buffers freed for repair"
+
 # Repair slew and capacitance on the built tree first. Without it a merge register far from its
 # driver kept a 95 fF net with 1.9 ns of slew, which set the worst setup path.
 repair_design

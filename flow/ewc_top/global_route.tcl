@@ -62,35 +62,16 @@ if {$overflow > 0} {
     puts "grt: overflow $overflow let through to detailed routing (ALLOW_OVERFLOW)"
 }
 
-# Leave the test enables out of timing repair. Sign-off holds them constant in both modes, and
-# their nets reach every register, so they would take the setup repair's whole effort and
-# thousands of hold buffers. Their nets keep slew and capacitance repair.
+# Leave the test enables out of the figures, as the tree stage leaves them out of its repair.
+# Sign-off holds them constant in both modes.
 set_false_path -from [get_ports $test_enables]
 
-# Repair hold on the routed estimates. Setup is left to the new RTL, whose misses are known.
-# SKIP_REPAIR leaves hold as the tree stage left it, for a run that only needs a routed database.
+# Hold is repaired after the tree (hold.tcl) and on the extracted wires of the routed database (the
+# ECO). Repair here, on the global route's estimates, had not passed its first report after 25
+# minutes (run ewc_top_cts_10), and the buffers it adds need a legalisation that moves cells under
+# the global routes.
 estimate_parasitics -global_routing
-puts "grt: before repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-if {[info exists ::env(SKIP_REPAIR)] && $::env(SKIP_REPAIR)} {
-    puts "grt: hold repair skipped (SKIP_REPAIR)"
-    write_guides $out/route.guide
-    write_db $out/$design.odb
-    exit
-}
-global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "grt: hold repair stopped: $message"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
-check_placement -verbose
-global_connect
-set overflow [congestion_overflow $out/congestion_repair.rpt]
-puts "grt: overflow after repair $overflow"
-if {$overflow > 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
-    write_db $out/${design}_congested.odb
-    error "grt: $overflow overflow after hold repair, see $out/congestion_repair.rpt"
-}
+puts "grt: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Repair antennas where the technology LEF has rules. The kit's has none, so the check is the record.
 if {[check_antennas]} {

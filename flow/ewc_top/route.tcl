@@ -19,8 +19,13 @@ set route_layers {}
 
 # Stop the router after a set number of rounds, so that a run that does not converge still ends
 # with a database that sign-off can read; what is left is read from the report. A round ends early
-# once no violation is left.
+# once no violation is left. ROUTE_ITERATIONS sets a lower cap for a run that only needs a routed
+# database to read, however dirty; such a run is never a clean one.
 set route_iterations 20
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    set route_iterations $::env(ROUTE_ITERATIONS)
+    puts "route: rounds capped at $route_iterations (ROUTE_ITERATIONS)"
+}
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log {*}$route_layers \
     -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1
 puts "route: [detailed_route_num_drvs] violations after detailed routing"

@@ -133,8 +133,15 @@ set layer_resistance_m9 8.9e-3
 # placement
 # At 0.45 the placer spread the top's logic over the whole south band and stretched every loop
 # across it. At 0.65 the wire length fell by 11% and the global route's overflow by a third
-# (run ewc_top_place_4).
-set place_density 0.65
+# (run ewc_top_place_4), on a south band of 45 um. On the 66 um band the top's cells take
+# 8,149 um2, 7,228 of them in the south band's 31,400 (23%), but at 0.65 they stood in its centre
+# third, where the global route kept 387 overflow (run ewc_top_cts_12) and detailed routing's first
+# round left 43,715 violations, mostly end-of-line keep-out, spacing and shorts on M2 and M3, where
+# the cells' pins are reached (run ewc_top_route_2). The placer now aims at 0.55 and pads every cell
+# by one site on each side, in global placement and in every legalisation, so that the real cell
+# area stands at about 0.46 of the area it takes and neighbouring cells' pins lie further apart.
+set place_density 0.55
+set place_padding 1
 
 # The allocator, directory and victim-search loops came out of placement about half wire (run
 # ewc_top_cts_3), so the placer weights its most critical nets up to four times rather than the
@@ -143,7 +150,19 @@ set place_timing_weight 4.0
 if {[info commands global_placement] ne "" && [info commands kit_global_placement] eq ""} {
     rename global_placement kit_global_placement
     proc global_placement {args} {
-        kit_global_placement {*}$args -timing_driven_net_weight_max $::place_timing_weight
+        kit_global_placement {*}$args -timing_driven_net_weight_max $::place_timing_weight \
+            -pad_left $::place_padding -pad_right $::place_padding
+    }
+}
+if {[info commands detailed_placement] ne "" && [info commands kit_detailed_placement] eq ""} {
+    rename detailed_placement kit_detailed_placement
+    # The padding holds while cells are legalised and is taken off again, so that check_placement
+    # judges overlaps alone: the floorplan's fixed column buffers and registers stand side by side.
+    proc detailed_placement {args} {
+        set_placement_padding -global -left $::place_padding -right $::place_padding
+        set failed [catch {kit_detailed_placement {*}$args} message options]
+        set_placement_padding -global -left 0 -right 0
+        return -options $options $message
     }
 }
 set place_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
