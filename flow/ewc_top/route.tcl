@@ -20,7 +20,8 @@ set route_layers {}
 # Stop the router after a set number of rounds, so that a run that does not converge still ends
 # with a database that sign-off can read; what is left is read from the report. A round ends early
 # once no violation is left. ROUTE_ITERATIONS sets a lower cap for a run that only needs a routed
-# database to read, however dirty; such a run is never a clean one.
+# database to read, however dirty; such a run is never a clean one. The router counts its rounds
+# from 0 and runs round N as well, so 1 gives two rounds.
 set route_iterations 20
 if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
     set route_iterations $::env(ROUTE_ITERATIONS)
@@ -29,6 +30,7 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log {*}$route_layers \
     -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
+write_db $out/${design}_unfilled.odb
 
 # Repair antennas and route again, a few rounds at most.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -39,8 +41,15 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $out/antenna.rpt
 puts "route: antenna check written to $out/antenna.rpt"
 
-# fill every row
-filler_placement $fill_cells
+# Fill every row, with fillers of each threshold flavour, because the clock gates are RVT cells
+# and the filler stops on an implant that it has no filler for (DPL-0050).
+set fillers {}
+foreach cell $fill_cells {
+    foreach flavour {L R SL} {
+        lappend fillers [regsub {_L$} $cell _$flavour]
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
