@@ -807,9 +807,8 @@ as cells and SRAMs (run ``ewc_slice_route_1``). At 53% the same area would need
 a core of (2,373.9 + 4,365.1) / 0.53 = 12,715 um2, within 1% of the present one.
 After its ECO and repair round the signed-off slice holds 2,399.2 um2 of cells
 and the same SRAMs in the same core, 53% counted as cells and SRAMs (run
-``ewc_slice_signoff_3``), so its outline needs no change. These are not yet the
-freeze figures, because the RTL is not frozen: the top still misses timing on
-paths that need RTL changes (run ``ewc_top_cts_4``).
+``ewc_slice_signoff_3``), so its outline needs no change. The same figures,
+on the frozen RTL, fix the outline below.
 
 The top has grown from the first estimate. Its own logic is about 47,600
 cells, and at a south band of 45 um global routing still overflowed by about
@@ -822,5 +821,74 @@ band's height, so the south band is now 66 um and the north band 20 um. Bands
 of 29.38 um on the west and east sides keep the ratio at 477.36 / 367.2 =
 1.300. The west band also gives slice column 0 a vertical channel beside its
 sketch pins, as the channels between columns give the others. The top's
-outline is derived at freeze from these bands, the slice outline and the
+outline is derived below from these bands, the slice outline and the
 channels.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit ``752de17``, the last change to ``rtl/``. Later RTL
+changes need a reason from a report, a review or a failing test. No run
+since has shown a path that placement and routing cannot close. After the
+clock tree the top came within 27.6 ps (run ``ewc_top_cts_12``), and its
+routed misses come from a route of one round with no hold repair (run
+``ewc_top_route_4``). The crossings and structure checks failed on the first
+routed top (run ``ewc_top_signoff_1``) only for entries not yet listed: the
+handshake crossings and the interface's constant and unread pins. Listed with
+their reasons, both checks passed in runs of their own on the same database.
+
+The slice outline follows from the slice's routed area on the frozen RTL (run
+``ewc_slice_signoff_4``), counted as the flow counts it, with taps and without
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Cells and taps
+     - 2,456.9
+   * - Five SRAMs
+     - 4,365.1
+   * - Routed area
+     - 6,822
+   * - Core at exactly 53%
+     - 6,822 / 0.53 = 12,872
+
+The core's width is set by the SRAMs across it (33.25 + 2 x 16.72 um and the
+centre), so it stays 96.012 um. A core of 12,872 um2 would be 134.06 um tall.
+Rows come in steps of 0.27 um, so the nearest cores are 133.38 um (494 rows,
+53.3%) and 134.19 um (497 rows, 52.9%). Both round to 53%. The slice keeps
+the signed-off core of 96.012 x 133.38 um, which needs no new slice run, so its
+outline is 97.2 x 134.46 um with the core inset by 0.594 um at the sides and
+0.54 um at the top and bottom.
+
+The top outline follows from the slice outline, the channels and the bands,
+with slice positions on a grid of 0.432 x 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result (um)
+   * - Lower row
+     - south band of 66 um, rounded up to 2.16 um
+     - 66.96
+   * - Upper row
+     - 66.96 + 134.46 + 10, to the nearest 2.16 um
+     - 211.68
+   * - Height
+     - 211.68 + 134.46 + 20, rounded up to 2.16 um
+     - 367.2
+   * - Width
+     - 1.3 x 367.2, to the nearest 0.432 um
+     - 477.36
+   * - Side bands
+     - (477.36 - 4 x 97.2 - 3 x 9.936) / 2
+     - 29.376
+
+The outline is 477.36 x 367.2 um (1.300). The channels between slice columns
+are 9.936 um and the channel between the rows is 10.26 um, both within 12 um.
+These two outlines, the slice placements and the pins are the ones to add to
+the limits, and the final revision keeps them.
