@@ -16,33 +16,35 @@ per slice and 40 SRAMs.
 side, the four slot SRAMs on the east side in two facing pairs, the scorer in
 between.*
 
-This is the base revision. The slice is signed off: a full `signoff run` on
-its final database and GDS ends in `SIGNOFF PASS` (run ewc_slice_signoff_3).
-The top is built through its clock tree and global routing, where 10,408
-overflow remains after ten rounds (run ewc_top_cts_9), and it misses setup by
-224 ps after the tree on placement parasitics (run ewc_top_cts_9), so it has
-no detailed route and is not signed off. The RTL is not frozen.
+This is the base revision. The RTL is frozen at commit `752de17`, and the
+slice and top outlines derived from it are given in doc/spec.rst, section
+"RTL freeze and outlines". The slice is signed off: a full `signoff run` on its
+final database and GDS ends in `SIGNOFF PASS` (run ewc_slice_signoff_3, repeated
+on the frozen RTL as ewc_slice_signoff_4). The top has been taken to GDS once,
+from a detailed route cut after its first round (run ewc_top_route_4, 37,981
+routing violations), and has its first full `signoff run` on that database
+(run ewc_top_signoff_1). It is not signed off: routing, setup and hold fail.
 
 ## Targets and measured results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the new RTL in ewc_slice_signoff_4, c236777 |
-| top timing | 1111 ps at SS | after the clock tree on placement parasitics: -27.6 ps setup, TNS -246 ps, 31 endpoints, in the functional report with the slow corner alone (within the trial netlist's -55 ps); -423.4 ps on the global route's estimates; routed timing open | ewc_top_cts_12, bd960e6 |
+| top timing | 1111 ps at SS | routed once, on extracted wires: -108.6 ps setup at SS (TNS -1,862 ps, 24 endpoints) with one corner a session, -373.2 ps with both corners loaded and in flat timing (open); after the clock tree: -27.6 ps with the packed placement (ewc_top_cts_12, bd960e6), -119.4 ps with the spread one | ewc_top_route_4, ewc_top_flat_1, a08746a; ewc_top_cts_13, 3077a57 |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
 | prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 (bench, worst seen), 23 in the close-score trials; up to 268 with four prefetches outstanding and the read channel saturated (open) | bench in ewc_slice_signoff_3, 93e868d |
 | slice size | about 22,000 cells | 17,551 after global routing at 32 lanes (15,194 synthesized; 10,330 at 16 lanes) | ewc_slice_route_1, 6590cb3 |
 | top size | about 16,000 cells of its own | 47,601 synthesized (open) | ewc_top_cts_9, 276d002 |
-| slice utilization | 53% | 53% cells and SRAMs (2,399.2 and 4,365.1 um2) in a 96.012 x 133.38 um core, outline not frozen | ewc_slice_signoff_3, 93e868d |
-| top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.94 and 10.26 um, side bands 29.38 um, south band 66 um, north band 20 um | ewc_top_cts_10, 6f3f9a4 |
+| slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in doc/spec.rst | ewc_slice_signoff_4, c236777 |
+| top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in doc/spec.rst | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global routing leaves 391 overflow after ten rounds, and detailed routing had 43,715 violations after its first round when it was stopped (open) | ewc_slice_signoff_3, ewc_top_cts_10, ewc_top_route_2 |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global routing leaves 265 overflow after ten rounds; detailed routing left 37,981 violations after one round (ewc_top_route_4) and 11,527 after two on the packed placement (ewc_top_route_3) (open) | ewc_slice_signoff_3, ewc_top_cts_13, ewc_top_route_3, ewc_top_route_4 |
 | coverage | 90% of lines and branches | top 99.83% and 99.76%, slice 100% | `make coverage`, 2315c8a |
 | mutants | signoff's bar | top 28 of 30 (93.3%), slice passes the bar in sign-off | `signoff run --only mutants` on 752de17, ewc_slice_signoff_4 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top not run | ewc_slice_signoff_3, 93e868d |
-| hold at FF | met | slice +12.6 ps in signoff; top +9.4 ps after the tree's repair on placement parasitics (routed hold open) | ewc_slice_signoff_3, ewc_top_cts_12 |
+| hold at FF | met | slice +12.6 ps in signoff; top -117.1 ps routed once with no hold repair after the tree, -155.8 ps in flat timing (open) | ewc_slice_signoff_3, ewc_top_route_4, ewc_top_flat_1 |
 | DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top not run | ewc_slice_signoff_3, 93e868d |
 
 ## Tools
@@ -71,6 +73,11 @@ at a time: `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-e
 `slice-repair`, `slice-final`, `slice-abstract`, `slice-signoff`, and `top-place`, `top-cts`,
 `top-grt`, `top-route`, `top-final`, `top-signoff`. Each stage saves its
 database and reruns only when the content of its inputs changes.
+The top's global routing stops on any overflow unless `TOP_ALLOW_OVERFLOW=1`
+is given, and its detailed routing runs up to 20 rounds, which takes longer
+than a working session at present. `ROUTE_ITERATIONS=N` in the environment
+caps the router at rounds 0 to N, for a database that is only to be read (run
+ewc_top_route_4 used 0).
 `make model` runs the Murphi protocol models (outside CI, about seven minutes)
 and `make model-selftest` shows them failing on broken copies.
 build/ holds every result and may be a link to a cache folder.
@@ -94,26 +101,30 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- After the clock tree the top misses setup by 27.6 ps in the functional
-  report at SS on placement parasitics (run ewc_top_cts_12), within the trial
-  netlist's -55 ps, from 224.0 ps in run ewc_top_cts_9. The tree stage repairs
-  setup with the slow corner alone, as sign-off reads the port budgets, repairs
-  hold with delay cells, and delays clock gates whose registers come early.
-  Hold is +9.4 ps at FF. What is left are the fill engine's issue paths from
-  axi_arready and the slices' scan inputs. The clock still arrives at 749 ps on
-  average, so the 5% derates take about 75 ps from every path that leaves the
-  tree at one end and ends at the other.
-- Global routing of the top leaves 391 overflow after ten rounds (run
-  ewc_top_cts_10), from 10,408, since the south band is 66 um and the north
-  band 20 um tall. Detailed routing on it ended its first round with 43,715
-  violations, mostly on M2 and M3, and was stopped (run ewc_top_route_2). The
-  top has no routed database, GDS or full `signoff run`, so the RTL is not
-  frozen and the outlines are not derived from it.
-- Hold repair on the global route's estimates was too slow to finish at the
-  top (over 25 minutes without a report line).
+- Detailed routing of the top does not finish in a session. Two rounds took
+  the packed placement from 42,572 to 11,527 violations in 2.5 hours, most of
+  them in the south band's centre (run ewc_top_route_3). Its database was lost
+  at fill, which now runs after the database is saved. With the placement spread
+  (density 0.55, one site of padding), global routing leaves 265 overflow and the
+  first round 37,981 violations (runs ewc_top_cts_13 and ewc_top_route_4). The
+  GDS and the sign-off run of the top rest on that one-round route.
+- Top timing. After the tree the packed placement came to -27.6 ps at SS (run
+  ewc_top_cts_12) and the spread one to -119.4 ps (run ewc_top_cts_13), the
+  merge's second level, the fill engine's issue registers and the upper row's
+  scan outputs being worst. On extracted wires of the one-round route, setup is
+  -108.6 ps at SS with one corner a session and -373.2 ps with both corners
+  loaded (not yet explained), and hold fails by up to 117 ps at FF on thousands
+  of endpoints, because no hold repair has run after the tree (run
+  ewc_top_route_4). The clock arrives at about 755 ps, so the 5% derates take
+  about 75 ps from paths across the tree.
+- On placement estimates 289 register clock pins of the top read over 60 ps of
+  slew at the typical corner (leaves of fixed register strips up to 127 um
+  wide). Extracted, the worst is 16.3 ps. Splitting the wide leaves cost 2,166
+  hold buffers and 46 ps (run ewc_top_cts_14) and was not kept.
+- Flat timing across the hierarchy (`make check-flat-timing`) runs on routed
+  SPEF and fails on setup and hold (run ewc_top_flat_1). Each session reports
+  1,378 drivers without parasitics, not yet traced.
 - The top's own logic is 47,601 cells against an estimate of about 16,000.
-- Flat timing across the hierarchy (`make check-flat-timing`) fails; the top
-  has no routed SPEF.
 - The first prefetch address meets its bound of 24 cycles only while fewer than
   four prefetches are outstanding; with the read channel saturated it waited up
   to 268 cycles in the bench's all_miss run.
