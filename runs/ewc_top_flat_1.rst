@@ -48,7 +48,10 @@ fast corners. It fails, as the top's routed timing does.
 
 The worst setup path runs from the directory's slot valid register to the
 victim search. The worst hold path runs from slice 6's read-data register to
-the read return's column register at the top. Every session reports 1,378
-drivers without parasitics, which the check counts against its verdict; which
-nets they are was not examined in this run. The shift-mode hold misses come
+the read return's column register at the top. The shift-mode hold misses come
 from the AXI read ID inputs into the fill engine's issued flags.
+
+Every session reports 1,378 drivers without parasitics. They are the clock
+trees' dummy loads, whose outputs drive nothing (1,032 inside the slices, 326
+at the top), and the 20 unread inputs that the structure check lists. The
+5,052 partly annotated drivers were not examined.

@@ -122,8 +122,7 @@ SIGNOFF OPEN. In short:
   wide). Extracted, the worst is 16.3 ps. Splitting the wide leaves cost 2,166
   hold buffers and 46 ps (run ewc_top_cts_14) and was not kept.
 - Flat timing across the hierarchy (`make check-flat-timing`) runs on routed
-  SPEF and fails on setup and hold (run ewc_top_flat_1). Each session reports
-  1,378 drivers without parasitics, not yet traced.
+  SPEF and fails on setup and hold (run ewc_top_flat_1).
 - The top's own logic is 47,601 cells against an estimate of about 16,000.
 - The first prefetch address meets its bound of 24 cycles only while fewer than
   four prefetches are outstanding; with the read channel saturated it waited up
