@@ -74,8 +74,11 @@ after the tree (the ECO stage is empty). On the extracted tree the worst
 register clock slew is 16.3 ps at the typical corner, so the 178.8 ps read on
 placement estimates (runs 12 and 13) came from the estimate, not the tree.
 
-The final stage's own report, with the slow and fast corners loaded together
-and the written SPEF read for each, read -373.2 ps of setup at SS
-(u_directory's slot valid to the victim search) and -103.6 ps of hold at FF.
-The 265 ps between that and the one-corner report above was not explained in
-this run. Flat timing (run ``ewc_top_flat_1``) reads the same -373.2 ps.
+The final stage's own report, which reads the written SPEF, gave -373.2 ps of
+setup at SS (the directory's slot valid to the victim search, through an
+AOI21x1 driving 33 fF at 444 ps of slew) and -103.6 ps of hold at FF. Flat
+timing (run ``ewc_top_flat_1``) and sign-off (run ``ewc_top_signoff_1``), which
+extracts afresh, read the same figures. The one-corner report above, which
+extracts inside its own session, does not see that path, and why its
+extraction differs was not found. Its setup figures understate the misses and
+are kept here only as read.

@@ -30,7 +30,7 @@ routing violations), and has its first full `signoff run` on that database
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the new RTL in ewc_slice_signoff_4, c236777 |
-| top timing | 1111 ps at SS | routed once, on extracted wires: -108.6 ps setup at SS (TNS -1,862 ps, 24 endpoints) with one corner a session, -373.2 ps with both corners loaded and in flat timing (open); after the clock tree: -27.6 ps with the packed placement (ewc_top_cts_12, bd960e6), -119.4 ps with the spread one | ewc_top_route_4, ewc_top_flat_1, a08746a; ewc_top_cts_13, 3077a57 |
+| top timing | 1111 ps at SS | routed once: -373.2 ps setup at SS in sign-off, in flat timing and in the final report (open); after the clock tree: -27.6 ps with the packed placement (ewc_top_cts_12, bd960e6), -119.4 ps with the spread one | ewc_top_signoff_1, ewc_top_flat_1, a08746a; ewc_top_cts_13, 3077a57 |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -43,9 +43,9 @@ routing violations), and has its first full `signoff run` on that database
 | routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global routing leaves 265 overflow after ten rounds; detailed routing left 37,981 violations after one round (ewc_top_route_4) and 11,527 after two on the packed placement (ewc_top_route_3) (open) | ewc_slice_signoff_3, ewc_top_cts_13, ewc_top_route_3, ewc_top_route_4 |
 | coverage | 90% of lines and branches | top 99.83% and 99.76%, slice 100% | `make coverage`, 2315c8a |
 | mutants | signoff's bar | top 28 of 30 (93.3%), slice passes the bar in sign-off | `signoff run --only mutants` on 752de17, ewc_slice_signoff_4 |
-| static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top not run | ewc_slice_signoff_3, 93e868d |
-| hold at FF | met | slice +12.6 ps in signoff; top -117.1 ps routed once with no hold repair after the tree, -155.8 ps in flat timing (open) | ewc_slice_signoff_3, ewc_top_route_4, ewc_top_flat_1 |
-| DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top not run | ewc_slice_signoff_3, 93e868d |
+| static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top's first sign-off run had not reached its IR check when this was written (open) | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_1 |
+| hold at FF | met | slice +12.6 ps in signoff; top -103.6 ps in sign-off, routed once with no hold repair after the tree, -155.8 ps in flat timing (open) | ewc_slice_signoff_3, ewc_top_signoff_1, ewc_top_flat_1 |
+| DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top LVS 1,830 shorts on a one-round route, top DRC not read (open) | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_1 |
 
 ## Tools
 
@@ -111,11 +111,12 @@ SIGNOFF OPEN. In short:
 - Top timing. After the tree the packed placement came to -27.6 ps at SS (run
   ewc_top_cts_12) and the spread one to -119.4 ps (run ewc_top_cts_13), the
   merge's second level, the fill engine's issue registers and the upper row's
-  scan outputs being worst. On extracted wires of the one-round route, setup is
-  -108.6 ps at SS with one corner a session and -373.2 ps with both corners
-  loaded (not yet explained), and hold fails by up to 117 ps at FF on thousands
-  of endpoints, because no hold repair has run after the tree (run
-  ewc_top_route_4). The clock arrives at about 755 ps, so the 5% derates take
+  scan outputs being worst. Sign-off on the one-round route reads -373.2 ps of
+  setup at SS and -128.4, -110.6 and -103.6 ps of hold at SS, TT and FF on
+  thousands of endpoints, because no hold repair has run after the tree (runs
+  ewc_top_route_4 and ewc_top_signoff_1). The flow's one-corner report, which
+  extracts in its own session, read only -108.6 ps of setup, for a reason not
+  yet found. The clock arrives at about 755 ps, so the 5% derates take
   about 75 ps from paths across the tree.
 - On placement estimates 289 register clock pins of the top read over 60 ps of
   slew at the typical corner (leaves of fixed register strips up to 127 um
