@@ -23,7 +23,7 @@ final database and GDS ends in `SIGNOFF PASS` (run ewc_slice_signoff_3, repeated
 on the frozen RTL as ewc_slice_signoff_4). The top has been taken to GDS once,
 from a detailed route cut after its first round (run ewc_top_route_4, 37,981
 routing violations). Its first full `signoff run` on that database (run
-ewc_top_signoff_1) had ended eleven checks and failed four when this revision
+ewc_top_signoff_1) had passed eleven checks and failed four when this revision
 was written, and routing, DRC, timing and IR were still running. The top is
 not signed off: routing, setup and hold fail.
 
