@@ -19,7 +19,7 @@ Checks in the order they ended (time from the start of the run):
      - result
      - what failed
    * - lock, size, design, equiv, bench, placement, coverage, gatesim, grid,
-       mutants, macros
+       mutants, macros, parasitics, corners, power
      - PASS
      -
    * - antenna, rebuilt, frozen
@@ -37,10 +37,19 @@ Checks in the order they ended (time from the start of the run):
    * - lvs (2,286 s)
      - FAIL
      - 1,830 shorts, VDD to VSS among them
+   * - electrical (6,119 s)
+     - FAIL
+     - slew over 320 ps on 2,410 pins at SS (1.534 ns worst, at a merge input
+       register), capacitance on 3 pins
+   * - slack (6,124 s)
+     - FAIL
+     - setup -373.2 ps at SS (1,566 of 21,785 endpoints, -155.7 ns in all);
+       hold -128.4, -110.6 and -103.6 ps at SS, TT and FF (339, 525 and 942
+       endpoints)
 
-Routing, drc, the timing checks, power and ir had not ended after 90 minutes,
-when this record was written, and their verdicts were not read. The timing
-reports that sign-off had written by then give, in the functional mode:
+Routing, drc, ir, clocks, sdc, constrained and exceptions had not ended after
+110 minutes, when this record was written, and their verdicts were not read.
+The worst slack in sign-off's timing reports, functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +68,11 @@ reports that sign-off had written by then give, in the functional mode:
      - -103.6 ps
 
 The worst setup path at SS is the one that the final report and flat timing
-show (the directory's slot valid to the victim search). The worst hold paths
-run from the slices' read-data outputs into the read return's column
-registers.
+show (the directory's slot valid to the victim search). At TT and FF the worst
+setup path is the scan input from port ``scan_in[7]`` to slice 3, whose net the
+tree stage now repairs. The worst hold paths run from the slices' read-data
+outputs into the read return's column registers. The slew misses follow the
+one-round route's detours.
 
 Structure and crossings
 -----------------------

@@ -23,8 +23,9 @@ final database and GDS ends in `SIGNOFF PASS` (run ewc_slice_signoff_3, repeated
 on the frozen RTL as ewc_slice_signoff_4). The top has been taken to GDS once,
 from a detailed route cut after its first round (run ewc_top_route_4, 37,981
 routing violations). Its first full `signoff run` on that database (run
-ewc_top_signoff_1) had passed eleven checks and failed four when this revision
-was written, and routing, DRC, timing and IR were still running. The top is
+ewc_top_signoff_1) had passed fourteen checks and failed six when this
+revision was written, and routing, DRC, IR and the clock and constraint checks
+were still running. The top is
 not signed off: routing, setup and hold fail.
 
 ## Targets and measured results
@@ -114,8 +115,8 @@ SIGNOFF OPEN. In short:
   ewc_top_cts_12) and the spread one to -119.4 ps (run ewc_top_cts_13), the
   merge's second level, the fill engine's issue registers and the upper row's
   scan outputs being worst. Sign-off on the one-round route reads -373.2 ps of
-  setup at SS and -128.4, -110.6 and -103.6 ps of hold at SS, TT and FF on
-  thousands of endpoints, because no hold repair has run after the tree (runs
+  setup at SS (1,566 endpoints) and -128.4, -110.6 and -103.6 ps of hold at SS,
+  TT and FF (339 to 942 endpoints), with no hold repair after the tree (runs
   ewc_top_route_4 and ewc_top_signoff_1). The flow's one-corner report, which
   extracts in its own session, read only -108.6 ps of setup, for a reason not
   yet found. The clock arrives at about 755 ps, so the 5% derates take
