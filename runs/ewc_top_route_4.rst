@@ -31,7 +31,8 @@ minutes, the final views 4.6 and the GDS 1 minute.
 Timing on the extracted wires
 -----------------------------
 
-One corner a session (``flow/ewc_top/report.tcl`` on the final database):
+One corner a session (``flow/ewc_top/report.tcl`` on the final database, which
+reads the final stage's SPEF as of this correction, see below):
 
 .. list-table::
    :header-rows: 1
@@ -43,42 +44,47 @@ One corner a session (``flow/ewc_top/report.tcl`` on the final database):
      - hold TNS
      - worst register clock slew
    * - SS, functional
-     - -108.6 ps
-     - -1,862 ps (24 endpoints)
-     - -160.8 ps
-     - -165,783 ps
-     - 22.9 ps
+     - -373.2 ps
+     - -155,207 ps (1,544 endpoints)
+     - -128.4 ps
+     - -11,735 ps
+     - 339.1 ps
    * - TT, functional
-     - +86.2 ps
-     - 0
-     - -132.4 ps
-     - -151,765 ps
-     - 16.3 ps
+     - -190.5 ps
+     - -574 ps (16 endpoints)
+     - -110.6 ps
+     - -17,219 ps
+     - 325.2 ps
    * - FF, functional
-     - +193.4 ps
-     - 0
-     - -117.1 ps
-     - -148,387 ps
-     - 13.1 ps
-   * - SS, shift
-     - +472.4 ps
-     - 0
-     - -72.4 ps
-     - -377 ps
-     - 22.9 ps
+     - -125.8 ps
+     - -233 ps (2 endpoints)
+     - -103.6 ps
+     - -28,692 ps
+     - 321.6 ps
 
-The worst setup endpoints are the fill engine's entry data registers in the
-north band (-108.6 ps). Hold fails on thousands of endpoints, the worst from the
-fill data registers into slice 7's fill pins. No hold repair has been made
-after the tree (the ECO stage is empty). On the extracted tree the worst
-register clock slew is 16.3 ps at the typical corner, so the 178.8 ps read on
-placement estimates (runs 12 and 13) came from the estimate, not the tree.
+These equal sign-off's slack figures (run ``ewc_top_signoff_1``) and flat
+timing's setup (run ``ewc_top_flat_1``). The worst setup path runs from the
+directory's slot valid to the victim search, through an AOI21x1 driving 33 fF
+at 444 ps of slew. Its capture register is clocked 143 ps before the launching
+one, whose branch passes a clock gate. The worst hold paths run from the slices'
+read data into the read return's column registers. No hold repair has been made
+after the tree (the ECO stage is empty).
 
-The final stage's own report, which reads the written SPEF, gave -373.2 ps of
-setup at SS (the directory's slot valid to the victim search, through an
-AOI21x1 driving 33 fF at 444 ps of slew) and -103.6 ps of hold at FF. Flat
-timing (run ``ewc_top_flat_1``) and sign-off (run ``ewc_top_signoff_1``), which
-extracts afresh, read the same figures. The one-corner report above, which
-extracts inside its own session, does not see that path, and why its
-extraction differs was not found. Its setup figures understate the misses and
-are kept here only as read.
+At the typical corner 931 register clock pins on 71 leaf nets are over the
+60 ps limit, the worst 339 ps at the read return's column registers. Most of
+those nets are leaves of the read return's column clocks, the merge's level
+clocks and the fill engine's clock. The figure comes from a one-round route,
+whose detours lengthen the leaf nets, so it shows where the tree is weakest
+rather than what a finished route would give.
+
+Correction
+----------
+
+The first version of this record gave -108.6 ps of setup at SS and a worst
+clock slew of 16.3 ps at TT, from the same report. That session ran
+``extract_parasitics`` but never read a SPEF, and OpenSTA takes wire parasitics
+from SPEF alone, so those figures carried pin loads and no wire. The report now
+reads the stage's SPEF (or writes one and reads it back) and lists unannotated
+drivers. Rerun on the same database it gave the table above. The 179 ps of
+clock slew that placement estimates showed for runs 12 and 13 was therefore not
+an artifact of the estimate.
