@@ -90,6 +90,17 @@ registers 144 um from the buffer that the tree's own net repair
 (``-repair_clock_nets``) put in. The same pin reads 178.8 ps in run 12, so the
 spread did not cause it. It was not mended in this run.
 
+Timed afterwards on this run's global route (``estimate_parasitics
+-global_routing``, typical corner alone, a session outside the flow), 983
+register clock pins on 76 nets read over 60 ps, so the global route's wires
+confirm the estimate. The worst leaves span 50 to 127 um in x and under 30 um
+in y, with 15 to 20 registers each. At the slow corner alone the same route
+reads -291.9 ps of setup (TNS -63,332 ps, 1,066 endpoints) and -123.2 ps of
+hold. The worst setup endpoints are slice 3's and slice 7's scan inputs, whose
+nets the router takes round the slices (92 fF, 2 ns of slew), then the
+prediction registers behind the merge's second level and the request pipe's
+wait vector.
+
 Not done
 --------
 

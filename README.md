@@ -117,13 +117,15 @@ SIGNOFF OPEN. In short:
   scan outputs being worst. Sign-off on the one-round route reads -373.2 ps of
   setup at SS (1,566 endpoints) and -128.4, -110.6 and -103.6 ps of hold at SS,
   TT and FF (339 to 942 endpoints), with no hold repair after the tree (runs
-  ewc_top_route_4 and ewc_top_signoff_1). The flow's one-corner report, which
-  extracts in its own session, read only -108.6 ps of setup, for a reason not
-  yet found. The clock arrives at about 755 ps, so the 5% derates take
+  ewc_top_route_4 and ewc_top_signoff_1). The flow's own report now reads the
+  same figures; it had read -108.6 ps while it timed the routed top without
+  reading its SPEF. The clock arrives at about 755 ps, so the 5% derates take
   about 75 ps from paths across the tree.
-- On placement estimates 289 register clock pins of the top read over 60 ps of
-  slew at the typical corner (leaves of fixed register strips up to 127 um
-  wide). Extracted, the worst is 16.3 ps. Splitting the wide leaves cost 2,166
+- Clock slew at the top's registers is over sign-off's 60 ps at the typical
+  corner: 289 pins on placement estimates (run ewc_top_cts_13), 983 on the
+  global route's wires and 931 extracted from the one-round route (339 ps
+  worst, run ewc_top_route_4). The worst leaves drive 20 registers of a fixed
+  strip over up to 127 um. Splitting the wide leaves after the tree cost 2,166
   hold buffers and 46 ps (run ewc_top_cts_14) and was not kept.
 - Flat timing across the hierarchy (`make check-flat-timing`) runs on routed
   SPEF and fails on setup and hold (run ewc_top_flat_1).

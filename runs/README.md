@@ -33,7 +33,7 @@ clock tree is built.
 | [ewc_top_cts_10](ewc_top_cts_10.rst) | 6f3f9a4 | top clock tree with full setup repair, bands of 66 and 20 um, ten global-route rounds | -17.8 (flow), -67.5 (functional report: fill-engine issue) | -4,231 (functional report) | -36.3 (FF) | 391 (ten rounds) | see ewc_top_route_2 | 477.36 x 367.2 die |
 | [ewc_top_route_2](ewc_top_route_2.rst) | 6f3f9a4 | top detailed route on run ewc_top_cts_10, stopped by hand in its second round | not read | not read | not read | 391 | 43,715 after round 1 | 477.36 x 367.2 die |
 | [ewc_top_route_3](ewc_top_route_3.rst) | 3077a57 (route script) on run 12's database | top detailed route, rounds 0 and 1, 7 threads; database lost at fill (DPL-0050) | not read | not read | not read | 387 | 42,572 after round 0, 11,527 after round 1 | 477.36 x 367.2 die |
-| [ewc_top_route_4](ewc_top_route_4.rst) | a08746a (route script) on run 13's database | top routed one round (14 threads), ECO, final views and GDS | -373.2 (SS, final report and sign-off; -108.6 in the one-corner report) | not summed | -103.6 (FF, sign-off) | 265 | 37,981 after round 0 | 477.36 x 367.2 die |
+| [ewc_top_route_4](ewc_top_route_4.rst) | a08746a (route script) on run 13's database | top routed one round (14 threads), ECO, final views and GDS | -373.2 (SS, final report, stage report and sign-off) | not summed | -103.6 (FF, sign-off) | 265 | 37,981 after round 0 | 477.36 x 367.2 die |
 | [ewc_top_flat_1](ewc_top_flat_1.rst) | 41b4584 | flat timing, slices and top routed, every corner and mode | -373.2 (slow, functional) | not summed | -216.3 (slow, functional) | | | |
 | [ewc_top_signoff_1](ewc_top_signoff_1.rst) | 41b4584 | first full sign-off run of the top, on run ewc_top_route_4 | -373.2 (SS) | not read | -103.6 (FF) | 265 | lvs 1,830 shorts; drc not read | 477.36 x 367.2 die |
 | [ewc_top_cts_12](ewc_top_cts_12.rst) (run 11) | bd960e6 without the gate delays | top clock tree from run 10's placement, setup with the slow corner alone, hold with delay cells | -67.6 (functional report) | -5,818 | -5.2 (FF) | not run | not run | 477.36 x 367.2 die |
