@@ -46,9 +46,9 @@ Results
    * - setup repair in the flow's session, endpoints before, WNS before and after
      - 64, -140.1 to +0.1 ps
      - 567, -222.2 to -157.0 ps (stuck on ``scan_out[15]``)
-   * - hold buffers
-     - 534
-     - 77 (RSZ-0064 at -10.5 ps)
+   * - cells added by hold repair (the tool's own count)
+     - 2,490 (534)
+     - 1,968 (77; RSZ-0064 at -10.5 ps)
    * - functional report at SS, placement parasitics
      - -27.6 ps, TNS -246 ps, 31 endpoints
      - -119.4 ps, TNS -6,038 ps, 145 endpoints

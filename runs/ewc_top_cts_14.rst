@@ -45,9 +45,9 @@ Results
    * - free registers' mean arrival at SS
      - 755.3 ps
      - 788.7 ps
-   * - hold buffers
-     - 77
-     - 2,166
+   * - cells added by hold repair (the tool's own count)
+     - 1,968 (77)
+     - 2,422 (2,166)
    * - functional report at SS, placement parasitics
      - -119.4 ps, TNS -6,038 ps, 145 endpoints
      - -165.0 ps, TNS -13,524 ps, 200 endpoints
@@ -56,9 +56,19 @@ Results
      - -32.3 ps
 
 The split took most of the slew misses away, but the split leaves came about
-one buffer later than the leaves beside them. Hold repair then put in 2,166
-buffers, and the failing endpoints moved to the fill engine's issue register,
+one buffer later than the leaves beside them. Hold repair then put in 2,422
+cells, 454 more than in run 13, and the failing endpoints moved to the fill engine's issue register,
 the directory's slot counts and the AXI address registers (-150.8 ps). The
 change was therefore left out. The groups that still miss hold three registers
 or fewer each. Splitting only where a leaf misses the slew limit, or giving
 every leaf of a tree the same added stage, are the next things to try.
+
+Correction
+----------
+
+This record first compared 2,166 hold buffers with run 13's 77, the counts that
+hold repair prints (RSZ-0032). Those counts are not the cells that it adds:
+the cell count before and after the hold session rose by 1,968 in run 13,
+2,422 in run 14 and 2,490 in run 12 (which printed 534). The split therefore
+cost 454 hold cells, not 2,089, and its 46 ps of setup is the figure that
+decided against it.

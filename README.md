@@ -125,8 +125,8 @@ SIGNOFF OPEN. In short:
   corner: 289 pins on placement estimates (run ewc_top_cts_13), 983 on the
   global route's wires and 931 extracted from the one-round route (339 ps
   worst, run ewc_top_route_4). The worst leaves drive 20 registers of a fixed
-  strip over up to 127 um. Splitting the wide leaves after the tree cost 2,166
-  hold buffers and 46 ps (run ewc_top_cts_14) and was not kept.
+  strip over up to 127 um. Splitting the wide leaves after the tree cost 46 ps
+  of setup and 454 more hold cells (run ewc_top_cts_14) and was not kept.
 - Flat timing across the hierarchy (`make check-flat-timing`) runs on routed
   SPEF and fails on setup and hold (run ewc_top_flat_1).
 - The top's own logic is 47,601 cells against an estimate of about 16,000.
