@@ -83,15 +83,29 @@ module ewc_merge_pair
   // select by place
   for (genvar k = 0; k < 4; k++) begin : g_select
     logic [3:0][SCORE_W-1:0] score_term;
-    logic [3:0][5:0]         expert_term;
 
     for (genvar i = 0; i < 4; i++) begin : g_term
       assign score_term[i] = ({SCORE_W{first_at[i][k]}} & first_score[i]) | ({SCORE_W{second_at[i][k]}} & second_score[i]);
-      assign expert_term[i] = ({6{first_at[i][k]}} & first_expert[i]) | ({6{second_at[i][k]}} & second_expert[i]);
     end
 
     assign merged_score[k] = score_term[0] | score_term[1] | score_term[2] | score_term[3];
-    assign merged_expert[k] = expert_term[0] | expert_term[1] | expert_term[2] | expert_term[3];
+
+    // Pick the expert by a priority chain that ends in second entry k, the only entry left when
+    // no other is at place k. Through an AND-OR select the slice number, which every entry of
+    // a column shares, would come out as an OR of the selects and stay in registers.
+    always_comb begin
+      merged_expert[k] = second_expert[k];
+      for (int i = 0; i < k; i++) begin
+        if (second_at[i][k]) begin
+          merged_expert[k] = second_expert[i];
+        end
+      end
+      for (int i = 0; i <= k; i++) begin
+        if (first_at[i][k]) begin
+          merged_expert[k] = first_expert[i];
+        end
+      end
+    end
   end
 
 endmodule

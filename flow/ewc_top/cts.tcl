@@ -57,8 +57,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "clock: $freed_nets nets from port buffers freed for repair"
 
 # Repair slew and capacitance on the built tree first. Without it a merge register far from its
-# driver kept a 95 fF net with 1.9 ns of slew, which set the worst setup path.
-repair_design
+# driver kept a 95 fF net with 1.9 ns of slew, which set the worst setup path. Wires are split
+# every 100 um: the scan inputs of slices 3 and 7 run 400 um from their port buffers, which
+# placement estimates took as 21 ps short and the global route as 2 ns of slew and 290 ps short
+# (run ewc_top_cts_13).
+repair_design -max_wire_length 100
 
 # Repair setup on every failing path. Kept to the worst path and
 # five passes, run ewc_top_cts_9 left x1 gates driving 20 fF on the victim search's path at -224 ps.

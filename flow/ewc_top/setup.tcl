@@ -174,7 +174,10 @@ set test_enable_delay 444
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
+# Leaves of eight registers. Where the floorplan fixes registers in strips about 6 um apart, a leaf
+# of 20 spread over up to 127 um, and 983 register clock pins read over 60 ps of slew at the typical
+# corner on the global route's wires (run ewc_top_cts_13).
+set clock_cluster_size 8
 set clock_cluster_diameter 40
 set clock_gate_pattern ICG*
 set clock_gate_reach 20.0
