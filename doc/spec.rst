@@ -837,6 +837,20 @@ routed top (run ``ewc_top_signoff_1``) only for entries not yet listed: the
 handshake crossings and the interface's constant and unread pins. Listed with
 their reasons, both checks passed in runs of their own on the same database.
 
+One change was made after the freeze, for a failing check. The rtl check
+failed on 172 registers of the merge and the victim search (run
+``ewc_top_signoff_1``). The merge pair selected the expert of each place
+through an AND-OR of the place selects, so the slice-number bits that every
+entry shares came out as an OR of the selects, which synthesis folded to
+constants in part. The pair now takes the expert through a priority chain
+(commit ``bcd5deb``), which gives the same result whenever one entry is at a
+place, as with sorted lists. On the synthesized netlist the rtl check then
+proved all 8,664 registers, and the bench passed. The top's own logic falls
+from 47,601 to 47,351 cells, which leaves both outlines as derived below. The
+victim search still holds 15 registers whose input synthesis ties high, through
+the same kind of select in its lowest-entry search. The check passes with them
+and they were left as they are.
+
 The slice outline follows from the slice's routed area on the frozen RTL (run
 ``ewc_slice_signoff_4``), counted as the flow counts it, with taps and without
 fill.

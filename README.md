@@ -16,7 +16,9 @@ per slice and 40 SRAMs.
 side, the four slot SRAMs on the east side in two facing pairs, the scorer in
 between.*
 
-This is the base revision. The RTL is frozen at commit `752de17`, and the
+This is the base revision. The RTL is frozen at commit `752de17`, with one
+later change for the rtl check (commit `bcd5deb`, the merge pair's expert
+select), and the
 slice and top outlines derived from it are given in doc/spec.rst, section
 "RTL freeze and outlines". The slice is signed off: a full `signoff run` on its
 final database and GDS ends in `SIGNOFF PASS` (run ewc_slice_signoff_3, repeated

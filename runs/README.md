@@ -40,3 +40,4 @@ clock tree is built.
 | [ewc_top_cts_12](ewc_top_cts_12.rst) | bd960e6 | as run 11, with early clock gates delayed; global route without hold repair | -27.6 (functional report; -423.4 on the global route's estimates) | -246 (functional report) | +9.4 (FF) | 387 (ten rounds) | not run | 477.36 x 367.2 die, 113,147 um2 placed |
 | [ewc_top_cts_13](ewc_top_cts_13.rst) | 3077a57 | top rebuilt with placement at 0.55 and one site of padding, port-buffer nets freed; tree and ten global-route rounds, route started and stopped | -119.4 (functional report; -291.9 on the global route's estimates) | -6,038 (functional report) | -10.4 (FF) | 265 (ten rounds) | not run | 477.36 x 367.2 die, 113,185 um2 placed |
 | [ewc_top_cts_14](ewc_top_cts_14.rst) | 770bf3c with a trial change to clock.tcl (not kept) | tree of run 13 with leaves wider than 40 um split | -165.0 (functional report) | -13,524 | +9.2 (FF) | not run | not run | 477.36 x 367.2 die, 113,041 um2 |
+| [ewc_top_rtl_1](ewc_top_rtl_1.rst) | 752de17 and bcd5deb, synthesized netlists | rtl check on synthesized netlists: FAIL on the AND-OR expert select, PASS with the priority chain (8,664 registers proved) | | | | | | |
