@@ -56,9 +56,9 @@ route.
 Kept and not kept
 -----------------
 
-Repair on the global route's parasitics is too slow at this size with the
-global route overflowing: every change makes the incremental router rework
-the congested band, and none of the three trials finished. The committed
+Repair on the global route's parasitics is too slow at this size: none of the
+three trials finished. The likely cause, not confirmed, is that each change
+makes the incremental router rework the overflowing band. The committed
 global-route stage therefore repairs nothing, as before. Leaves of eight and
 the 100 um wire limit went into commit ``bcd5deb`` together with the merge
 pair's RTL change, so that one rebuilt top (run 17) shows their global route
