@@ -44,3 +44,4 @@ clock tree is built.
 | [ewc_top_cts_15](ewc_top_cts_15.rst) (runs 15, 16) | 7a53124 flow with trial changes (leaves of eight, 100 um wire limit, repair on the global route) | tree and global route of run 13's placement; repair on the global route stopped by hand | -146.2 and -103.7 (after hold repair); -507.6 and -365.0 on the global route | -146,379 and -194,091 (global route) | -8.8 (after hold repair) | not read | not run | 477.36 x 367.2 die |
 | [ewc_top_cts_17](ewc_top_cts_17.rst) | bcd5deb | top rebuilt from synthesis: priority-chain expert select, leaves of eight, 100 um wire limit; global route | -129.6 (after hold repair); -328.7 on the global route | -82,335 (global route) | -119.9 (FF, global route) | 425 | not run | 477.36 x 367.2 die |
 | [ewc_top_signoff_2](ewc_top_signoff_2.rst) | d478139 | the checks that run ewc_top_signoff_1 had not finished, on the same database | | | | | drc 3,179 markers, routing 26,897 violations (both listed); ir VSS 2.50% (fails) | |
+| [ewc_slice_signoff_5](ewc_slice_signoff_5.rst) | 1236a9a | slice sign-off repeated on the merge pair's new select: SIGNOFF PASS | +28.8 | 0 | +12.6 (FF) | 0 | 0 judged | 0.374% IR drop |
