@@ -52,6 +52,41 @@ the merge's second level, the read return and the fill engine, so its cluster
 diameter does not hold there. A split by distance after the tree (as tried in
 run ``ewc_top_cts_14``) is still needed for those.
 
+Run 18: the wire limit on the scan inputs alone
+-----------------------------------------------
+
+Run 18 repeated run 17's tree and global route from its placed database, with
+the 100 um limit applied only to the 16 nets from port buffers to slice pins
+(every other net held by dont_touch during that ``repair_design``, then a plain
+``repair_design``). It is a trial, not in the committed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 18
+   * - cells after the tree stage's repairs
+     - 51,465
+     - 49,271
+   * - setup at SS after hold repair, placement parasitics
+     - -129.6 ps
+     - -162.7 ps
+   * - global-route overflow
+     - 425
+     - 433
+   * - setup at SS on the global route
+     - -328.7 ps, TNS -82,335 ps
+     - -365.8 ps, TNS -70,359 ps
+   * - hold on the global route, FF
+     - -119.9 ps
+     - -93.9 ps
+
+The 2,200 buffers of the general wire limit do not cause the added overflow,
+and they gain 37 ps of worst setup, so the limit stays in the flow. The
+overflow's rise from run 13's 265 therefore comes with the leaves of eight or
+with the placement of the new netlist; these runs do not tell which.
+
 Not done
 --------
 
