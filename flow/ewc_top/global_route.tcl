@@ -24,7 +24,13 @@ foreach net [[ord::get_db_block] getNets] {
 puts "grt: non-default rules taken off $ndr_nets clock nets"
 
 # route
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+# Route with an adjustment of 0.22 where placement counted with the settings' 0.25. At 0.25 run 26
+# of ewc_top_cts_25 left 38 overflow, one track over in a few cells of the row channel beside the
+# pin blocks, while the die used 23% of its tracks, and the router asked for 0.22. A region
+# adjustment over the row channel alone broke the router's capacity count (46 million tracks on
+# M4, 3,474 overflow).
+set grt_adjustment 0.22
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_adjustment
 set_global_routing_layer_adjustment $max_routing_layer $routing_adjustment_top
 pin_access
 # Ten rounds against overflow rather than the settings' two: after two, run ewc_top_cts_4 kept
