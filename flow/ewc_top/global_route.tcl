@@ -23,7 +23,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: non-default rules taken off $ndr_nets clock nets"
 
-# route
 # Route with an adjustment of 0.22 where placement counted with the settings' 0.25. At 0.25 run 26
 # of ewc_top_cts_25 left 38 overflow, one track over in a few cells of the row channel beside the
 # pin blocks, while the die used 23% of its tracks, and the router asked for 0.22. A region
@@ -40,26 +39,14 @@ set grt_rounds 10
 global_route -allow_congestion -congestion_iterations $grt_rounds \
     -congestion_report_file $out/congestion.rpt -verbose
 
-# Sum the overflow that the congestion report lists, gcell by gcell.
-proc congestion_overflow {report} {
-    set overflow 0
-    if {[file exists $report]} {
-        set fh [open $report]
-        foreach line [split [read $fh] \n] {
-            if {[regexp {overflow:\s*(-?\d+)} $line -> value]} {
-                incr overflow $value
-            }
-        }
-        close $fh
-    }
-    return $overflow
-}
+source flow/lib/congestion.tcl
+set slice_boxes [block_boxes]
 
 # Stop ahead of detailed routing on any overflow, and keep the database to read the map from.
 # ALLOW_OVERFLOW lets a run go on to detailed routing all the same, to see what the router makes
 # of it; such a run is never a clean one.
-set overflow [congestion_overflow $out/congestion.rpt]
-puts "grt: overflow $overflow"
+lassign [congestion_overflow $out/congestion.rpt $slice_boxes] overflow at_edges
+puts "grt: overflow $overflow, and $at_edges in cells cut by a slice edge"
 if {$overflow > 0} {
     write_db $out/${design}_congested.odb
     if {![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW)} {
@@ -79,6 +66,28 @@ set_false_path -from [get_ports $test_enables]
 estimate_parasitics -global_routing
 puts "grt: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
+# Repair setup on the global route's wires, which read 100 to 160 ps worse than the placement's
+# estimates on the tile control's paths (run 26 of ewc_top_cts_25). The repair stays in this
+# session, on the routes in memory: from a saved route the router restored no guides for some
+# wire buffers (GRT-0304) and then stopped with GRT-0228 during the repair. The stage loads the
+# slow corner alone, since with both corners the repair had not passed its first report after 20
+# minutes. Pin swaps are left out (ODB-0372).
+set_dont_use $place_dont_use
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
+lassign [congestion_overflow $out/congestion_repair.rpt $slice_boxes] overflow at_edges
+puts "grt: overflow $overflow after the repair's routes, and $at_edges in cells cut by a slice edge"
+if {$overflow > 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
+    write_db $out/${design}_congested.odb
+    error "grt: $overflow overflow left after setup repair, see $out/congestion_repair.rpt"
+}
+estimate_parasitics -global_routing
+puts "grt: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
 
 # Repair antennas where the technology LEF has rules. The kit's has none, so the check is the record.
 if {[check_antennas]} {
@@ -86,12 +95,10 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $out/antenna.rpt
 
-# reports at each corner
+# reports
 estimate_parasitics -global_routing
 report_clock_skew -digits 1 > $out/skew.rpt
-foreach corner $corners {
-    puts [format "grt: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner [worst_slack -corner $corner -max] \
-        [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-}
+puts [format "grt: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corners [worst_slack -max] \
+    [total_negative_slack -max] [worst_slack -min]]
 report_design_area
 write_db $out/$design.odb

@@ -120,13 +120,13 @@ $(TOP)/cts/ewc_top.odb: $(TOP)/cts/inputs.sha1
 
 $(eval $(call top_reports,cts))
 
-# global routing, the overflow gate and hold repair on its wires
+# global routing, the overflow gate and setup repair on its wires
 $(TOP)/grt/inputs.sha1: $(TOP)/cts/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 TOP_ALLOW_OVERFLOW ?= 0
 $(TOP)/grt/ewc_top.odb: $(TOP)/grt/inputs.sha1
-	$(call top_run,global routing,$(TOP)/grt/grt.log,$(TOP_RUN) CORNERS="slow fast" ALLOW_OVERFLOW=$(TOP_ALLOW_OVERFLOW) openroad -no_init -exit flow/ewc_top/global_route.tcl)
+	$(call top_run,global routing,$(TOP)/grt/grt.log,$(TOP_RUN) CORNERS=slow ALLOW_OVERFLOW=$(TOP_ALLOW_OVERFLOW) openroad -no_init -exit flow/ewc_top/global_route.tcl)
 
 # Detailed routing, antennas and fill. The top's own script names the router's layers and caps its
 # rounds, so that a dirty run still ends with a database that sign-off can read.
