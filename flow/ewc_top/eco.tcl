@@ -94,17 +94,44 @@ foreach inst $locked {
 check_placement -verbose
 
 # Tear up the wires of every new, moved or resized cell and of the cells within a micron of it,
-# since a neighbour's pin can lose its access point to a new cell.
+# since a neighbour's pin can lose its access point to a new cell. A slice is no neighbour: its
+# pins stand at its edge, outside the rows. Cells are binned by 10 um so that each centre looks at
+# its own neighbourhood only.
 proc tear_up {centers reach} {
     set block [ord::get_db_block]
-    set reach [expr {int($reach * [$block getDbUnitsPerMicron])}]
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {int($reach * $units)}]
+    set bin [expr {10 * $units}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                dict lappend bins $x,$y $inst
+            }
+        }
+    }
     set torn 0
     foreach center $centers {
         set box [$center getBBox]
-        foreach inst [$block getInsts] {
+        set x_low [expr {[$box xMin] - $reach}]
+        set x_high [expr {[$box xMax] + $reach}]
+        set y_low [expr {[$box yMin] - $reach}]
+        set y_high [expr {[$box yMax] + $reach}]
+        set near {}
+        for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+            for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+                if {[dict exists $bins $x,$y]} {
+                    lappend near {*}[dict get $bins $x,$y]
+                }
+            }
+        }
+        foreach inst [lsort -unique $near] {
             set other [$inst getBBox]
-            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
-                [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+            if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} {
                 continue
             }
             foreach iterm [$inst getITerms] {

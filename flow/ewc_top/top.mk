@@ -15,7 +15,7 @@ TOP_SESSION := $(TOP_COMMON) flow/lib/libraries.tcl
 TOP_SDC := constraints/ewc_top_func.sdc constraints/ewc_top_shift.sdc /opt/signoff/sdc.tcl
 TOP_ODB := $(TOP)/place/ewc_top.odb
 
-.PHONY: top-synth top-floorplan top-place top-reports top-cts top-grt top-route top-final top-gds top-signoff \
+.PHONY: top-synth top-floorplan top-place top-reports top-cts top-grt top-route top-eco top-final top-gds top-signoff \
         top-bumps top-maps early-top early-top-place FORCE
 
 top-synth: $(TOP)/synth/ewc_top.v
@@ -25,6 +25,7 @@ top-reports: $(TOP)/place/reports/ewc_top.png
 top-cts: $(TOP)/cts/ewc_top.odb $(TOP)/cts/reports/ewc_top.png
 top-grt: $(TOP)/grt/ewc_top.odb
 top-route: $(TOP)/route/ewc_top.odb $(TOP)/route/reports/ewc_top.png
+top-eco: $(TOP)/eco/ewc_top.odb
 top-final: $(TOP)/final/ewc_top.gds $(TOP)/final/reports/ewc_top.png
 top-gds: $(TOP)/final/ewc_top.gds
 
