@@ -353,6 +353,32 @@ foreach port $clock_ports {
     }
 }
 
+# Port registers against the mean of all registers of their clock, from which the port budgets
+# count and sign-off judges their skew (5% of the period).
+foreach port $clock_ports {
+    if {![dict exists $groups "$port port registers"]} {
+        continue
+    }
+    set all {}
+    foreach kind {"free registers" "gated registers"} {
+        if {[dict exists $groups "$port $kind"]} {
+            lappend all {*}[arrivals [dict get $groups "$port $kind"]]
+        }
+    }
+    set centre [mean $all]
+    set offsets [lmap value [arrivals [dict get $groups "$port port registers"]] {expr {$value - $centre}}]
+    foreach clock [all_clocks] {
+        if {[get_full_name [lindex [get_property $clock sources] 0]] eq $port} {
+            set bar [expr {0.05 * [get_property $clock period]}]
+        }
+    }
+    set window [llength [lmap value $offsets {if {abs($value) > $port_window} {set value} continue}]]
+    set over [llength [lmap value $offsets {if {abs($value) > $bar} {set value} continue}]]
+    puts [format "clock_groups: %s port registers against the mean of its %d registers (%.1f ps): %+.1f to %+.1f ps,\
+        %d beyond %.0f ps, %d beyond %.1f ps" $port [llength $all] $centre [tcl::mathfunc::min {*}$offsets] \
+        [tcl::mathfunc::max {*}$offsets] $window $port_window $over $bar]
+}
+
 # the latest port registers of each clock
 foreach port $clock_ports {
     set name "$port port registers"
