@@ -18,6 +18,12 @@ source flow/$block_name/clock.tcl
 # restitch the scan chains leaf by leaf
 source flow/$block_name/scan_order.tcl
 
+# Bring the port registers to the mean clock arrival once the chains are restitched, because the
+# flops that the restitching puts at the chains' ends become port registers (run ewc_top_clock_2).
+source flow/$block_name/port_balance.tcl
+port_balance $corners
+detailed_placement
+
 # Read the constraints again on the built tree, so that the port budgets count from the mean
 # register arrival.
 set ::clock_tree_built 1

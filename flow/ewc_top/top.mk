@@ -112,7 +112,8 @@ endef
 # and fast corners. With both loaded, the port budgets count from a reference register chosen for
 # both corners, which stood 86 ps earlier at the slow corner than sign-off's (run ewc_top_cts_10).
 $(TOP)/cts/inputs.sha1: $(TOP_ODB) FORCE
-	$(call top_stamp,$< flow/ewc_top/cts.tcl flow/ewc_top/hold.tcl flow/ewc_top/clock.tcl flow/ewc_top/gate_balance.tcl flow/ewc_top/scan_order.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/ewc_top/cts.tcl flow/ewc_top/hold.tcl flow/ewc_top/clock.tcl flow/ewc_top/gate_balance.tcl \
+		flow/ewc_top/port_balance.tcl flow/ewc_top/scan_order.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 $(TOP)/cts/ewc_top.odb: $(TOP)/cts/inputs.sha1
 	$(call top_run,clock tree,$(TOP)/cts/cts.log,$(TOP_RUN) CORNERS=slow openroad -no_init -exit flow/ewc_top/cts.tcl)
