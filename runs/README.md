@@ -58,3 +58,4 @@ clock tree is built.
 | [ewc_top_cts_25](ewc_top_cts_25.rst) (run 27) | run 25 with the upper row west and the wire limit on port nets alone (not kept) | top rebuilt; global route | -140.8 (after hold repair); -393.0 on the global route | not read | -100.0 (global route) | 360 | not run | 477.36 x 367.2 die |
 | [ewc_slice_signoff_6](ewc_slice_signoff_6.rst) | 599e1da | slice sign-off with the prefetch pacing: SIGNOFF FAIL on coverage, gatesim and record (bound missed at other seeds) | +28.8 | 0 | +12.6 (FF) | 0 | 0 judged | 33.6 mW |
 | [ewc_slice_signoff_6](ewc_slice_signoff_6.rst) (run 7) | 0a7a335 | slice sign-off on the victim search's and read return's changes: SIGNOFF PASS | +28.8 | 0 | +12.6 (FF) | 0 | 0 judged | 33.9 mW |
+| [ewc_top_clock_2](ewc_top_clock_2.rst) | 0c0ab6f and 7f49b3f | top tree stage before and after the port register balance, on the present placement | -120.7 and -105.0 (after hold repair) | not read | -21.6 and +0.2 (both corners) | not run | not run | 113,577 and 113,560 um2 placed; port registers beyond 55.6 ps at SS 4 and 0 |
