@@ -31,11 +31,11 @@ Clocks
 The two clocks need no phase relation. The block's clock trees are built inside
 the macro, and its Liberty views carry the insertion delay from each clock pin
 as ``min_clock_tree_path`` and ``max_clock_tree_path``. Port timing counts from
-the mean clock arrival at the block's port registers, so balance the cluster's
-registers to that arrival when you build the SoC tree. On the one-round route of
-run ``ewc_top_route_4`` the slow view gives ``core_clk`` 485 to 986 ps of
-insertion and ``fabric_clk`` 217 to 251 ps (``make top-handoff`` at commit
-``11544f4``). Those figures come from a tree that fails sign-off, and the
+the mean clock arrival at all of the block's registers of that clock, so
+balance the cluster's registers to that arrival when you build the SoC tree. On
+the one-round route of run ``ewc_top_route_4`` the slow view gives ``core_clk``
+485 to 986 ps of insertion and ``fabric_clk`` 217 to 251 ps (``make
+top-handoff`` at commit ``11544f4``). Those figures come from a tree that fails sign-off, and the
 delivered revisions will carry their own.
 
 Port timing

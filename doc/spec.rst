@@ -945,12 +945,13 @@ over 78.9 um at SS (35.2 ps at best), which is about 0.7 ps/um. A BUFx12 adds
   of the upper row have their clock pins 373 um from the clock pin, which takes
   373 x 0.7 + 31 = 292 ps to the pin and 292 + 232 = 524 ps to the middle of
   their registers.
-* **Port registers.** Port budgets count from the mean arrival at the port
-  registers (*Toubkal-EWC integration notes*, section "Clocks"), so *T* moves no
-  budget, but each port register that arrives off the mean spends the difference
-  of its port margin. Sign-off's clocks check holds every port register within
-  5% of the period (55.6 ps) or 30 ps of that mean at every corner. The tree aims
-  at 30 ps, which meets either reading of that bar.
+* **Port registers.** Port budgets count from the mean arrival at all registers
+  of the clock, slices and clock gates left out (*Toubkal-EWC integration
+  notes*, section "Clocks"), so *T* moves no budget, but each port register that
+  arrives off the mean spends the difference of its port margin. Sign-off's
+  clocks check holds every port register within 5% of the period (55.6 ps) or
+  30 ps of that mean at every corner. The tree aims at 30 ps, which meets either
+  reading of that bar.
 * **Gated registers.** The registers behind a gate see the gate's clock pin plus
   the gate's own delay plus the tree under the gate. The gates whose registers
   lie within 40 um take 26 to 48 ps at SS. A gate that drives one leaf needs
@@ -1103,6 +1104,15 @@ The tree builder is told the following:
   only single-load buffers left are the trunk's repeaters, about one per 80 um.
 * Each slice's tap buffer is fed from the trunk point whose arrival comes
   nearest 293 ps.
+
+After the scan chains are restitched, the tree stage brings every port register
+within 30 ps of that mean at SS (``flow/ewc_top/port_balance.tcl``). A clock gate
+whose registers are nearly all port registers moves as a whole: its clock pin
+goes to an earlier tree net, or gets delay buffers. Any other late register gets
+a buffer of its own, fed from the tree net of its own branch whose arrival lands
+it at the mean, and any other early one gets delay buffers on its own leaf. On
+the present placement this took the port registers from 4 beyond 55.6 ps at SS
+to none (run ``ewc_top_clock_2``).
 
 Check the result with ``make clock-groups`` against the table above: every
 group's mean within 30 ps of 525 ps at SS, no leaf over 40 um and no register
@@ -1355,9 +1365,9 @@ Timing budgets
    * - Crossings
      - ``set_max_delay -ignore_clock_latency`` of 1111 ps
 
-Port budgets count from the mean clock arrival at the port registers. Each port
-has a register right behind it, so a budget leaves the block one stretch of wire
-and buffers inside the cycle. The margin is derived as follows:
+Port budgets count from the mean clock arrival at all registers of the clock.
+Each port has a register right behind it, so a budget leaves the block one
+stretch of wire and buffers inside the cycle. The margin is derived as follows:
 
 * Start from the period, less the outside budget and the 33 ps setup uncertainty.
 * Take 15 ps for the clock derate, which is 5% of an insertion delay of about
