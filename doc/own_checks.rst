@@ -221,6 +221,11 @@ at SS, the late arrival at each clock pin, by group:
   its abstract: the minimum path gives the earliest register, the maximum the
   latest and their middle the mean.
 
+The port registers are also read against the mean of all registers of their
+clock, from which the port budgets count, with the number beyond 30 ps and
+beyond 5% of the period. The script reads late arrivals, so these offsets are
+about 5% larger than those midway between early and late.
+
 The typical session gives the clock slew at every register pin, counted against
 sign-off's 60 ps. Both sessions list the leaf nets by the width plus height of
 their sinks' box, with the stage delays of the tree. Wires are the global
