@@ -130,6 +130,27 @@ above.
      - 512 s and 628 s
      - 594 s and 622 s
 
+The step's own summary (``balance_summary`` of ``port_balance.tcl`` at
+``7f49b3f``) measures as the SDC helper does, midway between early and late.
+Read with it on the same two databases, one session a corner, on the functional
+SDC and placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - before: offsets; beyond 30 ps; beyond 55.6 ps
+     - after: offsets; beyond 30 ps; beyond 55.6 ps
+   * - SS
+     - -36.0 to +207.7 ps; 249; 4
+     - -28.7 to +28.3 ps; 0; 0
+   * - TT
+     - -31.4 to +169.3 ps; 182; 2
+     - -25.2 to +30.0 ps; 1; 0
+   * - FF
+     - -29.3 to +147.0 ps; 171; 2
+     - -25.1 to +31.1 ps; 2; 0
+
 The 11 port registers beyond 30 ps at SS are read-return output registers
 (``rd_data``) at +30.4 ps on late arrivals, within 30 ps at the midway that the
 step judges. The before run repeats run 26 of ``ewc_top_cts_25`` (-129.5 and
@@ -138,8 +159,8 @@ step judges. The before run repeats run 26 of ``ewc_top_cts_25`` (-129.5 and
 Not checked
 -----------
 
-The fast corner was not read, since ``clock_groups.tcl`` takes the slow or the
-typical corner alone. Nothing was routed or extracted, and sign-off's clocks
+``clock_groups.tcl`` takes the slow or the typical corner alone, so the fast
+corner was read with the step's summary only. Nothing was routed or extracted, and sign-off's clocks
 check was not run, so the figures rest on placement estimates. The step was not
 tried on a routed database, where its caller must give a command that times
 the changed nets again and must legalise the new cells with the others locked.
