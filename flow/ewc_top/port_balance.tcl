@@ -95,6 +95,9 @@ proc balance_offsets {clock corner registers} {
         error "clock: $clock has no propagated arrival"
     }
     if {![dict exists $means $corner]} {
+        if {[dict size $means] != 1} {
+            error "clock: no $corner mean for $clock among [dict keys $means]"
+        }
         set corner [lindex [dict keys $means] 0]
     }
     set mean [sta::time_sta_ui [dict get $means $corner]]
