@@ -14,7 +14,7 @@ Cause
 -----
 
 The port budgets and sign-off's port skew count from the mean arrival of every
-register of the clock (``at_mean_arrival`` in the SDC helper), 783.3 ps at SS
+register of the clock (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), 783.3 ps at SS
 here. Before the change, 291 of 1,190 port registers stood more than 30 ps
 from it at SS and 4 more than 55.6 ps. Most of them sit behind a few clock
 gates whose registers are all port registers, and each such gate's registers
@@ -131,7 +131,7 @@ above.
      - 594 s and 622 s
 
 The step's own summary (``balance_summary`` of ``port_balance.tcl`` at
-``7f49b3f``) measures as the SDC helper does, midway between early and late.
+``7f49b3f``) measures as ``at_mean_arrival`` does, midway between early and late.
 Read with it on the same two databases, one session a corner, on the functional
 SDC and placement estimates:
 
