@@ -309,6 +309,11 @@ Every check is shown failing on a bad input kept under ``tests/cases/``.
    * - no final revision
      - the revision check given a final database that does not exist
      - ``FAIL, missing final database``
+   * - ``congestion_gate.tcl``
+     - the top's global-route overflow gate (``flow/lib/congestion.tcl``) on
+       made-up reports: one overflow in a cell wholly over a slice, one in a
+       channel cell with tracks, and a line that does not parse
+     - ``1 overflow left``, ``unparsed congestion line``
 
 The Tcl cases write damaged copies of the databases into ``build/checks``, so
 they need a placed slice and top. The first five need no layout and run in CI
