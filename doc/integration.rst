@@ -416,16 +416,15 @@ below is still open.
        placement went from 42,572 to 11,527 in 2.5 hours
      - ``ewc_top_route_4``, ``ewc_top_route_3``
    * - top global routing
-     - 425 overflow after ten rounds with the present flow (265 with leaves of
-       20 and no wire limit, 387 packed), between x = 160 and 320 um in the south
-       band and where the fill and read-data buses cross the row channel
-     - ``ewc_top_cts_17``, ``ewc_top_cts_13``, ``ewc_top_cts_12``
+     - no overflow with the present flow, apart from two cells that slice 2's
+       west edge cuts, which the router counts without tracks; whether the
+       detailed route clears them is not yet known
+     - ``ewc_top_cts_28``
    * - top setup
      - -373.2 ps at SS on the one-round route (1,566 endpoints). The present
-       flow reads -129.6 ps after the tree and -328.7 ps on the global route,
-       worst from the merge's input registers to its second level. Setup repair
-       on the global route did not finish in three trials
-     - ``ewc_top_signoff_1``, ``ewc_top_cts_17``, ``ewc_top_cts_15``
+       flow reads -144.2 ps on the global route after its setup repair there
+       (TNS -2,648 ps), worst at the enable of a counter's clock gate
+     - ``ewc_top_signoff_1``, run 29 of ``ewc_top_cts_28``
    * - top hold
      - -128.4, -110.6 and -103.6 ps at SS, TT and FF on the one-round route,
        which had no hold repair after the tree

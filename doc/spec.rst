@@ -1274,7 +1274,9 @@ its lower neighbour's ``fill_data`` pins across the row channel at the same x,
 so that both 256-bit buses change layers over the same 24.5 um of channel. That
 channel held most of the overflow left in run 19. An upper row one pin block
 (25.92 um) west cleared it in runs 23 and 27, but those runs overflowed more
-elsewhere and lost setup, so the shift is not taken.
+elsewhere and lost setup, so the shift is not taken. Instead the global route
+runs at a layer adjustment of 0.22, against the placement's 0.25, and leaves
+no overflow in the channel (run 28 of ``ewc_top_cts_28``).
 
 Every clock gate whose registers spread over more than one 40 um tile is split
 at the tree stage into a copy for each tile of at least four registers, with
