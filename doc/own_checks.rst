@@ -311,8 +311,8 @@ Every check is shown failing on a bad input kept under ``tests/cases/``.
      - ``FAIL, missing final database``
    * - ``congestion_gate.tcl``
      - the top's global-route overflow gate (``flow/lib/congestion.tcl``) on
-       made-up reports: one overflow in a cell wholly over a slice, one in a
-       channel cell with tracks, and a line that does not parse
+       made-up reports: one overflow in a cell that a slice edge cuts, one in
+       a channel cell, and a line that does not parse
      - ``1 overflow left``, ``unparsed congestion line``
 
 The Tcl cases write damaged copies of the databases into ``build/checks``, so

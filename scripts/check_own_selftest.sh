@@ -67,8 +67,8 @@ expect flat_spef "lines of parasitics not applied" \
 expect flat_missing "flat: FAIL, missing" \
     env SLICE_DB="$out/no_such.odb" TOP_DB="$out/no_such.odb" CHECK_OUT="$out/flat_missing" bash scripts/check_flat_timing.sh
 
-# global-route overflow over a slice, in a channel cell cut by a slice edge, and an unreadable report
-for case in inside channel; do
+# global-route overflow in a cell that a slice edge cuts, in a channel cell, and an unreadable report
+for case in edge channel; do
     expect congestion_$case "congestion: FAIL, 1 overflow left" \
         env CASE=$case CHECK_OUT="$out/congestion" openroad -no_init -exit tests/cases/congestion_gate.tcl
 done

@@ -40,13 +40,12 @@ global_route -allow_congestion -congestion_iterations $grt_rounds \
     -congestion_report_file $out/congestion.rpt -verbose
 
 source flow/lib/congestion.tcl
-set slice_boxes [block_boxes]
 
 # Stop ahead of detailed routing on any overflow, and keep the database to read the map from.
 # ALLOW_OVERFLOW lets a run go on to detailed routing all the same, to see what the router makes
 # of it; such a run is never a clean one.
-lassign [congestion_overflow $out/congestion.rpt $slice_boxes] overflow at_edges
-puts "grt: overflow $overflow, and $at_edges in cells cut by a slice edge"
+set overflow [congestion_overflow $out/congestion.rpt]
+puts "grt: overflow $overflow"
 if {$overflow > 0} {
     write_db $out/${design}_congested.odb
     if {![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW)} {
@@ -79,8 +78,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
-lassign [congestion_overflow $out/congestion_repair.rpt $slice_boxes] overflow at_edges
-puts "grt: overflow $overflow after the repair's routes, and $at_edges in cells cut by a slice edge"
+set overflow [congestion_overflow $out/congestion_repair.rpt]
+puts "grt: overflow $overflow after the repair's routes"
 if {$overflow > 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
     write_db $out/${design}_congested.odb
     error "grt: $overflow overflow left after setup repair, see $out/congestion_repair.rpt"
