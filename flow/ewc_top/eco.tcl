@@ -152,6 +152,31 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or changed cells, [tear_up $changed 1.0] nets torn up"
+
+# Tear up the nets that the detailed router left with a violation too, so that the incremental
+# route gives them new guides. In run 28 two sketch nets kept guides through a cell that slice 2's
+# edge cuts and were routed into the slice.
+set violated 0
+set route_report build/$block_name/route/drc.rpt
+if {[file exists $route_report]} {
+    set fh [open $route_report]
+    set names [regexp -all -inline {net:(\S+)} [read $fh]]
+    close $fh
+    foreach {whole name} $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: net $name of $route_report not found"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr violated
+        }
+    }
+}
+puts "eco: $violated nets with routing violations torn up"
 global_route -end_incremental
 
 # Route the torn-up nets. Should the router stop on a pin without an access point (DRT-1231), the
