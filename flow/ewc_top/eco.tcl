@@ -50,19 +50,34 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
 
 # Put a delay cell in front of each register input still short of the margin. Repair leaves an
 # endpoint where its fan-in also drives paths with little setup slack, and the cell delays that
-# endpoint alone.
+# endpoint alone. The merge's input registers take their data straight from slice pins on nets
+# that the floorplan keeps untouched, so such a net is freed for the one insertion.
 set index 0
+set unmended {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max 0] {
     set pin [get_property $path_end endpoint]
     if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
         continue
     }
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    incr index
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    set kept [expr {$db_net ne "NULL" && [$db_net isDoNotTouch]}]
+    if {$kept} {
+        $db_net setDoNotTouch 0
+    }
+    if {[catch {insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net $net -load_pins $pin \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index} message]} {
+        puts "eco: no delay cell in front of [get_full_name $pin]: $message"
+        lappend unmended [get_full_name $pin]
+    } else {
+        incr index
+    }
+    if {$kept} {
+        $db_net setDoNotTouch 1
+    }
 }
-puts "eco: $index delay cells in front of endpoints still short"
+puts "eco: $index delay cells in front of endpoints still short, [llength $unmended] left"
 read_sdc $sdc_func
 eco_report "after repair, new nets estimated"
 
