@@ -108,8 +108,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Tear up the wires of every new, moved or resized cell and of the cells within a micron of it,
-# since a neighbour's pin can lose its access point to a new cell. A slice is no neighbour: its
+# Tear up the wires of the cells within a reach of the given ones. A slice is no neighbour: its
 # pins stand at its edge, outside the rows. Cells are binned by 10 um so that each centre looks at
 # its own neighbourhood only.
 proc tear_up {centers reach} {
@@ -160,13 +159,27 @@ proc tear_up {centers reach} {
     }
     return $torn
 }
+# Tear up the wires of every new, moved or resized cell. Its neighbours are left routed: on run
+# 28's route, 1,337 changed cells and their neighbours within 1 um gave 18,190 torn nets, and the
+# router's first round found 243,891 violations at a tenth of the die. A neighbour whose pin loses
+# its access point stops the router with DRT-1231, and is torn up below.
 set changed {}
 foreach inst [$block getInsts] {
     if {![unchanged $inst] && ![string match FILLER* [[$inst getMaster] getName]]} {
         lappend changed $inst
     }
 }
-puts "eco: [llength $changed] new or changed cells, [tear_up $changed 1.0] nets torn up"
+set torn 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr torn
+        }
+    }
+}
+puts "eco: [llength $changed] new or changed cells, $torn nets torn up"
 
 # Tear up the nets that the detailed router left with a violation too, so that the incremental
 # route gives them new guides. In run 28 two sketch nets kept guides through a cell that slice 2's
