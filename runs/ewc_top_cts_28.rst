@@ -1,10 +1,10 @@
 Global route without overflow, setup repair on its wires, and a first detailed route
 ===================================================================================
 
-Runs 28 and 29 start from the tree stage's database of run 26 (record
+Runs 28 to 30 start from the placement of run 26 (record
 ``ewc_top_cts_25``: RTL of commit ``f4f2f26``, flow of ``3d02d9f``), whose
-synthesis, placement and tree are unchanged since, and repeat only the global
-route, at 8 threads.
+synthesis and placement are unchanged since. Runs 28 and 29 also keep its tree
+and repeat only the global route, at 8 threads.
 
 Run 28 (commit ``ef6a6ee``) routes with a layer adjustment of 0.22 on M2 to M6.
 Run 26 had left 38 overflow at 0.25, one track over in a few cells of the row
@@ -46,18 +46,18 @@ Results
 
 The two overflows of run 28 are sketch nets (``slice_sk_data_166`` and ``179``
 of column 2) that turn in the cell at x = 243.39 to 243.96 um, which slice 2's
-west edge (243.648 um) cuts. The router gives such a cell no horizontal track,
-although its part outside the slice keeps its tracks::
+west edge (243.648 um) cuts::
 
     violation type: Horizontal congestion
         srcs: net:slice_sk_data_166__column22033
         comment: capacity:0 usage:1 overflow:1
         bbox = (243.3900, 175.5600) - (243.9600, 176.1300) on Layer -
 
-The flow's gate now counts cells of zero capacity that a slice's edge cuts
-apart, and stops on every other overflow (commit ``7d92ead``, with a self-test
-that sees it fail on made-up reports). Run 26's report reads 35 counted and 3
-at an edge with the new gate.
+For a while the flow's gate set such cells apart, on the reading that the
+part of the cell outside the slice keeps its tracks. Run 28's detailed route
+showed that reading wrong (below), and the gate counts them again (commit
+``33b42d6``). Its parsing stays stricter than before: a line of the report that
+does not parse stops the flow, which the self-test shows.
 
 The repair of run 29 removed 12 buffers, inserted 113, resized 119 cells and
 cloned 6. It ended at -134.9 ps with 8 endpoints failing, the worst the enable
@@ -72,6 +72,37 @@ incremental route took it to -144.2 ps:
     grt: after repair, setup -144.2 ps, hold -35.3 ps
 
 .. image:: ewc_top_cts_29_maps.png
+
+Run 30: the present flow to the global route
+--------------------------------------------
+
+Run 30 repeats the tree stage and the global route from run 26's placement with
+the flow of commit ``10e105f``: the port register balance of run
+``ewc_top_clock_2``, the adjustment of 0.22 and the setup repair of run 29. Its
+gate still set apart cells cut by a slice edge, but it found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 30
+   * - port registers of ``core_clk`` at SS after the balance
+     - -29.9 to +27.4 ps from the mean of 740.6 ps, none beyond 30 ps
+   * - setup after the tree's repair; after hold repair (hold)
+     - -114.7 ps; -105.0 ps (+0.2 ps)
+   * - overflow; after the repair's routes
+     - 0; 0
+   * - setup on the global route before and after its repair (TNS after)
+     - -108.7 ps; -104.0 ps (-975.1 ps)
+   * - hold on the global route at SS
+     - -4.8 ps before the repair, -10.4 ps after
+   * - repair on the global route
+     - 9 buffers removed, 145 inserted, 130 cells resized, 3 cloned
+   * - stage times at 8 threads
+     - tree 496 s, hold repair 585 s, global route 1,286 s
+
+No detailed route of run 30 was started in this session, since one takes about
+2.5 hours at 8 threads (run 28).
 
 Where the global route loses against placement
 ----------------------------------------------
@@ -101,6 +132,39 @@ Detailed route of run 28
 
 Run 28's database was routed in detail with the committed route script (20
 rounds at most, 8 threads), to see what the router makes of the present
-placement. Round 0 took 53.5 minutes at a peak of 23.4 GB and left 26,717
-violations, most of them end-of-line keep-outs on M2 (8,856), M2 shorts
-(2,396) and spacing on M3 (1,316).
+placement. It finished in 8,728 s, with a peak of 25.3 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - violations
+     - time
+   * - 0
+     - 26,717
+     - 53.5 min
+   * - 1
+     - 4,980
+     - 55.5 min
+   * - 2
+     - 3,826
+     - 16.1 min
+   * - 3
+     - 147
+     - 7.0 min
+   * - 4 to 17
+     - 36, 28, 28, then 10 from round 7 on
+     - under 3 min each; the router ended after round 17
+
+Round 0's violations were mostly end-of-line keep-outs on M2 (8,856), M2
+shorts (2,396) and spacing on M3 (1,316). The 10 that stayed are the two
+sketch nets of the overflow above, each shorted to slice 2 on M2 to M6 at its
+west edge, where the global route had sent them::
+
+    violation type: Short
+        srcs: net:slice_sk_data_179__column22089 inst:u_slice2
+        bbox = (243.6850, 176.6880) - (243.9590, 176.7060) on Layer M2
+
+The router keeps to its guides, so an overflow in a cell that a slice cuts
+becomes a short into the slice. The ECO stage now tears up every net that the
+router's report names, so that the incremental route gives them new guides.

@@ -31,10 +31,12 @@ The top is not signed off. It has been taken to GDS once, from a detailed route
 cut after its first round (run ewc_top_route_4), and every sign-off check has a
 verdict on that older database (runs ewc_top_signoff_1 and ewc_top_signoff_2).
 Its placement is now designed by unit (doc/spec.rst, "Placement by unit"). The
-present flow takes the top to a global route with 38 overflow and -181.5 ps of
-setup on the global route's wires (run 26 of ewc_top_cts_25, against 425 and
--328.7 ps in run ewc_top_cts_17), with 4 register clock pins over 60 ps of slew
-at TT. No detailed route of it has been started, because it still overflows.
+present flow takes the top to a global route with no overflow and -104.0 ps of
+setup on the global route's wires after a repair there, with the port registers
+within 30 ps of the mean clock arrival (run 30 of ewc_top_cts_28, commit
+10e105f). The flow one step before it was routed in detail for the first time
+(run 28): 10 violations were left after 2.4 hours, and its ECO stage took setup
+on the extracted wires from -156.3 to -46.3 ps.
 The final revision (route commit) is specified, reviewed and model-checked; its
 RTL and flow do not exist yet.
 
@@ -43,7 +45,7 @@ RTL and flow do not exist yet.
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the new RTL in ewc_slice_signoff_4, c236777 |
-| top timing | 1111 ps at SS | present flow: -120.7 ps after hold repair on placement estimates, -181.5 ps on the global route's wires (open); routed once on the older flow: -373.2 ps in sign-off (open) | run 26 of ewc_top_cts_25, 3d02d9f; ewc_top_signoff_1, a08746a |
+| top timing | 1111 ps at SS | present flow: -104.0 ps on the global route's wires after its repair there (open); run 28 routed: -156.3 ps on extracted wires, -46.3 ps after the ECO's setup repair (open); older one-round route: -373.2 ps in sign-off | run 30 of ewc_top_cts_28, 10e105f; run 28 of ewc_top_cts_28, ef6a6ee and e03154a; ewc_top_signoff_1, a08746a |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -53,7 +55,7 @@ RTL and flow do not exist yet.
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in doc/spec.rst | ewc_slice_signoff_4, c236777 |
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in doc/spec.rst | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global route 38 overflow with the present flow (425 before the placement by unit); no detailed route of it yet (open) | ewc_slice_signoff_3; run 26 of ewc_top_cts_25; ewc_top_cts_17 |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global route without overflow on the present flow; run 28 routed in detail with 10 violations (two nets shorted into slice 2) (open) | ewc_slice_signoff_3; run 30 and run 28 of ewc_top_cts_28 |
 | coverage | 90% of lines and branches | top 99.83% and 99.76%, slice 100% | `make coverage`, 2315c8a |
 | mutants | signoff's bar | top 28 of 30 (93.3%), slice passes the bar in sign-off | `signoff run --only mutants` on 752de17, ewc_slice_signoff_4 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VDD 1.82%, VSS 2.50% against 2.4% at the bump model's feed points, on the one-round route (open); VSS 2.04% on that database with the grid of 1d389db | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_2, d478139; ewc_top_ir_1 |
@@ -121,22 +123,23 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- Routing of the top. The present flow's global route overflows by 38 in the
-  row channel beside the pin blocks of columns 2 and 3, where each upper
-  slice's read data and the lower slice's fill data change layers at the same
-  x, and at the read address pins (run 26 of ewc_top_cts_25). No detailed route
-  of it has been started. The top's GDS and sign-off runs still rest on the
-  older one-round route (run ewc_top_route_4).
-- Top timing. -181.5 ps of setup at SS on the global route's wires, worst the
-  merge's third level into the prediction register. Setup repair on the global
-  route finished on run 19's saved route (-197.1 to -88.7 ps) but not on run
-  26's, so the flow does not run it (record ewc_top_cts_25). The top's ECO
-  stage (hold, setup, slew and capacitance with an incremental reroute) is
-  written, and has not run on a routed top of the present flow.
-- Clocks. Clock gates split by 40 um tile brought the clock pins over 60 ps of
-  slew at TT from 329 to 4, but the free registers still arrive at 797.5 ps at
-  SS against the specification's 525 ps, and the port registers lie up to
-  225.2 ps from their mean (runs ewc_top_cts_22 and ewc_top_cts_25).
+- Routing of the top. The present flow leaves no overflow on the global route
+  (run 30 of ewc_top_cts_28). Its detailed route has not been started. The flow
+  one step before it (run 28, without the port register balance and the setup
+  repair on the global route) routed in 2.4 hours at 8 threads with 10
+  violations left: two sketch nets that the global route had sent through cells
+  cut by slice 2's edge were shorted into the slice. The top's GDS and sign-off
+  runs still rest on the older one-round route (run ewc_top_route_4).
+- Top timing. The present flow reads -104.0 ps of setup at SS on the global
+  route's wires after a repair there (TNS -975 ps, run 30). On run 28's
+  detailed route the extracted wires read -156.3 ps, and the ECO stage's setup
+  repair took that to -46.3 ps, worst at the enable of a counter's clock gate
+  (record ewc_top_cts_28).
+- Clocks. The port registers now lie within 30 ps of the mean clock arrival at
+  SS, TT and FF on the tree stage's database (run ewc_top_clock_2), and the
+  clock pins over 60 ps of slew at TT are down to 4 (run 26 of ewc_top_cts_25).
+  The registers still arrive at 740.6 ps on average at SS against the
+  specification's 525 ps.
 - The top's VSS drops 2.50% against 2.4% on the one-round route (run
   ewc_top_signoff_2). The grid's 0.9 um clearance at the slices' pin edges
   takes it to 2.04% on that database (run ewc_top_ir_1); a top routed with that

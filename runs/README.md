@@ -61,3 +61,4 @@ clock tree is built.
 | [ewc_top_clock_2](ewc_top_clock_2.rst) | 0c0ab6f and 7f49b3f | top tree stage before and after the port register balance, on the present placement | -120.7 and -105.0 (after hold repair) | not read | -21.6 and +0.2 (both corners) | not run | not run | 113,577 and 113,560 um2 placed; port registers beyond 55.6 ps at SS 4 and 0 |
 | [ewc_top_cts_28](ewc_top_cts_28.rst) | ef6a6ee on run 26's tree-stage database | global route at an adjustment of 0.22; detailed route started | -161.9 on the global route | -19,590 (global route) | -18.2 (SS), -17.0 (FF), global route | 2, both in cells cut by a slice edge | 26,717 after round 0 | 113,577 um2 placed |
 | [ewc_top_cts_28](ewc_top_cts_28.rst) (run 29) | 330d10a on run 26's tree-stage database | global route with setup repair on its wires | -144.2 on the global route after the repair's routes | -2,648 (global route) | -35.3 (SS, global route) | 0 after the repair's routes | not run | 113,590 um2 placed |
+| [ewc_top_cts_28](ewc_top_cts_28.rst) (run 30) | 10e105f on run 26's placement | tree with the port register balance, global route with setup repair | -105.0 (after hold repair); -104.0 on the global route after its repair | -975 (global route) | +0.2 after hold repair; -10.4 (SS, global route) | 0 | not run | 113,576 um2 placed; port registers within 30 ps of the mean at SS |
