@@ -1,11 +1,10 @@
 # Toubkal-EWC top ECO
 
-# extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/${design}_routed.spef
+# Read the routed wires' parasitics from the extraction session before this one. Extracting here
+# drops the router's patches from the session, and on run 28's route the ECO's router then found
+# some 400,000 violations in a tenth of the die.
 foreach corner $corners {
-    read_spef -corner $corner $out/${design}_routed.spef
+    read_spef -corner $corner build/$block_name/route/$design.spef
 }
 
 # Time the routed wires on the functional constraints as sign-off reads them, with the test

@@ -45,7 +45,7 @@ define top_run
 	if ! $(3) > $(2) 2>&1; then \
 		tail -n 25 $(2); echo "top: $(1) FAILED, see $(2)"; exit 1; \
 	fi; \
-	grep -E '^(scan|floorplan|pins|check|report|paths|picture|bumps|clock|grt|route|final|gds|handoff|maps):|^Total |Chip area|Number of cells|\[ERROR' $(2) || true; \
+	grep -E '^(scan|floorplan|pins|check|report|paths|picture|bumps|clock|grt|route|extract|eco|final|gds|handoff|maps):|^Total |Chip area|Number of cells|\[ERROR' $(2) || true; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "top: $(1) done in $$seconds s"; \
 	echo "$(1) $$seconds s at $(THREADS) threads" > $(2:.log=.runtime)
@@ -140,11 +140,12 @@ $(TOP)/route/ewc_top.odb: $(TOP)/route/inputs.sha1
 
 $(eval $(call top_reports,route))
 
-# ECO on the routed database
+# ECO on the routed database, timed on its wires extracted in a session of their own
 $(TOP)/eco/inputs.sha1: $(TOP)/route/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/lib/eco.tcl flow/ewc_top/eco.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/lib/extract.tcl flow/lib/eco.tcl flow/ewc_top/eco.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 $(TOP)/eco/ewc_top.odb: $(TOP)/eco/inputs.sha1
+	$(call top_run,extraction,$(TOP)/route/extract.log,$(TOP_RUN) STAGE=route openroad -no_init -exit flow/lib/extract.tcl)
 	$(call top_run,eco,$(TOP)/eco/eco.log,$(TOP_RUN) CORNERS="slow fast" openroad -no_init -exit flow/lib/eco.tcl)
 
 # final database, DEF, netlist and SPEF
