@@ -168,3 +168,35 @@ west edge, where the global route had sent them::
 The router keeps to its guides, so an overflow in a cell that a slice cuts
 becomes a short into the slice. The ECO stage now tears up every net that the
 router's report names, so that the incremental route gives them new guides.
+
+ECO of run 28
+-------------
+
+The ECO stage ran on run 28's routed database three times, each stopped:
+
+* Its setup repair on the extracted wires took setup from -156.3 to -46.3 ps
+  (TNS -66.6 ps, 3 endpoints, worst the enable of a counter's clock gate) by
+  resizing 287 cells (234 of them to a faster threshold voltage), cloning 4 and
+  adding 5 buffers. Hold repair added 885 buffers and left -48.7 ps at FF, at a
+  merge input register whose data net comes straight from a slice pin.
+* The first run then stopped on that register, where the delay cell could not
+  be inserted on the floorplan's kept net (RSZ-3017). The script now frees such
+  a net for the one insertion; the second run placed 218 delay cells and read
+  -46.3 ps of setup and +21.8 and -28.1 ps of hold at SS and FF on estimated new
+  nets.
+* The second run's router counted 243,891 violations at a tenth of the die with
+  18,190 nets torn up (every changed cell's neighbours within 1 um), and the
+  third, with only the changed cells' 1,463 nets torn up (commit ``5ac889e``),
+  395,365. Both were
+  stopped, the third at 29 GB. The cause is that the stage extracted the wires
+  in its own session, which drops the router's patches: the slice flow already
+  extracts in a session of its own for that reason. The top's ECO now does the
+  same (commit ``f35f375``). A fourth run with that change and the 1,463 torn
+  nets counted 687 violations at a tenth of the die in its router's first
+  round, so the router now works on the changed nets alone. It was stopped
+  there, at 4 GB of free memory beside a sign-off run and CI, so its result is
+  not known.
+
+The final stage's report on run 28's routed database (without the ECO) reads
+-175.6 ps at SS, worst from ``axi_arready`` to the read address registers, and
+-48.7 ps of hold at FF.

@@ -61,7 +61,7 @@ RTL and flow do not exist yet.
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VDD 1.82%, VSS 2.50% against 2.4% at the bump model's feed points, on the one-round route (open); VSS 2.04% on that database with the grid of 1d389db | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_2, d478139; ewc_top_ir_1 |
 | clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top 4 of 8,594 register pins over 60 ps at TT on the present flow's global route (329 in run 17); 325 ps on the older one-round route (open until routed) | ewc_slice_signoff_5; run 26 of ewc_top_cts_25; ewc_top_signoff_2 |
 | hold at FF | met | slice +12.6 ps in signoff; top -103.6 ps in sign-off, routed once with no hold repair after the tree, -155.8 ps in flat timing (open) | ewc_slice_signoff_3, ewc_top_signoff_1, ewc_top_flat_1 |
-| DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top LVS 1,830 shorts and DRC 3,179 markers on a one-round route (open) | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_1, ewc_top_signoff_2 |
+| DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top LVS traced clean on run 28's route, DRC 114,363 markers in the first 110 of 356 windows, mostly via-width rules (open, partial run) | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_3 |
 
 ## Tools
 
@@ -133,8 +133,13 @@ SIGNOFF OPEN. In short:
 - Top timing. The present flow reads -104.0 ps of setup at SS on the global
   route's wires after a repair there (TNS -975 ps, run 30). On run 28's
   detailed route the extracted wires read -156.3 ps, and the ECO stage's setup
-  repair took that to -46.3 ps, worst at the enable of a counter's clock gate
-  (record ewc_top_cts_28).
+  repair took that to -46.3 ps on estimated new nets, worst at the enable of a
+  counter's clock gate (record ewc_top_cts_28). The ECO's route has not yet
+  finished on a top: it now extracts in a session of its own, after which its
+  router worked on the changed nets alone, and the run was stopped for memory.
+- The top's DRC on run 28's GDS reads mostly via-width markers (AUX.2 rules),
+  114,363 in the first 110 of 356 windows, not yet analysed; its traced LVS,
+  placement and grid checks pass (run ewc_top_signoff_3).
 - Clocks. The port registers now lie within 30 ps of the mean clock arrival at
   SS, TT and FF on the tree stage's database (run ewc_top_clock_2), and the
   clock pins over 60 ps of slew at TT are down to 4 (run 26 of ewc_top_cts_25).
