@@ -449,9 +449,10 @@ below is still open.
        buffer, ``VDD`` 1.82%, with the bump model above
      - ``ewc_top_signoff_2``
    * - top LVS and DRC
-     - 1,830 shorts in the GDS, ``VDD`` to ``VSS`` among them, and 3,179 DRC
-       markers, from the one-round route
-     - ``ewc_top_signoff_1``, ``ewc_top_signoff_2``
+     - traced LVS clean on the first full route (run 28), whose DRC read
+       114,363 markers in 110 of 356 windows, mostly via-width rules, in a
+       partial run; the one-round route had 1,830 shorts and 3,179 markers
+     - ``ewc_top_signoff_3``, ``ewc_top_signoff_1``, ``ewc_top_signoff_2``
    * - top netlist against RTL
      - 172 of 8,854 registers differ from the RTL on the routed top, from the
        merge pair's expert select. Commit ``bcd5deb`` proves all 8,664 registers

@@ -128,8 +128,9 @@ SIGNOFF OPEN. In short:
   one step before it (run 28, without the port register balance and the setup
   repair on the global route) routed in 2.4 hours at 8 threads with 10
   violations left: two sketch nets that the global route had sent through cells
-  cut by slice 2's edge were shorted into the slice. The top's GDS and sign-off
-  runs still rest on the older one-round route (run ewc_top_route_4).
+  cut by slice 2's edge were shorted into the slice. A partial sign-off run read
+  that route (ewc_top_signoff_3); the whole runs still rest on the older
+  one-round route (run ewc_top_route_4).
 - Top timing. The present flow reads -104.0 ps of setup at SS on the global
   route's wires after a repair there (TNS -975 ps, run 30). On run 28's
   detailed route the extracted wires read -156.3 ps, and the ECO stage's setup
