@@ -32,6 +32,9 @@ Results
    * - grid (2,641 s)
      - PASS
      -
+   * - macros (3,450 s)
+     - PASS
+     -
    * - antenna
      - N/A
      - the kit has no antenna rules

@@ -140,7 +140,7 @@ SIGNOFF OPEN. In short:
   router worked on the changed nets alone, and the run was stopped for memory.
 - The top's DRC on run 28's GDS reads mostly via-width markers (AUX.2 rules),
   114,363 in the first 110 of 356 windows, not yet analysed; its traced LVS,
-  placement and grid checks pass (run ewc_top_signoff_3).
+  placement, grid and macro checks pass (run ewc_top_signoff_3).
 - Clocks. The port registers now lie within 30 ps of the mean clock arrival at
   SS, TT and FF on the tree stage's database (run ewc_top_clock_2), and the
   clock pins over 60 ps of slew at TT are down to 4 (run 26 of ewc_top_cts_25).

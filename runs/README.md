@@ -62,4 +62,4 @@ clock tree is built.
 | [ewc_top_cts_28](ewc_top_cts_28.rst) | ef6a6ee on run 26's tree-stage database | global route at an adjustment of 0.22; detailed route started | -161.9 on the global route | -19,590 (global route) | -18.2 (SS), -17.0 (FF), global route | 2, both in cells cut by a slice edge | 26,717 after round 0 | 113,577 um2 placed |
 | [ewc_top_cts_28](ewc_top_cts_28.rst) (run 29) | 330d10a on run 26's tree-stage database | global route with setup repair on its wires | -144.2 on the global route after the repair's routes | -2,648 (global route) | -35.3 (SS, global route) | 0 after the repair's routes | not run | 113,590 um2 placed |
 | [ewc_top_cts_28](ewc_top_cts_28.rst) (run 30) | 10e105f on run 26's placement | tree with the port register balance, global route with setup repair | -105.0 (after hold repair); -104.0 on the global route after its repair | -975 (global route) | +0.2 after hold repair; -10.4 (SS, global route) | 0 | not run | 113,576 um2 placed; port registers within 30 ps of the mean at SS |
-| [ewc_top_signoff_3](ewc_top_signoff_3.rst) | configuration of 0c0ab6f (unchanged since), run 28's route without the ECO | partial sign-off run: lvs (traced), placement and grid pass; drc, routing, ir, clocks, electrical and slack not finished | -175.6 (final stage's report) | -26,276 | -48.7 (FF, final stage's report) | 10 router violations | 114,363 markers in 110 of 356 windows, mostly via-width rules | 477.36 x 367.2 die |
+| [ewc_top_signoff_3](ewc_top_signoff_3.rst) | configuration of 0c0ab6f (unchanged since), run 28's route without the ECO | partial sign-off run: lvs (traced), placement, grid and macros pass; drc, routing, ir, clocks, electrical and slack not finished | -175.6 (final stage's report) | -26,276 | -48.7 (FF, final stage's report) | 10 router violations | 114,363 markers in 110 of 356 windows, mostly via-width rules | 477.36 x 367.2 die |
