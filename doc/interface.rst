@@ -124,6 +124,11 @@ cycle in which ``req_stall`` is high.
 * After a READ that stalled, the next request is also sent no earlier than 32
   cycles after the first cycle in which ``req_stall`` was low again.
 
+The second rule does not bind two requests that both carry a reserved opcode.
+Such a request may follow another in the next cycle, and each one that is sent
+while ``req_stall`` is low counts once in ``RESERVED_OPS``. Between a request
+with a reserved opcode and any other request the rule holds as written.
+
 READ outcome
 ~~~~~~~~~~~~
 

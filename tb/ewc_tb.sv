@@ -691,6 +691,9 @@ module ewc_tb;
   longint rule_fall_cycle = -100000;
   bit request_deliberate = 0;
   bit request_race_flag = 0;
+  bit request_burst = 0;
+  bit previous_burst = 0;
+  int reserved_burst = 0;
   bit request_on_pins = 0;
   bit loose_reads = 0;
   bit directory_checks = 0;
@@ -747,6 +750,23 @@ module ewc_tb;
         return;
       end
     end
+  endtask
+
+  // Send reserved opcodes in consecutive cycles and wait until the last has been sent.
+  task automatic send_reserved_burst(int count);
+    int guard;
+    reserved_burst = count;
+    guard = 0;
+    while (reserved_burst > 0 || request_on_pins) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > count + 2000) begin
+        fail($sformatf("%0d of %0d reserved opcodes sent in %0d cycles", count - reserved_burst, count, guard));
+        abort_run = 1;
+        return;
+      end
+    end
+    wait_cycles(8);
   endtask
 
   task automatic wait_reads_done();
@@ -1149,10 +1169,13 @@ module ewc_tb;
       return;
     end
 
-    // check the request rule
+    // check the request rule, under which a reserved opcode may follow another in the next cycle
     assert (!req_stall) else $error("cluster model broke the request rule: request while req_stall is high");
-    assert (cycle >= last_request_cycle + 32) else $error("cluster model broke the request rule: requests %0d cycles apart", cycle - last_request_cycle);
-    assert (!rule_wait_fall && cycle >= rule_fall_cycle + 32) else $error("cluster model broke the request rule: request too soon after a stall fell");
+    if (!(request_burst && previous_burst)) begin
+      assert (cycle >= last_request_cycle + 32) else $error("cluster model broke the request rule: requests %0d cycles apart", cycle - last_request_cycle);
+      assert (!rule_wait_fall && cycle >= rule_fall_cycle + 32) else $error("cluster model broke the request rule: request too soon after a stall fell");
+    end
+    previous_burst = request_burst;
     last_request_cycle = cycle;
 
     if (req_op != 2'd0) begin
@@ -1427,10 +1450,13 @@ module ewc_tb;
   always @(negedge core_clk) begin
     request_t request;
     bit send;
+    bit burst;
     // drive requests
     send = 0;
+    burst = 0;
     request_deliberate <= 0;
     request_race_flag <= 0;
+    request_burst <= 0;
     if (core_junk) begin
       req_valid <= 1'($urandom);
       req_op <= 2'($urandom);
@@ -1442,6 +1468,9 @@ module ewc_tb;
         if (request.deliberate) send = cycle >= request.not_before;
         else send = !req_stall && cycle >= earliest_request() && cycle >= request.not_before;
       end
+      if (!send && request_queue.size() == 0 && reserved_burst > 0 && core_rst_n && core_live && !req_stall) begin
+        burst = previous_burst || cycle >= earliest_request();
+      end
       if (send) begin
         void'(request_queue.pop_front());
         request_on_pins = 1;
@@ -1451,6 +1480,14 @@ module ewc_tb;
         req_data <= request.raw;
         request_deliberate <= request.deliberate;
         request_race_flag <= request.race;
+      end else if (burst) begin
+        reserved_burst--;
+        request_on_pins = 1;
+        req_valid <= 1;
+        req_op <= 2'(2 + reserved_burst % 2);
+        req_layer <= 3'(stimulus());
+        req_data <= 24'(stimulus());
+        request_burst <= 1;
       end else begin
         req_valid <= 0;
         req_op <= 2'(stimulus());
@@ -1516,6 +1553,8 @@ module ewc_tb;
     hits_seen = 0;
     loose_hits = 0;
     reserved_sent = 0;
+    reserved_burst = 0;
+    previous_burst = 0;
     decay_count = 0;
     expect_reserved_status = 0;
     expect_error_status = 0;
@@ -2092,7 +2131,7 @@ module ewc_tb;
     longint accepted;
     logic [11:0] counters [11];
 
-    watchdog_us = 80.0;
+    watchdog_us = 160.0;
     start_run(RESET_MIN_NS);
     counters = '{REG_STATUS, REG_TOKENS, REG_READS, REG_HITS, REG_DEMAND_FETCHES, REG_PREFETCHES, REG_PREFETCH_DROPS,
                  REG_PREFETCH_REPLACED, REG_AXI_ERRORS, REG_ORPHAN_BEATS, REG_RESERVED_OPS};
@@ -2239,6 +2278,16 @@ module ewc_tb;
     wait_cycles(40);
     check_status(1, "after reserved opcodes");
     check_status(1, "STATUS read again");
+
+    // Carry RESERVED_OPS into its upper half, one request a cycle. The count rests at 0xFFFD while it
+    // is read, so a carry into the upper half that fires without an increment shows there.
+    note("65,540 reserved opcodes back to back");
+    send_reserved_burst(65533 - reserved_sent);
+    if (reserved_sent != 65533) fail($sformatf("%0d reserved opcodes sent, planned 65,533", reserved_sent));
+    expect_register(REG_RESERVED_OPS, 32'(reserved_sent), '1, "RESERVED_OPS at 0xFFFD");
+    send_reserved_burst(7);
+    expect_register(REG_RESERVED_OPS, 32'h0001_0004, '1, "RESERVED_OPS past 65,535");
+    check_status(1, "after reserved opcodes back to back");
 
     // check every counter after a miss and a hit
     push_request(OP_READ, 3, 13, 4, 0, 0);
@@ -3025,6 +3074,7 @@ module ewc_tb;
     int read_cycles;
     longint start;
     longint first_low;
+    longint accepted;
     int earlier;
 
     watchdog_us = 250.0;
@@ -3148,6 +3198,32 @@ module ewc_tb;
       expect_read(0, 5, 3 + round, 0, "READ after a core reset in mid-burst");
       expect_read(0, 5, 3 + round, 1, "READ after the refetch");
       if (abort_run) return;
+    end
+
+    // A core reset empties the directory but leaves each slot's old tag in place. Fill every slot with
+    // tile 0 of a predicted expert, reset, and send the same sketches again in the same order. Each
+    // prediction then names the old tags of the four lowest invalid slots, which it must fetch again.
+    note("predictions of the old tags of slots that a core reset emptied");
+    if (row_now != plain_row(0)) gate_write(0, 0, plain_row(0));
+    row_now = plain_row(0);
+    for (int pass = 0; pass < 2; pass++) begin
+      @(negedge core_clk);
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      wait_ready("a core reset");
+      directory_checks = 1;
+      for (int set = 0; set < 16; set++) begin
+        send_sketch(0, select_sketch(set, set + 16, set + 32, set + 48), accepted);
+        wait_quiet(20);
+        for (int rank = 0; rank < 4; rank++) begin
+          if (fetch_count(0, set + 16 * rank, 0) != 1) begin
+            fail($sformatf("pass %0d: L0/E%0d/T0, whose fill takes slot %0d, fetched %0d times since the core reset", pass, set + 16 * rank,
+                           4 * set + rank, fetch_count(0, set + 16 * rank, 0)));
+          end
+        end
+        if (abort_run) return;
+      end
     end
 
     check_counters("core resets", -1);
