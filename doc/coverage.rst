@@ -119,7 +119,7 @@ The sign-off mutants check passes its bars at the top, but each mutant that
 survives gets a better test unless it changes nothing that you can see at the
 pins or in a state that *Toubkal-EWC specification* defines. The survivors
 below are those of the base top (``signoff run signoff/ewc_top.toml --only
-mutants`` on commit ``bd71d07``) and of the final top (``make final-mutants`` on
+mutants`` on commits ``bd71d07`` and ``0582271``) and of the final top (``make final-mutants`` on
 commit ``7b2fb43``).
 
 .. list-table::
@@ -146,6 +146,27 @@ commit ``7b2fb43``).
      - ``replacement``: sketches 2 and 3 are accepted an odd number of cycles
        after the sketch before. The bench moves the phase of ``sk_ready`` by
        clearing and setting ``CTRL.PREDICT``.
+   * - ``ewc_counters.sv:75``, the low half's carry term stuck at 1 in
+       ``g_counter[9]`` (``RESERVED_OPS``)
+     - The upper half steps in every cycle in which the low half holds
+       0xFFFC or more, with or without an event, so the count gains 0x10000
+       a cycle once 65,532 reserved opcodes have been counted.
+     - ``registers``: 65,533 reserved opcodes in consecutive cycles, a read
+       of ``RESERVED_OPS`` at 0xFFFD, 7 more and a read of 0x0001_0004. The
+       request rule lets reserved opcodes follow one another in consecutive
+       cycles (*Toubkal-EWC interface*, section "Request rule"), since
+       65,532 of them 32 cycles apart would take about 150 s to simulate.
+   * - ``ewc_directory.sv:47``, ``valid_slots[s] || filling_slots[s]`` stuck
+       at 1 in ``layer_match`` (slot 24)
+     - An invalid slot whose old tag is tile 0 of a predicted expert counts
+       as holding it, so that expert gets no prefetch and the invalid slot is
+       flagged predicted. A core reset leaves the old tag in every slot, and
+       a fill that ends with an AXI error leaves it in its own slot.
+     - ``reset_core``: 16 predictions fill all 64 slots with tile 0 of layer
+       0, the core is reset, and the same sketches are sent again in the
+       same order with the reference model on. Each prediction names the old
+       tags of the four lowest invalid slots, so the mutant loses a prefetch
+       in whichever slot it stands.
    * - ``ewc_tile_control.sv:498`` (final), ``commit_lists[162]`` stuck at 0,
        bit 0 of the fourth expert of layer 6
      - A READ of an odd expert listed fourth no longer counts.
@@ -196,23 +217,14 @@ those events, built against the mutated netlist of the final run. That copy is
 not part of the repository.
 
 With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 2 --out
-build/signoff/mut_base`` on commit ``0582271`` (the bench of ``556cdd5``) catches
-29 of the 30 mutants drawn over all modules and 17 of the 20 in control logic.
-The scorer and decay mutants are caught. Four survive:
-
-* ``ewc_victim_search.sv:178`` and ``ewc_victim_search.sv:282``, as in the
-  table above.
-* ``ewc_counters.sv:75``, the low half's carry term stuck at 1 in
-  ``g_counter[9]``. It acts only once the counter's low 16 bits reach 0xFFFC,
-  which no bench run reaches.
-* ``ewc_directory.sv:47``, ``valid_slots[s] || filling_slots[s]`` stuck at 1 in
-  ``layer_match``. An invalid slot whose old tag names the predicted layer
-  then takes part in the prediction's flag update, which can leave an invalid
-  slot predicted, against the assertion in ``ewc_directory``. This mutant was
-  not among the survivors of the earlier run and has no test yet.
+build/signoff/mut_base`` on commit ``9252cfc`` catches 29 of the 30 mutants
+drawn over all modules and 19 of the 20 in control logic. The carry mutant of
+``RESERVED_OPS`` is caught by ``registers`` and the ``layer_match`` mutant by
+``reset_core``. The two that survive, ``ewc_victim_search.sv:178`` and ``ewc_victim_search.sv:282``,
+are those for which the table above gives no possible test.
 
 ``make final-mutants SIGNOFF_JOBS=2`` on the same commit catches 28 of 30 and 18
-of 20. The scorer, decay, commit-list and candidate-drop mutants are caught, and
-the four survivors are exactly those that the table above gives no test:
+of 20. Its draw holds neither of the two mutants above. The four survivors are
+those for which the table above gives no test:
 ``ewc_allocator.sv:349``, ``ewc_victim_search.sv:178``, ``ewc_directory.sv:86`` and
 ``ewc_victim_search.sv:282``.

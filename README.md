@@ -65,7 +65,7 @@ global placement, with its outline held to the base's routed top
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
 | routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global route without overflow on the present flow; run 28 routed in detail with 10 violations, the shorts of two sketch nets into slice 2 (open) | ewc_slice_signoff_3; run 30 of ewc_top_cts_28; ewc_top_signoff_4 |
 | coverage | 90% of lines and branches | top 99.83% and 99.76%, slice 100% | `make coverage`, 2315c8a |
-| mutants | signoff's bar | top 29 of 30 and 17 of 20 in control logic (final top 28 and 18), survivors in doc/coverage.rst; slice passes the bar in sign-off | `signoff run --only mutants` on 0582271 (build/signoff/mut_base), ewc_slice_signoff_4 |
+| mutants | signoff's bar | top 29 of 30 and 19 of 20 in control logic (final top 28 and 18), survivors in doc/coverage.rst; slice passes the bar in sign-off | `signoff run --only mutants` and `make final-mutants` on 9252cfc, ewc_slice_signoff_4 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VSS 0.97% and VDD 0.70% at the bump model's feed points on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 | clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top 4 of 8,594 register pins over 60 ps at TT on run 28's route, 240 ps worst (open) | ewc_slice_signoff_5; ewc_top_signoff_4 |
 | hold at FF | met | slice +12.6 ps in signoff; top -48.7 ps in sign-off on run 28's route before the ECO, -28.1 ps after the ECO's repair on estimated new nets (open) | ewc_slice_signoff_3; ewc_top_signoff_4; ECO on run 28 (ewc_top_cts_28) |
