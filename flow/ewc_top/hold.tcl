@@ -18,13 +18,8 @@ estimate_parasitics -placement
 # ewc_top_cts_10 then mended a scan input short by 36 ps with buffers of 10 ps each until it gave up.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 
-# Repair hold at both corners with a margin for the routes. After a repair to 10 ps on the
-# placement's estimates, the global route's wires left 476 endpoints short at FF, by up to
-# 34.5 ps, mostly from the AXI read data, the slices' results and read data, and the sketch inputs
-# (run 30 of ewc_top_cts_28). The ECO that mended such misses on run 28's detailed route added
-# 1,100 cells, and its incremental route did not converge.
-set tree_hold_margin 40
-if {[catch {repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+# repair hold at both corners
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
     puts "clock: hold repair stopped: $message"
 }
 puts [format "clock: after hold repair, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
