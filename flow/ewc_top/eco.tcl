@@ -29,9 +29,20 @@ remove_fillers
 global_route -start_incremental
 
 # Repair slew and capacitance on the flow's constraints, which leave the test enables free, so
-# that their trees are repaired too.
+# that their trees are repaired too. The bus nets at slice pins are freed for it, as on the global
+# route.
 source flow/lib/constraints.tcl
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
 repair_design
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
 
 # Repair setup with the test enables held. Pin swaps are left out, because they rewire cells on
 # the slice bus nets that the floorplan keeps untouched (ODB-0372).
@@ -209,7 +220,7 @@ global_route -end_incremental
 # Route the torn-up nets. Should the router stop on a pin without an access point (DRT-1231), the
 # nets of every cell within 6 um of that pin are torn up too and the route runs once more.
 kit_set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-set route_command [list detailed_route -output_drc $out/drc.rpt -droute_end_iter 20 -verbose 1]
+set route_command [list detailed_route -output_drc $out/drc.rpt -droute_end_iter 20 -drc_report_iter_step 4 -verbose 1]
 if {[catch {tee -file $out/route_attempt.log $route_command} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
@@ -225,7 +236,7 @@ if {[catch {tee -file $out/route_attempt.log $route_command} message]} {
         error "eco: router stopped with DRT-1231, and no pin was found in its output"
     }
     puts "eco: router stopped with DRT-1231, [tear_up [lsort -unique $centers] 6.0] more nets torn up"
-    detailed_route -output_drc $out/drc.rpt -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter 20 -drc_report_iter_step 4 -verbose 1
 }
 puts "eco: [detailed_route_num_drvs] routing violations left"
 

@@ -73,6 +73,27 @@ puts "grt: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_s
 # minutes. Pin swaps are left out (ODB-0372).
 set_dont_use $place_dont_use
 global_route -start_incremental
+# Repair slew and capacitance on the global route's wires first, with the bus nets at slice pins
+# freed for it. The placement's estimates take each net straight, but the router sends the upper
+# slices' read-data and result nets about 140 um down a column channel on M3, because each 256-pin
+# read-data block is denser than M7's free tracks over the lower slice. On run 28's detailed route
+# 833 of the 899 slew misses at SS were those nets (ewc_top_signoff_4), and kept off repair they
+# stayed (run 31's global route: 387 misses before this repair and 383 after it). Freed, a trial
+# on that global route mended 355 of 356 with 950 buffers, none moved more than 1.8 um by
+# legalisation. The margins leave room for the detailed route's longer wires.
+puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the global route"
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
+puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair_design, [llength $kept_nets] slice nets freed for it"
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 detailed_placement
 check_placement -verbose
