@@ -36,10 +36,37 @@ pin_access
 # 18,933 overflow spread thinly, at most 8 in any one cell, with its non-default rules already off
 # so that no round restarts.
 set grt_rounds 10
+file delete -force $out/congestion.rpt $out/congestion_repair.rpt
 global_route -allow_congestion -congestion_iterations $grt_rounds \
     -congestion_report_file $out/congestion.rpt -verbose
 
 source flow/lib/congestion.tcl
+
+# Route the nets of each overflowing cell again, up to three times. The router turns some column
+# channel nets in cells that a slice's edge cuts, where no track is left (seven of the nine
+# overflows of run 32 of ewc_top_cts_31). A net is rerouted in the incremental mode only once a
+# pin of it is connected again, and a rerouted net sees the congestion that every other net makes.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3 && [congestion_overflow $out/congestion.rpt] > 0} {incr round} {
+    set nets [congestion_nets $block $out/congestion.rpt]
+    file rename -force $out/congestion.rpt $out/congestion_$round.rpt
+    global_route -start_incremental
+    foreach net $nets {
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+        $net setDoNotTouch $kept
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+    puts "grt: round $round, [llength $nets] nets of overflowing cells routed again,\
+        [congestion_overflow $out/congestion.rpt] overflow left"
+}
 
 # Stop ahead of detailed routing on any overflow, and keep the database to read the map from.
 # ALLOW_OVERFLOW lets a run go on to detailed routing all the same, to see what the router makes

@@ -34,3 +34,22 @@ proc congestion_overflow {report} {
     }
     return $overflow
 }
+
+# the nets that a congestion report names
+proc congestion_nets {block report} {
+    set fh [open $report]
+    set text [read $fh]
+    close $fh
+    set nets {}
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "grt: net $name of $report not found"
+        }
+        lappend nets $net
+    }
+    return [lsort -unique $nets]
+}
