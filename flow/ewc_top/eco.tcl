@@ -191,9 +191,23 @@ foreach inst $changed {
 }
 puts "eco: [llength $changed] new or changed cells, $torn nets torn up"
 
-# Tear up the nets that the detailed router left with a violation too, so that the incremental
-# route gives them new guides. In run 28 two sketch nets kept guides through a cell that slice 2's
-# edge cuts and were routed into the slice.
+# Tear up the nets that the detailed router left with a violation too, and connect a pin of each
+# again, so that the incremental route gives them new guides. It keeps the old guides of a net
+# whose wires alone are destroyed. In run 28 two sketch nets kept guides through a cell that slice
+# 2's edge cuts and were routed into the slice.
+source flow/lib/congestion.tcl
+proc reconnect {net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+            break
+        }
+    }
+    $net setDoNotTouch $kept
+}
 set violated 0
 set route_report build/$block_name/route/drc.rpt
 if {[file exists $route_report]} {
@@ -212,10 +226,32 @@ if {[file exists $route_report]} {
             odb::dbWire_destroy [$net getWire]
             incr violated
         }
+        reconnect $net
     }
 }
 puts "eco: $violated nets with routing violations torn up"
-global_route -end_incremental
+file delete -force $out/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+
+# Route the nets of overflowing cells again, as the global route stage does.
+for {set round 1} {$round <= 3 && [congestion_overflow $out/congestion.rpt] > 0} {incr round} {
+    set nets [congestion_nets $block $out/congestion.rpt]
+    file rename -force $out/congestion.rpt $out/congestion_$round.rpt
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        reconnect $net
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+    puts "eco: round $round, [llength $nets] nets of overflowing cells routed again"
+}
+set overflow [congestion_overflow $out/congestion.rpt]
+puts "eco: overflow $overflow on the incremental global route"
+if {$overflow > 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
+    error "eco: $overflow overflow left on the incremental global route, see $out/congestion.rpt"
+}
 
 # Route the torn-up nets. Should the router stop on a pin without an access point (DRT-1231), the
 # nets of every cell within 6 um of that pin are torn up too and the route runs once more.
