@@ -36,49 +36,20 @@ pin_access
 # 18,933 overflow spread thinly, at most 8 in any one cell, with its non-default rules already off
 # so that no round restarts.
 set grt_rounds 10
-file delete -force $out/congestion.rpt $out/congestion_repair.rpt
+file delete -force $out/congestion.rpt $out/congestion_repair.rpt $out/${design}_congested.odb
 global_route -allow_congestion -congestion_iterations $grt_rounds \
     -congestion_report_file $out/congestion.rpt -verbose
 
 source flow/lib/congestion.tcl
 
-# Route the nets of each overflowing cell again, up to three times. The router turns some column
-# channel nets in cells that a slice's edge cuts, where no track is left (seven of the nine
-# overflows of run 32 of ewc_top_cts_31). A net is rerouted in the incremental mode only once a
-# pin of it is connected again, and a rerouted net sees the congestion that every other net makes.
-set block [ord::get_db_block]
-for {set round 1} {$round <= 3 && [congestion_overflow $out/congestion.rpt] > 0} {incr round} {
-    set nets [congestion_nets $block $out/congestion.rpt]
-    file rename -force $out/congestion.rpt $out/congestion_$round.rpt
-    global_route -start_incremental
-    foreach net $nets {
-        set kept [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-        $net setDoNotTouch $kept
-    }
-    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-    puts "grt: round $round, [llength $nets] nets of overflowing cells routed again,\
-        [congestion_overflow $out/congestion.rpt] overflow left"
-}
-
-# Stop ahead of detailed routing on any overflow, and keep the database to read the map from.
-# ALLOW_OVERFLOW lets a run go on to detailed routing all the same, to see what the router makes
-# of it; such a run is never a clean one.
+# Count the overflow ahead of the repairs, and keep the database to read the map from. The slew
+# repair's session judges the routes after both repairs, whose incremental routes move many nets:
+# in run 29 of ewc_top_cts_28 the setup repair's cleared two overflows in cells that slice 2's
+# edge cuts.
 set overflow [congestion_overflow $out/congestion.rpt]
 puts "grt: overflow $overflow"
 if {$overflow > 0} {
     write_db $out/${design}_congested.odb
-    if {![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW)} {
-        error "grt: $overflow overflow left, see $out/congestion.rpt; detailed routing not started"
-    }
-    puts "grt: overflow $overflow let through to detailed routing (ALLOW_OVERFLOW)"
 }
 
 # Leave the test enables out of the figures, as the tree stage leaves them out of its repair.
@@ -100,52 +71,19 @@ puts "grt: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_s
 # minutes. Pin swaps are left out (ODB-0372).
 set_dont_use $place_dont_use
 global_route -start_incremental
-# Repair slew and capacitance on the global route's wires first, with the bus nets at slice pins
-# freed for it. The placement's estimates take each net straight, but the router sends the upper
-# slices' read-data and result nets about 140 um down a column channel on M3, because each 256-pin
-# read-data block is denser than M7's free tracks over the lower slice. On run 28's detailed route
-# 833 of the 899 slew misses at SS were those nets (ewc_top_signoff_4), and kept off repair they
-# stayed (run 31's global route: 387 misses before this repair and 383 after it). Freed, a trial
-# on that global route mended 355 of 356 with 950 buffers, none moved more than 1.8 um by
-# legalisation. The margins leave room for the detailed route's longer wires.
-puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the global route"
-set kept_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend kept_nets $net
-    }
-}
-repair_design -slew_margin 10 -cap_margin 10
-foreach net $kept_nets {
-    $net setDoNotTouch 1
-}
-puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair_design, [llength $kept_nets] slice nets freed for it"
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
-set overflow [congestion_overflow $out/congestion_repair.rpt]
-puts "grt: overflow $overflow after the repair's routes"
-if {$overflow > 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
-    write_db $out/${design}_congested.odb
-    error "grt: $overflow overflow left after setup repair, see $out/congestion_repair.rpt"
-}
+puts "grt: overflow [congestion_overflow $out/congestion_repair.rpt] after the repair's routes"
+
+# Route the nets of overflowing cells again. The router turns some column channel nets in cells
+# that a slice's edge cuts, where no track is left (seven of the nine overflows of run 32 of
+# ewc_top_cts_31, which one round cleared in a trial).
+reroute_overflow $out/congestion_repair.rpt 3
+
+# The slew repair's session (global_route_slew.tcl) routes again and holds the stage to no overflow.
 estimate_parasitics -global_routing
 puts "grt: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-
-
-# Repair antennas where the technology LEF has rules. The kit's has none, so the check is the record.
-if {[check_antennas]} {
-    repair_antennas -iterations 3
-}
-check_antennas -report_file $out/antenna.rpt
-
-# reports
-estimate_parasitics -global_routing
-report_clock_skew -digits 1 > $out/skew.rpt
-puts [format "grt: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corners [worst_slack -max] \
-    [total_negative_slack -max] [worst_slack -min]]
-report_design_area
-write_db $out/$design.odb
+write_db $out/${design}_setup.odb

@@ -135,13 +135,14 @@ $(TOP)/cts/ewc_top.odb: $(TOP)/cts/inputs.sha1
 
 $(eval $(call top_reports,cts))
 
-# global routing, the overflow gate and setup repair on its wires
+# global routing with setup repair on its wires, then slew repair and the overflow gate
 $(TOP)/grt/inputs.sha1: $(TOP)/cts/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/ewc_top/global_route_slew.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 TOP_ALLOW_OVERFLOW ?= 0
 $(TOP)/grt/ewc_top.odb: $(TOP)/grt/inputs.sha1
-	$(call top_run,global routing,$(TOP)/grt/grt.log,$(TOP_RUN) CORNERS=slow ALLOW_OVERFLOW=$(TOP_ALLOW_OVERFLOW) openroad -no_init -exit flow/ewc_top/global_route.tcl)
+	$(call top_run,global routing,$(TOP)/grt/grt.log,$(TOP_RUN) CORNERS=slow openroad -no_init -exit flow/ewc_top/global_route.tcl)
+	$(call top_run,slew repair,$(TOP)/grt/slew.log,$(TOP_RUN) CORNERS=slow ALLOW_OVERFLOW=$(TOP_ALLOW_OVERFLOW) openroad -no_init -exit flow/ewc_top/global_route_slew.tcl)
 
 # Detailed routing, antennas and fill. The top's own script names the router's layers and caps its
 # rounds, so that a dirty run still ends with a database that sign-off can read.

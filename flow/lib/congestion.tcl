@@ -53,3 +53,30 @@ proc congestion_nets {block report} {
     }
     return [lsort -unique $nets]
 }
+
+# Route the nets of the cells that a congestion report lists again, up to a number of rounds. A
+# net is rerouted in the incremental mode only once a pin of it is connected again, and then sees
+# the congestion that every other net makes. Each round rewrites the report.
+proc reroute_overflow {report rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds && [congestion_overflow $report] > 0} {incr round} {
+        set nets [congestion_nets $block $report]
+        file rename -force $report [file rootname $report]_$round.rpt
+        global_route -start_incremental
+        foreach net $nets {
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    break
+                }
+            }
+            $net setDoNotTouch $kept
+        }
+        global_route -end_incremental -allow_congestion -congestion_report_file $report
+        puts "grt: round $round, [llength $nets] nets of overflowing cells routed again,\
+            [congestion_overflow $report] overflow left"
+    }
+}
