@@ -36,22 +36,20 @@ pin_access
 # 18,933 overflow spread thinly, at most 8 in any one cell, with its non-default rules already off
 # so that no round restarts.
 set grt_rounds 10
+file delete -force $out/congestion.rpt $out/congestion_repair.rpt $out/${design}_congested.odb
 global_route -allow_congestion -congestion_iterations $grt_rounds \
     -congestion_report_file $out/congestion.rpt -verbose
 
 source flow/lib/congestion.tcl
 
-# Stop ahead of detailed routing on any overflow, and keep the database to read the map from.
-# ALLOW_OVERFLOW lets a run go on to detailed routing all the same, to see what the router makes
-# of it; such a run is never a clean one.
+# Count the overflow ahead of the repairs, and keep the database to read the map from. The slew
+# repair's session judges the routes after both repairs, whose incremental routes move many nets:
+# in run 29 of ewc_top_cts_28 the setup repair's cleared two overflows in cells that slice 2's
+# edge cuts.
 set overflow [congestion_overflow $out/congestion.rpt]
 puts "grt: overflow $overflow"
 if {$overflow > 0} {
     write_db $out/${design}_congested.odb
-    if {![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW)} {
-        error "grt: $overflow overflow left, see $out/congestion.rpt; detailed routing not started"
-    }
-    puts "grt: overflow $overflow let through to detailed routing (ALLOW_OVERFLOW)"
 }
 
 # Leave the test enables out of the figures, as the tree stage leaves them out of its repair.
@@ -78,26 +76,14 @@ detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
-set overflow [congestion_overflow $out/congestion_repair.rpt]
-puts "grt: overflow $overflow after the repair's routes"
-if {$overflow > 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
-    write_db $out/${design}_congested.odb
-    error "grt: $overflow overflow left after setup repair, see $out/congestion_repair.rpt"
-}
+puts "grt: overflow [congestion_overflow $out/congestion_repair.rpt] after the repair's routes"
+
+# Route the nets of overflowing cells again. The router turns some column channel nets in cells
+# that a slice's edge cuts, where no track is left (seven of the nine overflows of run 32 of
+# ewc_top_cts_31, which one round cleared in a trial).
+reroute_overflow $out/congestion_repair.rpt 3
+
+# The slew repair's session (global_route_slew.tcl) routes again and holds the stage to no overflow.
 estimate_parasitics -global_routing
 puts "grt: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-
-
-# Repair antennas where the technology LEF has rules. The kit's has none, so the check is the record.
-if {[check_antennas]} {
-    repair_antennas -iterations 3
-}
-check_antennas -report_file $out/antenna.rpt
-
-# reports
-estimate_parasitics -global_routing
-report_clock_skew -digits 1 > $out/skew.rpt
-puts [format "grt: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corners [worst_slack -max] \
-    [total_negative_slack -max] [worst_slack -min]]
-report_design_area
-write_db $out/$design.odb
+write_db $out/${design}_setup.odb

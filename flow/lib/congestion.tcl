@@ -34,3 +34,49 @@ proc congestion_overflow {report} {
     }
     return $overflow
 }
+
+# the nets that a congestion report names
+proc congestion_nets {block report} {
+    set fh [open $report]
+    set text [read $fh]
+    close $fh
+    set nets {}
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "grt: net $name of $report not found"
+        }
+        lappend nets $net
+    }
+    return [lsort -unique $nets]
+}
+
+# Route the nets of the cells that a congestion report lists again, up to a number of rounds. A
+# net is rerouted in the incremental mode only once a pin of it is connected again, and then sees
+# the congestion that every other net makes. Each round rewrites the report.
+proc reroute_overflow {report rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds && [congestion_overflow $report] > 0} {incr round} {
+        set nets [congestion_nets $block $report]
+        file rename -force $report [file rootname $report]_$round.rpt
+        global_route -start_incremental
+        foreach net $nets {
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    break
+                }
+            }
+            $net setDoNotTouch $kept
+        }
+        global_route -end_incremental -allow_congestion -congestion_report_file $report
+        puts "grt: round $round, [llength $nets] nets of overflowing cells routed again,\
+            [congestion_overflow $report] overflow left"
+    }
+}
