@@ -302,8 +302,11 @@ review of the plan. Figures name the run that made them.
        0.22 left no overflow (run 30 of ``ewc_top_cts_28``). Run 28's detailed
        route ended after 2.4 hours at 8 threads with 10 violations, the shorts
        of two sketch nets that its global route sent through cells cut by
-       slice 2's edge (run ``ewc_top_signoff_4``). A clean detailed route is
-       still open.
+       slice 2's edge (run ``ewc_top_signoff_4``). Such cells overflow again on
+       later trees (runs 32 to 34 of ``ewc_top_cts_31``), and the repairs'
+       incremental routes clear them, so the gate now judges the routes after
+       the setup and slew repairs: run 34 ends with no overflow. A clean
+       detailed route is still open.
      - ``make top-maps`` and the global route's overflow gate (runs
        ``ewc_top_cts_19``, ``ewc_top_cts_22`` and ``ewc_top_cts_25``)
    * - 6
@@ -334,8 +337,11 @@ review of the plan. Figures name the run that made them.
        which sign-off read at -156.3 ps of setup and -48.7 ps of hold at FF,
        its repair reached -46.3 ps and -28.1 ps on estimated new nets with
        1,100 new cells, and its incremental route stood at 710 violations from
-       its fifth round (record ``ewc_top_cts_28``). The final database does not
-       yet pass hold, and the ECO's route does not close.
+       its fifth round (record ``ewc_top_cts_28``). The ECO now frees the slice
+       bus nets for its slew repair, gives the nets that the route left with
+       violations new guides, and stops on overflow in its incremental global
+       route. The final database does not yet pass hold, and the ECO's route
+       does not close.
      - the ECO stage's ``eco:`` lines, then sign-off's slack check
    * - 8
      - The prefetch figure leaves out tokens that saw four prefetches

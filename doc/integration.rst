@@ -500,15 +500,17 @@ below is still open.
    * - top detailed routing
      - run 28's route ended after 2.4 hours at 8 threads with 10 violations,
        the shorts of two sketch nets that its global route sent through cells
-       cut by slice 2's edge. The present flow's route has not been run to its
-       end
-     - ``ewc_top_signoff_4``, ``ewc_top_cts_28``
+       cut by slice 2's edge. The present flow's global route ends without
+       overflow and has not been routed in detail
+     - ``ewc_top_signoff_4``, ``ewc_top_cts_28``, run 34 of ``ewc_top_cts_31``
    * - top setup
      - -156.3 ps at SS on run 28's route (510 endpoints), worst into the
        directory slots' tag clock-gate enables. The ECO's repair takes it to
-       -46.3 ps on estimated new nets. The present flow reads -104.0 ps on the
-       global route after its setup repair there
-     - ``ewc_top_signoff_4``, runs 28 and 30 of ``ewc_top_cts_28``
+       -46.3 ps on estimated new nets. The present flow reads -141.0 ps on the
+       global route after its repairs there, worst into the counters' upper-half
+       clock gates
+     - ``ewc_top_signoff_4``, run 28 of ``ewc_top_cts_28``, run 34 of
+       ``ewc_top_cts_31``
    * - top hold
      - -36.4, -38.7 and -48.7 ps at SS, TT and FF on run 28's route, worst
        from the slices' ``res_score`` pins into the merge. The ECO's repair
@@ -528,8 +530,11 @@ below is still open.
    * - top slew and capacitance
      - 899 pins over the 320 ps slew limit at SS (0.759 ns worst) and one over
        its capacitance limit on run 28's route. 833 of them are the upper
-       row's slice outputs, whose wires cross the lower row
-     - ``ewc_top_signoff_4``, ``ewc_slice_signoff_7``
+       row's slice outputs, whose wires cross the lower row. The present flow
+       repairs them on the global route (410 misses to 1), which no detailed
+       route has confirmed yet
+     - ``ewc_top_signoff_4``, ``ewc_slice_signoff_7``, run 34 of
+       ``ewc_top_cts_31``
    * - top size
      - 47,351 cells of the top's own logic against an estimate of about 16,000
        (the locked limit plans 32,000 and bars at 48,000)

@@ -35,9 +35,11 @@ drop (VSS 0.97%, VDD 0.70%), the grid, placement and 17 more checks pass. Open
 are setup (-156.3 ps at SS), hold (-48.7 ps at FF), slew at the upper slices'
 output pins (833 of 899 misses), the skew of four port registers and the two
 sketch nets shorted into slice 2. The present flow adds the port register
-balance and setup repair on the global route, and reaches -104.0 ps there with
-no overflow (run 30 of ewc_top_cts_28, commit 10e105f); its detailed route was
-lost to the machine's memory and has not been repeated. The ECO stage on run
+balance, setup repair on the global route and a slew repair there that reaches
+the slice bus nets (410 slew misses to 1), and ends its global route without
+overflow at -141.0 ps of setup (run 34 of ewc_top_cts_31, commit ff051b0; run
+30 of ewc_top_cts_28 read -104.0 ps on an earlier tree of the same placement).
+It has not been routed in detail yet. The ECO stage on run
 28's route repairs setup to -46.3 ps and hold to +21.8 ps at SS and -28.1 ps
 at FF on estimated new nets, but its incremental route stood at about 710
 violations from its fifth round (record ewc_top_cts_28).
@@ -53,7 +55,7 @@ global placement, with its outline held to the base's routed top
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the new RTL in ewc_slice_signoff_4, c236777 |
-| top timing | 1111 ps at SS | run 28 routed: -156.3 ps at SS in sign-off, -46.3 ps after the ECO's setup repair on estimated new nets (open); present flow: -104.0 ps on the global route's wires after its repair there (open) | ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee), ECO at f35f375; run 30 of ewc_top_cts_28, 10e105f |
+| top timing | 1111 ps at SS | run 28 routed: -156.3 ps at SS in sign-off, -46.3 ps after the ECO's setup repair on estimated new nets (open); present flow: -141.0 ps on the global route's wires after its repairs there (open) | ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee), ECO at f35f375; run 34 of ewc_top_cts_31, ff051b0 |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -63,8 +65,8 @@ global placement, with its outline held to the base's routed top
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in doc/spec.rst | ewc_slice_signoff_4, c236777 |
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in doc/spec.rst | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global route without overflow on the present flow; run 28 routed in detail with 10 violations, the shorts of two sketch nets into slice 2 (open) | ewc_slice_signoff_3; run 30 of ewc_top_cts_28; ewc_top_signoff_4 |
-| coverage | 90% of lines and branches | top 99.83% and 99.76%, slice 100% | `make coverage`, 2315c8a |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top global route without overflow on the present flow; run 28 routed in detail with 10 violations, the shorts of two sketch nets into slice 2 (open) | ewc_slice_signoff_3; run 34 of ewc_top_cts_31, ff051b0; ewc_top_signoff_4 |
+| coverage | 90% of lines and branches | top 99.83% and 99.77%, slice 100% | `signoff run --only coverage` on 556127a |
 | mutants | signoff's bar | top 29 of 30 and 19 of 20 in control logic (final top 28 and 18), survivors in doc/coverage.rst; slice passes the bar in sign-off | `signoff run --only mutants` and `make final-mutants` on 9252cfc, ewc_slice_signoff_4 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VSS 0.97% and VDD 0.70% at the bump model's feed points on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 | clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top 4 of 8,594 register pins over 60 ps at TT on run 28's route, 240 ps worst (open) | ewc_slice_signoff_5; ewc_top_signoff_4 |
@@ -138,8 +140,8 @@ Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
 - Routing of the top. The present flow leaves no overflow on the global route
-  (run 30 of ewc_top_cts_28). Its detailed route was stopped by the machine's
-  memory after 35 minutes and has not been repeated. Run 28, one step earlier,
+  after its repairs (run 34 of ewc_top_cts_31) and has not been routed in
+  detail: a route takes about 2.5 hours at 8 threads. Run 28, on an earlier flow,
   routed in 2.4 hours at 8 threads with 10 violations left: two sketch nets that
   the global route had sent through cells cut by slice 2's edge were shorted
   into the slice (ewc_top_signoff_4).
@@ -149,7 +151,10 @@ SIGNOFF OPEN. In short:
   stage's repair took that to -46.3 ps and -28.1 ps on estimated new nets. Its
   incremental route then tore up about 1,900 nets and the router's first round
   left 10,063 violations. From its fifth round it stood at about 710, mostly
-  shorts, so the ECO's route does not close yet. The present flow reads -104.0 ps on the global route (run 30).
+  shorts, so the ECO's route does not close yet. The ECO now gives the nets
+  that the route left with violations new guides and stops on overflow in its
+  incremental global route. The present flow reads -141.0 ps on the global
+  route (run 34), worst into the counters' upper-half clock gates.
 - Slew at the slices' outputs. 833 of the 899 slew misses at SS on run 28's
   route are the upper row's read data and results, which cross the lower row
   to the south band on about 6.6 kOhm and 49 fF of wire, driven by 2x output
@@ -157,7 +162,10 @@ SIGNOFF OPEN. In short:
   those outputs with 70 fF chose 3x buffers, took a third off their transition
   and failed the slice's clocks check on one register, so it was not kept
   (ewc_slice_signoff_7). The router sends these nets down the column channel
-  on M3 rather than straight over the lower slice on M7, which is the cure.
+  on M3 rather than straight over the lower slice on M7. The floorplan kept
+  repair off every bus net at a slice pin; the present flow frees them for a
+  slew repair on the global route, which took 410 misses to 1 (run 34 of
+  ewc_top_cts_31). No detailed route has confirmed it yet.
 - Clocks. Four port registers of run 28, which predates the port register
   balance, lie up to 210 ps from the mean at SS. The present flow puts every
   port register within 30 ps of the mean on its tree-stage database (run

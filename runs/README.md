@@ -67,3 +67,7 @@ clock tree is built.
 | [ewc_top_final_bench_1](ewc_top_final_bench_1.rst) | 6f3f701 (bench), 7b2fb43 (mutants, coverage) | final revision's bench, mutants and coverage | n/a | n/a | n/a | n/a | n/a | bench 16 of 16; mutants 86.7% and 80%; lines 99.85%, branches 99.80% |
 | [ewc_top_signoff_4](ewc_top_signoff_4.rst) | configuration of 0c0ab6f (unchanged since), run 28's route without the ECO | full sign-off run, SIGNOFF FAIL: lvs, drc (no counted marker), ir (VSS 0.97%) and 19 more pass; slack, electrical, clocks and routing open | -156.3 (SS, sign-off) | -22,510 | -48.7 (FF, sign-off) | 10 router violations | 0 counted (356 windows) | 65.0% utilization; 899 slew misses at SS |
 | [ewc_slice_signoff_7](ewc_slice_signoff_7.rst) | 4c04485 with the slice's data outputs loaded with 70 fF and a route gate of 40 ps (not kept) | slice rebuilt to GDS and signed off: SIGNOFF FAIL on one register's clock slew and the recorded cell area | +16.8 (sign-off) | 0 | +14.8 (FF, sign-off) | 0 | 0 router violations | 2,477.1 cell area |
+| [ewc_top_cts_31](ewc_top_cts_31.rst) (run 31) | 32a578d with repair_design on the global route | global route of run 30's tree with a slew repair that keeps off the slice bus nets | -101.5 on the global route after its repairs | -747 (global route) | -17.4 (SS, global route) | 0 | not run | 387 slew misses before the repair, 383 after |
+| [ewc_top_cts_31](ewc_top_cts_31.rst) (run 32) | 5102678 (not kept: hold margin 40 ps after the tree) | tree, hold repair to 40 ps and global route; stopped at the overflow gate | -104.6 (after hold repair) | not read | -23.9 after hold repair (530 buffers) | 9, seven in cells cut by slice 2's west edge | not run | |
+| [ewc_top_cts_31](ewc_top_cts_31.rst) (run 33) | 2d28a55 | tree at 10 ps again; global route left 2 overflows at slice 2's edge; slew repair in the routing session stopped by hand after 30 minutes | -124.1 on the first global route | not read | -4.2 (SS, first global route) | 2 | not run | |
+| [ewc_top_cts_31](ewc_top_cts_31.rst) (run 34) | ff051b0 on run 33's tree | global route with setup repair, slew repair in a session of its own, overflow gate after both | -141.0 on the global route after its repairs | -2,409 (global route) | -11.6 (SS, global route) | 0 after the repairs' routes | not run | 1 slew miss (410 before the repair) |
