@@ -143,6 +143,15 @@ engine's issue flags from ``axi_rid``::
      -49.8  merge level-2 first_expert -> level-3 expert register (7 endpoints)
      -31.9  request_tag -> u_request_pipe.wait_onehot_q (40 endpoints)
 
+The worst path is mostly clock skew. ``ev_orphan_beat``'s clock arrives at
+1,032.6 ps, behind four wire repeaters between ``clkbuf_4_11_0_core_clk_regs``
+and its leaf buffer, while the upper-half gate's clock pin sees 609.5 ps: 423 ps
+of the cycle go to the skew. The enable's path then takes 738.7 ps from that
+clock pin: the register, two buffers and their wire to 1,214.0 ps, then a chain
+of ten OR gates, a NOR2 and an AO21. The port registers are
+not among the late ones: on this global route they lie within -38.4 and +38.0
+ps of their mean of 748.9 ps at SS, none beyond sign-off's 55.6 ps.
+
 What was not run
 ----------------
 
