@@ -145,7 +145,10 @@ engine's issue flags from ``axi_rid``::
 
 The worst path is mostly clock skew. ``ev_orphan_beat``'s clock arrives at
 1,032.6 ps, behind four wire repeaters between ``clkbuf_4_11_0_core_clk_regs``
-and its leaf buffer, while the upper-half gate's clock pin sees 609.5 ps: 423 ps
+and its leaf buffer. That leaf (``clkbuf_leaf_9_core_clk_regs``, at 148.8, 351.5 um)
+clocks only ``ev_orphan_beat`` and ``ev_axi_error`` in the north band, and the
+tree feeds it from the south band (258.4, 65.6 um) up the column channel at
+x = 134 um. Meanwhile the upper-half gate's clock pin sees 609.5 ps: 423 ps
 of the cycle go to the skew. The enable's path then takes 738.7 ps from that
 clock pin: the register, two buffers and their wire to 1,214.0 ps, then a chain
 of ten OR gates, a NOR2 and an AO21. The port registers are
