@@ -1,7 +1,7 @@
 Slew repair on the global route, a wider hold margin, and overflow at slice 2's edge
 ===================================================================================
 
-Runs 31 to 34 start from the placement of run 26 (record ``ewc_top_cts_25``),
+Runs 31 to 35 start from the placement of run 26 (record ``ewc_top_cts_25``),
 unchanged since, and repeat the tree, hold repair and global route at 8 threads
 with the flow of record ``ewc_top_cts_28`` (run 30) plus the changes below.
 
@@ -154,6 +154,57 @@ clock pin: the register, two buffers and their wire to 1,214.0 ps, then a chain
 of ten OR gates, a NOR2 and an AO21. The port registers are
 not among the late ones: on this global route they lie within -38.4 and +38.0
 ps of their mean of 748.9 ps at SS, none beyond sign-off's 55.6 ps.
+
+Run 35: late leaves in the port register balance (not kept)
+-----------------------------------------------------------
+
+Run 35 tried a change to ``flow/ewc_top/cts.tcl`` that hands the port register
+balance every register arriving more than 100 ps behind the mean as well, so
+that such a register moves to a nearer tree net. Four registers joined, and the
+port registers stayed within -30.0 and +27.4 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 34 (tree of run 33)
+     - run 35
+   * - setup, hold at SS after the tree's hold repair
+     - -105.0 ps, +0.2 ps
+     - -94.3 ps, +0.2 ps
+   * - first global route: overflow, setup, hold at SS
+     - 2, -124.1 ps, -4.2 ps
+     - 2, -120.6 ps, -13.9 ps
+   * - setup repair's incremental route
+     - overflow 0
+     - stopped: ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum
+       allowed. (1, 368) usage=65535 limit=3900``
+
+The usage of 65,535 is an edge count that went below zero, a fault of the
+incremental route rather than of the design's congestion. The final revision's
+global route, run at commit ``ff051b0`` on its own tree against run 28's frozen
+outline, stopped in the same place with GRT-0229 (a vertical edge, usage 65,535
+against 3,400), after a first route with 3 overflows at slice 2's west edge and
+-175.9 ps of setup. So the setup repair inside the routing session passed in one
+of the last three runs. The change to the tree stage was not kept, because its
+global route could not be judged.
+
+The ECO's new steps on run 28's route
+-------------------------------------
+
+The ECO stage of commit ``21e5471`` ran on run 28's routed database (the one that
+ewc_top_signoff_4 judged), at 8 threads, as a test of its new steps. Its repair
+matched the earlier run's figures (-46.3 ps setup, +21.8 and -28.1 ps hold at SS
+and FF on estimated new nets), but with the slice bus nets freed its slew repair
+buffered them too, and the changed cells rose from 1,337 to 3,163::
+
+    eco: 3163 new or changed cells, 2494 nets torn up
+    eco: 2 nets with routing violations torn up
+
+Its incremental global route of those nets had not finished after 55 minutes,
+in the router's maze rounds, and the run was stopped there. An ECO of that size
+is too slow on this top: the slew and hold misses have to be repaired before the
+detailed route, as run 34's global route now repairs slew.
 
 What was not run
 ----------------

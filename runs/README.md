@@ -71,3 +71,4 @@ clock tree is built.
 | [ewc_top_cts_31](ewc_top_cts_31.rst) (run 32) | 5102678 (not kept: hold margin 40 ps after the tree) | tree, hold repair to 40 ps and global route; stopped at the overflow gate | -104.6 (after hold repair) | not read | -23.9 after hold repair (530 buffers) | 9, seven in cells cut by slice 2's west edge | not run | |
 | [ewc_top_cts_31](ewc_top_cts_31.rst) (run 33) | 2d28a55 | tree at 10 ps again; global route left 2 overflows at slice 2's edge; slew repair in the routing session stopped by hand after 30 minutes | -124.1 on the first global route | not read | -4.2 (SS, first global route) | 2 | not run | |
 | [ewc_top_cts_31](ewc_top_cts_31.rst) (run 34) | ff051b0 on run 33's tree | global route with setup repair, slew repair in a session of its own, overflow gate after both | -141.0 on the global route after its repairs | -2,409 (global route) | -11.6 (SS, global route) | 0 after the repairs' routes | not run | 1 slew miss (410 before the repair) |
+| [ewc_top_cts_31](ewc_top_cts_31.rst) (run 35) | ff051b0 with late registers in the port balance (not kept) | tree and global route; the setup repair's incremental route stopped with GRT-0228 | -94.3 (after hold repair); -120.6 on the first global route | not read | +0.2 after hold repair; -13.9 (SS, first global route) | 2 on the first route | not run | |
