@@ -549,9 +549,11 @@ below is still open.
        sign-off run of a routed top has been recorded
      - ``ewc_top_signoff_2``
    * - final revision
-     - has been built only through global placement, so it has no routed
-       database yet, ``make check-revisions`` fails on the missing database and
-       its hand-off views cannot be built
-     - ``ewc_top_final_place_1``, ``make check-revisions`` at commit ``d224260``
+     - has been built through its tree, and its global route stopped in the
+       setup repair with GRT-0229, so it has no routed database yet,
+       ``make check-revisions`` fails on the missing database and its hand-off
+       views cannot be built
+     - ``ewc_top_final_place_1``, ``ewc_top_cts_31``, ``make check-revisions``
+       at commit ``d224260``
 
 Each row stands in ``signoff/pending``, a row each.

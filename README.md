@@ -48,7 +48,8 @@ The final revision (route commit) is specified, reviewed and model-checked. Its
 RTL and bench are patches in eco/ whose bench, mutants and coverage pass
 (ewc_top_final_bench_1), and its top is built by the base top's flow through
 global placement, with its outline held to the base's routed top
-(ewc_top_final_place_1). It has no routed database yet.
+(ewc_top_final_place_1), and through its tree since; its global route stopped on
+a router fault (record ewc_top_cts_31). It has no routed database yet.
 
 ## Targets and measured results
 
@@ -184,7 +185,9 @@ SIGNOFF OPEN. In short:
   specification* and *Toubkal-EWC interface*, model-checked (`make model`) and
   answered an independent review (*Toubkal-EWC design review*, section "Final
   revision's drop"). Its RTL and bench are patches in eco/.
-- The final revision's top has been built only through global placement
-  (run ewc_top_final_place_1) and has no routed database yet, so
+- The final revision's top has been built through its tree (run
+  ewc_top_final_place_1 up to placement); its global route stopped in the setup
+  repair with GRT-0229, an edge usage below zero in the router's incremental
+  mode (record ewc_top_cts_31). It has no routed database yet, so
   `make check-revisions` fails on its missing database. The hand-off views have
   been built only from the one-round route of run ewc_top_route_4.
