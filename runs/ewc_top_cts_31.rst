@@ -189,6 +189,19 @@ against 3,400), after a first route with 3 overflows at slice 2's west edge and
 of the last three runs. The change to the tree stage was not kept, because its
 global route could not be judged.
 
+The same repair in a session of its own, from run 35's first global route as
+saved, stopped with GRT-0228 as well. With ``-skip_buffer_removal`` it passed::
+
+    [INFO RSZ-0040] Inserted 116 buffers.
+    [INFO RSZ-0051] Resized 125 instances: 125 up, 0 up match, 0 down, 0 VT
+    split: overflow 0 after the repair's routes
+    split: after repair setup -139.95 hold -15.38
+
+so the stage's setup repair now leaves buffer removal out (commit after
+``4f957f6``). Its setup figure reads worse after the repair's routes than before
+it (-120.6 to -140.0 ps here, -124.1 to -163.2 ps in run 34), which is still to
+be traced.
+
 The ECO's new steps on run 28's route
 -------------------------------------
 

@@ -68,10 +68,13 @@ puts "grt: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_s
 # session, on the routes in memory: from a saved route the router restored no guides for some
 # wire buffers (GRT-0304) and then stopped with GRT-0228 during the repair. The stage loads the
 # slow corner alone, since with both corners the repair had not passed its first report after 20
-# minutes. Pin swaps are left out (ODB-0372).
+# minutes. Pin swaps are left out (ODB-0372). So are buffer removals: with them the incremental
+# route stopped on an edge usage below zero (GRT-0228 and GRT-0229, usage 65535) in two of three
+# runs, in the routing session and from the saved route alike, and without them the same repair
+# of run 35's saved route passed (record ewc_top_cts_31).
 set_dont_use $place_dont_use
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect
