@@ -197,8 +197,7 @@ saved, stopped with GRT-0228 as well. With ``-skip_buffer_removal`` it passed::
     split: overflow 0 after the repair's routes
     split: after repair setup -139.95 hold -15.38
 
-so the stage's setup repair now leaves buffer removal out (commit after
-``4f957f6``). Its setup figure reads worse after the repair's routes than before
+so the stage's setup repair now leaves buffer removal out (commit ``5b930b8``). Its setup figure reads worse after the repair's routes than before
 it (-120.6 to -140.0 ps here, -124.1 to -163.2 ps in run 34), which is still to
 be traced.
 
