@@ -5,8 +5,10 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Shift holds scan_en and scan_mode high, so every clock gate is open.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Hold scan_mode high. scan_en is timed as an input and not held, because
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and
+# the registers behind the gates would then be unclocked in this mode.
+set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads of the top's wires
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -23,7 +25,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set inputs [get_ports {fill_* sk_* rd_valid rd_row* rst_n scan_in*}]
+set inputs [get_ports {fill_* sk_* rd_valid rd_row* rst_n scan_in* scan_en}]
 set outputs [all_outputs]
 
 set_input_delay {*}$outside -max 4000 $inputs

@@ -15,8 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold the test controls high, because this mode only shifts the chains with every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan_mode high. scan_en is timed as an input below and not held, because OpenSTA passes
+# no clock edge through a clock gate whose SE is held at 1, and the registers behind the gates
+# would then be unclocked in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation

@@ -76,6 +76,9 @@ sdc=$(sed -nE 's/^set sdc_func (.*)/\1/p' flow/$block/setup.tcl)
 grep -v -E '^set_input_delay .*data_inputs' "$sdc" > "$work/undelayed.sdc"
 sed -E "s|^set sdc_func .*|set sdc_func $work/unmatched.sdc|" flow/$block/setup.tcl > "$work/setup_unmatched.tcl"
 sed -E "s|^set sdc_func .*|set sdc_func $work/undelayed.sdc|" flow/$block/setup.tcl > "$work/setup_undelayed.tcl"
+shift_sdc=$(sed -nE 's/^set sdc_shift (.*)/\1/p' flow/$block/setup.tcl)
+{ cat "$shift_sdc"; echo 'set_case_analysis 1 [get_ports scan_en]'; } > "$work/scan_en_held.sdc"
+sed -E "s|^set sdc_shift .*|set sdc_shift $work/scan_en_held.sdc|" flow/$block/setup.tcl > "$work/setup_scan_en_held.tcl"
 
 # floorplan and scan targets
 expect scripts/check_floorplan.tcl "FAIL orientation" DATABASE=$work/rotated.odb
@@ -84,6 +87,7 @@ expect scripts/check_floorplan.tcl "FAIL routing layers" DATABASE="$database" SE
 # placement checks
 expect flow/lib/check.tcl "FAIL func constraints" DATABASE="$database" MODE=func SETTINGS=$work/setup_unmatched.tcl
 expect flow/lib/check.tcl "FAIL func check_setup" DATABASE="$database" MODE=func SETTINGS=$work/setup_undelayed.tcl
+expect flow/lib/check.tcl "FAIL shift check_setup" DATABASE="$database" MODE=shift SETTINGS=$work/setup_scan_en_held.tcl
 expect flow/lib/check.tcl "overlap$" DATABASE=$work/overlap.odb MODE=func
 expect flow/lib/check.tcl "off the M4 tracks" DATABASE=$work/overlap.odb MODE=func
 expect flow/lib/check.tcl "FAIL supply pins off their nets" DATABASE=$work/unpowered.odb MODE=func

@@ -23,11 +23,7 @@ proc sta::sta_warn {id message} {
 if {[catch {read_sdc [set sdc_$mode]} message]} {
     lappend failures "$mode constraints: $message"
 } else {
-    # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-    # so in shift mode the registers behind the gates look unclocked. Their
-    # endpoints are judged in functional mode only.
-    set endpoints [expr {$mode eq "func" ? "-unconstrained_endpoints -no_input_delay -no_output_delay" : ""}]
-    check_setup -verbose {*}$endpoints -multiple_clock -no_clock -loops -generated_clocks > $out/setup_$mode.rpt
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks > $out/setup_$mode.rpt
     set fh [open $out/setup_$mode.rpt]
     set text [string trim [read $fh]]
     close $fh
