@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF_JOBS ?= 12
 export THREADS
 
-.PHONY: all ci check-lock bench bench-slice mutants mutants-slice early early-slice early-top \
+.PHONY: all ci check-lock bench unit-bench bench-slice mutants mutants-slice early early-slice early-top \
         model model-selftest help coverage signoff cell-table check-or-chain \
         final-rtl final-bench final-mutants final-coverage final-synth final-cell-table
 
@@ -14,6 +14,7 @@ all: slice-final top-final
 help:
 	@echo "make ci          what CI runs: lock, bench, mutants, coverage, slice placement, early checks"
 	@echo "make bench       the testbench at both levels (signoff --only design,bench)"
+	@echo "make unit-bench  the sketch front end's unit bench"
 	@echo "make coverage    line and branch coverage at both levels"
 	@echo "make cell-table  the top's synthesized cells and registers by module"
 	@echo "make check-or-chain  the read return's OR chain in the synthesized top"
@@ -46,6 +47,10 @@ check-lock:
 bench:
 	signoff run signoff/ewc_top.toml --only lock,design,bench --out build/signoff/ewc_top.bench
 	signoff run signoff/ewc_slice.toml --only lock,design,bench --out build/signoff/ewc_slice.bench
+
+# unit bench of the sketch front end
+unit-bench:
+	bash scripts/unit_bench.sh
 
 mutants:
 	signoff run signoff/ewc_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ewc_top.mutants
@@ -169,4 +174,4 @@ final-cell-table: final-synth
 	+$(FINAL_MAKE) cell-table
 
 # what CI runs
-ci: bench mutants coverage check-own-ci ci-place early check-floorplan
+ci: bench unit-bench mutants coverage check-own-ci ci-place early check-floorplan

@@ -102,7 +102,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # Bound the configuration, gate-row and read-index hold registers into the core domain. They stay
-# unchanged from the request toggle until the acknowledge has crossed back, so hold cannot fail.
+# unchanged from the request toggle until the acknowledge has crossed back, and the core samples
+# them only while that request is pending, so hold cannot fail.
 set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_held -to [get_clocks core_clk]
 set_false_path -hold -from $fabric_held -to [get_clocks core_clk]
 

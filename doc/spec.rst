@@ -1064,9 +1064,9 @@ not reached yet.
      - 33
    * - ``u_sketch_frontend.u_clock_gate_slice_bus``
      - 1
-     - 265
+     - 259
      - 137
-     - 34
+     - 33
    * - ``u_tile_control.u_request_pipe.u_hit_gate``
      - 1
      - 77
@@ -1084,8 +1084,10 @@ not reached yet.
      - by leaf
 
 Spread is the width plus height of the box around a gate's registers, and
-clones are counted at 8 registers each. The other 165 gates already clock their
-registers within 40 um and stay as they are. A clone's enable then travels as
+clones are counted at 8 registers each. The other 165 gates of the placement
+that these spreads were measured on already clock their registers within 40 um
+and stay as they are. The slice bus row has its own gate of 6 registers
+(``u_sketch_frontend.u_clock_gate_slice_row``), which that placement did not have. A clone's enable then travels as
 far as its registers spread, up to 464 um of buffered wire, which fits the
 cycle because the clone's clock pin arrives only its own delay ahead of the
 registers that launch the enable.

@@ -53,6 +53,7 @@ module ewc_sketch_frontend
   logic [2:0]   slice_sk_layer_q;
   logic [255:0] slice_sk_data_q;
   logic         slice_bus_clk;
+  logic         slice_row_clk;
   logic         gate_done_q;
   logic         token_accepted_q;
 
@@ -150,9 +151,21 @@ module ewc_sketch_frontend
   );
 
   always_ff @(posedge slice_bus_clk) begin
-    slice_sk_row_q <= gate_row;
     slice_sk_layer_q <= sk_layer_q;
     slice_sk_data_q <= gate_issue ? gate_data : sk_data_q;
+  end
+
+  // Load the row only on a gate-row issue, because gate_row is a fabric-domain
+  // hold register that may change while the core accepts a sketch.
+  ewc_clock_gate u_clock_gate_slice_row (
+    .clk         (clk),
+    .enable      (gate_issue),
+    .test_enable (test_enable),
+    .gated_clk   (slice_row_clk)
+  );
+
+  always_ff @(posedge slice_row_clk) begin
+    slice_sk_row_q <= gate_row;
   end
 
   assign sk_ready = sk_ready_q;

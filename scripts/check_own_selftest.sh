@@ -40,6 +40,10 @@ damage() {
     fi
 }
 
+# slice bus row loaded on every sketch
+expect sketch_row_on_token "BENCH FAIL.*slice bus row changed" \
+    env PATCH=tests/cases/sketch_row_on_token.patch CHECK_OUT="$out/unit" bash scripts/unit_bench.sh
+
 # reset synchronizer that never resets
 expect xreset_stuck_sync "xreset: FAIL, [0-9]* samples of control outputs unknown" \
     env REPLACE=tests/cases/xreset_stuck_sync.sv CHECK_OUT="$out/xreset" bash scripts/check_xreset.sh

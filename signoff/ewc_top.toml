@@ -105,7 +105,7 @@ reason = "The fabric reset is asserted asynchronously and released through a two
 scheme = "qualified"
 from = ["gate_slice", "gate_row", "gate_data"]
 to = ["slice_sk_valid", "slice_sk_row", "slice_sk_data"]
-reason = "The fabric holds a gate-row write in its hold registers from the request toggle until the acknowledge returns, and the core loads them only on gate_valid, which follows from the synchronised request."
+reason = "The fabric holds a gate-row write in its hold registers from the request toggle until the acknowledge returns. The core loads the slice bus from them only when it issues that write, which needs gate_valid, and gate_valid follows from the synchronised request."
 
 [[crossing]]
 scheme = "qualified"
