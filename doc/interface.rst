@@ -70,7 +70,8 @@ both high. ``sk_ready`` comes from a register. It is high only while the core is
 out of reset, the configuration copy is complete, ``CTRL.ENABLE`` and
 ``CTRL.PREDICT`` are both set and no gate-row write is waiting. The block accepts
 at most one sketch every 256/``LANES`` cycles (16 at 16 lanes) and sustains that
-rate while the conditions above hold.
+rate while the conditions above hold. While no sketch is offered, ``sk_ready`` is
+high in every other cycle, so an offered sketch may wait one cycle.
 
 Scoring
 ~~~~~~~
@@ -245,9 +246,13 @@ state.
 
 * Use count: rises by one, saturating at 255, each time a READ returns beats from
   the slot (a hit, or a stalled READ when its tile arrives). A new fill starts at
-  0. Every ``DECAY.TOKENS`` accepted sketches all counts halve (rounded down). If
-  a halving and an increment land in the same cycle the count becomes
-  ``count / 2 + 1``. ``DECAY.TOKENS`` of 0 never halves.
+  0. All counts halve (rounded down) with every ``DECAY.TOKENS``-th accepted
+  sketch, at edge 4 when that sketch is accepted in cycle 0. If a halving and an
+  increment land at the same edge the count becomes ``count / 2 + 1``. A change
+  of ``DECAY.TOKENS`` keeps the count of sketches since the last halving or core
+  reset, and the next sketch that brings that count to the new value or above
+  halves the counts. ``DECAY.TOKENS`` of 0 never halves, and sketches accepted
+  while it is 0 are not counted.
 * Predicted: set while the slot holds tile 0 of one of the four experts of the
   most recent prediction for its layer. At most 32 slots are predicted.
 * In use: while the slot fills, and while a READ that hit it has not issued its
@@ -279,11 +284,12 @@ valid.
 Prediction and prefetch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When a sketch for layer L is accepted in cycle 0, the prediction for layer L is
-ready about 26 cycles later. It replaces the previous prediction for layer L,
-which moves the predicted flags, and is written to ``PREDICTION``. Each of the
-four experts whose tile 0 of layer L is neither filling nor valid gets a prefetch
-queued, best-ranked expert first. A newer prediction for layer L removes every
+When a sketch for layer L is accepted in cycle 0, the prediction for layer L
+lands at edge 256 / ``LANES`` + 12 (edge 20 at 32 lanes, 44 at 8 lanes). At that
+edge it replaces the previous prediction for layer L, which moves the predicted
+flags, it is written to ``PREDICTION``, and each of the four experts whose tile 0
+of layer L is neither filling nor valid gets a prefetch queued, best-ranked
+expert first. A newer prediction for layer L removes every
 prefetch of layer L that is still queued and counts each in
 ``PREFETCH_REPLACED``.
 
@@ -491,6 +497,13 @@ write to GATE_ROW while GATE_STATUS.BUSY is set gets wait states until the
 previous write has finished. A gate-row write that is waiting when either domain
 enters reset is discarded, and so is a write to GATE_ROW while the core is in
 reset as seen from the fabric domain. Gate rows are kept across a reset of either domain.
+
+A gate-row write holds off the next sketch by at most 256 / ``LANES`` + 4 cycles
+beyond the sketch interval, so after a sketch accepted in cycle 0 ``sk_ready``
+is high again by cycle 2 x 256 / ``LANES`` + 4 (cycle 20 at 32 lanes). At 32
+lanes a sketch can be accepted before the next gate-row write is taken. At fewer
+lanes, gate-row writes that follow each other closely can hold off sketches for
+as long as they continue.
 
 Resets
 ------
