@@ -150,9 +150,12 @@ The worst stall answer is therefore 3 cycles and a hit's first beat leaves 8
 cycles after its request. Beats are returned in request order, one a cycle.
 
 ``req_stall`` is also high while the core is in reset, while the configuration
-copy is incomplete, and while ``CTRL.ENABLE`` is clear. Beats of a READ that was
-already accepted are still returned while ``req_stall`` is high for those
-reasons.
+copy is incomplete, and while ``CTRL.ENABLE`` is clear. A READ accepted before
+``req_stall`` rose for one of the last two reasons keeps its outcome, and its
+beats are returned even while ``req_stall`` is high. A hit's beats leave in
+cycles 8 to 39 and count in ``HITS``, although ``req_stall`` is high in cycle 3.
+A stalled READ's beats leave in cycles F + 5 to F + 36, where F is the cycle in
+which ``req_stall`` would have fallen.
 
 A request with a reserved opcode is ignored. It raises no stall, sets
 ``STATUS.RESERVED_OP`` and counts in ``RESERVED_OPS``.
@@ -195,7 +198,8 @@ AXI4 read master (north)
      - 0 for a demand fetch, 1 to 4 for prefetches
    * - ``axi_araddr[39:0]``
      - out
-     - ``WEIGHT_BASE + ((layer * 64 + expert) * 16 + tile) * 1024``
+     - ``WEIGHT_BASE + ((layer * 64 + expert) * 16 + tile) * 1024``, wrapping
+       at 2^40
    * - ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``
      - out
      - constant 31, 5 and 1 (INCR): 32 beats of 32 bytes
@@ -220,7 +224,9 @@ outstanding is accepted, discarded, sets ``STATUS.ORPHAN_BEAT`` and counts in
 ``ORPHAN_BEATS``.
 
 A demand fetch is presented ahead of every queued prefetch, but an address that
-is already presented is never withdrawn.
+is already presented is never withdrawn. Queued means not yet allocated. Up to
+three prefetch addresses allocated before the demand fetch, one presented and
+two behind it, are presented first.
 
 When a beat and a READ need the same slice in one cycle, the READ wins and the
 beat waits, with ``axi_rready`` low if the block's two-entry buffer is full.
@@ -272,8 +278,10 @@ not in use. A prefetch that finds no victim is dropped and counts in
 The victim search runs all the time and takes four cycles over the 64 slots,
 so it ranks use counts and states as they stood up to four cycles before an
 allocation. The rule above holds exactly for slots whose count and state did not
-change in those four cycles. Among slots that changed in that window, which one
-is taken is free, but never a slot that is in use or, for a prefetch, predicted.
+change in those four cycles. A slot whose count or state changed in that window
+may be taken instead of the slot that the rule names, even while an unchanged
+invalid slot is free, but never a slot that is in use or, for a prefetch,
+predicted.
 
 Allocation looks the tile up again in the cycle it takes the victim, including
 allocations made in earlier cycles. A prefetch whose tile is by then filling or
@@ -336,10 +344,11 @@ The slave follows AHB-Lite. Only 32-bit accesses at word addresses are supported
 Fabric-side registers answer without wait states. A read of a core-side register
 inserts wait states while the value crosses into the fabric domain, 3 to 7
 ``fabric_clk`` cycles depending on the clock phases (4 at 1111 ps and 2500 ps). An access to a core-side register while the core domain is
-in reset, as seen from the fabric domain, gets a two-cycle ERROR response. An
-address that is not in the map reads as 0 and ignores writes. While the fabric
-domain is in reset ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no
-transfer is taken.
+in reset, as seen from the fabric domain, gets a two-cycle ERROR response. Apart
+from that case, a write to a read-only register is ignored and answered OKAY
+without wait states. An address that is not in the map reads as 0 and ignores
+writes. While the fabric domain is in reset ``ahb_hreadyout`` is high,
+``ahb_hresp`` is OKAY and no transfer is taken.
 
 Register map
 ~~~~~~~~~~~~
@@ -400,7 +409,8 @@ Register map
      - fabric
      - RW
      - 0
-     - word k holds bits 32k+31:32k of the gate row
+     - word w holds bits 32w+31:32w of the gate row, and weight k of the row
+       is in bits 8k+7:8k, as in ``sk_data``
    * - 0x100
      - STATUS
      - core
@@ -476,8 +486,9 @@ Register map
      - bits 5:0 first expert, 11:6 second, 17:12 third, 23:18 fourth,
        26:24 layer of the most recent prediction
 
-Counters are 32 bits wide and wrap. ``STATUS.READY`` is set while the core has a
-complete configuration copy with ``CTRL.ENABLE`` set.
+Bits outside the listed fields read 0 and ignore writes. Counters are 32 bits
+wide and wrap. ``STATUS.READY`` is set while the core has a complete
+configuration copy with ``CTRL.ENABLE`` set.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -486,7 +497,9 @@ The core works from its own copy of CTRL, DECAY and WEIGHT_BASE. The fabric side
 sends the whole set after every write to one of these registers, and once after
 either domain leaves reset. The core's copy is marked incomplete while the core or
 the fabric domain is in reset, and complete when the next whole set arrives. A
-change of WEIGHT_BASE does not invalidate tiles that are already held.
+fetch address is formed from the copy of WEIGHT_BASE at the fetch's allocation.
+A later change does not move an address already allocated, and no change of
+WEIGHT_BASE invalidates tiles that are already held.
 
 Gate-row write
 ~~~~~~~~~~~~~~
