@@ -128,8 +128,12 @@ The SRAMs power up with unknown contents. Program the block in this order:
 #. Poll ``STATUS.READY`` if software must know when the core has the copy.
 
 A change of ``WEIGHT_BASE`` does not invalidate tiles that are already held. If
-the weights move, disable the block, pulse ``core_rst_n`` to empty the directory
-and enable it again. Note that this also clears the counters.
+the weights move, disable the block, write the new ``WEIGHT_BASE_LO`` and
+``WEIGHT_BASE_HI``, pulse ``core_rst_n`` to empty the directory and enable it
+again. Write the base before the ``core_rst_n`` pulse, because between the two
+writes a fetch may use the new low word with the old high word, and clearing
+``ENABLE`` does not stop prefetches. Note that the pulse also clears the
+counters.
 
 Cluster side
 ------------
