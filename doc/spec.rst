@@ -1733,15 +1733,15 @@ place, as with sorted lists. On the synthesized netlist the rtl check then
 proved all 8,664 registers, and the bench passed. The top's own logic falls
 from 47,601 to 47,351 cells, which leaves both outlines as derived below.
 
-Three more changes followed, each for a finding of the design review's section
+Two more changes followed, each for a finding of the design review's section
 "After RTL freeze". The victim search selects its lowest slot through the same
 kind of priority chain, which removes the 15 registers whose input synthesis
 tied high and 3 more of its second stage (8,612 to 8,594 registers). The read
-return's chain ORs stand in a wrapper of their own (``ewc_or_gate``). The
-allocator paces ``sk_ready`` by the free prefetch IDs, so that the first
-prefetch address meets its bound after every accepted sketch (4 registers
-added). The top's layout runs from ``ewc_top_cts_22`` on carry the first two
-changes and not the third, and runs 19 to 21 carry none of them.
+return's chain ORs stand in a wrapper of their own (``ewc_or_gate``). The top's
+layout runs from ``ewc_top_cts_22`` on carry both changes, and runs 19 to 21
+carry neither. The RTL as it stands has 8,594 flip-flops in the top, counted in
+a flat generic synthesis (Yosys ``synth -flatten``) with the slices as black
+boxes.
 
 The slice outline follows from the slice's routed area on the frozen RTL (run
 ``ewc_slice_signoff_4``), counted as the flow counts it, with taps and without
