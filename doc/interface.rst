@@ -70,7 +70,8 @@ both high. ``sk_ready`` comes from a register. It is high only while the core is
 out of reset, the configuration copy is complete, ``CTRL.ENABLE`` and
 ``CTRL.PREDICT`` are both set and no gate-row write is waiting. The block accepts
 at most one sketch every 256/``LANES`` cycles (16 at 16 lanes) and sustains that
-rate while the conditions above hold.
+rate while the conditions above hold. While no sketch is offered, ``sk_ready`` is
+high in every other cycle, so an offered sketch may wait one cycle.
 
 Scoring
 ~~~~~~~
@@ -149,9 +150,12 @@ The worst stall answer is therefore 3 cycles and a hit's first beat leaves 8
 cycles after its request. Beats are returned in request order, one a cycle.
 
 ``req_stall`` is also high while the core is in reset, while the configuration
-copy is incomplete, and while ``CTRL.ENABLE`` is clear. Beats of a READ that was
-already accepted are still returned while ``req_stall`` is high for those
-reasons.
+copy is incomplete, and while ``CTRL.ENABLE`` is clear. A READ accepted before
+``req_stall`` rose for one of the last two reasons keeps its outcome, and its
+beats are returned even while ``req_stall`` is high. A hit's beats leave in
+cycles 8 to 39 and count in ``HITS``, although ``req_stall`` is high in cycle 3.
+A stalled READ's beats leave in cycles F + 5 to F + 36, where F is the cycle in
+which ``req_stall`` would have fallen.
 
 A request with a reserved opcode is ignored. It raises no stall, sets
 ``STATUS.RESERVED_OP`` and counts in ``RESERVED_OPS``.
@@ -194,7 +198,8 @@ AXI4 read master (north)
      - 0 for a demand fetch, 1 to 4 for prefetches
    * - ``axi_araddr[39:0]``
      - out
-     - ``WEIGHT_BASE + ((layer * 64 + expert) * 16 + tile) * 1024``
+     - ``WEIGHT_BASE + ((layer * 64 + expert) * 16 + tile) * 1024``, wrapping
+       at 2^40
    * - ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``
      - out
      - constant 31, 5 and 1 (INCR): 32 beats of 32 bytes
@@ -219,7 +224,9 @@ outstanding is accepted, discarded, sets ``STATUS.ORPHAN_BEAT`` and counts in
 ``ORPHAN_BEATS``.
 
 A demand fetch is presented ahead of every queued prefetch, but an address that
-is already presented is never withdrawn.
+is already presented is never withdrawn. Queued means not yet allocated. Up to
+three prefetch addresses allocated before the demand fetch, one presented and
+two behind it, are presented first.
 
 When a beat and a READ need the same slice in one cycle, the READ wins and the
 beat waits, with ``axi_rready`` low if the block's two-entry buffer is full.
@@ -245,9 +252,13 @@ state.
 
 * Use count: rises by one, saturating at 255, each time a READ returns beats from
   the slot (a hit, or a stalled READ when its tile arrives). A new fill starts at
-  0. Every ``DECAY.TOKENS`` accepted sketches all counts halve (rounded down). If
-  a halving and an increment land in the same cycle the count becomes
-  ``count / 2 + 1``. ``DECAY.TOKENS`` of 0 never halves.
+  0. All counts halve (rounded down) with every ``DECAY.TOKENS``-th accepted
+  sketch, at edge 4 when that sketch is accepted in cycle 0. If a halving and an
+  increment land at the same edge the count becomes ``count / 2 + 1``. A change
+  of ``DECAY.TOKENS`` keeps the count of sketches since the last halving or core
+  reset, and the next sketch that brings that count to the new value or above
+  halves the counts. ``DECAY.TOKENS`` of 0 never halves, and sketches accepted
+  while it is 0 are not counted.
 * Predicted: set while the slot holds tile 0 of one of the four experts of the
   most recent prediction for its layer. At most 32 slots are predicted.
 * In use: while the slot fills, and while a READ that hit it has not issued its
@@ -267,8 +278,10 @@ not in use. A prefetch that finds no victim is dropped and counts in
 The victim search runs all the time and takes four cycles over the 64 slots,
 so it ranks use counts and states as they stood up to four cycles before an
 allocation. The rule above holds exactly for slots whose count and state did not
-change in those four cycles. Among slots that changed in that window, which one
-is taken is free, but never a slot that is in use or, for a prefetch, predicted.
+change in those four cycles. A slot whose count or state changed in that window
+may be taken instead of the slot that the rule names, even while an unchanged
+invalid slot is free, but never a slot that is in use or, for a prefetch,
+predicted.
 
 Allocation looks the tile up again in the cycle it takes the victim, including
 allocations made in earlier cycles. A prefetch whose tile is by then filling or
@@ -279,11 +292,12 @@ valid.
 Prediction and prefetch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When a sketch for layer L is accepted in cycle 0, the prediction for layer L is
-ready about 26 cycles later. It replaces the previous prediction for layer L,
-which moves the predicted flags, and is written to ``PREDICTION``. Each of the
-four experts whose tile 0 of layer L is neither filling nor valid gets a prefetch
-queued, best-ranked expert first. A newer prediction for layer L removes every
+When a sketch for layer L is accepted in cycle 0, the prediction for layer L
+lands at edge 256 / ``LANES`` + 12 (edge 20 at 32 lanes, 44 at 8 lanes). At that
+edge it replaces the previous prediction for layer L, which moves the predicted
+flags, it is written to ``PREDICTION``, and each of the four experts whose tile 0
+of layer L is neither filling nor valid gets a prefetch queued, best-ranked
+expert first. A newer prediction for layer L removes every
 prefetch of layer L that is still queued and counts each in
 ``PREFETCH_REPLACED``.
 
@@ -330,10 +344,11 @@ The slave follows AHB-Lite. Only 32-bit accesses at word addresses are supported
 Fabric-side registers answer without wait states. A read of a core-side register
 inserts wait states while the value crosses into the fabric domain, 3 to 7
 ``fabric_clk`` cycles depending on the clock phases (4 at 1111 ps and 2500 ps). An access to a core-side register while the core domain is
-in reset, as seen from the fabric domain, gets a two-cycle ERROR response. An
-address that is not in the map reads as 0 and ignores writes. While the fabric
-domain is in reset ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no
-transfer is taken.
+in reset, as seen from the fabric domain, gets a two-cycle ERROR response. Apart
+from that case, a write to a read-only register is ignored and answered OKAY
+without wait states. An address that is not in the map reads as 0 and ignores
+writes. While the fabric domain is in reset ``ahb_hreadyout`` is high,
+``ahb_hresp`` is OKAY and no transfer is taken.
 
 Register map
 ~~~~~~~~~~~~
@@ -394,7 +409,8 @@ Register map
      - fabric
      - RW
      - 0
-     - word k holds bits 32k+31:32k of the gate row
+     - word w holds bits 32w+31:32w of the gate row, and weight k of the row
+       is in bits 8k+7:8k, as in ``sk_data``
    * - 0x100
      - STATUS
      - core
@@ -470,8 +486,9 @@ Register map
      - bits 5:0 first expert, 11:6 second, 17:12 third, 23:18 fourth,
        26:24 layer of the most recent prediction
 
-Counters are 32 bits wide and wrap. ``STATUS.READY`` is set while the core has a
-complete configuration copy with ``CTRL.ENABLE`` set.
+Bits outside the listed fields read 0 and ignore writes. Counters are 32 bits
+wide and wrap. ``STATUS.READY`` is set while the core has a complete
+configuration copy with ``CTRL.ENABLE`` set.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -480,7 +497,9 @@ The core works from its own copy of CTRL, DECAY and WEIGHT_BASE. The fabric side
 sends the whole set after every write to one of these registers, and once after
 either domain leaves reset. The core's copy is marked incomplete while the core or
 the fabric domain is in reset, and complete when the next whole set arrives. A
-change of WEIGHT_BASE does not invalidate tiles that are already held.
+fetch address is formed from the copy of WEIGHT_BASE at the fetch's allocation.
+A later change does not move an address already allocated, and no change of
+WEIGHT_BASE invalidates tiles that are already held.
 
 Gate-row write
 ~~~~~~~~~~~~~~
@@ -491,6 +510,13 @@ write to GATE_ROW while GATE_STATUS.BUSY is set gets wait states until the
 previous write has finished. A gate-row write that is waiting when either domain
 enters reset is discarded, and so is a write to GATE_ROW while the core is in
 reset as seen from the fabric domain. Gate rows are kept across a reset of either domain.
+
+A gate-row write holds off the next sketch by at most 256 / ``LANES`` + 4 cycles
+beyond the sketch interval, so after a sketch accepted in cycle 0 ``sk_ready``
+is high again by cycle 2 x 256 / ``LANES`` + 4 (cycle 20 at 32 lanes). At 32
+lanes a sketch can be accepted before the next gate-row write is taken. At fewer
+lanes, gate-row writes that follow each other closely can hold off sketches for
+as long as they continue.
 
 Resets
 ------
