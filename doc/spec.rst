@@ -1659,15 +1659,13 @@ compares the two kind by kind:
   merge's expert registers and bits of the allocator's recent tag.
 * The rest of the logic is shared or simplified across ports.
 
-In the flat netlist 15 registers have a constant input, the tie cell. They are
-bits of the victim search's first stage (``level16_q``), upper slot bits that
-every candidate of a group of four shares. The lowest-of-four select takes the
-slot through an AND-OR of the picks, so each such bit comes out as an OR of
-the picks, which is always 1 because exactly one pick is set. ABC proves that
-for these 15 only after the registers are mapped, so they stay. A
-priority-chain select of the slot, as the merge pair uses, makes these bits
-constant before mapping, so their registers go. That change is not in the RTL
-yet (see *Toubkal-EWC design review*, section "After RTL freeze").
+The lowest-of-four select of the victim search takes the slot through a
+priority chain, as the merge pair does. Through an AND-OR of the picks, the
+upper slot bits that every candidate of a group of four shares would come out
+as an OR of the picks, which is always 1 because exactly one pick is set. ABC
+proves that only after the registers are mapped, so 15 registers of the first
+stage (``level16_q``) would stay with the tie cell at their input. With the
+chain these bits are constant before mapping, and their registers go.
 
 Registers
 ---------

@@ -211,7 +211,7 @@ SIGNOFF OPEN. In short:
   to 268 cycles in the bench's all_miss run, and the bench's figure still leaves
   those tokens out. Three attempts that paced `sk_ready` by the free prefetch
   IDs met the bound at one seed only and cost the workload 37% of its sketch
-  rate, so none was kept (doc/design_review.rst, "After RTL freeze", row 8).
+  rate, so none was kept (*Toubkal-EWC design review*, section "After RTL freeze", row 8).
 - The final revision's route commit is specified in *Toubkal-EWC
   specification* and *Toubkal-EWC interface*, model-checked (`make model`) and
   answered an independent review (*Toubkal-EWC design review*, section "Final
