@@ -288,7 +288,10 @@ prefetch of layer L that is still queued and counts each in
 ``PREFETCH_REPLACED``.
 
 A queued prefetch issues its address as soon as fewer than four prefetches are
-outstanding and no demand fetch is waiting. While fewer than four prefetches are
+outstanding and no demand fetch is waiting. A prefetch ID is free again once its
+burst's last beat is accepted, even while that beat waits for its slot, so a
+prefetch that waits only for an ID presents its address in the fifth cycle after
+that handshake. While fewer than four prefetches are
 outstanding when the prediction is ready, its first prefetch address issues at
 most 32 cycles after the sketch was accepted at 16 lanes (256 / ``LANES`` + 16
 cycles at other lane counts). Under a sustained stream of predictions that all

@@ -13,34 +13,44 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    assign write_now = data_write_q && hreadyout_q;
 --- a/rtl/ewc_allocator.sv
 +++ b/rtl/ewc_allocator.sv
-@@ -48,6 +48,21 @@
+@@ -44,10 +44,30 @@
+   output logic        held_used,
+   output logic        spare_used,
+ 
+-  // fill engine: address register taken and last beats accepted, both registered on this side
++  // fill engine: address register taken, last beats accepted and bursts written, all registered on
++  // this side
    input  logic        issue_taken,
-   input  logic        burst_done,
-   input  logic [2:0]  burst_done_id,
+   input  logic        burst_end,
+   input  logic [2:0]  burst_end_id,
++  input  logic        burst_done,
++  input  logic [2:0]  burst_done_id,
 +  output logic        burst_done_kept,
 +
-+  // COMMIT: the compares of its cycle 2, the notice of cycle 3 and the freed list from edge 4
++  // COMMIT: the compares of its cycle 2, the notices of cycle 3 and the freed list from edge 4
 +  input  logic        commit_valid,
 +  input  logic [2:0]  commit_layer,
 +  input  logic [23:0] commit_list,
 +  input  logic        select_dropped,
 +  input  logic [4:1]  notice,
++  input  logic [4:1]  ending_notice,
 +  input  logic [SLOTS-1:0] valid_slots,
 +  input  logic [SLOTS-1:0] filling_slots,
 +  output logic [4:1]  drop_mask,
++  output logic [4:1]  ending_mask,
 +  output logic [SLOTS-1:0] free_slots,
 +  output logic [SLOTS-1:0] freed_candidates,
-+  output logic [4:1]  requeue_valid,
-+  output logic [4:1][5:0] requeue_expert,
++  output logic [7:0]  requeue_valid,
++  output logic [7:0][5:0] requeue_expert,
  
    output logic        fire,
    output logic        fire_demand,
-@@ -162,6 +177,148 @@
+@@ -163,6 +183,201 @@
      end
    end
  
-+  // Prefetch table: every prefetch from its allocation to its completion report, for the COMMIT's
-+  // compare. A dropped entry stays busy until its report, so its ID is not given out again early.
++  // Prefetch table: every prefetch from its allocation until its last beat is accepted, for the
++  // COMMIT's compare. The entry then moves to the ending table and its ID can be given out again.
 +  logic [4:1]      dropped;
 +  logic [4:1][5:0] table_slot;
 +  logic [4:1][2:0] table_layer;
@@ -69,8 +79,36 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +    end
 +  end
 +
-+  // cycle 2: busy entries of the layer off the list and not yet dropped, and the allocation that
-+  // fires now; an entry whose report arrives now is valid at edge 3 and is kept
++  // Ending table: a prefetch whose last beat is accepted and whose completion report has not come.
++  // READs of its slice can hold that beat back for as long as they last, and its tile stays
++  // droppable until the report, so the COMMIT compares it too. The ID's next burst cannot end
++  // before the report, because its beats follow the held one through the fill register.
++  logic [4:1]      ending_valid;
++  logic [4:1]      ending_dropped;
++  logic [4:1][5:0] ending_slot;
++  logic [4:1][2:0] ending_layer;
++  logic [4:1][5:0] ending_expert;
++  logic            ending_clk;
++
++  ewc_clock_gate u_ending_gate (
++    .clk         (clk),
++    .enable      (burst_end),
++    .test_enable (test_enable),
++    .gated_clk   (ending_clk)
++  );
++
++  always_ff @(posedge ending_clk) begin
++    for (int i = 1; i < IDS; i++) begin
++      if (burst_end_id == 3'(i)) begin
++        ending_slot[i] <= table_slot[i];
++        ending_layer[i] <= table_layer[i];
++        ending_expert[i] <= table_expert[i];
++      end
++    end
++  end
++
++  // cycle 2: entries of the layer off the list and not yet dropped, and the allocation that fires
++  // now; an ending entry whose report arrives now is valid at edge 3 and is kept
 +  logic fire_dropped;
 +  logic candidate_dropped;
 +
@@ -81,22 +119,36 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +                        !on_list(commit_list, candidate_tag[9:4]);
 +    for (int i = 1; i < IDS; i++) begin
 +      drop_mask[i] = commit_valid && busy[i] && !dropped[i] && table_layer[i] == commit_layer &&
-+                     !on_list(commit_list, table_expert[i]) && !(burst_done && burst_done_id == 3'(i));
++                     !on_list(commit_list, table_expert[i]);
 +      if (fire_dropped && fire_id == 3'(i)) begin
 +        drop_mask[i] = 1'b1;
 +      end
++      ending_mask[i] = commit_valid && ending_valid[i] && !ending_dropped[i] && ending_layer[i] == commit_layer &&
++                       !on_list(commit_list, ending_expert[i]) && !(burst_done && burst_done_id == 3'(i));
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      dropped <= '0;
++      ending_valid <= '0;
++      ending_dropped <= '0;
 +    end else begin
 +      for (int i = 1; i < IDS; i++) begin
 +        if (fire && fire_id == 3'(i)) begin
 +          dropped[i] <= fire_dropped;
 +        end else if (drop_mask[i]) begin
 +          dropped[i] <= 1'b1;
++        end
++
++        // an entry that ends in the compare cycle takes that cycle's drop with it
++        if (burst_end && burst_end_id == 3'(i)) begin
++          ending_valid[i] <= 1'b1;
++          ending_dropped[i] <= dropped[i] || drop_mask[i];
++        end else if (burst_done && burst_done_id == 3'(i)) begin
++          ending_valid[i] <= 1'b0;
++        end else if (ending_mask[i]) begin
++          ending_dropped[i] <= 1'b1;
 +        end
 +      end
 +    end
@@ -106,48 +158,56 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +  always_comb begin
 +    burst_done_kept = 1'b1;
 +    for (int i = 1; i < IDS; i++) begin
-+      if (burst_done_id == 3'(i) && dropped[i]) begin
++      if (burst_done_id == 3'(i) && ending_dropped[i]) begin
 +        burst_done_kept = 1'b0;
 +      end
 +    end
 +  end
 +
-+  // cycle 3: decode the slots named by the notice for the free at edge 4
++  // cycle 3: decode the slots named by the notices for the free at edge 4
 +  always_comb begin
 +    free_slots = '0;
 +    for (int i = 1; i < IDS; i++) begin
 +      if (notice[i]) begin
 +        free_slots = free_slots | (SLOTS'(1) << table_slot[i]);
 +      end
++      if (ending_notice[i]) begin
++        free_slots = free_slots | (SLOTS'(1) << ending_slot[i]);
++      end
 +    end
 +  end
 +
-+  // Freed list. The search ranks states up to four cycles old and sees the freed slots from
-+  // cycle 8, so until then every allocation takes the lowest ID's freed slot that is still invalid.
-+  logic [4:1]      freed_valid;
-+  logic [4:1][5:0] freed_slot;
++  // Freed list, an entry for each prefetch ID's prefetch table entry (0 to 3) and for its ending
++  // entry (4 to 7). The search ranks states up to four cycles old and sees the freed slots from
++  // cycle 8, so until then every allocation takes the lowest entry's freed slot that is still invalid.
++  logic [7:0]      freed_valid;
++  logic [7:0][5:0] freed_slot;
++  logic [7:0][5:0] freed_expert;
 +  logic [1:0]      freed_age;
-+  logic [4:1]      freed_usable;
-+  logic [4:1]      freed_pick;
++  logic [7:0]      freed_usable;
++  logic [7:0]      freed_pick;
 +  logic            freed_ok;
 +  logic [5:0]      freed_slot_first;
 +  logic [SLOTS-1:0] freed_onehot_first;
++  logic            freed_load;
++
++  assign freed_load = notice != '0 || ending_notice != '0;
 +
 +  always_comb begin
 +    freed_candidates = '0;
 +    freed_pick = '0;
 +    freed_ok = 1'b0;
-+    freed_slot_first = freed_slot[1];
-+    for (int i = 1; i < IDS; i++) begin
-+      freed_usable[i] = freed_valid[i] && !valid_slots[freed_slot[i]] && !filling_slots[freed_slot[i]];
-+      if (freed_valid[i]) begin
-+        freed_candidates = freed_candidates | (SLOTS'(1) << freed_slot[i]);
++    freed_slot_first = freed_slot[0];
++    for (int e = 0; e < 8; e++) begin
++      freed_usable[e] = freed_valid[e] && !valid_slots[freed_slot[e]] && !filling_slots[freed_slot[e]];
++      if (freed_valid[e]) begin
++        freed_candidates = freed_candidates | (SLOTS'(1) << freed_slot[e]);
 +      end
 +    end
-+    for (int i = IDS - 1; i >= 1; i--) begin
-+      if (freed_usable[i]) begin
-+        freed_pick = 4'(1) << (i - 1);
-+        freed_slot_first = freed_slot[i];
++    for (int e = 7; e >= 0; e--) begin
++      if (freed_usable[e]) begin
++        freed_pick = 8'(1) << e;
++        freed_slot_first = freed_slot[e];
 +      end
 +    end
 +    freed_ok = freed_usable != '0;
@@ -158,8 +218,8 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +    if (!rst_n) begin
 +      freed_valid <= '0;
 +      freed_age <= '0;
-+    end else if (notice != '0) begin
-+      freed_valid <= notice;
++    end else if (freed_load) begin
++      freed_valid <= {ending_notice, notice};
 +      freed_age <= '0;
 +    end else if (freed_age == 2'd3) begin
 +      freed_valid <= '0;
@@ -171,20 +231,23 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +    end
 +  end
 +
++  // The experts are taken with the slots, because an ID that ends at edge 3 can be allocated again
++  // in cycle 3 and change its table entry at edge 4.
 +  always_ff @(posedge clk) begin
-+    if (notice != '0) begin
-+      freed_slot <= table_slot;
++    if (freed_load) begin
++      freed_slot <= {ending_slot, table_slot};
++      freed_expert <= {ending_expert, table_expert};
 +    end
 +  end
 +
 +  // cycle 4: the freed experts, queued again if a prediction of the layer landed at edge 3 or 4
 +  assign requeue_valid = freed_age == 2'd0 ? freed_valid : '0;
-+  assign requeue_expert = table_expert;
++  assign requeue_expert = freed_expert;
 +
    // Decide from flags taken when the candidate was loaded, so that no tag compare and no read
    // of the queue stands in front of the allocation. A queue entry can change after the load only
    // through the allocation of the load cycle, which the repeat flag covers, or through the
-@@ -183,13 +340,13 @@
+@@ -184,13 +399,13 @@
      resources = !pred_valid && issue_room &&
                  (candidate_demand ? demand_id_free : (prefetch_id_free && !demand_waiting));
  
@@ -203,7 +266,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    end
  
    // A queued prefetch always belongs to its layer's latest prediction, so it is predicted. A
-@@ -206,8 +363,8 @@
+@@ -207,8 +422,8 @@
    assign fire_predicted = candidate_predicted;
  
    assign fire_demand = candidate_demand;
@@ -214,7 +277,24 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    assign fire_tag = candidate_tag;
    assign fire_id = candidate_demand ? 3'd0 : prefetch_id;
  
-@@ -297,7 +454,7 @@
+@@ -269,6 +484,16 @@
+       assert (issue_pending != 2'd2);
+     end
+   end
++
++  // every prefetch report finds its ending entry, and an ID ends again only after its report
++  always_ff @(posedge clk) begin
++    if (rst_n && reset_seen && burst_done && burst_done_id != 3'd0) begin
++      assert (ending_valid[burst_done_id]);
++    end
++    if (rst_n && reset_seen && burst_end && burst_end_id != 3'd0) begin
++      assert (!ending_valid[burst_end_id]);
++    end
++  end
+ `endif
+   assign drop_layer = candidate_layer;
+   assign drop_rank = candidate_rank;
+@@ -298,7 +523,7 @@
        candidate_tag <= demand_tag;
        candidate_same <= demand_tag_kept;
        candidate_predicted <= demand_predicted;
@@ -223,7 +303,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        // a prefetch that waits for a victim or an ID keeps its place, best rank first
        candidate_valid <= 1'b1;
      end else begin
-@@ -306,7 +463,7 @@
+@@ -307,7 +532,7 @@
        candidate_layer <= select_layer;
        candidate_rank <= select_rank;
        candidate_tag <= {select_layer, select_expert, 4'd0};
@@ -341,24 +421,90 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        for (int a = 0; a < SLOTS; a++) begin
 --- a/rtl/ewc_fill_engine.sv
 +++ b/rtl/ewc_fill_engine.sv
-@@ -12,6 +12,9 @@
+@@ -12,10 +12,16 @@
    input  logic [39:10] issue_address,
    output logic         issue_taken,
  
-+  // drop notice of a COMMIT, from its register on the far side of the die
++  // drop notices of a COMMIT, from their registers on the far side of the die: bursts still
++  // outstanding, and bursts whose last beat has been accepted
 +  input  logic [4:1]   notice,
++  input  logic [4:1]   ending_notice,
 +
    // slice reads in this cycle, which win over a fill beat
    input  logic [7:0]   slice_rd_valid,
    output logic         complete_valid,
-@@ -212,6 +215,24 @@
+   output logic [5:0]   complete_slot,
++  output logic [2:0]   complete_id,
+   output logic         complete_error,
+ 
+   // a burst's last beat accepted, which frees its ID
+@@ -168,6 +174,7 @@
+   // and error from the burst table, as it enters, so nothing that it needs later changes when its ID
+   // goes to a new burst while the beat still waits.
+   logic [1:0]         entry_orphan;
++  logic [1:0][2:0]    entry_id;
+   logic [1:0][5:0]    entry_slot;
+   logic [1:0][4:0]    entry_beat;
+   logic [1:0]         entry_error;
+@@ -182,6 +189,8 @@
+   logic [5:0]         accept_slot;
+   logic [4:0]         accept_beat;
+   logic               accept_error;
++  logic               accept_dropped;
++  logic [4:1]         dropped;
+ 
+   always_comb begin
+     accept = axi_rvalid && axi_rready;
+@@ -190,6 +199,7 @@
+     accept_slot = '0;
+     accept_beat = '0;
+     accept_error = axi_rresp != 2'b00;
++    accept_dropped = 1'b0;
+     for (int i = 0; i < IDS; i++) begin
+       if (axi_rid == 4'(i)) begin
+         accept_slot = burst_slot[i];
+@@ -197,6 +207,11 @@
+         accept_error = accept_error || failed[i];
+       end
+     end
++    for (int i = 1; i < IDS; i++) begin
++      if (axi_rid == 4'(i)) begin
++        accept_dropped = dropped[i] || notice[i];
++      end
++    end
+   end
+ 
+   // An entry loads in every cycle in which it is the free one behind axi_rready, with or without
+@@ -206,6 +221,7 @@
+     logic load;
+     logic gated_clk;
+     logic orphan_q;
++    logic [2:0] id_q;
+     logic [5:0] slot_q;
+     logic [4:0] beat_q;
+     logic error_q;
+@@ -214,6 +230,7 @@
+ 
+     assign load = axi_rready && write_pointer == 1'(e);
+     assign entry_orphan[e] = orphan_q;
++    assign entry_id[e] = id_q;
+     assign entry_slot[e] = slot_q;
+     assign entry_beat[e] = beat_q;
+     assign entry_error[e] = error_q;
+@@ -229,6 +246,7 @@
+ 
+     always_ff @(posedge gated_clk) begin
+       orphan_q <= accept_orphan;
++      id_q <= axi_rid[2:0];
+       slot_q <= accept_slot;
+       beat_q <= accept_beat;
+       error_q <= accept_error;
+@@ -237,14 +255,83 @@
      end
    end
  
 +  // Dropped flags. A notice and an issue for one ID at the same edge mean that the issue is the
 +  // dropped allocation, so the notice wins.
-+  logic [4:1] dropped;
-+
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      dropped <= '0;
@@ -373,40 +519,94 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +    end
 +  end
 +
++  // IDs whose last beat has been accepted, until their next issue
++  logic [4:1] ended;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      ended <= '0;
++    end else begin
++      for (int i = 1; i < IDS; i++) begin
++        if (accept_burst && axi_rlast && axi_rid == 4'(i)) begin
++          ended[i] <= 1'b1;
++        end else if (issue_valid && issue_id == 3'(i)) begin
++          ended[i] <= 1'b0;
++        end
++      end
++    end
++  end
++
++  // Each entry keeps the dropped flag of its own burst, because an issue can give its ID to a new
++  // burst while the beat waits. An entry is current until such an issue. A notice comes before any
++  // issue made after the drop, so it is for the current burst of its ID, and for the issue itself
++  // when both come at one edge. An ending notice is for the burst that ended under its ID, which
++  // holds the entries that are no longer current, or all of them while no issue has followed.
++  logic [1:0] entry_dropped;
++  logic [1:0] entry_current;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      entry_dropped <= '0;
++      entry_current <= '0;
++    end else begin
++      for (int e = 0; e < 2; e++) begin
++        if (axi_rready && write_pointer == 1'(e)) begin
++          entry_dropped[e] <= accept_dropped;
++          entry_current[e] <= 1'b1;
++        end else begin
++          if (issue_valid && issue_id == entry_id[e]) begin
++            entry_current[e] <= 1'b0;
++          end
++          for (int i = 1; i < IDS; i++) begin
++            if (entry_id[e] == 3'(i) && notice[i] && entry_current[e] && !(issue_valid && issue_id == 3'(i))) begin
++              entry_dropped[e] <= 1'b1;
++            end
++            if (entry_id[e] == 3'(i) && ending_notice[i] && (!entry_current[e] || ended[i])) begin
++              entry_dropped[e] <= 1'b1;
++            end
++          end
++        end
++      end
++    end
++  end
++
    // Fill register. Its beat goes to the slice in any cycle in which that slice has no read,
    // and the head beat moves in behind it in the same cycle.
    logic [7:0] fill_pending;
-@@ -221,6 +242,7 @@
-   logic [2:0] fill_id;
+   logic       fill_last;
+   logic       fill_error;
+   logic [5:0] fill_slot;
++  logic [2:0] fill_id;
    logic       fill_written;
    logic       fill_free;
 +  logic       fill_discard;
  
    always_comb begin
      slice_fill_valid = fill_pending & ~slice_rd_valid;
-@@ -234,6 +256,7 @@
-   logic [2:0] head_id;
+@@ -255,14 +342,18 @@
+   // head beat into the fill register
+   logic       head_valid;
+   logic       head_orphan;
++  logic [2:0] head_id;
    logic [5:0] head_slot;
    logic       head_write;
 +  logic       head_dropped;
    logic       pop;
  
    always_comb begin
-@@ -241,6 +264,12 @@
+     head_valid = entry_count != 2'd0;
      head_orphan = entry_orphan[read_pointer];
-     head_id = entry_id[read_pointer];
-     head_slot = burst_slot[head_id];
-+    head_dropped = 1'b0;
-+    for (int i = 1; i < IDS; i++) begin
-+      if (head_id == 3'(i) && dropped[i]) begin
-+        head_dropped = 1'b1;
-+      end
-+    end
++    head_id = entry_id[read_pointer];
+     head_slot = entry_slot[read_pointer];
++    head_dropped = entry_dropped[read_pointer];
      head_write = head_valid && !head_orphan && fill_free;
      pop = head_write || (head_valid && head_orphan);
    end
-@@ -333,13 +362,19 @@
-     fill_id <= head_id;
+@@ -354,15 +445,22 @@
+     fill_last <= entry_last[read_pointer];
+     fill_error <= entry_error[read_pointer];
+     fill_slot <= head_slot;
++    fill_id <= head_id;
    end
  
 +  // A beat of a dropped burst passes the fill register for one cycle without a slice write, so it
@@ -429,7 +629,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      end
    end
  
-@@ -349,16 +384,16 @@
+@@ -388,15 +486,16 @@
        complete_valid <= 1'b0;
        ev_axi_error <= 1'b0;
      end else begin
@@ -443,8 +643,8 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 -    if (fill_written && fill_last) begin
 +    if ((fill_written || fill_discard) && fill_last) begin
        complete_slot <= fill_slot;
-       complete_id <= fill_id;
 -      complete_error <= fill_error;
++      complete_id <= fill_id;
 +      complete_error <= fill_error && !fill_discard;
      end
    end
@@ -459,15 +659,15 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +  input  logic        commit_valid,
 +  input  logic [2:0]  commit_layer,
 +  input  logic [23:0] commit_list,
-+  input  logic [3:0]  requeue_valid,
-+  input  logic [3:0][5:0] requeue_expert,
++  input  logic [7:0]  requeue_valid,
++  input  logic [7:0][5:0] requeue_expert,
 +  output logic [2:0]  commit_misses,
 +  output logic        select_dropped,
 +
    output logic        select_valid,
    output logic [2:0]  select_layer,
    output logic [1:0]  select_rank,
-@@ -60,6 +69,45 @@
+@@ -60,6 +69,47 @@
      end
    end
  
@@ -499,6 +699,8 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +          bank_listed[k] = 1'b1;
 +          list_predicted[j] = 1'b1;
 +        end
++      end
++      for (int j = 0; j < 8; j++) begin
 +        if (requeue_valid[j] && commit_bank[6*k +: 6] == requeue_expert[j]) begin
 +          requeue_rank[k] = 1'b1;
 +        end
@@ -513,7 +715,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    // Match the allocator's candidate against every entry a cycle before it can cancel one. The
    // experts cannot change in between, because nothing is allocated while a prediction lands.
    always_comb begin
-@@ -86,6 +134,17 @@
+@@ -86,6 +136,17 @@
        replaced <= '0;
      end else begin
        replaced <= '0;
@@ -531,7 +733,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        for (int l = 0; l < 8; l++) begin
          for (int k = 0; k < 4; k++) begin
            if (cancel_hit[l][k]) begin
-@@ -132,6 +191,7 @@
+@@ -132,6 +193,7 @@
      select_expert = experts[select_layer][6*select_rank +: 6];
      select_cancelled = cancel_hit[select_layer][select_rank];
      select_repeat = allocation_hit[select_layer][select_rank];
@@ -666,12 +868,23 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  );
  
    // directory view
-@@ -130,6 +131,27 @@
+@@ -123,16 +124,41 @@
+   logic        issue_taken;
+   logic        complete_valid;
+   logic [5:0]  complete_slot;
++  logic [2:0]  complete_id;
+   logic        complete_error;
+   logic        end_valid;
+   logic [2:0]  end_id;
+   logic        taken_valid;
+   logic        done_valid;
    logic [5:0]  done_slot;
-   logic [2:0]  done_id;
++  logic [2:0]  done_id;
    logic        done_error;
 +  logic        done_kept;
-+
+   logic        ended_valid;
+   logic [2:0]  ended_id;
+ 
 +  // route commit
 +  logic        commit1;
 +  logic [2:0]  commit1_layer;
@@ -684,17 +897,20 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +  logic        select_dropped;
 +  logic [2:0]  commit_misses;
 +  logic [4:1]  drop_mask;
++  logic [4:1]  ending_mask;
 +  logic [4:1]  notice_q;
++  logic [4:1]  ending_notice_q;
 +  logic [2:0]  misses_q;
 +  logic        landing_q;
 +  logic [SLOTS-1:0] free_slots;
 +  logic [SLOTS-1:0] freed_candidates;
-+  logic [4:1]  requeue_valid;
-+  logic [4:1][5:0] requeue_expert;
- 
++  logic [7:0]  requeue_valid;
++  logic [7:0][5:0] requeue_expert;
++
    // Give each part its own copy of the synchronized reset, one stage after the synchronizer
    // like every other copy. The copies are kept, because synthesis merges equal registers.
-@@ -200,6 +222,11 @@
+   logic reset_copy_control_q;
+@@ -202,6 +228,11 @@
      .req_layer       (req_layer),
      .req_data        (req_data),
      .req_stall       (req_stall),
@@ -706,7 +922,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .valid_slots     (valid_slots),
      .filling_slots   (filling_slots),
      .slot_tag        (slot_tag),
-@@ -235,13 +262,14 @@
+@@ -237,13 +268,14 @@
      .test_enable     (test_enable),
      .alloc_valid     (fire),
      .alloc_onehot    (fire_onehot),
@@ -723,33 +939,37 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .use_start       (use_start),
      .in_use_add      (in_use_add),
      .in_use_remove   (in_use_remove),
-@@ -304,6 +332,13 @@
+@@ -306,6 +338,13 @@
      .skip_valid    (skip_valid),
      .skip_layer    (skip_layer),
      .skip_rank     (skip_rank),
 +    .commit_valid  (commit2_q),
 +    .commit_layer  (commit_layer_q),
 +    .commit_list   (commit_list_q),
-+    .requeue_valid (landing_q ? requeue_valid : 4'd0),
++    .requeue_valid (landing_q ? requeue_valid : 8'd0),
 +    .requeue_expert (requeue_expert),
 +    .commit_misses (commit_misses),
 +    .select_dropped (select_dropped),
      .select_valid  (select_valid),
      .select_layer  (select_layer),
      .select_rank   (select_rank),
-@@ -350,6 +385,19 @@
+@@ -352,6 +391,23 @@
      .issue_taken      (taken_valid),
-     .burst_done       (done_valid),
-     .burst_done_id    (done_id),
+     .burst_end        (ended_valid),
+     .burst_end_id     (ended_id),
++    .burst_done       (done_valid),
++    .burst_done_id    (done_id),
 +    .burst_done_kept  (done_kept),
 +    .commit_valid     (commit2_q),
 +    .commit_layer     (commit_layer_q),
 +    .commit_list      (commit_list_q),
 +    .select_dropped   (select_dropped),
 +    .notice           (notice_q),
++    .ending_notice    (ending_notice_q),
 +    .valid_slots      (valid_slots),
 +    .filling_slots    (filling_slots),
 +    .drop_mask        (drop_mask),
++    .ending_mask      (ending_mask),
 +    .free_slots       (free_slots),
 +    .freed_candidates (freed_candidates),
 +    .requeue_valid    (requeue_valid),
@@ -757,15 +977,28 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .fire             (fire),
      .fire_demand      (fire_demand),
      .fire_slot        (fire_slot),
-@@ -377,6 +425,7 @@
+@@ -379,9 +435,12 @@
      .issue_slot       (issue_slot),
      .issue_address    (issue_address),
      .issue_taken      (issue_taken),
 +    .notice           (notice_q),
++    .ending_notice    (ending_notice_q),
      .slice_rd_valid   (slice_rd_valid),
      .complete_valid   (complete_valid),
      .complete_slot    (complete_slot),
-@@ -424,6 +473,65 @@
++    .complete_id      (complete_id),
+     .complete_error   (complete_error),
+     .end_valid        (end_valid),
+     .end_id           (end_id),
+@@ -424,6 +483,7 @@
+   always_ff @(posedge clk) begin
+     if (complete_valid) begin
+       done_slot <= complete_slot;
++      done_id <= complete_id;
+       done_error <= complete_error;
+     end
+   end
+@@ -434,6 +494,67 @@
      end
    end
  
@@ -797,13 +1030,15 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +    commit_lists[commit1_layer] <= commit1_list;
 +  end
 +
-+  // edge 3: the drop notice for the south band and the fill engine, and the misprediction count
++  // edge 3: the drop notices for the south band and the fill engine, and the misprediction count
 +  always_ff @(posedge clk) begin
 +    if (!reset_copy_control_q) begin
 +      notice_q <= '0;
++      ending_notice_q <= '0;
 +      misses_q <= '0;
 +    end else begin
 +      notice_q <= commit2_q ? drop_mask : 4'd0;
++      ending_notice_q <= commit2_q ? ending_mask : 4'd0;
 +      misses_q <= commit2_q ? commit_misses : 3'd0;
 +    end
 +  end
@@ -821,7 +1056,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
 +      landing_q <= 1'b0;
 +    end else if (commit2_q) begin
 +      landing_q <= landing_now;
-+    end else if (notice_q != '0) begin
++    end else if (notice_q != '0 || ending_notice_q != '0) begin
 +      landing_q <= landing_q || landing_now;
 +    end else begin
 +      landing_q <= 1'b0;

@@ -44,10 +44,10 @@ module ewc_allocator
   output logic        held_used,
   output logic        spare_used,
 
-  // fill engine: address register taken and bursts written, both registered on this side
+  // fill engine: address register taken and last beats accepted, both registered on this side
   input  logic        issue_taken,
-  input  logic        burst_done,
-  input  logic [2:0]  burst_done_id,
+  input  logic        burst_end,
+  input  logic [2:0]  burst_end_id,
 
   output logic        fire,
   output logic        fire_demand,
@@ -114,7 +114,8 @@ module ewc_allocator
   end
 
   // Burst IDs, 0 for the demand fetch and 1 to 4 for prefetches. An ID is taken at allocation
-  // and freed once its burst has been written, as the fill engine reports it.
+  // and freed once the fill engine reports its last beat accepted. That beat may still wait for
+  // its slice, and the fill engine keeps what it needs.
   localparam int IDS = 5;
 
   logic [IDS-1:0] busy;
@@ -141,8 +142,8 @@ module ewc_allocator
     if (!rst_n) begin
       busy <= '0;
     end else begin
-      if (burst_done) begin
-        busy[burst_done_id] <= 1'b0;
+      if (burst_end) begin
+        busy[burst_end_id] <= 1'b0;
       end
       if (fire) begin
         busy[fire_id] <= 1'b1;

@@ -16,8 +16,11 @@ module ewc_fill_engine (
   input  logic [7:0]   slice_rd_valid,
   output logic         complete_valid,
   output logic [5:0]   complete_slot,
-  output logic [2:0]   complete_id,
   output logic         complete_error,
+
+  // a burst's last beat accepted, which frees its ID
+  output logic         end_valid,
+  output logic [2:0]   end_id,
 
   output logic [7:0]   slice_fill_valid,
   output logic [7:0]   slice_fill_row,
@@ -161,10 +164,12 @@ module ewc_fill_engine (
   end
 `endif
 
-  // two-entry register slice on R; a beat is classed as an orphan when it enters, so a
-  // stray beat can never be taken for a burst whose ID is reused later
+  // Two-entry register slice on R. A beat is classed as an orphan, and takes its slot, beat number
+  // and error from the burst table, as it enters, so nothing that it needs later changes when its ID
+  // goes to a new burst while the beat still waits.
   logic [1:0]         entry_orphan;
-  logic [1:0][2:0]    entry_id;
+  logic [1:0][5:0]    entry_slot;
+  logic [1:0][4:0]    entry_beat;
   logic [1:0]         entry_error;
   logic [1:0]         entry_last;
   logic [1:0][255:0]  entry_data;
@@ -173,9 +178,26 @@ module ewc_fill_engine (
   logic               read_pointer;
   logic               accept;
   logic               accept_orphan;
+  logic               accept_burst;
+  logic [5:0]         accept_slot;
+  logic [4:0]         accept_beat;
+  logic               accept_error;
 
-  assign accept = axi_rvalid && axi_rready;
-  assign accept_orphan = axi_rid >= 4'(IDS) || !issued[axi_rid[2:0]];
+  always_comb begin
+    accept = axi_rvalid && axi_rready;
+    accept_orphan = axi_rid >= 4'(IDS) || !issued[axi_rid[2:0]];
+    accept_burst = accept && !accept_orphan;
+    accept_slot = '0;
+    accept_beat = '0;
+    accept_error = axi_rresp != 2'b00;
+    for (int i = 0; i < IDS; i++) begin
+      if (axi_rid == 4'(i)) begin
+        accept_slot = burst_slot[i];
+        accept_beat = burst_beat[i];
+        accept_error = accept_error || failed[i];
+      end
+    end
+  end
 
   // An entry loads in every cycle in which it is the free one behind axi_rready, with or without
   // a beat. Only a handshake counts it as full, and a free entry is never read, so the gate needs
@@ -184,14 +206,16 @@ module ewc_fill_engine (
     logic load;
     logic gated_clk;
     logic orphan_q;
-    logic [2:0] id_q;
+    logic [5:0] slot_q;
+    logic [4:0] beat_q;
     logic error_q;
     logic last_q;
     logic [255:0] data_q;
 
     assign load = axi_rready && write_pointer == 1'(e);
     assign entry_orphan[e] = orphan_q;
-    assign entry_id[e] = id_q;
+    assign entry_slot[e] = slot_q;
+    assign entry_beat[e] = beat_q;
     assign entry_error[e] = error_q;
     assign entry_last[e] = last_q;
     assign entry_data[e] = data_q;
@@ -205,8 +229,9 @@ module ewc_fill_engine (
 
     always_ff @(posedge gated_clk) begin
       orphan_q <= accept_orphan;
-      id_q <= axi_rid[2:0];
-      error_q <= axi_rresp != 2'b00;
+      slot_q <= accept_slot;
+      beat_q <= accept_beat;
+      error_q <= accept_error;
       last_q <= axi_rlast;
       data_q <= axi_rdata;
     end
@@ -218,7 +243,6 @@ module ewc_fill_engine (
   logic       fill_last;
   logic       fill_error;
   logic [5:0] fill_slot;
-  logic [2:0] fill_id;
   logic       fill_written;
   logic       fill_free;
 
@@ -231,7 +255,6 @@ module ewc_fill_engine (
   // head beat into the fill register
   logic       head_valid;
   logic       head_orphan;
-  logic [2:0] head_id;
   logic [5:0] head_slot;
   logic       head_write;
   logic       pop;
@@ -239,8 +262,7 @@ module ewc_fill_engine (
   always_comb begin
     head_valid = entry_count != 2'd0;
     head_orphan = entry_orphan[read_pointer];
-    head_id = entry_id[read_pointer];
-    head_slot = burst_slot[head_id];
+    head_slot = entry_slot[read_pointer];
     head_write = head_valid && !head_orphan && fill_free;
     pop = head_write || (head_valid && head_orphan);
   end
@@ -281,12 +303,12 @@ module ewc_fill_engine (
       end
 
       // end the burst at its last R handshake, while that beat may still wait in the slice
-      if (accept && axi_rlast && !accept_orphan) begin
+      if (accept_burst && axi_rlast) begin
         issued[axi_rid[2:0]] <= 1'b0;
       end
 
-      if (head_write) begin
-        failed[head_id] <= failed[head_id] || entry_error[read_pointer];
+      if (accept_burst && axi_rresp != 2'b00) begin
+        failed[axi_rid[2:0]] <= 1'b1;
       end
       if (issue_valid) begin
         issued[issue_id] <= 1'b0;
@@ -295,11 +317,13 @@ module ewc_fill_engine (
     end
   end
 
+  // Slot from the allocation and beat count from the handshakes. The gate opens while a beat can
+  // be taken, and the count holds on its D side, because axi_rvalid is too late for a gate enable.
   logic table_clk;
 
   ewc_clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (issue_valid || head_valid),
+    .enable      (issue_valid || (axi_rready && issued != '0)),
     .test_enable (test_enable),
     .gated_clk   (table_clk)
   );
@@ -309,8 +333,8 @@ module ewc_fill_engine (
       burst_slot[issue_id] <= issue_slot;
       burst_beat[issue_id] <= '0;
     end
-    if (head_write) begin
-      burst_beat[head_id] <= burst_beat[head_id] + 5'd1;
+    if (accept_burst) begin
+      burst_beat[axi_rid[2:0]] <= accept_beat + 5'd1;
     end
   end
 
@@ -325,12 +349,11 @@ module ewc_fill_engine (
   );
 
   always_ff @(posedge fill_clk) begin
-    slice_fill_row <= {head_slot[2:0], burst_beat[head_id]};
+    slice_fill_row <= {head_slot[2:0], entry_beat[read_pointer]};
     slice_fill_data <= entry_data[read_pointer];
     fill_last <= entry_last[read_pointer];
-    fill_error <= failed[head_id] || entry_error[read_pointer];
+    fill_error <= entry_error[read_pointer];
     fill_slot <= head_slot;
-    fill_id <= head_id;
   end
 
   always_ff @(posedge clk) begin
@@ -340,6 +363,22 @@ module ewc_fill_engine (
       fill_pending <= 8'd1 << head_slot[5:3];
     end else if (fill_written) begin
       fill_pending <= '0;
+    end
+  end
+
+  // The ID is free from its last handshake on. Report it from a register at once, so that the
+  // ID does not wait for the beat's slice write, which READs of that slice can hold back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_valid <= 1'b0;
+    end else begin
+      end_valid <= accept_burst && axi_rlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_burst && axi_rlast) begin
+      end_id <= axi_rid[2:0];
     end
   end
 
@@ -357,7 +396,6 @@ module ewc_fill_engine (
   always_ff @(posedge clk) begin
     if (fill_written && fill_last) begin
       complete_slot <= fill_slot;
-      complete_id <= fill_id;
       complete_error <= fill_error;
     end
   end

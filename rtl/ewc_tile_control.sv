@@ -123,13 +123,15 @@ module ewc_tile_control
   logic        issue_taken;
   logic        complete_valid;
   logic [5:0]  complete_slot;
-  logic [2:0]  complete_id;
   logic        complete_error;
+  logic        end_valid;
+  logic [2:0]  end_id;
   logic        taken_valid;
   logic        done_valid;
   logic [5:0]  done_slot;
-  logic [2:0]  done_id;
   logic        done_error;
+  logic        ended_valid;
+  logic [2:0]  ended_id;
 
   // Give each part its own copy of the synchronized reset, one stage after the synchronizer
   // like every other copy. The copies are kept, because synthesis merges equal registers.
@@ -348,8 +350,8 @@ module ewc_tile_control
     .held_used        (held_used),
     .spare_used       (spare_used),
     .issue_taken      (taken_valid),
-    .burst_done       (done_valid),
-    .burst_done_id    (done_id),
+    .burst_end        (ended_valid),
+    .burst_end_id     (ended_id),
     .fire             (fire),
     .fire_demand      (fire_demand),
     .fire_slot        (fire_slot),
@@ -380,8 +382,9 @@ module ewc_tile_control
     .slice_rd_valid   (slice_rd_valid),
     .complete_valid   (complete_valid),
     .complete_slot    (complete_slot),
-    .complete_id      (complete_id),
     .complete_error   (complete_error),
+    .end_valid        (end_valid),
+    .end_id           (end_id),
     .slice_fill_valid (slice_fill_valid),
     .slice_fill_row   (slice_fill_row),
     .slice_fill_data  (slice_fill_data),
@@ -410,17 +413,24 @@ module ewc_tile_control
     if (!reset_copy_control_q) begin
       taken_valid <= 1'b0;
       done_valid <= 1'b0;
+      ended_valid <= 1'b0;
     end else begin
       taken_valid <= issue_taken;
       done_valid <= complete_valid;
+      ended_valid <= end_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (complete_valid) begin
       done_slot <= complete_slot;
-      done_id <= complete_id;
       done_error <= complete_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_valid) begin
+      ended_id <= end_id;
     end
   end
 
