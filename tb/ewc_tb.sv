@@ -858,6 +858,14 @@ module ewc_tb;
   longint last_activity = 0;
   longint prefetch_done_cycle [$];
   int expected_prefetches [$];
+  longint last_beat_cycle [int];
+  longint presented_cycle [int];
+
+  // The last beat of a listed tile is accepted no earlier than the cycle given. The tile named in
+  // hold_from_sketch_key gets its cycle when the next sketch is accepted, hold_from_sketch_cycles later.
+  longint last_beat_hold [int];
+  int hold_from_sketch_key = -1;
+  int hold_from_sketch_cycles = 0;
 
   // prefetch latency
   int worst_prefetch = -1;
@@ -1064,6 +1072,7 @@ module ewc_tb;
     end
     bursts.delete(found);
     if (burst.id != 0) prefetch_done_cycle.push_back(cycle);
+    last_beat_cycle[burst.key] = cycle;
     if (burst.error_beat >= 0) begin
       error_bursts++;
       expect_error_status = 1;
@@ -1074,6 +1083,10 @@ module ewc_tb;
       fill_cycle[burst.key] = cycle;
       if (directory_checks) directory.fill_done(burst.key, burst.error_beat >= 0);
     end
+  endfunction
+
+  function automatic bit last_beat_held(burst_t burst);
+    return burst.beats == 31 && last_beat_hold.exists(burst.key) && cycle + 1 < last_beat_hold[burst.key];
   endfunction
 
   function automatic void choose_beat();
@@ -1098,7 +1111,7 @@ module ewc_tb;
     end
     if (axi_gap_percent > 0 && stimulus_range(0, 99) < axi_gap_percent) return;
     foreach (bursts[index]) begin
-      if (bursts[index].ready <= cycle && (!axi_in_order || index == 0)) candidates.push_back(index);
+      if (bursts[index].ready <= cycle && (!axi_in_order || index == 0) && !last_beat_held(bursts[index])) candidates.push_back(index);
     end
     if (candidates.size() == 0) return;
     pick = candidates[stimulus_range(0, candidates.size() - 1)];
@@ -1125,6 +1138,7 @@ module ewc_tb;
         key = address_key(expected_base, axi_araddr);
         if (key < 0 && alternate_base_valid) key = address_key(alternate_base, axi_araddr);
         if (key >= 0 && axi_arid != 0) prefetch_presented(key);
+        if (key >= 0) presented_cycle[key] = cycle;
       end
       if (axi_arready) begin
         address_accepted();
@@ -1376,6 +1390,10 @@ module ewc_tb;
     token.saw_blocked = 0;
     tokens.push_back(token);
     if (tokens.size() > 64) void'(tokens.pop_front());
+    if (hold_from_sketch_key >= 0) begin
+      last_beat_hold[hold_from_sketch_key] = cycle + hold_from_sketch_cycles;
+      hold_from_sketch_key = -1;
+    end
     expected_prediction = prediction_word(sketch.layer, token.experts);
     prediction_known = token.known && !token.has_alternate;
 
@@ -1562,6 +1580,8 @@ module ewc_tb;
     expected_prediction = '0;
     prediction_known = 1;
     last_accept = -100000;
+    last_beat_cycle.delete();
+    presented_cycle.delete();
   endfunction
 
   function automatic void fabric_reset_falls();
@@ -1772,6 +1792,34 @@ module ewc_tb;
       guard++;
       if (guard > 400) begin
         fail($sformatf("no prefetch address for %s", key_name(tile_key(layer, expert, 0))));
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic int burst_beats(int key);
+    foreach (bursts[index]) begin
+      if (bursts[index].key == key) return bursts[index].beats;
+    end
+    return -1;
+  endfunction
+
+  function automatic int burst_id(int key);
+    foreach (bursts[index]) begin
+      if (bursts[index].key == key) return int'(bursts[index].id);
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_burst_beats(int key, int beats, string name);
+    int guard;
+    guard = 0;
+    while (burst_beats(key) < beats) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 2000) begin
+        fail($sformatf("%s: %s never reached beat %0d", name, key_name(key), beats));
         abort_run = 1;
         return;
       end
@@ -2778,8 +2826,158 @@ module ewc_tb;
     axi_in_order = 1;
 
     check_counters("axi", 0);
+    directory_checks = 0;
+    reuse_while_slice_busy();
+    if (abort_run) return;
+    reuse_bound();
+    check_counters("prefetch ID reuse", 0);
     print_figures();
     print_prefetch_figure();
+  endtask
+
+  // prefetch ID reuse
+
+  localparam longint HOLD_FOREVER = 64'h7FFF_FFFF_FFFF;
+  // the prediction is ready at this edge after its sketch, and lands at the next
+  localparam int PREDICTION_READY = TOKEN_CYCLES + 11;
+  // a prefetch that waits only for an ID presents its address this many cycles after the last
+  // beat's handshake that frees one
+  localparam int ID_REUSE_CYCLES = 5;
+
+  task automatic empty_directory(string name);
+    note($sformatf("%s: core reset for an empty directory", name));
+    last_beat_hold.delete();
+    wait_quiet(20);
+    @(negedge core_clk);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    wait_ready("a core reset");
+  endtask
+
+  // four prefetches of layer 0 that hold their last beats, the best-ranked under ID 1
+  task automatic hold_four_prefetches(int first [4], string name);
+    longint accepted;
+    foreach (first[index]) last_beat_hold[tile_key(0, first[index], 0)] = HOLD_FOREVER;
+    send_sketch(0, select_sketch(first[0], first[1], first[2], first[3]), accepted);
+    foreach (first[index]) wait_burst_beats(tile_key(0, first[index], 0), 31, name);
+    if (burst_id(tile_key(0, first[0], 0)) != 1) fail($sformatf("%s: the best-ranked prefetch went out under ID %0d, not 1", name, burst_id(tile_key(0, first[0], 0))));
+  endtask
+
+  // Every slot holds a layer 7 tile of count 1, slot s the tile of expert s % 32. The four prefetches take
+  // slots 0 to 3 and the queued one waits for slot 4, all in slice 0, while READs of slots 5 to 7 read
+  // slice 0 in every cycle. The last beat of ID 1's burst then waits in the fill register, but its ID
+  // must go to the queued prefetch at once, the beat must still reach slot 0, and a READ of its tile
+  // must wait until it has.
+  task automatic reuse_while_slice_busy();
+    longint accepted;
+    int first [4] = '{10, 20, 30, 40};
+    int queued [4] = '{12, 22, 32, 42};
+    int first_key;
+    int queued_key;
+    longint stream_start;
+    int delay;
+    int earlier;
+
+    note("prefetch ID reuse while READs stream from the held beat's slice");
+    load_layer(1, 0);
+    empty_directory("prefetch ID reuse");
+    axi_latency_min = 12;
+    axi_latency_max = 12;
+    axi_in_order = 0;
+    for (int slot = 0; slot < SLOTS; slot++) push_request(OP_READ, 7, slot % 32, 1 + slot / 32, 0, 0);
+    wait_reads_done();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!fill_address.exists(tile_key(7, slot % 32, 1 + slot / 32))) fail($sformatf("a tile for slot %0d was not fetched", slot));
+    end
+
+    first_key = tile_key(0, first[0], 0);
+    queued_key = tile_key(1, queued[0], 0);
+    hold_four_prefetches(first, "prefetch ID reuse");
+    send_sketch(1, select_sketch(queued[0], queued[1], queued[2], queued[3]), accepted);
+    wait_cycles(PREDICTION_SETTLED);
+    if (presented_cycle.exists(queued_key)) fail("prefetch ID reuse: a queued prefetch went out while every ID was busy");
+
+    // Stream 30 hits from slice 0, one every 32 cycles, and release ID 1's last beat about 100
+    // cycles in. A READ of the held tile follows the stream and must wait for that beat. It may
+    // find the fill in flight, so it is sent as a race and checked here.
+    stream_start = cycle;
+    for (int index = 0; index < 30; index++) push_request(OP_READ, 7, 5 + index % 3, 1, 0, 0);
+    wait_cycles(100);
+    last_beat_hold[first_key] = cycle;
+    earlier = fetch_count(0, first[0], 0);
+    push_request(OP_READ, 0, first[0], 0, 0, 1);
+    wait_reads_done();
+    if (last_read_hit) fail("prefetch ID reuse: a READ hit the tile whose last beat had not reached its slot");
+    if (fetch_count(0, first[0], 0) != earlier) fail("prefetch ID reuse: the READ of the held tile fetched it again");
+
+    if (!last_beat_cycle.exists(first_key)) begin
+      fail("prefetch ID reuse: the released last beat was never accepted");
+    end else if (!presented_cycle.exists(queued_key)) begin
+      fail($sformatf("prefetch ID reuse: no address for the queued %s", key_name(queued_key)));
+    end else begin
+      delay = int'(presented_cycle[queued_key] - last_beat_cycle[first_key]);
+      note($sformatf("ID 1's last beat accepted %0d cycles into the READs, the queued prefetch presented %0d cycles after it",
+                     last_beat_cycle[first_key] - stream_start, delay));
+      if (delay > ID_REUSE_CYCLES) fail($sformatf("prefetch ID reuse: the queued prefetch waited %0d cycles after the last beat that freed its ID, expected %0d",
+                                                  delay, ID_REUSE_CYCLES));
+    end
+
+    // let every burst end, then read the tile that took the reused ID and the held one
+    last_beat_hold.delete();
+    wait_quiet(20);
+    if (orphan_beats != 0) fail($sformatf("prefetch ID reuse: %0d beats taken as orphans", orphan_beats));
+    expect_read(1, queued[0], 0, 1, "prefetch ID reuse: the prefetch under the reused ID");
+    expect_read(0, first[0], 0, 1, "prefetch ID reuse: the tile whose last beat was held");
+    for (int index = 1; index < 4; index++) begin
+      expect_read(0, first[index], 0, 1, "prefetch ID reuse: a prefetch that held its last beat");
+      expect_read(1, queued[index], 0, 1, "prefetch ID reuse: a queued prefetch");
+    end
+  endtask
+
+  // Four prefetch bursts hold their last beats when a sketch with four misses is accepted in cycle S,
+  // and ID 1's last beat is accepted in cycle S + k. Up to the edge at which the prediction is ready,
+  // fewer than four prefetches are then outstanding, so the first address must meet the bound.
+  task automatic reuse_bound();
+    longint accepted;
+    int first [4] = '{10, 20, 30, 40};
+    int queued [4] = '{12, 22, 32, 42};
+    int first_key;
+    int latency;
+    int worst;
+    int guard;
+
+    note($sformatf("prefetch bound with ID 1's last beat accepted 1 to %0d cycles after the sketch", PREDICTION_READY - 1));
+    first_key = tile_key(0, first[0], 0);
+    worst = -1;
+    for (int offset = 1; offset < PREDICTION_READY; offset++) begin
+      empty_directory($sformatf("prefetch bound, last beat at S + %0d", offset));
+      hold_four_prefetches(first, "prefetch bound");
+      hold_from_sketch_key = first_key;
+      hold_from_sketch_cycles = offset;
+      send_sketch(1, select_sketch(queued[0], queued[1], queued[2], queued[3]), accepted);
+      guard = 0;
+      while (newest_prefetch_latency() < 0 && guard < 4 * PREFETCH_BOUND) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      latency = newest_prefetch_latency();
+      if (!last_beat_cycle.exists(first_key) || last_beat_cycle[first_key] != accepted + offset) begin
+        fail($sformatf("prefetch bound: ID 1's last beat was not accepted %0d cycles after the sketch", offset));
+      end else if (latency < 0) begin
+        fail($sformatf("prefetch bound: no prefetch address with ID 1's last beat accepted %0d cycles after the sketch", offset));
+      end else begin
+        note($sformatf("last beat at S + %0d, first prefetch address at S + %0d", offset, latency));
+        if (latency > worst) worst = latency;
+        if (latency > PREFETCH_BOUND) begin
+          fail($sformatf("prefetch bound: first address %0d cycles after the sketch with ID 1's last beat at S + %0d, bound %0d",
+                         latency, offset, PREFETCH_BOUND));
+        end
+      end
+      last_beat_hold.delete();
+      if (abort_run) return;
+    end
+    note($sformatf("prefetch bound with a last beat during the prediction: worst first address at S + %0d, bound %0d", worst, PREFETCH_BOUND));
   endtask
   // reset steps
 
