@@ -602,7 +602,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      head_write = head_valid && !head_orphan && fill_free;
      pop = head_write || (head_valid && head_orphan);
    end
-@@ -354,15 +445,22 @@
+@@ -357,15 +448,22 @@
      fill_last <= entry_last[read_pointer];
      fill_error <= entry_error[read_pointer];
      fill_slot <= head_slot;
@@ -629,7 +629,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      end
    end
  
-@@ -388,15 +486,16 @@
+@@ -391,15 +489,16 @@
        complete_valid <= 1'b0;
        ev_axi_error <= 1'b0;
      end else begin

@@ -319,6 +319,7 @@ module ewc_fill_engine (
 
   // Slot from the allocation and beat count from the handshakes. The gate opens while a beat can
   // be taken, and the count holds on its D side, because axi_rvalid is too late for a gate enable.
+  // Each ID's next count is formed from the table alone, so the handshake only selects it.
   logic table_clk;
 
   ewc_clock_gate u_table_gate (
@@ -333,8 +334,10 @@ module ewc_fill_engine (
       burst_slot[issue_id] <= issue_slot;
       burst_beat[issue_id] <= '0;
     end
-    if (accept_burst) begin
-      burst_beat[axi_rid[2:0]] <= accept_beat + 5'd1;
+    for (int i = 0; i < IDS; i++) begin
+      if (accept_burst && axi_rid == 4'(i)) begin
+        burst_beat[i] <= burst_beat[i] + 5'd1;
+      end
     end
   end
 
