@@ -510,10 +510,15 @@ Resets
    * - ``fabric_rst_n`` alone
      - Fabric-side registers return to their reset values and a pending register
        access or gate-row write is abandoned. The core's configuration copy is
-       marked incomplete, so ``req_stall`` rises and ``sk_ready`` falls; READs and
-       fills already accepted complete. After the reset the fabric side sends its
+       marked incomplete, so ``req_stall`` rises and ``sk_ready`` falls. Fetches
+       already allocated complete. After the reset the fabric side sends its
        configuration, with ``CTRL.ENABLE`` clear, so the block stays stalled
-       until software enables it again.
+       until software enables it again. No fetch is allocated until a copy with
+       ``CTRL.ENABLE`` set has arrived. Queued prefetches wait until then, and so
+       does the demand fetch of a READ accepted before the reset that was not yet
+       allocated. These fetches use the ``WEIGHT_BASE`` of that copy, so software
+       must write ``WEIGHT_BASE`` before ``CTRL``. Every READ accepted before the
+       reset completes.
    * - both
      - both of the above
 

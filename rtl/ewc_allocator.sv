@@ -6,6 +6,7 @@ module ewc_allocator
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        cfg_fetch_enable,
   input  logic [39:10] cfg_weight_base,
 
   // demand from the waiting READ
@@ -180,7 +181,7 @@ module ewc_allocator
 
     // prefetches wait while a demand fetch is waiting; nothing is allocated in the
     // cycle a prediction lands, so the prediction's own lookup stays exact
-    resources = !pred_valid && issue_room &&
+    resources = cfg_fetch_enable && !pred_valid && issue_room &&
                 (candidate_demand ? demand_id_free : (prefetch_id_free && !demand_waiting));
 
     // take the held result if it serves, else the spare

@@ -26,6 +26,7 @@ module ewc_config_cdc (
 
   // core side
   output logic         cfg_ready,
+  output logic         cfg_fetch_enable,
   output logic         cfg_predict,
   output logic [15:0]  cfg_decay_tokens,
   output logic [39:10] cfg_weight_base,
@@ -145,6 +146,7 @@ module ewc_config_cdc (
   logic             cfg_request_sync;
   logic             cfg_seen_q;
   logic             cfg_complete_q;
+  logic             cfg_enabled_q;
   logic             cfg_take;
   logic             cfg_copy_clk;
   logic [CFG_W-1:0] cfg_copy_q;
@@ -189,6 +191,19 @@ module ewc_config_cdc (
   assign cfg_decay_tokens = cfg_copy_q[17:2];
   assign cfg_weight_base = cfg_copy_q[47:18];
   assign cfg_ready = cfg_complete_q && cfg_copy_q[0];
+
+  // Hold every fetch after a reset of either domain until a copy with ENABLE set has arrived,
+  // because after a fabric reset the copy first carries the registers' reset values (WEIGHT_BASE 0).
+  // The flag is registered so that it rises with the allocator's registered copy of the base.
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      cfg_enabled_q <= 1'b0;
+    end else if (cfg_ready) begin
+      cfg_enabled_q <= 1'b1;
+    end
+  end
+
+  assign cfg_fetch_enable = cfg_enabled_q;
 
   // gate-row write, valid until the front end has sent it
   always_ff @(posedge core_clk) begin

@@ -8,6 +8,7 @@ module ewc_tile_control
   input  logic         test_enable,
 
   input  logic         cfg_ready,
+  input  logic         cfg_fetch_enable,
   input  logic [39:10] cfg_weight_base,
   input  logic [15:0]  cfg_decay_tokens,
   input  logic         token_accepted,
@@ -318,6 +319,7 @@ module ewc_tile_control
     .clk              (clk),
     .rst_n            (reset_copy_allocator_q),
     .test_enable      (test_enable),
+    .cfg_fetch_enable (cfg_fetch_enable),
     .cfg_weight_base  (cfg_weight_base),
     .demand_waiting   (demand_waiting),
     .demand_tag       (demand_tag),

@@ -77,6 +77,7 @@ module ewc_top (
 
   // configuration
   logic         cfg_ready;
+  logic         cfg_fetch_enable;
   logic         cfg_predict;
   logic [15:0]  cfg_decay_tokens;
   logic [39:10] cfg_weight_base;
@@ -248,6 +249,7 @@ module ewc_top (
     .fabric_read_index   (fabric_read_index),
     .read_busy           (read_busy),
     .cfg_ready           (cfg_ready),
+    .cfg_fetch_enable    (cfg_fetch_enable),
     .cfg_predict         (cfg_predict),
     .cfg_decay_tokens    (cfg_decay_tokens),
     .cfg_weight_base     (cfg_weight_base),
@@ -514,6 +516,7 @@ module ewc_top (
     .rst_n                (core_reset_n),
     .test_enable          (scan_en),
     .cfg_ready            (cfg_ready),
+    .cfg_fetch_enable     (cfg_fetch_enable),
     .cfg_weight_base      (cfg_weight_base),
     .cfg_decay_tokens     (cfg_decay_tokens),
     .token_accepted       (token_accepted),

@@ -228,6 +228,8 @@ module ewc_tb;
   int fabric_last_low_run = 0;
   bit core_checks = 0;
   bit fabric_checks = 0;
+  // fetches wait from a fabric reset until CTRL.ENABLE is written again
+  bit fetch_held = 0;
 
   // The block must show its reset state from two edges after a pin falls to two edges after it rises.
   function automatic bit core_reset_visible();
@@ -308,6 +310,7 @@ module ewc_tb;
           ahb_status[ahb_data_command.tag] = ahb_hresp ? AHB_ERROR : AHB_OKAY;
           ahb_rdata[ahb_data_command.tag] = ahb_hrdata;
           ahb_waits[ahb_data_command.tag] = ahb_data_waits;
+          if (ahb_data_command.write && ahb_data_command.address == REG_CTRL && ahb_data_command.data[0] && !ahb_hresp) fetch_held = 0;
         end
         ahb_data_busy = ahb_address_busy;
         ahb_data_command = ahb_address_command;
@@ -957,9 +960,10 @@ module ewc_tb;
       if (reads[index].key == key && reads[index].demand_wait) reads[index].demand_wait = 0;
     end
 
-    // Demand fetches go ahead of queued prefetches.
+    // Demand fetches go ahead of queued prefetches. While fetches are held after a fabric reset, the
+    // prefetches allocated before it may still be presented.
     foreach (reads[index]) begin
-      if (reads[index].demand_wait && cycle - reads[index].stall_cycle > 8) begin
+      if (reads[index].demand_wait && cycle - reads[index].stall_cycle > 8 && !fetch_held) begin
         fail($sformatf("prefetch of %s presented while the demand fetch of %s waited", key_name(key), key_name(reads[index].key)));
       end
     end
@@ -1263,7 +1267,7 @@ module ewc_tb;
             else entry.model_slot = -1;
           end
         end else if (entry.demand_wait) begin
-          if (!(axi_arvalid && !axi_arready)) entry.demand_waited++;
+          if (!(axi_arvalid && !axi_arready) && !fetch_held) entry.demand_waited++;
           if (entry.demand_waited > 24) begin
             fail($sformatf("no demand fetch for the missed READ of %s", key_name(entry.key)));
             entry.demand_wait = 0;
@@ -1570,6 +1574,11 @@ module ewc_tb;
     config_ctrl = '0;
     config_decay = '0;
     config_base = '0;
+    fetch_held = 1;
+    // no bound for a prediction whose prefetches now wait for the configuration
+    foreach (tokens[index]) begin
+      if (tokens[index].first_address < 0) tokens[index].saw_blocked = 1;
+    end
   endfunction
 
   task automatic assert_core_reset();
