@@ -441,6 +441,10 @@ module ewc_tb;
   logic [39:0] expected_base = '0;
   logic [39:0] alternate_base = '0;
   bit alternate_base_valid = 0;
+  // every fetch and every beat must use this base while the check is on
+  bit written_base_check = 0;
+  logic [39:0] written_base = '0;
+  longint written_base_failed = -1;
   logic [31:0] gate_data_shadow [8];
 
   task automatic write_base(logic [39:0] base);
@@ -835,6 +839,7 @@ module ewc_tb;
   logic [1:0] axi_error_response = 2'b10;
   int axi_orphans = 0;
   logic [3:0] axi_orphan_id = 4'd9;
+  bit axi_withhold_last = 0;
 
   bit r_present = 0;
   int r_burst_id = -1;
@@ -846,6 +851,8 @@ module ewc_tb;
   bit ar_held = 0;
   logic [3:0] ar_held_id = '0;
   logic [39:0] ar_held_address = '0;
+  int ar_presented = 0;
+  int demand_presented = 0;
 
   // tallies
   int demand_fetches = 0;
@@ -1102,7 +1109,9 @@ module ewc_tb;
     end
     if (axi_gap_percent > 0 && stimulus_range(0, 99) < axi_gap_percent) return;
     foreach (bursts[index]) begin
-      if (bursts[index].ready <= cycle && (!axi_in_order || index == 0)) candidates.push_back(index);
+      if (bursts[index].ready <= cycle && (!axi_in_order || index == 0) && !(axi_withhold_last && bursts[index].beats == 31)) begin
+        candidates.push_back(index);
+      end
     end
     if (candidates.size() == 0) return;
     pick = candidates[stimulus_range(0, candidates.size() - 1)];
@@ -1125,7 +1134,13 @@ module ewc_tb;
       end
       fresh = !ar_held;
       if (ar_held && (axi_arid != ar_held_id || axi_araddr != ar_held_address)) fail("AR address or ID changed before arready");
+      if (fresh && written_base_check && address_key(written_base, axi_araddr) < 0) begin
+        fail($sformatf("AR address %h (ID %0d) is not formed from the WEIGHT_BASE %h written since the fabric reset", axi_araddr, axi_arid,
+                       written_base));
+      end
       if (fresh) begin
+        ar_presented++;
+        demand_presented += int'(axi_arid == 0);
         key = address_key(expected_base, axi_araddr);
         if (key < 0 && alternate_base_valid) key = address_key(alternate_base, axi_araddr);
         if (key >= 0 && axi_arid != 0) prefetch_presented(key);
@@ -1336,6 +1351,11 @@ module ewc_tb;
       end
     end
     expected = entry.zero ? '0 : beat_data(entry.content, entry.beats);
+    if (written_base_check && !entry.zero && entry.request_cycle != written_base_failed &&
+        rd_data !== beat_data(tile_address(written_base, entry.key), entry.beats)) begin
+      fail($sformatf("beat %0d of %s does not carry the data at WEIGHT_BASE %h", entry.beats, key_name(entry.key), written_base));
+      written_base_failed = entry.request_cycle;
+    end
     if (rd_data !== expected) begin
       fail($sformatf("beat %0d of %s carries wrong data (%h..., expected %h...)", entry.beats, key_name(entry.key), rd_data[255:224],
                      expected[255:224]));
@@ -2956,6 +2976,134 @@ module ewc_tb;
     reset_iterations++;
   endtask
 
+  localparam logic [39:0] BASE_AFTER_RESET = 40'h5A_0000_0000;
+
+  task automatic pulse_fabric_reset();
+    @(negedge fabric_clk);
+    assert_fabric_reset();
+    #(RESET_MIN_NS);
+    release_fabric_reset();
+  endtask
+
+  task automatic wait_withheld_bursts(int count);
+    int withheld;
+    int guard;
+    guard = 0;
+    withheld = 0;
+    while (withheld < count) begin
+      @(posedge core_clk);
+      withheld = 0;
+      foreach (bursts[index]) withheld += int'(bursts[index].id != 0 && bursts[index].beats == 31);
+      guard++;
+      if (guard > 2000) begin
+        fail($sformatf("%0d of %0d prefetch bursts reached their withheld last beat", withheld, count));
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fetched(int experts [4]);
+    int guard;
+    int missing;
+    guard = 0;
+    missing = 4;
+    while (missing > 0) begin
+      @(posedge core_clk);
+      missing = 0;
+      foreach (experts[index]) missing += int'(fetch_count(0, experts[index], 0) == 0);
+      guard++;
+      if (guard > 400) begin
+        fail($sformatf("%0d of the queued prefetches not fetched from WEIGHT_BASE %h", missing, expected_base));
+        return;
+      end
+    end
+  endtask
+
+  // Check that, while the block waits for its configuration, only the fetches allocated before the
+  // reset are presented, no demand fetch among them, and the READ outstanding gets no beat.
+  task automatic expect_fetches_held(int cycles, int allocated, string where);
+    int presented;
+    int demands;
+    presented = ar_presented;
+    demands = demand_presented;
+    wait_cycles(cycles);
+    if (ar_presented - presented > allocated) begin
+      fail($sformatf("%s: %0d fetches presented before CTRL.ENABLE was written again, %0d allocated before the reset", where,
+                     ar_presented - presented, allocated));
+    end
+    if (demand_presented != demands) fail($sformatf("%s: a demand fetch presented before CTRL.ENABLE was written again", where));
+    if (reads.size() > 0 && reads[0].beats != 0) fail($sformatf("%s: beats returned before CTRL.ENABLE was written again", where));
+    if (!req_stall) fail($sformatf("%s: req_stall low before CTRL.ENABLE was written again", where));
+  endtask
+
+  // After a fabric reset every fetch must use the WEIGHT_BASE that software writes again, and a tile
+  // fetched from the reset value must never be kept.
+  task automatic fabric_reset_weight_base();
+    int outstanding [4];
+    int queued [4];
+    int presented [4];
+    longint accepted;
+    int guard;
+
+    outstanding = '{59, 57, 49, 47};
+    queued = '{39, 37, 27, 25};
+    presented = '{63, 61, 35, 33};
+    configure(BASE_AFTER_RESET, 0, CTRL_ENABLE | CTRL_PREDICT);
+    wait_quiet(40);
+    written_base = BASE_AFTER_RESET;
+    written_base_check = 1;
+    axi_latency_min = 12;
+    axi_latency_max = 12;
+
+    // queue prefetches behind four withheld bursts, then reset the fabric domain
+    note("fabric reset with four prefetch bursts outstanding and four queued");
+    axi_in_order = 0;
+    axi_withhold_last = 1;
+    send_sketch(0, select_sketch(outstanding[0], outstanding[1], outstanding[2], outstanding[3]), accepted);
+    wait_withheld_bursts(4);
+    send_sketch(0, select_sketch(queued[0], queued[1], queued[2], queued[3]), accepted);
+    wait_cycles(PREDICTION_SETTLED + 8);
+    pulse_fabric_reset();
+    axi_withhold_last = 0;
+    expect_fetches_held(300, 0, "queued prefetches across a fabric reset");
+    configure(BASE_AFTER_RESET, 0, CTRL_ENABLE | CTRL_PREDICT);
+    wait_fetched(queued);
+    wait_quiet(40);
+    axi_in_order = 1;
+    foreach (queued[index]) expect_read(0, queued[index], 0, 1, "prefetch queued across a fabric reset");
+    foreach (outstanding[index]) expect_read(0, outstanding[index], 0, 1, "prefetch outstanding across a fabric reset");
+    if (abort_run) return;
+
+    // A READ misses while one prefetch address is presented and two more wait behind it, so that its
+    // demand fetch is not allocated before the reset. The copy with the reset values arrives before
+    // arready is released.
+    note("fabric reset while a READ's demand fetch waits behind a presented prefetch address");
+    axi_arready_percent = 0;
+    send_sketch(0, select_sketch(presented[0], presented[1], presented[2], presented[3]), accepted);
+    guard = 0;
+    while (!(axi_arvalid && axi_arid != 0) && guard < 200) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (!axi_arvalid) fail("no prefetch address presented for the demand fetch to wait behind");
+    wait_cycles(8);
+    push_request(OP_READ, 1, 29, 9, 0, 0);
+    wait_until_stalled();
+    loosen_reads();
+    pulse_fabric_reset();
+    wait_cycles(40);
+    axi_arready_percent = 100;
+    expect_fetches_held(300, 2, "READ accepted before a fabric reset");
+    configure(BASE_AFTER_RESET, 0, CTRL_ENABLE | CTRL_PREDICT);
+    wait_reads_done();
+    loose_reads = 0;
+    wait_quiet(40);
+    expect_read(1, 29, 9, 1, "READ accepted before a fabric reset");
+    foreach (presented[index]) expect_read(0, presented[index], 0, 1, "prefetch across a fabric reset");
+    written_base_check = 0;
+  endtask
+
   task automatic test_reset_fabric();
     int tag;
     int status;
@@ -3017,6 +3165,9 @@ module ewc_tb;
       expect_read(1, 7 + round, 3, 1, "READ accepted before a fabric reset");
       if (abort_run) return;
     end
+
+    fabric_reset_weight_base();
+    if (abort_run) return;
 
     check_counters("fabric resets", -1);
     print_figures();
