@@ -18,16 +18,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
  
    localparam int AHB_OKAY = 0;
    localparam int AHB_ERROR = 1;
-@@ -54,6 +56,8 @@
-   // and cannot be ready before its scoring and merge
-   localparam int PREDICTION_EARLIEST = TOKEN_CYCLES + 6;
-   localparam real RESET_MIN_NS = 20.0;
-+  // a prediction lands this many cycles after its sketch is accepted (20 at 32 lanes)
-+  localparam int PREDICTION_LANDS = TOKEN_CYCLES + 12;
- 
-   // pins
- 
-@@ -349,7 +353,7 @@
+@@ -351,7 +353,7 @@
      if (address < 12'h100 && !(ahb_data_command.write && address == REG_GATE_ROW) && ahb_data_waits != 0) begin
        fail($sformatf("access to fabric-side address %h waited %0d cycles", address, ahb_data_waits));
      end
@@ -36,7 +27,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
        fail($sformatf("read of core-side address %h waited %0d cycles, not 3 to 7", address, ahb_data_waits));
      end
    endfunction
-@@ -660,6 +664,7 @@
+@@ -672,6 +674,7 @@
      bit deliberate;
      bit race;
      longint not_before;
@@ -44,7 +35,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    } request_t;
  
    typedef struct {
-@@ -691,6 +696,7 @@
+@@ -703,6 +706,7 @@
    longint rule_fall_cycle = -100000;
    bit request_deliberate = 0;
    bit request_race_flag = 0;
@@ -52,7 +43,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    bit request_burst = 0;
    bit previous_burst = 0;
    int reserved_burst = 0;
-@@ -723,6 +729,48 @@
+@@ -735,6 +739,48 @@
      request.deliberate = 0;
      request.race = race;
      request.not_before = not_before;
@@ -101,7 +92,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      request_queue.push_back(request);
    endfunction
  
-@@ -818,6 +866,7 @@
+@@ -830,6 +876,7 @@
      int beats;
      int error_beat;
      logic [1:0] error_response;
@@ -109,7 +100,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    } burst_t;
  
    burst_t bursts [$];
-@@ -858,6 +907,11 @@
+@@ -870,6 +917,11 @@
    longint last_activity = 0;
    longint prefetch_done_cycle [$];
    int expected_prefetches [$];
@@ -121,7 +112,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
  
    // prefetch latency
    int worst_prefetch = -1;
-@@ -881,7 +935,7 @@
+@@ -896,7 +948,7 @@
  
    function automatic bit tile_in_flight(int key);
      foreach (bursts[index]) begin
@@ -130,7 +121,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      end
      if (fill_cycle.exists(key) && cycle - fill_cycle[key] <= 12) return 1;
      return 0;
-@@ -957,9 +1011,9 @@
+@@ -1096,9 +1148,9 @@
        if (reads[index].key == key && reads[index].demand_wait) reads[index].demand_wait = 0;
      end
  
@@ -142,7 +133,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
          fail($sformatf("prefetch of %s presented while the demand fetch of %s waited", key_name(key), key_name(reads[index].key)));
        end
      end
-@@ -976,7 +1030,7 @@
+@@ -1115,7 +1167,7 @@
      if (axi_arid > 4) fail($sformatf("AR ID %0d is outside 0 to 4", axi_arid));
      foreach (bursts[index]) begin
        if (bursts[index].id == axi_arid) fail($sformatf("AR ID %0d reused while its burst is outstanding", axi_arid));
@@ -151,7 +142,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      end
      if (key >= 0 && fill_cycle.exists(key) && cycle - fill_cycle[key] <= 2) begin
        fail($sformatf("%s fetched again right after its fill ended", key_name(key)));
-@@ -1032,6 +1086,11 @@
+@@ -1171,6 +1223,11 @@
      burst.beats = 0;
      burst.error_beat = -1;
      burst.error_response = 2'b00;
@@ -163,7 +154,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (key >= 0 && key == axi_error_key) begin
        burst.error_beat = axi_error_beat;
        burst.error_response = axi_error_response;
-@@ -1064,6 +1123,11 @@
+@@ -1203,6 +1260,11 @@
      end
      bursts.delete(found);
      if (burst.id != 0) prefetch_done_cycle.push_back(cycle);
@@ -175,7 +166,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (burst.error_beat >= 0) begin
        error_bursts++;
        expect_error_status = 1;
-@@ -1098,7 +1162,8 @@
+@@ -1237,7 +1299,8 @@
      end
      if (axi_gap_percent > 0 && stimulus_range(0, 99) < axi_gap_percent) return;
      foreach (bursts[index]) begin
@@ -185,7 +176,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      end
      if (candidates.size() == 0) return;
      pick = candidates[stimulus_range(0, candidates.size() - 1)];
-@@ -1158,6 +1223,71 @@
+@@ -1291,6 +1354,81 @@
      choose_beat();
    endfunction
  
@@ -252,12 +243,22 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
 +      key = address_key(expected_base, ar_held_address);
 +      if (key >= 0 && key_layer(key) == layer && key_tile(key) == 0 && !listed(list, key_expert(key))) dropped_keys[key] = 1;
 +    end
++
++    // The queue drops the layer's prefetches off the list, so a sketch of that layer whose prediction has
++    // landed waits on only for listed tiles, and without one its wait ends here.
++    for (int index = 0; index < tokens.size(); index++) begin
++      if (tokens[index].open && tokens[index].needs_fetch && tokens[index].replaced < 0 && tokens[index].layer == layer &&
++          tokens[index].accepted + PREDICTION_LANDS <= cycle + 2) begin
++        tokens[index].needs &= expert_mask(list);
++        if (tokens[index].needs == '0) close_prediction(index, cycle, tokens[index].held_back, "its COMMIT, with no address");
++      end
++    end
 +  endfunction
 +
    function automatic void monitor_request();
      read_t entry;
      int slot;
-@@ -1178,6 +1308,13 @@
+@@ -1311,6 +1449,13 @@
      previous_burst = request_burst;
      last_request_cycle = cycle;
  
@@ -271,7 +272,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (req_op != 2'd0) begin
        reserved_sent++;
        expect_reserved_status = 1;
-@@ -1363,6 +1500,15 @@
+@@ -1497,6 +1642,15 @@
      if (cycle - last_accept < TOKEN_CYCLES) fail($sformatf("sketches accepted %0d cycles apart, at most one every %0d", cycle - last_accept, TOKEN_CYCLES));
      last_accept = cycle;
      tokens_accepted++;
@@ -287,7 +288,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (record_accepts) accept_cycles.push_back(cycle);
  
      token.accepted = cycle;
-@@ -1480,6 +1626,7 @@
+@@ -1645,6 +1799,7 @@
          req_data <= request.raw;
          request_deliberate <= request.deliberate;
          request_race_flag <= request.race;
@@ -295,7 +296,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
        end else if (burst) begin
          reserved_burst--;
          request_on_pins = 1;
-@@ -1523,7 +1670,7 @@
+@@ -1688,7 +1843,7 @@
      end else begin
        // Hold arready while an orphan beat of the same ID is offered, since the block classes a beat
        // at the edge it takes it and the order of the two handshakes at one edge is not defined.
@@ -304,7 +305,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
        axi_rvalid <= r_present;
        axi_rid <= r_id_next;
        axi_rdata <= r_data_next;
-@@ -1562,6 +1709,18 @@
+@@ -1727,6 +1882,18 @@
      expected_prediction = '0;
      prediction_known = 1;
      last_accept = -100000;
@@ -323,7 +324,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    endfunction
  
    function automatic void fabric_reset_falls();
-@@ -1692,6 +1851,7 @@
+@@ -1857,6 +2024,7 @@
      expect_register(REG_ORPHAN_BEATS, 32'(orphan_beats), '1, {where, ": ORPHAN_BEATS"});
      expect_register(REG_RESERVED_OPS, 32'(reserved_sent), '1, {where, ": RESERVED_OPS"});
      if (prediction_known) expect_register(REG_PREDICTION, expected_prediction, 32'h07FF_FFFF, {where, ": PREDICTION"});
@@ -331,7 +332,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (directory_checks && expected_prefetches.size() > 0) begin
        fail($sformatf("%s: %0d prefetches that the reference model expects never issued, first %s", where, expected_prefetches.size(),
                       key_name(expected_prefetches[0])));
-@@ -2150,7 +2310,8 @@
+@@ -2321,7 +2489,8 @@
      expect_register(REG_PREDICTION, 32'h0, '1, "PREDICTION");
      expect_register(12'h01C, 32'h0, '1, "unmapped 0x01C");
      expect_register(12'h040, 32'h0, '1, "unmapped 0x040");
@@ -341,7 +342,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      expect_register(12'hFFC, 32'h0, '1, "unmapped 0xFFC");
      if (!req_stall || sk_ready) fail("with CTRL clear, req_stall must be high and sk_ready low");
  
-@@ -3628,10 +3789,702 @@
+@@ -3795,10 +3964,702 @@
      check_status(1, "model-checker cases");
  
      check_counters("model-checker cases", 0);
@@ -1044,7 +1045,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    // dispatch
  
    task automatic run_test();
-@@ -3659,6 +4512,7 @@
+@@ -3826,6 +4687,7 @@
      gate = new;
      directory = new;
      directory_saved = new;

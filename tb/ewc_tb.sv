@@ -54,6 +54,8 @@ module ewc_tb;
   // and cannot be ready before its scoring and merge
   localparam int PREDICTION_EARLIEST = TOKEN_CYCLES + 6;
   localparam real RESET_MIN_NS = 20.0;
+  // a prediction lands this many cycles after its sketch is accepted (20 at 32 lanes)
+  localparam int PREDICTION_LANDS = TOKEN_CYCLES + 12;
 
   // pins
 
@@ -603,8 +605,19 @@ module ewc_tb;
     bit has_alternate;
     logic [23:0] alternate;
     longint first_address;
-    bit saw_full;
-    bit saw_blocked;
+    bit open;
+    bit landed;
+    bit needs_fetch;
+    logic [63:0] needs;
+    logic [63:0] fetched;
+    int held_back;
+    bit busy;
+    longint replaced;
+    longint judged_at;
+    int held_back_replaced;
+    int outstanding_at_accept;
+    int predictions_ahead;
+    int prefetches_ahead;
   } token_t;
 
   sketch_t sketch_queue [$];
@@ -618,7 +631,6 @@ module ewc_tb;
   logic [31:0] expected_prediction = '0;
   bit prediction_known = 1;
   bit record_accepts = 0;
-  bit prefetch_bound_waived = 0;
 
   function automatic void push_sketch(int layer, row_t data, longint not_before);
     sketch_t sketch;
@@ -861,8 +873,11 @@ module ewc_tb;
 
   // prefetch latency
   int worst_prefetch = -1;
-  int worst_prefetch_any = -1;
+  int worst_prefetch_saturated = -1;
+  int worst_prefetch_free = -1;
   int prefetch_measured = 0;
+  int prefetch_misses = 0;
+  string worst_miss = "";
 
   function automatic void axi_reset_model();
     bursts.delete();
@@ -902,11 +917,146 @@ module ewc_tb;
     return token.has_alternate && token_rank(token.alternate, expert) >= 0;
   endfunction
 
+  // first-address measure
+
+  function automatic logic [63:0] expert_mask(logic [23:0] experts);
+    logic [63:0] mask;
+    mask = '0;
+    for (int rank = 0; rank < 4; rank++) mask[ranked_expert(experts, rank)] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] named_experts(token_t token);
+    if (!token.known) return '0;
+    return expert_mask(token.experts) | (token.has_alternate ? expert_mask(token.alternate) : '0);
+  endfunction
+
+  function automatic bit burst_in_flight(int key);
+    foreach (bursts[index]) begin
+      if (bursts[index].key == key) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Experts whose tile 0 surely misses: by the reference model where it runs, else those not fetched
+  // since the core reset or whose last fill failed. A tile fetched once may have been evicted since,
+  // which the bench cannot see without the model, so it is taken as held.
+  function automatic logic [63:0] sure_misses(int layer, logic [23:0] experts);
+    logic [63:0] mask;
+    int key;
+    bit missing;
+    mask = '0;
+    for (int rank = 0; rank < 4; rank++) begin
+      key = tile_key(layer, ranked_expert(experts, rank), 0);
+      if (directory_checks) missing = directory.find(key) < 0;
+      else missing = !address_count.exists(key) || (fill_error.exists(key) && fill_error[key] && !burst_in_flight(key));
+      if (missing) mask[ranked_expert(experts, rank)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // Close the measure of a sketch at end_cycle. Its latency leaves out the cycles in which an address
+  // waited for arready. Over the bound it fails the test, unless four prefetches were outstanding or a
+  // demand fetch waited in some cycle from the landing of its prediction until its wait reached the
+  // bound, since the block then holds queued prefetches back. Such a miss is reported and counts in the
+  // figure. A prediction that the block dropped always fails.
+  function automatic void close_prediction(int index, longint end_cycle, int held_back, string how, bit dropped = 0);
+    token_t token;
+    int latency;
+    string text;
+    token = tokens[index];
+    tokens[index].open = 0;
+    latency = int'(end_cycle - token.accepted) - held_back;
+    prefetch_measured++;
+    if (latency > worst_prefetch) worst_prefetch = latency;
+    if (token.busy && latency > worst_prefetch_saturated) worst_prefetch_saturated = latency;
+    if (!token.busy && latency > worst_prefetch_free) worst_prefetch_free = latency;
+    if (latency <= PREFETCH_BOUND && !dropped) return;
+    text = $sformatf("sketch of cycle %0d (layer %0d, %s): %0d cycles to %s, bound %0d; %0d prefetches outstanding and %0d predictions with %0d prefetches waiting at its acceptance",
+                     token.accepted, token.layer, experts_name(token.experts), latency, how, PREFETCH_BOUND, token.outstanding_at_accept,
+                     token.predictions_ahead, token.prefetches_ahead);
+    if (dropped) begin
+      fail({text, "; the block went quiet without it"});
+      return;
+    end
+    if (!token.busy) begin
+      fail({text, "; fewer than four prefetches were outstanding and no demand fetch waited"});
+      return;
+    end
+    prefetch_misses++;
+    if (latency == worst_prefetch_saturated) worst_miss = text;
+    if (prefetch_misses <= 8) note({"prefetch bound missed behind a busy read channel: ", text});
+  endfunction
+
+  // Serve every waiting sketch whose prediction names this tile 0, whichever prediction it issues for.
+  function automatic void tile_presented(int key, bit demand);
+    logic [63:0] named;
+    for (int index = 0; index < tokens.size(); index++) begin
+      named = named_experts(tokens[index]);
+      if (tokens[index].layer == key_layer(key) && named[key_expert(key)]) begin
+        tokens[index].fetched[key_expert(key)] = 1'b1;
+        if (tokens[index].open && tokens[index].needs_fetch) begin
+          close_prediction(index, cycle, tokens[index].held_back, $sformatf("the %s of %s", demand ? "demand fetch" : "prefetch", key_name(key)));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void follow_predictions();
+    bit busy;
+    int waited;
+    logic [63:0] named;
+    busy = outstanding_prefetches() >= 4 || (axi_arvalid && axi_arid == 0);
+    foreach (reads[index]) busy |= reads[index].demand_wait;
+    for (int index = 0; index < tokens.size(); index++) begin
+      // A prediction that lands replaces the queued prefetches of its layer, so an older sketch of that
+      // layer waits on only for the tiles that it names again.
+      if (!tokens[index].landed && cycle >= tokens[index].accepted + PREDICTION_LANDS) begin
+        tokens[index].landed = 1;
+        named = named_experts(tokens[index]);
+        for (int older = 0; older < index; older++) begin
+          if (tokens[older].open && tokens[older].replaced < 0 && tokens[older].layer == tokens[index].layer) begin
+            tokens[older].needs &= named;
+            if (tokens[older].needs == '0) begin
+              tokens[older].replaced = cycle;
+              tokens[older].judged_at = tokens[index].accepted + PREDICTION_SETTLED;
+              tokens[older].held_back_replaced = tokens[older].held_back;
+            end
+          end
+        end
+      end
+      if (!tokens[index].open) continue;
+
+      // count the wait
+      waited = int'(cycle - tokens[index].accepted) - tokens[index].held_back;
+      if (busy && tokens[index].landed && waited <= PREFETCH_BOUND) tokens[index].busy = 1;
+      if (axi_arvalid && !axi_arready) tokens[index].held_back++;
+
+      // An allocation under way may still present an address until the newer prediction has surely landed.
+      if (tokens[index].replaced >= 0 && cycle >= tokens[index].judged_at) begin
+        if (tokens[index].needs_fetch) begin
+          close_prediction(index, tokens[index].replaced, tokens[index].held_back_replaced, "its replacement, with no address");
+        end
+        tokens[index].open = 0;
+      end
+    end
+  endfunction
+
+  // Every run ends with the block quiet, so a prediction that still waits then was dropped.
+  function automatic void close_waiting_predictions();
+    for (int index = 0; index < tokens.size(); index++) begin
+      if (tokens[index].open && tokens[index].needs_fetch) begin
+        if (tokens[index].replaced >= 0) close_prediction(index, tokens[index].replaced, tokens[index].held_back_replaced, "its replacement, with no address");
+        else close_prediction(index, cycle, tokens[index].held_back, "the end of the run, with no address", 1);
+      end
+      tokens[index].open = 0;
+    end
+  endfunction
+
   // Attribute a prefetch address to the newest ready prediction of its layer that names the expert.
   function automatic void prefetch_presented(int key);
     int owner;
     int settled;
-    int latency;
     token_t token;
     owner = -1;
     settled = -1;
@@ -937,20 +1087,9 @@ module ewc_tb;
         token.has_alternate = 0;
       end
     end
-    if (token.first_address < 0) begin
-      token.first_address = cycle;
-      latency = int'(cycle - token.accepted);
-      if (latency > worst_prefetch_any) worst_prefetch_any = latency;
-      if (!token.saw_full && !token.saw_blocked) begin
-        prefetch_measured++;
-        if (latency > worst_prefetch) worst_prefetch = latency;
-        if (latency > PREFETCH_BOUND) begin
-          fail($sformatf("first prefetch address (%s, rank %0d of %s) %0d cycles after the sketch, bound %0d", key_name(key),
-                         token_rank(token.experts, key_expert(key)), experts_name(token.experts), latency, PREFETCH_BOUND));
-        end
-      end
-    end
+    if (token.first_address < 0) token.first_address = cycle;
     tokens[owner] = token;
+    if (token.open) close_prediction(owner, cycle, token.held_back, $sformatf("its prefetch of %s", key_name(key)));
 
     // A READ whose lookup came before this allocation now waits for this fill.
     foreach (reads[index]) begin
@@ -1125,6 +1264,7 @@ module ewc_tb;
         key = address_key(expected_base, axi_araddr);
         if (key < 0 && alternate_base_valid) key = address_key(alternate_base, axi_araddr);
         if (key >= 0 && axi_arid != 0) prefetch_presented(key);
+        if (key >= 0 && key_tile(key) == 0) tile_presented(key, axi_arid == 0);
       end
       if (axi_arready) begin
         address_accepted();
@@ -1142,18 +1282,11 @@ module ewc_tb;
     // take the data beat
     if (axi_rvalid && axi_rready) beat_taken();
 
-    // track the prefetch bound's condition
+    // follow the waits for first addresses
     for (int index = prefetch_done_cycle.size() - 1; index >= 0; index--) begin
       if (cycle - prefetch_done_cycle[index] > 2) prefetch_done_cycle.delete(index);
     end
-    if (outstanding_prefetches() >= 4 || (axi_arvalid && !axi_arready)) begin
-      foreach (tokens[index]) begin
-        if (tokens[index].first_address < 0) begin
-          if (outstanding_prefetches() >= 4) tokens[index].saw_full = 1;
-          if (axi_arvalid && !axi_arready) tokens[index].saw_blocked = 1;
-        end
-      end
-    end
+    follow_predictions();
 
     choose_beat();
   endfunction
@@ -1351,6 +1484,7 @@ module ewc_tb;
   function automatic void monitor_sketch();
     sketch_t sketch;
     token_t token;
+    logic [63:0] alternate_needs;
     int misses [4];
     int total;
     if (!(sk_valid && sk_ready)) return;
@@ -1372,10 +1506,41 @@ module ewc_tb;
     token.has_alternate = sketch.has_alternate;
     token.alternate = sketch.alternate;
     token.first_address = -1;
-    token.saw_full = prefetch_bound_waived;
-    token.saw_blocked = 0;
+    token.open = 1;
+    token.landed = 0;
+    token.needs = '0;
+    if (token.known) begin
+      token.needs = sure_misses(sketch.layer, token.experts);
+      // With two candidate predictions a fetch is sure only if both need one.
+      if (token.has_alternate) begin
+        alternate_needs = sure_misses(sketch.layer, token.alternate);
+        token.needs = token.needs != '0 && alternate_needs != '0 ? token.needs | alternate_needs : '0;
+      end
+    end
+    token.needs_fetch = token.needs != '0;
+    token.fetched = '0;
+    token.held_back = 0;
+    token.busy = 0;
+    token.replaced = -1;
+    token.judged_at = -1;
+    token.held_back_replaced = 0;
+    token.outstanding_at_accept = outstanding_prefetches();
+    token.predictions_ahead = 0;
+    token.prefetches_ahead = 0;
+    foreach (tokens[index]) begin
+      if (tokens[index].open && tokens[index].needs_fetch && tokens[index].replaced < 0) begin
+        token.predictions_ahead++;
+        token.prefetches_ahead += $countones(tokens[index].needs & ~tokens[index].fetched);
+      end
+    end
     tokens.push_back(token);
-    if (tokens.size() > 64) void'(tokens.pop_front());
+    if (tokens.size() > 64) begin
+      if (tokens[0].open && tokens[0].needs_fetch) begin
+        if (tokens[0].replaced >= 0) close_prediction(0, tokens[0].replaced, tokens[0].held_back_replaced, "its replacement, with no address");
+        else close_prediction(0, cycle, tokens[0].held_back, "64 newer sketches, with no address");
+      end
+      void'(tokens.pop_front());
+    end
     expected_prediction = prediction_word(sketch.layer, token.experts);
     prediction_known = token.known && !token.has_alternate;
 
@@ -1717,8 +1882,14 @@ module ewc_tb;
     if (worst_hit >= 0) $display("FIGURE hit_cycles %0d", worst_hit);
   endfunction
 
+  // The goal reads prefetch_cycles, the worst of every measured sketch.
   function automatic void print_prefetch_figure();
+    close_waiting_predictions();
+    note($sformatf("%0d sketches measured to their first address, worst %0d cycles, %0d with the read channel free", prefetch_measured,
+                   worst_prefetch, worst_prefetch_free));
+    if (prefetch_misses > 0) note($sformatf("%0d sketches missed the prefetch bound behind a busy read channel, the worst: %s", prefetch_misses, worst_miss));
     if (prefetch_measured > 0) $display("FIGURE prefetch_cycles %0d", worst_prefetch);
+    if (prefetch_misses > 0) $display("FIGURE prefetch_cycles_saturated %0d", worst_prefetch_saturated);
   endfunction
 
   task automatic finish_run();
@@ -2654,8 +2825,7 @@ module ewc_tb;
     check_counters("all-miss", expected_total - prefetches);
     print_figures();
     $display("FIGURE demand_stall_cycles %0d", worst_demand_stall);
-    note("the AXI read channel was saturated, so the prefetch figure is printed as prefetch_cycles_saturated");
-    $display("FIGURE prefetch_cycles_saturated %0d", worst_prefetch_any);
+    print_prefetch_figure();
   endtask
 
   // AXI errors, orphan beats, reordering, back-pressure
@@ -3605,9 +3775,7 @@ module ewc_tb;
       if (abort_run) return;
     end
     // a demand miss allocated right after a prefetch allocation takes another free slot
-    // The demand fetch goes ahead of the prefetch, so the prefetch bound does not apply.
     note("demand_allocation_after_prefetch_allocation");
-    prefetch_bound_waived = 1;
     for (int offset = -7; offset <= 1; offset++) begin
       wait_quiet(20);
       fresh = fresh_expert(1);
@@ -3623,7 +3791,6 @@ module ewc_tb;
       expect_read(2, 50 + offset, 5, 1, "demand_allocation_after_prefetch_allocation");
       if (abort_run) return;
     end
-    prefetch_bound_waived = 0;
 
     check_status(1, "model-checker cases");
 
