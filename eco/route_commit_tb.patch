@@ -342,7 +342,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      expect_register(12'hFFC, 32'h0, '1, "unmapped 0xFFC");
      if (!req_stall || sk_ready) fail("with CTRL clear, req_stall must be high and sk_ready low");
  
-@@ -3795,10 +3964,702 @@
+@@ -3822,10 +3991,702 @@
      check_status(1, "model-checker cases");
  
      check_counters("model-checker cases", 0);
@@ -1045,7 +1045,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    // dispatch
  
    task automatic run_test();
-@@ -3826,6 +4687,7 @@
+@@ -3853,6 +4714,7 @@
      gate = new;
      directory = new;
      directory_saved = new;

@@ -2791,6 +2791,9 @@ module ewc_tb;
     int expected_total;
     int tile;
     int expert;
+    int earlier;
+    int reported;
+    row_t sketch;
 
     watchdog_us = 150.0;
     start_run(RESET_MIN_NS);
@@ -2823,6 +2826,30 @@ module ewc_tb;
     note($sformatf("%0d prefetches issued of %0d queued; the rest must count as replaced", prefetches, expected_total));
     note($sformatf("worst demand stall %0d cycles behind the saturated read channel", worst_demand_stall));
     check_counters("all-miss", expected_total - prefetches);
+
+    // stream random sketches over eight layers of random rows, with no READs
+    for (int layer = 0; layer < 8; layer++) load_layer(layer, 2);
+    if (abort_run) return;
+    axi_latency_min = 4;
+    axi_latency_max = 16;
+    note("300 sketches back to back over layers 0 to 7, random rows and sketches, no READs");
+    earlier = tokens_accepted;
+    for (int token = 0; token < 300; token++) begin
+      for (int k = 0; k < 32; k++) sketch[8 * k +: 8] = 8'(stimulus());
+      push_sketch(stimulus_range(0, 7), sketch, 0);
+    end
+    reported = 0;
+    while (sketch_queue.size() > 0 && !abort_run) begin
+      @(posedge core_clk);
+      if (tokens_accepted - earlier >= reported + 100) begin
+        reported += 100;
+        note($sformatf("%0d sketches of the stream accepted, %0d prefetches issued", reported, prefetches));
+      end
+    end
+    wait_quiet(60);
+    note($sformatf("the stream ended with %0d prefetches issued in all", prefetches));
+    check_counters("stream", -1);
+
     print_figures();
     $display("FIGURE demand_stall_cycles %0d", worst_demand_stall);
     print_prefetch_figure();
