@@ -78,6 +78,13 @@ module ewc_prefetch_queue (
   // entries that the last allocation fetches already
   assign cancel_hit = {32{cancel_valid}} & allocation_hit_q;
 
+  // The entry that the allocation of the cycle before takes is still pending here, since its
+  // cancel clears it only at this edge. Leave it out of the replaced count, because its address
+  // is issued and counts as a prefetch.
+  logic [3:0] replaced_entries;
+
+  assign replaced_entries = pending[pred_layer] & ~cancel_hit[pred_layer];
+
   // pending flags: replaced by a prediction, cleared by allocation, cancel or drop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,7 +106,7 @@ module ewc_prefetch_queue (
       if (pred_valid) begin
         pending[pred_layer] <= ~pred_present;
         latest_layer <= pred_layer;
-        replaced <= 3'(pending[pred_layer][0]) + 3'(pending[pred_layer][1]) + 3'(pending[pred_layer][2]) + 3'(pending[pred_layer][3]);
+        replaced <= 3'(replaced_entries[0]) + 3'(replaced_entries[1]) + 3'(replaced_entries[2]) + 3'(replaced_entries[3]);
       end
     end
   end

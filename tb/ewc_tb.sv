@@ -832,6 +832,7 @@ module ewc_tb;
   logic [1:0] axi_error_response = 2'b10;
   int axi_orphans = 0;
   logic [3:0] axi_orphan_id = 4'd9;
+  bit axi_hold_last = 0;
 
   bit r_present = 0;
   int r_burst_id = -1;
@@ -1058,6 +1059,8 @@ module ewc_tb;
     if (found < 0) return;
     burst = bursts[found];
     burst.beats++;
+    // withhold the last beat until release_last_beat() names the burst
+    if (burst.beats == 31 && axi_hold_last) burst.ready = 64'h7FFF_FFFF_FFFF_FFFF;
     if (burst.beats < 32) begin
       bursts[found] = burst;
       return;
@@ -1777,6 +1780,33 @@ module ewc_tb;
       end
     end
   endtask
+
+  // Wait until the given number of bursts are outstanding, each with only its withheld last beat left.
+  task automatic wait_last_beats_held(int count);
+    int held;
+    int guard;
+    guard = 0;
+    held = 0;
+    while (held != count) begin
+      @(posedge core_clk);
+      held = 0;
+      foreach (bursts[index]) held += int'(bursts[index].beats == 31);
+      guard++;
+      if (guard > 2000) begin
+        fail($sformatf("%0d of %0d bursts reached their withheld last beat", held, count));
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Offer the withheld last beat of a tile's burst so that it is taken in the given cycle, or in the
+  // next free one if another beat is offered then.
+  function automatic void release_last_beat(int key, longint taken);
+    foreach (bursts[index]) begin
+      if (bursts[index].key == key && bursts[index].beats == 31) bursts[index].ready = taken - 1;
+    end
+  endfunction
 
   // First-address latency of the newest token, or -1 when it issued none.
   function automatic int newest_prefetch_latency();
@@ -2614,6 +2644,53 @@ module ewc_tb;
     return select_sketch(base, base + 2, base + 4, base + 6);
   endfunction
 
+  // Four layer-2 prefetches are outstanding with their last beats withheld, and four entries of
+  // layer 1 and four of layer 0 (prediction A) are queued. A newer prediction of layer 0 (B) lands
+  // in cycle T, and two last beats are returned from T - 11 to T + 1, so that one of A's entries
+  // may be allocated in the cycle before T. Each of the 16 queued entries must count once, in
+  // PREFETCHES or in PREFETCH_REPLACED.
+  task automatic replaced_around_landing();
+    longint accepted;
+    longint landing;
+
+    note("two returned bursts around the landing of a newer prediction, 42 rounds");
+    load_layer(2, 0);
+    axi_in_order = 0;
+    axi_latency_min = 2;
+    axi_latency_max = 2;
+    for (int first = -4; first <= 1; first++) begin
+      for (int second = first; second <= first + 6; second++) begin
+        @(negedge core_clk);
+        assert_core_reset();
+        #(RESET_MIN_NS);
+        release_core_reset();
+        wait_ready("a core reset");
+
+        // queue the three predictions behind four withheld bursts
+        axi_hold_last = 1;
+        send_sketch(2, select_sketch(0, 2, 4, 6), accepted);
+        wait_last_beats_held(4);
+        axi_hold_last = 0;
+        send_sketch(1, select_sketch(8, 10, 12, 14), accepted);
+        send_sketch(0, select_sketch(27, 59, 13, 45), accepted);
+        while (cycle - accepted < PREDICTION_SETTLED) @(posedge core_clk);
+
+        // The prediction is ready at edge TOKEN_CYCLES + 11 and lands at the next.
+        send_sketch(0, select_sketch(21, 53, 7, 39), accepted);
+        landing = accepted + TOKEN_CYCLES + 12;
+        release_last_beat(tile_key(2, 0, 0), landing - 7 + first);
+        release_last_beat(tile_key(2, 2, 0), landing - 7 + second);
+        while (bursts.size() > 2 && !abort_run) @(posedge core_clk);
+        release_last_beat(tile_key(2, 4, 0), cycle + 2);
+        release_last_beat(tile_key(2, 6, 0), cycle + 3);
+        wait_quiet(20);
+        note($sformatf("last beats at T - 7 + d, d = %0d and %0d: %0d of the 16 entries issued", first, second, prefetches));
+        check_counters($sformatf("last beats at T - 7 + d, d = %0d and %0d", first, second), 16 - prefetches);
+        if (abort_run) return;
+      end
+    end
+  endtask
+
   task automatic test_all_miss();
     longint accepted;
     int sets_sent;
@@ -2656,6 +2733,7 @@ module ewc_tb;
     $display("FIGURE demand_stall_cycles %0d", worst_demand_stall);
     note("the AXI read channel was saturated, so the prefetch figure is printed as prefetch_cycles_saturated");
     $display("FIGURE prefetch_cycles_saturated %0d", worst_prefetch_any);
+    replaced_around_landing();
   endtask
 
   // AXI errors, orphan beats, reordering, back-pressure
