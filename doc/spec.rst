@@ -104,11 +104,15 @@ The search takes three register stages, each a four-way minimum whose six key
 compares run side by side, and a held result behind them. When a prediction moves
 the predicted flags, the results in the pipeline still rank the old flags for four
 cycles, and the held slot may just have become predicted. The search therefore
-keeps a spare for three cycles from the second cycle after a prediction: the
-lowest valid slot that the prediction released from its predicted flag. Its state
-changed inside the search window, so taking it keeps to the replacement rule, and
-it lets the prediction's first prefetch be allocated without waiting for the
-search to catch up.
+keeps a spare for three cycles from the second cycle after a prediction. It is the
+lowest valid slot, not in use, that the prediction released from its predicted
+flag, or that is still unpredicted and has the same use count as the held slot.
+A released slot changed inside the search window, and a slot of equal count
+ranks level with the held result, so taking either keeps to the replacement
+rule. The spare lets the prediction's first prefetch be allocated without
+waiting for the search to catch up, also when the prediction makes both the held
+slot and the runner-up behind it predicted. The 64 count compares feed only the
+spare and stand beside the search stages, not in them.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``ewc_sram_64x256``,
 ``ewc_sram_256x64``, ``ewc_clock_gate`` (the kit's ICG cell), ``ewc_sync`` and

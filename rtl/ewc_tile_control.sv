@@ -272,6 +272,7 @@ module ewc_tile_control
     .request_read    (request_read),
     .request_tag     (request_tag),
     .hit_pending     (hit_pending),
+    .landing         (pred_valid),
     .released_slots  (released_slots),
     .spare_used      (spare_used),
     .consume         (held_used),

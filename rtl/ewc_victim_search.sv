@@ -19,7 +19,8 @@ module ewc_victim_search
   input  logic [12:0]            request_tag,
   input  logic [SLOTS-1:0]       hit_pending,
 
-  // slots that a landing prediction leaves unpredicted
+  // a prediction lands, and the slots that it leaves unpredicted
+  input  logic                   landing,
   input  logic [SLOTS-1:0]       released_slots,
   input  logic                   spare_used,
 
@@ -217,7 +218,13 @@ module ewc_victim_search
   // still ranks the old flags for four cycles, and the held slot may just have become
   // predicted. A slot that the prediction released is one whose state changed in that
   // window, so it may be taken, and it bridges the gap until the search has caught up.
+  // The same prediction often makes the held slot and the runner-up behind it predicted, so
+  // the spare also takes an unpredicted valid slot whose count equals the held count. Such a
+  // slot ranks level with the held result, so taking it keeps the replacement rule.
   logic [SLOTS-1:0] released_q;
+  logic             landed_q;
+  logic             tie_enable;
+  logic [SLOTS-1:0] tied_slots;
   logic [SLOTS-1:0] spare_candidates;
   logic [SLOTS-1:0] spare_first;
   logic [5:0]       spare_first_slot;
@@ -229,8 +236,10 @@ module ewc_victim_search
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released_q <= '0;
+      landed_q <= 1'b0;
     end else begin
       released_q <= released_slots;
+      landed_q <= landing;
     end
   end
 
@@ -242,7 +251,13 @@ module ewc_victim_search
   logic [2:0]      group_slot;
 
   always_comb begin
-    spare_candidates = released_q & valid_slots & ~in_use_slots;
+    // Gate the ties from registers alone, so that no reduction over the slots stands in front
+    // of the compare. The held slot itself is left to the held result.
+    tie_enable = landed_q && held_valid && held_key.valid && !held_key.predicted;
+    for (int s = 0; s < SLOTS; s++) begin
+      tied_slots[s] = tie_enable && !held_onehot[s] && !predicted_slots[s] && slot_count[s] == held_key.count;
+    end
+    spare_candidates = (released_q | tied_slots) & valid_slots & ~in_use_slots;
     for (int g = 0; g < 8; g++) begin
       group_any[g] = |spare_candidates[8*g +: 8];
       local_first[g] = '0;

@@ -3416,6 +3416,64 @@ module ewc_tb;
     while (cycle - accepted < PREDICTION_SETTLED) @(posedge core_clk);
   endtask
 
+  // A prediction that makes the held victim and the runner-up behind it predicted again, while
+  // three prefetches are outstanding. Slots 0 to 3 hold unpredicted prefetches of count 0 and
+  // slots 4 to 59 count 1, so the miss must take slot 2, and its address must meet the bound.
+  task automatic victim_repredicted();
+    longint accepted;
+    int latency;
+
+    note("core reset, then a prediction that predicts the two lowest victims again");
+    @(negedge core_clk);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    wait_ready("a core reset");
+    axi_in_order = 0;
+
+    // prefetch slots 0 to 3, count 0
+    send_quiet(3, select_sketch(1, 2, 4, 7));
+
+    // fill slots 4 to 59 by demand, count 1
+    note("demand fills of slots 4 to 59");
+    for (int expert = 0; expert < 56; expert++) push_request(OP_READ, 0, expert, 2, 0, 0);
+    wait_reads_done();
+
+    // prefetch slots 60 to 63 with their last beats withheld, so slots 0 to 3 lose their flags
+    note("prefetches into slots 60 to 63 with their last beats withheld");
+    axi_hold_last = 1;
+    send_sketch(3, select_sketch(9, 10, 13, 14), accepted);
+    wait_last_beats_held(4);
+    axi_hold_last = 0;
+    release_last_beat(tile_key(3, 9, 0), cycle + 2);
+    wait_cycles(62);
+    if (outstanding_prefetches() != 3) fail($sformatf("%0d prefetches outstanding, expected 3", outstanding_prefetches()));
+
+    // experts 1 and 2 are predicted again in slots 0 and 1, expert 9 is held and 17 misses
+    note("a prediction of experts 1, 2, 9 and 17");
+    send_sketch(3, select_sketch(1, 2, 9, 17), accepted);
+    wait_prefetch_address(3, 17);
+    wait_cycles(1);
+    latency = newest_prefetch_latency();
+    note($sformatf("first prefetch address %0d cycles after the sketch, bound %0d", latency, PREFETCH_BOUND));
+    if (latency < 0 || latency > PREFETCH_BOUND) begin
+      fail($sformatf("re-predicted victims: first prefetch address %0d cycles after the sketch, bound %0d", latency, PREFETCH_BOUND));
+    end
+
+    // release the other last beats and check that the miss took slot 2
+    release_last_beat(tile_key(3, 10, 0), cycle + 2);
+    release_last_beat(tile_key(3, 13, 0), cycle + 3);
+    release_last_beat(tile_key(3, 14, 0), cycle + 4);
+    wait_quiet(40);
+    if (directory.find(tile_key(3, 17, 0)) != 2) fail("the reference model did not place L3/E17/T0 in slot 2");
+    expect_read(3, 17, 0, 1, "prefetch after re-predicted victims");
+    expect_read(3, 7, 0, 1, "slot 3 kept, slot 2 is the lower of the two");
+    expect_read(3, 1, 0, 1, "slot 0 predicted again");
+    expect_read(3, 2, 0, 1, "slot 1 predicted again");
+    expect_read(3, 4, 0, 0, "slot 2 taken by the prefetch");
+    check_counters("re-predicted victims", 0);
+  endtask
+
   task automatic test_replacement();
     int saturated_slot;
     int saturated_key;
@@ -3535,6 +3593,7 @@ module ewc_tb;
     expect_read(7, 42, 0, 1, "last queued prefetch of layer 7 after a newer layer");
 
     check_counters("replacement", 0);
+    victim_repredicted();
     print_figures();
     print_prefetch_figure();
   endtask
