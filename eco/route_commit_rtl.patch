@@ -513,7 +513,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    // Match the allocator's candidate against every entry a cycle before it can cancel one. The
    // experts cannot change in between, because nothing is allocated while a prediction lands.
    always_comb begin
-@@ -86,6 +134,17 @@
+@@ -93,6 +141,17 @@
        replaced <= '0;
      end else begin
        replaced <= '0;
@@ -531,7 +531,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        for (int l = 0; l < 8; l++) begin
          for (int k = 0; k < 4; k++) begin
            if (cancel_hit[l][k]) begin
-@@ -132,6 +191,7 @@
+@@ -139,6 +198,7 @@
      select_expert = experts[select_layer][6*select_rank +: 6];
      select_cancelled = cancel_hit[select_layer][select_rank];
      select_repeat = allocation_hit[select_layer][select_rank];
@@ -723,7 +723,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .use_start       (use_start),
      .in_use_add      (in_use_add),
      .in_use_remove   (in_use_remove),
-@@ -304,6 +332,13 @@
+@@ -305,6 +333,13 @@
      .skip_valid    (skip_valid),
      .skip_layer    (skip_layer),
      .skip_rank     (skip_rank),
@@ -737,7 +737,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .select_valid  (select_valid),
      .select_layer  (select_layer),
      .select_rank   (select_rank),
-@@ -350,6 +385,19 @@
+@@ -351,6 +386,19 @@
      .issue_taken      (taken_valid),
      .burst_done       (done_valid),
      .burst_done_id    (done_id),
@@ -757,7 +757,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .fire             (fire),
      .fire_demand      (fire_demand),
      .fire_slot        (fire_slot),
-@@ -377,6 +425,7 @@
+@@ -378,6 +426,7 @@
      .issue_slot       (issue_slot),
      .issue_address    (issue_address),
      .issue_taken      (issue_taken),
@@ -765,7 +765,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .slice_rd_valid   (slice_rd_valid),
      .complete_valid   (complete_valid),
      .complete_slot    (complete_slot),
-@@ -424,6 +473,65 @@
+@@ -425,6 +474,65 @@
      end
    end
  

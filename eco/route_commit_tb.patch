@@ -109,7 +109,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    } burst_t;
  
    burst_t bursts [$];
-@@ -858,6 +907,11 @@
+@@ -859,6 +908,11 @@
    longint last_activity = 0;
    longint prefetch_done_cycle [$];
    int expected_prefetches [$];
@@ -121,7 +121,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
  
    // prefetch latency
    int worst_prefetch = -1;
-@@ -881,7 +935,7 @@
+@@ -882,7 +936,7 @@
  
    function automatic bit tile_in_flight(int key);
      foreach (bursts[index]) begin
@@ -130,7 +130,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      end
      if (fill_cycle.exists(key) && cycle - fill_cycle[key] <= 12) return 1;
      return 0;
-@@ -957,9 +1011,9 @@
+@@ -958,9 +1012,9 @@
        if (reads[index].key == key && reads[index].demand_wait) reads[index].demand_wait = 0;
      end
  
@@ -142,7 +142,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
          fail($sformatf("prefetch of %s presented while the demand fetch of %s waited", key_name(key), key_name(reads[index].key)));
        end
      end
-@@ -976,7 +1030,7 @@
+@@ -977,7 +1031,7 @@
      if (axi_arid > 4) fail($sformatf("AR ID %0d is outside 0 to 4", axi_arid));
      foreach (bursts[index]) begin
        if (bursts[index].id == axi_arid) fail($sformatf("AR ID %0d reused while its burst is outstanding", axi_arid));
@@ -151,7 +151,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      end
      if (key >= 0 && fill_cycle.exists(key) && cycle - fill_cycle[key] <= 2) begin
        fail($sformatf("%s fetched again right after its fill ended", key_name(key)));
-@@ -1032,6 +1086,11 @@
+@@ -1033,6 +1087,11 @@
      burst.beats = 0;
      burst.error_beat = -1;
      burst.error_response = 2'b00;
@@ -163,7 +163,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (key >= 0 && key == axi_error_key) begin
        burst.error_beat = axi_error_beat;
        burst.error_response = axi_error_response;
-@@ -1064,6 +1123,11 @@
+@@ -1067,6 +1126,11 @@
      end
      bursts.delete(found);
      if (burst.id != 0) prefetch_done_cycle.push_back(cycle);
@@ -175,7 +175,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (burst.error_beat >= 0) begin
        error_bursts++;
        expect_error_status = 1;
-@@ -1098,7 +1162,8 @@
+@@ -1101,7 +1165,8 @@
      end
      if (axi_gap_percent > 0 && stimulus_range(0, 99) < axi_gap_percent) return;
      foreach (bursts[index]) begin
@@ -185,7 +185,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      end
      if (candidates.size() == 0) return;
      pick = candidates[stimulus_range(0, candidates.size() - 1)];
-@@ -1158,6 +1223,71 @@
+@@ -1161,6 +1226,71 @@
      choose_beat();
    endfunction
  
@@ -257,7 +257,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    function automatic void monitor_request();
      read_t entry;
      int slot;
-@@ -1178,6 +1308,13 @@
+@@ -1181,6 +1311,13 @@
      previous_burst = request_burst;
      last_request_cycle = cycle;
  
@@ -271,7 +271,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (req_op != 2'd0) begin
        reserved_sent++;
        expect_reserved_status = 1;
-@@ -1363,6 +1500,15 @@
+@@ -1366,6 +1503,15 @@
      if (cycle - last_accept < TOKEN_CYCLES) fail($sformatf("sketches accepted %0d cycles apart, at most one every %0d", cycle - last_accept, TOKEN_CYCLES));
      last_accept = cycle;
      tokens_accepted++;
@@ -287,7 +287,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (record_accepts) accept_cycles.push_back(cycle);
  
      token.accepted = cycle;
-@@ -1480,6 +1626,7 @@
+@@ -1483,6 +1629,7 @@
          req_data <= request.raw;
          request_deliberate <= request.deliberate;
          request_race_flag <= request.race;
@@ -295,7 +295,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
        end else if (burst) begin
          reserved_burst--;
          request_on_pins = 1;
-@@ -1523,7 +1670,7 @@
+@@ -1526,7 +1673,7 @@
      end else begin
        // Hold arready while an orphan beat of the same ID is offered, since the block classes a beat
        // at the edge it takes it and the order of the two handshakes at one edge is not defined.
@@ -304,7 +304,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
        axi_rvalid <= r_present;
        axi_rid <= r_id_next;
        axi_rdata <= r_data_next;
-@@ -1562,6 +1709,18 @@
+@@ -1565,6 +1712,18 @@
      expected_prediction = '0;
      prediction_known = 1;
      last_accept = -100000;
@@ -323,7 +323,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    endfunction
  
    function automatic void fabric_reset_falls();
-@@ -1692,6 +1851,7 @@
+@@ -1695,6 +1854,7 @@
      expect_register(REG_ORPHAN_BEATS, 32'(orphan_beats), '1, {where, ": ORPHAN_BEATS"});
      expect_register(REG_RESERVED_OPS, 32'(reserved_sent), '1, {where, ": RESERVED_OPS"});
      if (prediction_known) expect_register(REG_PREDICTION, expected_prediction, 32'h07FF_FFFF, {where, ": PREDICTION"});
@@ -331,7 +331,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      if (directory_checks && expected_prefetches.size() > 0) begin
        fail($sformatf("%s: %0d prefetches that the reference model expects never issued, first %s", where, expected_prefetches.size(),
                       key_name(expected_prefetches[0])));
-@@ -2150,7 +2310,8 @@
+@@ -2180,7 +2340,8 @@
      expect_register(REG_PREDICTION, 32'h0, '1, "PREDICTION");
      expect_register(12'h01C, 32'h0, '1, "unmapped 0x01C");
      expect_register(12'h040, 32'h0, '1, "unmapped 0x040");
@@ -341,7 +341,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
      expect_register(12'hFFC, 32'h0, '1, "unmapped 0xFFC");
      if (!req_stall || sk_ready) fail("with CTRL clear, req_stall must be high and sk_ready low");
  
-@@ -3628,10 +3789,702 @@
+@@ -3765,10 +3926,702 @@
      check_status(1, "model-checker cases");
  
      check_counters("model-checker cases", 0);
@@ -1044,7 +1044,7 @@ Route commit, final revision: the testbench's COMMIT cases. make final-rtl appli
    // dispatch
  
    task automatic run_test();
-@@ -3659,6 +4512,7 @@
+@@ -3796,6 +4649,7 @@
      gate = new;
      directory = new;
      directory_saved = new;
