@@ -154,12 +154,10 @@ has no reset, so its liveness proof covers every state that it reaches.
 Results
 -------
 
-The figures below are from ``time make model`` with 3 threads, run on
-24 December 2026 at 01:19 UTC. The three runs took 7 min 18 s in all, with
-translation and compilation. The machine was shared with other jobs (load
-average 8 to 13 on 15 cores), so the times vary. An earlier run at 01:09 UTC,
-before an edit to the pipeline model that changed no rule, reached the same
-state counts in 103 s, 104 s and 95 s at a load average near 18.
+The figures below are from ``time make model`` with 3 threads. The seven runs,
+those of the route commit models included (see `Route commit results`_), took
+588 s in all with translation and compilation. The machine was shared with other
+jobs (load average 5 to 6 on 15 cores), so the times vary.
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +171,20 @@ state counts in 103 s, 104 s and 95 s at a load average near 18.
    * - ``ewc_messages``
      - 2,698,184
      - 22,360,852
-     - 60 s
-     - 128 s
+     - 36 s
+     - 72 s
      - no error
    * - ``ewc_pipeline``
-     - 1,168,693
-     - 16,049,776
-     - 116 s
-     - 118 s
+     - 1,198,645
+     - 16,446,960
+     - 76 s
+     - 77 s
      - no error
    * - ``ewc_pipeline_liveness``
-     - 424,059
-     - 4,634,808
-     - 36 s
-     - 124 s
+     - 434,043
+     - 4,735,256
+     - 22 s
+     - 75 s
      - no error
 
 The pipeline model grew from 888,006 states with the issue register, the fill
@@ -209,11 +207,11 @@ without the orphan beat brought both pipeline runs to about 2 minutes:
      - 2,338,097
      - 730 s
    * - pipeline run
-     - 1,168,693
-     - 118 s
+     - 1,198,645
+     - 77 s
    * - liveness run
-     - 424,059
-     - 124 s
+     - 434,043
+     - 75 s
 
 Bad inputs
 ~~~~~~~~~~
@@ -334,7 +332,8 @@ them from the pipeline model, which then fails as the last column says.
      - keeps the cancel compare off the allocation path
      - not removed on its own
    * - The spare victim is a valid slot, not in use, whose predicted flag the
-       last prediction cleared, and a READ in stage 1 blocks it.
+       last prediction cleared, or which is unpredicted and has the held
+       slot's count. A READ in stage 1 blocks it.
      - the search ranks the old flags for four cycles after a prediction
      - not removed on its own
    * - A tile becomes valid after its last beat has been written from the fill
@@ -592,12 +591,8 @@ What the runs leave out:
 Route commit results
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from ``MODEL_THREADS=2 make model`` on commit
-``1c2e9ff`` (models of commit ``412e293``), run on 25 December 2026 from 15:39
-to 15:58 UTC at a load average of 10 to 12 on 15 cores. The whole run, base
-models included, passed in 1,130 s. The base runs reached the same state counts
-as in `Results`_ (``ewc_messages`` in 149 s, ``ewc_pipeline`` in 158 s and
-``ewc_pipeline_liveness`` in 110 s on 2 threads).
+The figures below are from the same ``make model`` run on 3 threads as
+`Results`_.
 
 .. list-table::
    :header-rows: 1
@@ -610,33 +605,33 @@ as in `Results`_ (``ewc_messages`` in 149 s, ``ewc_pipeline`` in 158 s and
    * - ``ewc_messages_final``
      - 2,728,290
      - 22,366,729
-     - 108 s
+     - 56 s
      - no error
    * - ``ewc_messages_final_errors``
      - 2,393,458
      - 18,941,796
-     - 46 s
+     - 22 s
      - no error
    * - ``ewc_pipeline_final``
-     - 1,487,135
-     - 18,367,540
-     - 256 s
+     - 1,604,027
+     - 20,043,900
+     - 133 s
      - no error
    * - ``ewc_pipeline_final_keep``
-     - 980,620
-     - 11,825,168
-     - 157 s
+     - 1,050,297
+     - 12,779,802
+     - 84 s
      - no error
 
-``ewc_pipeline_final`` has the least margin, 44 s at that load. Before the
-changes that answered the design review of the drop it reached 1,572,946 states
-in 223 s (commit ``73e3c65``, 14:28 UTC the same day). The COMMIT's corrected
-request gap removes states, and the prefetch check costs time in every step.
-On 3 threads, the script's default, it should take less, but that was not run.
+``ewc_pipeline_final`` has the least margin. On 2 threads it took 194 s at a load
+average near 6, against the limit of 300 s. A 2-thread run on a machine loaded
+to 10 or more can come close to the limit, so keep the script's default of 3
+threads there.
 
 ``make model-selftest`` now also runs the six broken copies of the route
-commit models. Run with ``MODEL_THREADS=2`` on the same commit from 15:59 to
-16:06 UTC, it passed in 441 s, every case failing with its own message. With
+commit models. Run with ``MODEL_THREADS=2`` on commit ``1c2e9ff`` on
+25 December 2026 from 15:59 to 16:06 UTC, it passed in 441 s, every case
+failing with its own message. With
 two threads the order of the search varies, so the state count at which a case
 fails differs from run to run:
 

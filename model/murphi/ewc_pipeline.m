@@ -316,7 +316,7 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
   var start_slot: slot_t;
   var start_tag: tag_t;
   var result_ok, keep: boolean;
-  var continuing, held_fits, spare_ok, spare_found: boolean;
+  var continuing, held_fits, spare_ok, spare_found, landed: boolean;
   var written, fill_free, address_free, loaded: boolean;
   var head: r_entry_t;
   var fs: slot_t;
@@ -326,6 +326,7 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
   var delta: array [slot_t] of -2..2;
   begin
     n := d;
+    landed := last_prediction;
 
     -- stage 1 compare and the hit vectors in flight
     for s: slot_t do
@@ -829,10 +830,14 @@ ruleset request: 0..TAGS; predict: 0..4; ar_ready: boolean; beat: 0..(2 * PREFET
       n.ready_zero := d.directory[d.waiting.slot].state = INVALID;
     end;
 
-    -- spare: picked from the slots released in the cycle before, kept three cycles
+    -- spare: picked from the slots released in the cycle before, or after a prediction from the
+    -- unpredicted slots whose count equals the held count, kept three cycles
     spare_found := false;
     for s: slot_t do
-      if !spare_found & d.released[s] & d.directory[s].state = VALID & d.directory[s].in_use = 0 then
+      if !spare_found & d.directory[s].state = VALID & d.directory[s].in_use = 0 &
+         (d.released[s] |
+          (landed & d.held.valid & d.held.key.valid & !d.held.key.predicted & d.held.slot != s &
+           !d.directory[s].predicted & d.directory[s].count = d.held.key.count)) then
         spare_found := true;
         n.spare.valid := true;
         n.spare.slot := s;
