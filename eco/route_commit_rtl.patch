@@ -13,7 +13,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    assign write_now = data_write_q && hreadyout_q;
 --- a/rtl/ewc_allocator.sv
 +++ b/rtl/ewc_allocator.sv
-@@ -44,10 +44,30 @@
+@@ -45,10 +45,30 @@
    output logic        held_used,
    output logic        spare_used,
  
@@ -45,7 +45,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  
    output logic        fire,
    output logic        fire_demand,
-@@ -163,6 +183,201 @@
+@@ -164,6 +184,201 @@
      end
    end
  
@@ -247,8 +247,8 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    // Decide from flags taken when the candidate was loaded, so that no tag compare and no read
    // of the queue stands in front of the allocation. A queue entry can change after the load only
    // through the allocation of the load cycle, which the repeat flag covers, or through the
-@@ -184,13 +399,13 @@
-     resources = !pred_valid && issue_room &&
+@@ -185,13 +400,13 @@
+     resources = cfg_fetch_enable && !pred_valid && issue_room &&
                  (candidate_demand ? demand_id_free : (prefetch_id_free && !demand_waiting));
  
 -    // take the held result if it serves, else the spare
@@ -266,7 +266,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    end
  
    // A queued prefetch always belongs to its layer's latest prediction, so it is predicted. A
-@@ -207,8 +422,8 @@
+@@ -208,8 +423,8 @@
    assign fire_predicted = candidate_predicted;
  
    assign fire_demand = candidate_demand;
@@ -277,7 +277,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    assign fire_tag = candidate_tag;
    assign fire_id = candidate_demand ? 3'd0 : prefetch_id;
  
-@@ -269,6 +484,16 @@
+@@ -270,6 +485,16 @@
        assert (issue_pending != 2'd2);
      end
    end
@@ -294,7 +294,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  `endif
    assign drop_layer = candidate_layer;
    assign drop_rank = candidate_rank;
-@@ -298,7 +523,7 @@
+@@ -299,7 +524,7 @@
        candidate_tag <= demand_tag;
        candidate_same <= demand_tag_kept;
        candidate_predicted <= demand_predicted;
@@ -303,7 +303,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        // a prefetch that waits for a victim or an ID keeps its place, best rank first
        candidate_valid <= 1'b1;
      end else begin
-@@ -307,7 +532,7 @@
+@@ -308,7 +533,7 @@
        candidate_layer <= select_layer;
        candidate_rank <= select_rank;
        candidate_tag <= {select_layer, select_expert, 4'd0};
@@ -715,7 +715,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    // Match the allocator's candidate against every entry a cycle before it can cancel one. The
    // experts cannot change in between, because nothing is allocated while a prediction lands.
    always_comb begin
-@@ -86,6 +136,17 @@
+@@ -93,6 +143,17 @@
        replaced <= '0;
      end else begin
        replaced <= '0;
@@ -733,7 +733,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        for (int l = 0; l < 8; l++) begin
          for (int k = 0; k < 4; k++) begin
            if (cancel_hit[l][k]) begin
-@@ -132,6 +193,7 @@
+@@ -139,6 +200,7 @@
      select_expert = experts[select_layer][6*select_rank +: 6];
      select_cancelled = cancel_hit[select_layer][select_rank];
      select_repeat = allocation_hit[select_layer][select_rank];
@@ -858,7 +858,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        wait_onehot_q <= recent_onehot;
 --- a/rtl/ewc_tile_control.sv
 +++ b/rtl/ewc_tile_control.sv
-@@ -53,7 +53,8 @@
+@@ -54,7 +54,8 @@
    output logic [2:0]   ev_prefetch_replaced,
    output logic         ev_axi_error,
    output logic         ev_orphan_beat,
@@ -868,7 +868,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  );
  
    // directory view
-@@ -123,16 +124,41 @@
+@@ -124,16 +125,41 @@
    logic        issue_taken;
    logic        complete_valid;
    logic [5:0]  complete_slot;
@@ -910,7 +910,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    // Give each part its own copy of the synchronized reset, one stage after the synchronizer
    // like every other copy. The copies are kept, because synthesis merges equal registers.
    logic reset_copy_control_q;
-@@ -202,6 +228,11 @@
+@@ -203,6 +229,11 @@
      .req_layer       (req_layer),
      .req_data        (req_data),
      .req_stall       (req_stall),
@@ -922,7 +922,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .valid_slots     (valid_slots),
      .filling_slots   (filling_slots),
      .slot_tag        (slot_tag),
-@@ -237,13 +268,14 @@
+@@ -238,13 +269,14 @@
      .test_enable     (test_enable),
      .alloc_valid     (fire),
      .alloc_onehot    (fire_onehot),
@@ -939,7 +939,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .use_start       (use_start),
      .in_use_add      (in_use_add),
      .in_use_remove   (in_use_remove),
-@@ -306,6 +338,13 @@
+@@ -308,6 +340,13 @@
      .skip_valid    (skip_valid),
      .skip_layer    (skip_layer),
      .skip_rank     (skip_rank),
@@ -953,7 +953,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .select_valid  (select_valid),
      .select_layer  (select_layer),
      .select_rank   (select_rank),
-@@ -352,6 +391,23 @@
+@@ -355,6 +394,23 @@
      .issue_taken      (taken_valid),
      .burst_end        (ended_valid),
      .burst_end_id     (ended_id),
@@ -977,7 +977,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .fire             (fire),
      .fire_demand      (fire_demand),
      .fire_slot        (fire_slot),
-@@ -379,9 +435,12 @@
+@@ -382,9 +438,12 @@
      .issue_slot       (issue_slot),
      .issue_address    (issue_address),
      .issue_taken      (issue_taken),
@@ -990,7 +990,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .complete_error   (complete_error),
      .end_valid        (end_valid),
      .end_id           (end_id),
-@@ -424,6 +483,7 @@
+@@ -427,6 +486,7 @@
    always_ff @(posedge clk) begin
      if (complete_valid) begin
        done_slot <= complete_slot;
@@ -998,7 +998,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        done_error <= complete_error;
      end
    end
-@@ -434,6 +494,67 @@
+@@ -437,6 +497,67 @@
      end
    end
  
@@ -1068,7 +1068,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      if (!reset_copy_control_q) begin
 --- a/rtl/ewc_top.sv
 +++ b/rtl/ewc_top.sv
-@@ -138,6 +138,7 @@
+@@ -139,6 +139,7 @@
    logic         ev_axi_error;
    logic         ev_orphan_beat;
    logic         ev_reserved_op;
@@ -1076,7 +1076,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  
    // Synchronize each reset pin into both domains, so each side knows when the other is in reset.
    ewc_reset_sync u_sync_core_reset (
-@@ -276,6 +277,7 @@
+@@ -278,6 +279,7 @@
      .ev_axi_error         (ev_axi_error),
      .ev_orphan_beat       (ev_orphan_beat),
      .ev_reserved_op       (ev_reserved_op),
@@ -1084,7 +1084,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .pred_valid           (pred_valid),
      .pred_layer           (pred_layer),
      .pred_experts         (pred_experts),
-@@ -553,7 +555,8 @@
+@@ -556,7 +558,8 @@
      .ev_prefetch_replaced (ev_prefetch_replaced),
      .ev_axi_error         (ev_axi_error),
      .ev_orphan_beat       (ev_orphan_beat),

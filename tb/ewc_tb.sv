@@ -852,6 +852,7 @@ module ewc_tb;
   int axi_orphans = 0;
   logic [3:0] axi_orphan_id = 4'd9;
   bit axi_withhold_last = 0;
+  bit axi_hold_last = 0;
 
   bit r_present = 0;
   int r_burst_id = -1;
@@ -1216,6 +1217,8 @@ module ewc_tb;
     if (found < 0) return;
     burst = bursts[found];
     burst.beats++;
+    // withhold the last beat until release_last_beat() names the burst
+    if (burst.beats == 31 && axi_hold_last) burst.ready = 64'h7FFF_FFFF_FFFF_FFFF;
     if (burst.beats < 32) begin
       bursts[found] = burst;
       return;
@@ -2025,6 +2028,33 @@ module ewc_tb;
       end
     end
   endtask
+
+  // Wait until the given number of bursts are outstanding, each with only its withheld last beat left.
+  task automatic wait_last_beats_held(int count);
+    int held;
+    int guard;
+    guard = 0;
+    held = 0;
+    while (held != count) begin
+      @(posedge core_clk);
+      held = 0;
+      foreach (bursts[index]) held += int'(bursts[index].beats == 31);
+      guard++;
+      if (guard > 2000) begin
+        fail($sformatf("%0d of %0d bursts reached their withheld last beat", held, count));
+        abort_run = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Offer the withheld last beat of a tile's burst so that it is taken in the given cycle, or in the
+  // next free one if another beat is offered then.
+  function automatic void release_last_beat(int key, longint taken);
+    foreach (bursts[index]) begin
+      if (bursts[index].key == key && bursts[index].beats == 31) bursts[index].ready = taken - 1;
+    end
+  endfunction
 
   // First-address latency of the newest token, or -1 when it issued none.
   function automatic int newest_prefetch_latency();
@@ -2862,6 +2892,53 @@ module ewc_tb;
     return select_sketch(base, base + 2, base + 4, base + 6);
   endfunction
 
+  // Four layer-2 prefetches are outstanding with their last beats withheld, and four entries of
+  // layer 1 and four of layer 0 (prediction A) are queued. A newer prediction of layer 0 (B) lands
+  // in cycle T, and two last beats are returned from T - 11 to T + 1, so that one of A's entries
+  // may be allocated in the cycle before T. Each of the 16 queued entries must count once, in
+  // PREFETCHES or in PREFETCH_REPLACED.
+  task automatic replaced_around_landing();
+    longint accepted;
+    longint landing;
+
+    note("two returned bursts around the landing of a newer prediction, 42 rounds");
+    load_layer(2, 0);
+    axi_in_order = 0;
+    axi_latency_min = 2;
+    axi_latency_max = 2;
+    for (int first = -4; first <= 1; first++) begin
+      for (int second = first; second <= first + 6; second++) begin
+        @(negedge core_clk);
+        assert_core_reset();
+        #(RESET_MIN_NS);
+        release_core_reset();
+        wait_ready("a core reset");
+
+        // queue the three predictions behind four withheld bursts
+        axi_hold_last = 1;
+        send_sketch(2, select_sketch(0, 2, 4, 6), accepted);
+        wait_last_beats_held(4);
+        axi_hold_last = 0;
+        send_sketch(1, select_sketch(8, 10, 12, 14), accepted);
+        send_sketch(0, select_sketch(27, 59, 13, 45), accepted);
+        while (cycle - accepted < PREDICTION_SETTLED) @(posedge core_clk);
+
+        // The prediction is ready at edge TOKEN_CYCLES + 11 and lands at the next.
+        send_sketch(0, select_sketch(21, 53, 7, 39), accepted);
+        landing = accepted + TOKEN_CYCLES + 12;
+        release_last_beat(tile_key(2, 0, 0), landing - 7 + first);
+        release_last_beat(tile_key(2, 2, 0), landing - 7 + second);
+        while (bursts.size() > 2 && !abort_run) @(posedge core_clk);
+        release_last_beat(tile_key(2, 4, 0), cycle + 2);
+        release_last_beat(tile_key(2, 6, 0), cycle + 3);
+        wait_quiet(20);
+        note($sformatf("last beats at T - 7 + d, d = %0d and %0d: %0d of the 16 entries issued", first, second, prefetches));
+        check_counters($sformatf("last beats at T - 7 + d, d = %0d and %0d", first, second), 16 - prefetches);
+        if (abort_run) return;
+      end
+    end
+  endtask
+
   task automatic test_all_miss();
     longint accepted;
     int sets_sent;
@@ -2930,6 +3007,7 @@ module ewc_tb;
     print_figures();
     $display("FIGURE demand_stall_cycles %0d", worst_demand_stall);
     print_prefetch_figure();
+    replaced_around_landing();
   endtask
 
   // AXI errors, orphan beats, reordering, back-pressure
@@ -3893,6 +3971,64 @@ module ewc_tb;
     while (cycle - accepted < PREDICTION_SETTLED) @(posedge core_clk);
   endtask
 
+  // A prediction that makes the held victim and the runner-up behind it predicted again, while
+  // three prefetches are outstanding. Slots 0 to 3 hold unpredicted prefetches of count 0 and
+  // slots 4 to 59 count 1, so the miss must take slot 2, and its address must meet the bound.
+  task automatic victim_repredicted();
+    longint accepted;
+    int latency;
+
+    note("core reset, then a prediction that predicts the two lowest victims again");
+    @(negedge core_clk);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    wait_ready("a core reset");
+    axi_in_order = 0;
+
+    // prefetch slots 0 to 3, count 0
+    send_quiet(3, select_sketch(1, 2, 4, 7));
+
+    // fill slots 4 to 59 by demand, count 1
+    note("demand fills of slots 4 to 59");
+    for (int expert = 0; expert < 56; expert++) push_request(OP_READ, 0, expert, 2, 0, 0);
+    wait_reads_done();
+
+    // prefetch slots 60 to 63 with their last beats withheld, so slots 0 to 3 lose their flags
+    note("prefetches into slots 60 to 63 with their last beats withheld");
+    axi_hold_last = 1;
+    send_sketch(3, select_sketch(9, 10, 13, 14), accepted);
+    wait_last_beats_held(4);
+    axi_hold_last = 0;
+    release_last_beat(tile_key(3, 9, 0), cycle + 2);
+    wait_cycles(62);
+    if (outstanding_prefetches() != 3) fail($sformatf("%0d prefetches outstanding, expected 3", outstanding_prefetches()));
+
+    // experts 1 and 2 are predicted again in slots 0 and 1, expert 9 is held and 17 misses
+    note("a prediction of experts 1, 2, 9 and 17");
+    send_sketch(3, select_sketch(1, 2, 9, 17), accepted);
+    wait_prefetch_address(3, 17);
+    wait_cycles(1);
+    latency = newest_prefetch_latency();
+    note($sformatf("first prefetch address %0d cycles after the sketch, bound %0d", latency, PREFETCH_BOUND));
+    if (latency < 0 || latency > PREFETCH_BOUND) begin
+      fail($sformatf("re-predicted victims: first prefetch address %0d cycles after the sketch, bound %0d", latency, PREFETCH_BOUND));
+    end
+
+    // release the other last beats and check that the miss took slot 2
+    release_last_beat(tile_key(3, 10, 0), cycle + 2);
+    release_last_beat(tile_key(3, 13, 0), cycle + 3);
+    release_last_beat(tile_key(3, 14, 0), cycle + 4);
+    wait_quiet(40);
+    if (directory.find(tile_key(3, 17, 0)) != 2) fail("the reference model did not place L3/E17/T0 in slot 2");
+    expect_read(3, 17, 0, 1, "prefetch after re-predicted victims");
+    expect_read(3, 7, 0, 1, "slot 3 kept, slot 2 is the lower of the two");
+    expect_read(3, 1, 0, 1, "slot 0 predicted again");
+    expect_read(3, 2, 0, 1, "slot 1 predicted again");
+    expect_read(3, 4, 0, 0, "slot 2 taken by the prefetch");
+    check_counters("re-predicted victims", 0);
+  endtask
+
   task automatic test_replacement();
     int saturated_slot;
     int saturated_key;
@@ -4012,6 +4148,7 @@ module ewc_tb;
     expect_read(7, 42, 0, 1, "last queued prefetch of layer 7 after a newer layer");
 
     check_counters("replacement", 0);
+    victim_repredicted();
     print_figures();
     print_prefetch_figure();
   endtask
