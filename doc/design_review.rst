@@ -161,7 +161,7 @@ Second review
      - Up to four prefetches are outstanding. Missed experts wait in a queue
        until they issue or a newer prediction of their layer replaces them,
        which is counted. The 32-cycle bound holds while fewer than four are
-       outstanding.
+       outstanding and no demand fetch is waiting.
      - ``all_miss`` (sustained all-miss predictions, ``PREFETCH_REPLACED``
        checked) and ``workload`` (``prefetch_cycles``)
    * - 4
@@ -370,8 +370,9 @@ review of the plan. Figures name the run that made them.
        cycles a sketch. The cause is four prefetch IDs, each busy for the
        subordinate's latency and 32 beats, against a new miss every 8 cycles.
        More IDs in the fill engine would serve both targets.
-     - the bench's ``FIGURE prefetch_cycles``, which still leaves out those
-       tokens
+     - the bench's ``FIGURE prefetch_cycles``, now over every sketch whose
+       prediction needs a fetch (812 cycles in ``all_miss`` on commit
+       ``1877ba1``), and sign-off's goal on it
 
 Final revision's drop
 ---------------------

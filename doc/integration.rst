@@ -553,10 +553,14 @@ below is still open.
        (the locked limit plans 32,000 and bars at 48,000)
      - ``ewc_top_cts_17``
    * - prefetch under load
-     - the first prefetch address waits up to 268 cycles when four prefetches
-       are outstanding and the AXI read channel is saturated. The 24-cycle bound
-       holds while fewer than four are outstanding
-     - bench ``all_miss``
+     - the first prefetch address is due 24 cycles after the sketch at 32
+       lanes. It is met while fewer than four prefetches are outstanding and no
+       demand fetch is waiting, and missed behind a busy read channel: up to
+       812 cycles in ``all_miss``, a prediction left queued when a stream of
+       300 all-miss sketches stops, with 324 sketches of that run over the
+       bound, most of them replaced before an address. The figures at other
+       seeds and traffic differ
+     - bench ``all_miss`` on commit ``1877ba1``
    * - sign-off record
      - the runs table has no sign-off row for the top, because no whole
        sign-off run of a routed top has been recorded

@@ -305,13 +305,18 @@ A queued prefetch issues its address as soon as fewer than four prefetches are
 outstanding and no demand fetch is waiting. A prefetch ID is free again once its
 burst's last beat is accepted, even while that beat waits for its slot, so a
 prefetch that waits only for an ID presents its address in the fifth cycle after
-that handshake. While fewer than four prefetches are
-outstanding when the prediction is ready, its first prefetch address issues at
-most 32 cycles after the sketch was accepted at 16 lanes (256 / ``LANES`` + 16
-cycles at other lane counts). Under a sustained stream of predictions that all
-miss the AXI read channel carries one tile every 32 cycles, so prefetches then
-wait in the queue. The order in which queued prefetches of different layers
-issue is free.
+that handshake.
+
+The first read address for a prediction that needs a fetch is due at most 32
+cycles after its sketch was accepted at 16 lanes, and 256 / ``LANES`` + 16
+cycles at other lane counts (24 at 32 lanes). The block meets this while fewer
+than four prefetches are outstanding and no demand fetch is waiting, and misses
+it otherwise. Under a sustained stream of predictions that all miss, the AXI
+read channel carries one tile every 32 cycles against a sketch every 256 /
+``LANES`` cycles, so prefetches wait in the queue, and a prediction can be
+replaced before any of its prefetches issues. *Toubkal-EWC integration notes*,
+section "Known misses", gives the measured figures. The order in which queued
+prefetches of different layers issue is free.
 
 Requests that meet on one tile or slot
 --------------------------------------

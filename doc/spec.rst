@@ -396,8 +396,16 @@ Latencies against the requirements
      - ``cycles_per_token``
 
 The bench prints these as ``FIGURE`` lines with ``lanes``, and the locked goals
-read them. The prefetch bound holds while fewer than four prefetches are
-outstanding when the prediction is ready.
+read them. ``prefetch_cycles`` is the worst first-address latency over every
+accepted sketch whose prediction needs a fetch. Only the cycles in which the
+subordinate holds ``axi_arready`` low are left out, and a prediction that is
+replaced without an address counts until its replacement lands. At 32 lanes the
+bound of 24 cycles is met while fewer than four prefetches are outstanding and
+no demand fetch is waiting (23 and 24 cycles in the runs with a free read
+channel). Behind a busy read channel it is missed: 324 sketches of ``all_miss``
+miss it, and the worst waits 812 cycles, a prediction left queued when a stream
+of 300 all-miss sketches stops (bench on commit ``1877ba1``). The bench fails
+a run on a late address only when neither condition held.
 
 Final revision
 ~~~~~~~~~~~~~~

@@ -78,7 +78,7 @@ It has no detailed route yet.
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
-| prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 (bench, worst seen), 23 in the close-score trials; up to 268 with four prefetches outstanding and the read channel saturated (open) | bench in ewc_slice_signoff_3, 93e868d |
+| prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free; 812 behind a busy read channel, over every measured sketch (open) | bench on 1877ba1 |
 | slice size | about 22,000 cells | 17,551 after global routing at 32 lanes (15,194 synthesized; 10,330 at 16 lanes) | ewc_slice_route_1, 6590cb3 |
 | top size | about 16,000 cells of its own | 47,416 synthesized (43,474 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | run 26 of ewc_top_cts_25, f4f2f26; `make cell-table` |
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in doc/spec.rst | ewc_slice_signoff_4, c236777 |
@@ -206,12 +206,15 @@ SIGNOFF OPEN. In short:
 - Flat timing across the hierarchy (`make check-flat-timing`) runs on routed
   SPEF and fails on setup and hold (run ewc_top_flat_1).
 - The top's own logic is 47,416 cells against a first estimate of about 16,000.
-- The first prefetch address meets its bound of 24 cycles only while fewer than
-  four prefetches are outstanding; with the read channel saturated it waited up
-  to 268 cycles in the bench's all_miss run, and the bench's figure still leaves
-  those tokens out. Three attempts that paced `sk_ready` by the free prefetch
-  IDs met the bound at one seed only and cost the workload 37% of its sketch
-  rate, so none was kept (*Toubkal-EWC design review*, section "After RTL freeze", row 8).
+- The first prefetch address is due 24 cycles after its sketch at 32 lanes.
+  The bench measures it for every sketch whose prediction needs a fetch. It is
+  met while fewer than four prefetches are outstanding and no demand fetch is
+  waiting, and missed behind a busy read channel: up to 812 cycles in all_miss
+  (a prediction left queued when a stream of 300 all-miss sketches stops), 355
+  at 8 lanes, so sign-off's goal `prefetch_cycles_beyond_prediction` fails.
+  Three attempts that paced `sk_ready` by the free prefetch IDs met the bound
+  at one seed only and cost the workload 37% of its sketch rate, so none was
+  kept (*Toubkal-EWC design review*, section "After RTL freeze", row 8).
 - The final revision's route commit is specified in *Toubkal-EWC
   specification* and *Toubkal-EWC interface*, model-checked (`make model`) and
   answered an independent review (*Toubkal-EWC design review*, section "Final
