@@ -93,12 +93,12 @@ Top units
      - Event counters and ``STATUS`` in the core domain.
 
 A directory entry holds the state (invalid, filling or valid), layer, expert,
-tile, 8-bit use count, predicted flag, in-use count and, while filling, the AXI
-ID. A slot is predicted only while it holds tile 0 of an expert in the latest
-prediction for its layer, so at most 32 slots are predicted at a time. The victim
-search runs every cycle as a pipelined minimum over the 64 use counts, so its
-result is normally waiting when an allocation needs it. A result serves one
-allocation and is then invalid until it has been computed again.
+tile, 8-bit use count, predicted flag and in-use count. A slot is predicted only
+while it holds tile 0 of an expert in the latest prediction for its layer, so at
+most 32 slots are predicted at a time. The victim search runs every cycle as a
+pipelined minimum over the 64 use counts, so its result is normally waiting when
+an allocation needs it. A result serves one allocation and is then invalid until
+it has been computed again.
 
 The search takes three register stages, each a four-way minimum whose six key
 compares run side by side, and a held result behind them. When a prediction moves
@@ -309,26 +309,54 @@ enters a register on the other with no logic in between. The issue register is
 loaded in the allocation cycle, and the fill engine queues up to two allocations
 behind its address register. The allocator counts the allocations that the fill
 engine has not yet moved into its address register and tracks the busy IDs
-itself. Both are released by the fill engine's registered reports (address taken,
-burst written), which are registered once more on the south side before they
-reach the allocator and the directory. A tile is therefore marked valid three
-cycles after its last beat has gone to its slice.
+itself. The fill engine sends three reports, each from a register, and each is
+registered once more on the south side before it reaches the allocator or the
+directory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Report
+     - Loaded in the fill engine at the edge at which
+     - Releases
+   * - Address taken
+     - an allocation moves into the address register
+     - one allocation of the allocator's count
+   * - Last beat accepted (ID)
+     - the R handshake of a beat with ``axi_rlast`` is sampled
+     - the burst's ID
+   * - Burst written (slot, error)
+     - the last beat is written to its slice
+     - the slot, marked valid, or invalid after an error
+
+For a last beat accepted in cycle X the ID is free from edge X + 3. A prefetch
+that waits only for that ID is allocated in cycle X + 3, the issue register
+loads at edge X + 4 and the address register at edge X + 5, so its address is
+presented in cycle X + 5 whatever the slices do. The slot stays filling until
+the burst-written report, which marks it valid three cycles after the last beat
+has gone to its slice. READs of that slice can hold the beat back without limit,
+so an ID can go to a new burst while the last beat of its previous burst still
+waits in the register slice or the fill register.
 
 Up to four prefetches are outstanding, each under its own ID (1 to 4), and the
-demand fetch uses ID 0. The R channel carries one tile every 32 cycles, so under a
-stream of predictions that all miss, prefetches wait in the queue. A newer
+demand fetch uses ID 0. The R channel carries one tile every 32 cycles, so under
+a stream of predictions that all miss, prefetches wait in the queue. A newer
 prediction for a layer removes that layer's queued prefetches and counts them. R
 beats pass a two-entry register slice with ``axi_rready`` from a register, then
 the fill registers that drive the slices' fill pins. The free entry behind
 ``axi_rready`` loads in every cycle, with or without a beat, because the 555 ps
 input budget leaves no time for a clock-gate enable, and only a handshake counts
-it as full. The issue queue and the address register likewise open their gates
-while an issue arrives or waits, and choose on their D side, so that neither
-``axi_arready`` nor the issue register's wire across the die reaches a gate. A
-fill register holds its beat while the read command register drives a read to the
-same slice, so the READ goes first and the beat waits. The slice's fill enable is the fill register gated
-by that read command register, so the decision needs no logic from the request
-pipeline in the south band.
+it as full. An entry takes the beat's slot, beat number and accumulated error
+from the burst table as the beat enters, and the table's beat count and error
+flag advance at the handshake, so nothing that a waiting beat needs changes when
+its ID goes to a new burst. The issue queue and the address register likewise
+open their gates while an issue arrives or waits, and choose on their D side, so
+that neither ``axi_arready`` nor the issue register's wire across the die
+reaches a gate. A fill register holds its beat while the read command register
+drives a read to the same slice, so the READ goes first and the beat waits. The
+slice's fill enable is the fill register gated by that read command register, so
+the decision needs no logic from the request pipeline in the south band.
 
 Slice scoring
 ~~~~~~~~~~~~~
@@ -1739,8 +1767,16 @@ kind of priority chain, which removes the 15 registers whose input synthesis
 tied high and 3 more of its second stage (8,612 to 8,594 registers). The read
 return's chain ORs stand in a wrapper of their own (``ewc_or_gate``). The top's
 layout runs from ``ewc_top_cts_22`` on carry both changes, and runs 19 to 21
-carry neither. The RTL as it stands has 8,594 flip-flops in the top, counted in
-a flat generic synthesis (Yosys ``synth -flatten``) with the slices as black
+carry neither.
+
+A fourth change frees a prefetch ID at its last beat's handshake instead of at
+its completion report (commits ``1d044e8`` and ``1a8a77a``), for two failing
+cases of the bench's axi test. READs of one slice held a last beat, and with it
+the ID, so that a queued prefetch was presented 868 cycles after the beat, and
+a last beat accepted late in a prediction put the first prefetch address up to
+one cycle past its bound at 32 and 8 lanes. No recorded layout run carries this
+change yet. The RTL as it stands has 8,609 flip-flops in the top, counted in a
+flat generic synthesis (Yosys ``synth -flatten``) with the slices as black
 boxes.
 
 The slice outline follows from the slice's routed area on the frozen RTL (run
