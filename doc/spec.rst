@@ -463,12 +463,13 @@ Added registers
        ``req_data[23:0]`` and of the registered ``req_stall``, loaded straight
        from the pins at the south edge
    * - Commit pipeline (``ewc_tile_control``)
-     - valid, layer and list at edge 2, the notice mask and the 3-bit
+     - valid, layer and list at edge 2, the two notice masks and the 3-bit
        misprediction count at edge 3, and a flag that a prediction of the
        layer landed at edge 3 or 4
    * - Freed list (``ewc_allocator``)
-     - for prefetch IDs 1 to 4 a valid bit and the slot number freed at edge
-       4, and a 2-bit age
+     - eight entries, one for each prefetch ID's table entry and one for its
+       ending entry, each a valid bit and the slot number and expert freed at
+       edge 4, and a 2-bit age
    * - READ count flag (``ewc_request_pipe``)
      - the READ's count flag at edge 2 and its copy kept while the READ waits
    * - Commit lists (``ewc_tile_control``)
@@ -478,22 +479,41 @@ Added registers
      - for each layer a flag that its expert bank holds a prediction; the
        banks already hold the latest prediction of every layer
    * - Prefetch table (``ewc_allocator``)
-     - for prefetch IDs 1 to 4: busy, dropped, slot, layer and expert
-   * - Dropped flags (``ewc_fill_engine``)
-     - one for each prefetch ID, on the north side
+     - for prefetch IDs 1 to 4: dropped, slot, layer and expert, valid while
+       the ID is busy
+   * - Ending table (``ewc_allocator``)
+     - for prefetch IDs 1 to 4: valid, dropped, slot, layer and expert of a
+       prefetch whose last beat has been accepted and whose completion report
+       has not yet come
+   * - Fill engine flags (``ewc_fill_engine``)
+     - for each prefetch ID a dropped flag and a flag that its last beat has
+       been accepted since its latest issue, for each register-slice entry its
+       own dropped flag and a flag that its burst is still the ID's latest,
+       and the fill register's discard flag
+   * - Burst IDs (``ewc_fill_engine``, ``ewc_tile_control``)
+     - the ID of each register-slice entry, of the fill register and of the
+       completion report, and the report's copy on the south side
    * - ``MISPREDICTIONS`` (``ewc_counters``)
      - 32 bits, read index 12
 
 The READ's input registers drive the 64 tag comparators, and their load sets the
 request path's timing between two 722 ps budgets. The COMMIT compare reads the
-layer and all 24 data bits, so it takes its own registers from the pins and
-adds nothing to that load. Each request pin then drives two register inputs
-instead of one, which its input buffer absorbs. A READ's use-count decision
-(see `Use counts`_) is taken from the same copy, for the same reason.
+layer and all 24 data bits, so it takes its own registers from the pins and adds
+nothing to that load. Each request pin then drives two register inputs instead
+of one, which its input buffer absorbs. A READ's use-count decision (see `Use
+counts`_) is taken from the same copy, for the same reason. Nothing marks these
+registers to be kept, however, and flat synthesis (the flow's too) merges the
+copies of ``req_valid``, ``req_op``, ``req_layer`` and ``req_data[9:0]`` with
+the READ's own input registers, which load the same pins. In the netlist the
+READ's registers of those 16 pins therefore also drive the COMMIT compare and
+the use-count decision.
 
-The in-flight compare runs over the four entries of the prefetch table rather
-than over the 64 directory entries. Only prefetches are ever dropped, and the
-table holds every one of them from its allocation until its completion report.
+The in-flight compare runs over the four entries of the prefetch table and the
+four of the ending table rather than over the 64 directory entries. Only
+prefetches are ever dropped. The prefetch table holds each of them from its
+allocation until its last beat is accepted, when its ID is freed, and the
+ending table from then until its completion report, because its tile can still
+be dropped while READs of its slice hold that beat back.
 
 Commit pipeline
 ~~~~~~~~~~~~~~~
@@ -515,15 +535,16 @@ For a COMMIT of layer L in cycle 0:
    * - 3
      - results of the cycle-2 compares registered: the queue entries of layer
        L off the list are cleared, the allocator's candidate is cleared if it
-       is one of them, the matching table entries are marked dropped, the drop
-       notice (a mask of prefetch IDs) is loaded in the south band, and the
-       misprediction count (0 to 4) is registered
+       is one of them, the matching entries of both tables are marked dropped,
+       the two drop notices (masks of prefetch IDs, one for each table) are
+       loaded in the south band, and the misprediction count (0 to 4) is
+       registered
    * - 4
      - the directory frees the slots of the dropped entries (invalid, count 0,
-       predicted flag clear) by the slot numbers in the table, the freed list
-       is loaded with the notice mask and those slot numbers, the fill engine
-       loads the notice into its dropped flags, and ``MISPREDICTIONS`` adds the
-       count
+       predicted flag clear) by the slot numbers in the two tables, the freed
+       list is loaded with the notice masks and those slot numbers and experts,
+       the fill engine loads the notices into its dropped flags, and
+       ``MISPREDICTIONS`` adds the count
    * - 5
      - queue entries of layer L set again for the freed experts that the
        layer's bank names, when that bank was written at edge 3 or 4
@@ -534,24 +555,28 @@ In cycle 2 these compares run side by side against the list registered at edge
 * the four queue entries of layer L,
 * the allocator's candidate and the queue entry that the queue selects in that
   cycle, which would become the candidate at edge 3,
-* the table entries that are busy, not yet dropped and of layer L, together with
-  the allocation that fires in cycle 2 (``fire``, its ID and tag), which lands
-  in the table at edge 3,
+* the prefetch table's entries that are busy, not yet dropped and of layer L,
+  together with the allocation that fires in cycle 2 (``fire``, its ID and tag),
+  which lands in the table at edge 3,
+* the ending table's entries that are valid, not yet dropped and of layer L,
 * the layer's expert bank and prediction flag, against each of the four fields,
   for the misprediction count.
 
-A table entry whose completion report arrives in cycle 2 is left out. Its tile is
-valid at edge 3 and is kept, which is the boundary that *Toubkal-EWC interface*
-states as a tile valid by edge 3.
+An ending entry whose completion report arrives in cycle 2 is left out. Its tile
+is valid at edge 3 and is kept, which is the boundary that *Toubkal-EWC
+interface* states as a tile valid by edge 3. A prefetch table entry whose last
+beat is reported in cycle 2 is compared there and moves to the ending table at
+edge 3 with the result.
 
-In cycle 3 the four slot numbers of the notice mask are decoded for the free.
+In cycle 3 the slot numbers that the two notices name are decoded for the free.
 The same decode masks the predicted-flag write of a prediction that lands at
-edge 4, so the free wins on a slot that both write. In cycle 4 the expert field
-of each ID in the freed list is compared with the four experts of the layer's
+edge 4, so the free wins on a slot that both write. In cycle 4 the expert of
+each entry in the freed list is compared with the four experts of the layer's
 bank, and a match sets that rank's queue entry at edge 5 when the bank was
-written at edge 3 or 4. The table's expert fields cannot change before edge 5,
-because an ID freed by a report at edge 4 is allocated again in cycle 4 at the
-earliest. A prediction of layer L that lands at edge 5 writes the whole queue of
+written at edge 3 or 4. The freed list takes the experts with the slots at edge
+4, because an ID whose last beat is reported in cycle 2 is free at edge 3 and
+can be allocated again in cycle 3, which rewrites its table entry at edge 4. A
+prediction of layer L that lands at edge 5 writes the whole queue of
 the layer and wins, and its own lookup in cycle 4 already sees the freed slots.
 
 Hazards and decisions
@@ -562,25 +587,36 @@ checked in the final message or pipeline model (see *Model checking of the tile
 protocol*, section "Route commit model"), except where a path length given here
 is the reason or a bench test is named.
 
-* **ID reuse.** A dropped entry stays busy. A beat whose ID is flagged dropped
-  when it reaches the head of the register slice moves into the fill register
-  marked as discarded. It leaves the next cycle without a slice write, so it
-  never waits for a READ, and when it is the last beat it sends the ordinary
-  completion report, with no AXI error event. Keeping one report path means that a discarded last beat
-  and a written one never report in the same cycle. The report frees the ID in
-  the allocator through the same two registers as any other.
-  The ID is therefore presented again no earlier than several cycles after the
-  handshake of the dropped burst's last beat, and the subordinate never holds
-  two bursts under one ID.
-* **Completion of a dropped burst.** A completion report whose ID is marked
-  dropped in the table changes no directory slot and clears the entry. The
-  freed slot may already hold a new fill under another ID, and that report
-  would otherwise mark the new fill valid before its data has arrived. This
-  holds for a report that was already on its way when the drop landed, since
-  the fill engine learns of the drop one cycle after the table does.
-* **A second COMMIT.** Entries already marked dropped are not compared again,
-  because their slot number may name a slot that a new fill now holds.
-* **Notice and issue.** The notice and the issue register cross the die through
+* **ID reuse.** A dropped burst's ID is freed at its last beat's handshake like
+  any other, so the subordinate never holds two bursts under one ID, but the
+  waiting beats of the dropped burst can then share the ID with its next burst.
+  Every register-slice entry therefore keeps the beat's ID, its own dropped
+  flag and a flag that its burst is still the ID's latest, which the next issue
+  under that ID clears. A notice drops the waiting beats of the ID's latest
+  burst only, so it never discards an older burst's beat, and an ending notice
+  drops the waiting beats of the burst that ended under the ID. A beat whose
+  entry is flagged dropped when it reaches the head moves into the fill
+  register marked as discarded. It leaves the next cycle without a slice
+  write, so it never waits for a READ, and when it is the last beat it sends
+  the ordinary completion report, with no AXI error event. Keeping one report
+  path means that a discarded last beat and a written one never report in the
+  same cycle. The models free an ID only when its burst completes (see *Model
+  checking of the tile protocol*, section "What the models leave out"), so this
+  rule rests on the bench tests ``commit_on_reused_id`` and
+  ``commit_drop_mid_burst_reuse``.
+* **Completion of a dropped burst.** In the final revision the completion
+  report also carries the burst's ID. A prefetch's report clears its ending
+  entry, and changes no directory slot when that entry is marked dropped. The
+  freed slot may already hold a new fill, and the report would otherwise mark
+  it valid before its data has arrived. This holds for a report that was
+  already on its way when the drop landed, since the fill engine learns of the
+  drop one cycle after the table does. One ending entry per ID is enough,
+  because the ID's next burst cannot end before that report: its 32 beats
+  follow the held last beat through the fill register.
+* **A second COMMIT.** Entries already marked dropped, in either table, are not
+  compared again, because their slot number may name a slot that a new fill
+  now holds.
+* **Notice and issue.** The notices and the issue register cross the die through
   one register on each side, so a notice reaches the fill engine no later than
   any issue made after the drop. When a notice and an issue for the same ID
   arrive at one edge, the issue is the dropped allocation of cycle 2 and the
@@ -593,8 +629,9 @@ is the reason or a bench test is named.
 * **Free slots first.** The search ranks states up to four cycles old, so it
   sees the slots freed at edge 4 from cycle 8 on. The freed list offers every
   freed slot through cycle 7, ahead of the held result. Each allocation in
-  cycles 4 to 7 takes the lowest ID's entry whose slot is still invalid, and
-  that entry is cleared. The order among freed slots is free in *Toubkal-EWC
+  cycles 4 to 7 takes the lowest entry whose slot is still invalid, the
+  prefetch table's entries in ID order ahead of the ending entries, and that
+  entry is cleared. The order among freed slots is free in *Toubkal-EWC
   interface*, so no slot-number compare is needed. A freed slot ranks ahead of
   a slot released by a prediction in the same cycles, because an invalid slot
   is taken before a valid one. The pipeline model has no freed list, so the
@@ -626,15 +663,15 @@ is the reason or a bench test is named.
   layer L for a later token, as *Toubkal-EWC interface*, section "COMMIT
   request", states. The bench's cluster model keeps this order with an
   assertion.
-* **Dropped addresses not yet presented.** A dropped allocation that is still
-  in the fill engine's issue queue is presented in its turn, and its beats are
+* **Dropped addresses not yet presented.** A dropped allocation that is still in
+  the fill engine's issue queue is presented in its turn, and its beats are
   discarded. The queue holds at most two allocations behind the address
   register, so a demand fetch allocated after the COMMIT waits behind at most
   three dropped addresses, as it would behind the same prefetches without the
-  COMMIT. Deleting them would need a second report path that frees an ID with
-  no last beat, possibly in the same cycle as a completion, and that would
-  change the rule of ID reuse on the path that crosses the die between the
-  fill engine and the allocator.
+  COMMIT. Deleting them would need a second report path that frees an ID with no
+  last beat, possibly in the same cycle as a last beat's report, and that would
+  change the rule of ID reuse on the path that crosses the die between the fill
+  engine and the allocator.
 
 Use counts
 ~~~~~~~~~~
@@ -659,20 +696,21 @@ read sees the value before or after an add and never a carry in progress.
 Resets
 ~~~~~~
 
-Every added flag (commit list flags, prediction flags, table busy and dropped
-bits, the fill engine's dropped flags, the commit pipeline's valid bits, the
-landing flag and the freed list's valid bits) and ``MISPREDICTIONS`` has a
-synchronous reset from the reset copy of its part. The lists, the table's slot,
-layer and expert fields, the freed list's slot numbers and the commit input
-registers other than the request bit carry data only and have none. After a core
-reset ``req_stall`` stays high until the configuration copy arrives, so no
-COMMIT is taken before then. A fabric reset alone leaves all of this state as it
-is.
+Every added flag (commit list flags, prediction flags, the prefetch table's
+dropped bits, the ending table's valid and dropped bits, the fill engine's
+flags, the commit pipeline's valid bits and notices, the landing flag and the
+freed list's valid bits and age) and ``MISPREDICTIONS`` has a synchronous reset
+from the reset copy of its part. The lists, the slot, layer and expert fields of
+both tables and of the freed list, the burst IDs and the commit input registers
+other than the request bit carry data only and have none. After a core reset
+``req_stall`` stays high until the configuration copy arrives, so no COMMIT is
+taken before then. A fabric reset alone leaves all of this state as it is.
 
 Cells
 ~~~~~
 
-The added registers come to about 410 flip-flops:
+The added registers come to 595 flip-flops, counted from the RTL of the final
+revision:
 
 .. list-table::
    :header-rows: 1
@@ -686,24 +724,41 @@ The added registers come to about 410 flip-flops:
    * - Prediction flags
      - 8
    * - Prefetch table
+     - 64
+   * - Ending table
      - 68
-   * - Dropped flags in the fill engine
-     - 4
-   * - ``MISPREDICTIONS``
-     - 32
-   * - Commit pipeline (28 at edge 2, 7 at edge 3, 1 landing flag)
-     - 36
-   * - Freed list
-     - 30
+   * - Fill engine flags (2 for each prefetch ID, 2 for each entry, the
+       discard flag)
+     - 13
+   * - Burst IDs (entries, fill register, report and its copy)
+     - 15
+   * - ``MISPREDICTIONS``, with the next value of its upper half
+     - 48
+   * - Commit pipeline (28 at edge 2, 11 at edge 3, 1 landing flag)
+     - 40
+   * - Freed list (eight entries of 13 bits and the age)
+     - 106
    * - READ count flag and its waiting copy
      - 2
    * - Total
-     - 411
+     - 595
 
-The compares are about 86 six-bit equality checks (16 of them for the queue
-entries set again at edge 5) and an 8-to-1 select of the lists. With their
-scan flip-flops and clock gates this fits the estimate of about 3,000 cells
-that the final revision adds to the top.
+A flat generic synthesis of each revision's top (Yosys ``read_slang`` and
+``synth -flatten``, with the slices and the kit's cells as black boxes) counts
+8,609 flip-flops in the base revision and 9,188 in the final revision. The
+difference of 579 is 16 short of the table, because synthesis merges 16 of the
+commit input registers with the READ's input registers (see `Added
+registers`_).
+
+The compares are about 90 six-bit equality checks (32 of them for the freed
+experts queued again at edge 5) and an 8-to-1 select of the lists. The freed
+list adds slot decodes and 64-to-1 selects of each entry's slot state. The same
+synthesis counts 64,404 generic cells in the final top against 56,202 in the
+base top, 8,202 more. At the base revision's ratio of kit cells to generic
+cells (47,351 against about 56,000, 0.84), route commit comes to about 6,900
+cells, against the estimate of 3,000 that the final revision was planned with.
+The figure stays an estimate until the final revision is synthesized with the
+kit's cells.
 
 Worked cases
 ~~~~~~~~~~~~
@@ -717,8 +772,8 @@ ID wanted again.** Layer L was predicted as A, B, C and D, and their prefetches
 hold IDs 1 to 4 and slots 10 to 13. Beats 0 to 9 of B's burst (ID 2, slot 11)
 have been accepted by cycle 0. The COMMIT lists A, C, D and E.
 
-#. Edge 2: the list is stored. In cycle 2 the table compare finds ID 2 busy, of
-   layer L, with expert B off the list and no completion report in the cycle.
+#. Edge 2: the list is stored. In cycle 2 the compare finds ID 2's prefetch
+   table entry busy, of layer L and with expert B off the list.
 #. Edge 3: ID 2 is marked dropped and the notice is loaded.
 #. Edge 4: slot 11 is invalid with count 0 and enters the freed list. The fill
    engine sets its dropped flag for ID 2. Beats of ID 2 that reach the head
@@ -728,14 +783,16 @@ have been accepted by cycle 0. The COMMIT lists A, C, D and E.
    takes slot 11 under ID 0, and its burst arrives while ID 2's beats still
    arrive. ID 0's beats go to slot 11 and ID 2's are discarded.
 #. A prediction of another layer queues a prefetch. IDs 1, 3 and 4 are still
-   busy and ID 2 is busy until its dropped burst ends, so the prefetch waits.
-#. ID 2's last beat is accepted in cycle X. It passes the fill register as a
-   discarded beat in cycle X + 2, and its completion report reaches the south
-   band in cycle X + 4, frees ID 2 at edge X + 5 and leaves slot 11 alone. The
-   waiting prefetch then takes ID 2, and its address is presented in cycle
-   X + 7 at the earliest.
+   busy and ID 2 is busy until the last beat of its dropped burst is accepted,
+   so the prefetch waits.
+#. ID 2's last beat is accepted in cycle X. Its report frees ID 2 at edge
+   X + 3, and the waiting prefetch takes ID 2 in cycle X + 3 and presents its
+   address in cycle X + 5. The last beat passes the fill register as a
+   discarded beat in cycle X + 2 at the earliest. Its completion report reaches
+   the south band two cycles later, clears ID 2's ending entry and leaves slot
+   11 alone.
 
-Outcome: ``axi_arid`` never carries 2 between edge 3 and cycle X + 7. The READ
+Outcome: ``axi_arid`` never carries 2 between edge 3 and cycle X + 5. The READ
 of A's tile 3 streams only that tile's data, slot 11 turns valid only after ID
 0's last beat, and a READ of B's tile 0 misses and fetches it again. No beat of
 ID 2 counts in ``ORPHAN_BEATS``. Test ``commit_drop_mid_burst_reuse``.
@@ -787,13 +844,15 @@ it in the table or as the firing allocation, and its address is presented and
 accepted later with its burst dropped. Test ``commit_on_prefetch_address``.
 
 **A COMMIT in the cycle in which a prefetch's last beat arrives.** B's last beat
-is accepted in cycle 0. It is written into slot 11 in cycle 2, and the
-completion report reaches the south band in cycle 4. In cycle 2 the entry is
-still busy with no report, so it is marked dropped at edge 3. The report in
-cycle 4 changes no slot and frees ID 2 at edge 5. Slot 11 is freed at edge 4,
-so a later READ of B's tile 0 misses. Had the last beat been accepted in cycle
--2 with no READ holding it back, its report would arrive in cycle 2, the entry
-would be left out, and the tile would be valid at edge 3 and kept. Test
+is accepted in cycle 0 under ID 2. The beat is written into slot 11 in cycle 2,
+and the completion report reaches the south band in cycle 4. In cycle 2 the
+last-beat report reaches the allocator while the prefetch table entry is still
+busy, so the entry is compared, and at edge 3 it moves to the ending table
+marked dropped and ID 2 is free. The report in cycle 4 changes no slot and
+clears the ending entry at edge 5. Slot 11 is freed at edge 4, so a later READ
+of B's tile 0 misses. Had the last beat been accepted in cycle -2 with no READ
+holding it back, its completion report would arrive in cycle 2, the ending
+entry would be left out, and the tile would be valid at edge 3 and kept. Test
 ``commit_on_last_beat``.
 
 **A COMMIT in the first cycle after a core reset ends.** The reset copies
@@ -1480,7 +1539,7 @@ Cells and area
      - 1.5 x 32,000 = 48,000
    * - ``ewc_top_final``, own cells
      - 19,000
-     - not synthesized yet, about 50,400
+     - not synthesized yet, about 54,300
      - 38,000
      - 1.5 x 38,000 = 57,000
    * - Block, base revision
@@ -1509,8 +1568,8 @@ pipeline and column stages of the 256-bit sketch, fill and read buses, the
 merge's result registers and the directory's 64 entries. With the hierarchy
 kept, the directory, the victim search and the merge hold about two thirds of
 the other cells (see `Top cells by module`_). The final revision adds route
-commit, which is estimated at 3,000 cells (see `Final revision`_), so it is
-planned at about 50,400.
+commit, which is estimated at 6,900 cells (see `Cells`_), so it is planned at
+about 54,300.
 
 Top cells by module
 ~~~~~~~~~~~~~~~~~~~
