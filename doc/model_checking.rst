@@ -284,6 +284,13 @@ starts or ends a wait. The pipeline run keeps one orphan beat per run.
 The message model has no use counts. Its victim is any slot that the replacement
 rule allows, so it covers every ranking.
 
+Every model, the route commit models included, frees an ID when its burst
+completes, after the last beat has been written or discarded, while the RTL
+frees it at the handshake of that beat. The models therefore do not cover an ID
+that is given to a new burst while the last beat of its previous burst still
+waits in the register slice or the fill register. That case rests on the bench's
+axi test and, in the final revision, on ``commit_on_reused_id``.
+
 Decisions
 ---------
 
