@@ -743,12 +743,12 @@ revision:
    * - Total
      - 595
 
-A flat generic synthesis of each revision's top (Yosys ``read_slang`` and
-``synth -flatten``, with the slices and the kit's cells as black boxes) counts
-8,609 flip-flops in the base revision and 9,188 in the final revision. The
-difference of 579 is 16 short of the table, because synthesis merges 16 of the
-commit input registers with the READ's input registers (see `Added
-registers`_).
+A flat generic synthesis of each revision's top at commit ``4384d65`` (Yosys
+``read_slang`` and ``synth -flatten``, with the slices and the kit's cells as
+black boxes) counts 8,609 flip-flops in the base revision and 9,188 in the final
+revision. The difference of 579 is 16 short of the table, because synthesis
+merges 16 of the commit input registers with the READ's input registers (see
+`Added registers`_).
 
 The compares are about 90 six-bit equality checks (32 of them for the freed
 experts queued again at edge 5) and an 8-to-1 select of the lists. The freed
@@ -1831,12 +1831,12 @@ carry neither.
 A fourth change frees a prefetch ID at its last beat's handshake instead of at
 its completion report (commits ``1d044e8`` and ``1a8a77a``), for two failing
 cases of the bench's axi test. READs of one slice held a last beat, and with it
-the ID, so that a queued prefetch was presented 868 cycles after the beat, and
-a last beat accepted late in a prediction put the first prefetch address up to
-one cycle past its bound at 32 and 8 lanes. No recorded layout run carries this
-change yet. The RTL as it stands has 8,609 flip-flops in the top, counted in a
-flat generic synthesis (Yosys ``synth -flatten``) with the slices as black
-boxes.
+the ID, so that a queued prefetch was presented 868 cycles after the beat, and a
+last beat accepted late in a prediction put the first prefetch address up to one
+cycle past its bound at 32 and 8 lanes. No recorded layout run carries this
+change yet. The RTL of commit ``4384d65`` has 8,609 flip-flops in the top,
+counted in a flat generic synthesis (Yosys ``synth -flatten``) with the slices
+as black boxes.
 
 The slice outline follows from the slice's routed area on the frozen RTL (run
 ``ewc_slice_signoff_4``), counted as the flow counts it, with taps and without
