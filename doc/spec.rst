@@ -611,7 +611,7 @@ is the reason or a bench test is named.
   it valid before its data has arrived. This holds for a report that was
   already on its way when the drop landed, since the fill engine learns of the
   drop one cycle after the table does. One ending entry per ID is enough,
-  because the ID's next burst cannot end before that report: its 32 beats
+  because the ID's next burst cannot end before that report. Its 32 beats
   follow the held last beat through the fill register.
 * **A second COMMIT.** Entries already marked dropped, in either table, are not
   compared again, because their slot number may name a slot that a new fill
