@@ -755,9 +755,9 @@ revision:
    * - Total
      - 595
 
-A flat generic synthesis of each revision's top at commit ``4384d65`` (Yosys
+A flat generic synthesis of each revision's top at commit ``1877ba1`` (Yosys
 ``read_slang`` and ``synth -flatten``, with the slices and the kit's cells as
-black boxes) counts 8,609 flip-flops in the base revision and 9,188 in the final
+black boxes) counts 8,611 flip-flops in the base revision and 9,190 in the final
 revision. The difference of 579 is 16 short of the table, because synthesis
 merges 16 of the commit input registers with the READ's input registers (see
 `Added registers`_).
@@ -765,9 +765,9 @@ merges 16 of the commit input registers with the READ's input registers (see
 The compares are about 90 six-bit equality checks (32 of them for the freed
 experts queued again at edge 5) and an 8-to-1 select of the lists. The freed
 list adds slot decodes and 64-to-1 selects of each entry's slot state. The same
-synthesis counts 64,404 generic cells in the final top against 56,202 in the
-base top, 8,202 more. At the base revision's ratio of kit cells to generic
-cells (47,351 against about 56,000, 0.84), route commit comes to about 6,900
+synthesis counts 66,213 generic cells in the final top against 58,140 in the
+base top, 8,073 more. At the base revision's ratio of kit cells to generic
+cells (47,351 against about 56,000, 0.84), route commit comes to about 6,800
 cells, against the estimate of 3,000 that the final revision was planned with.
 The figure stays an estimate until the final revision is synthesized with the
 kit's cells.
@@ -1811,8 +1811,9 @@ channels.
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen at commit ``752de17``, the last change to ``rtl/``. Later RTL
-changes need a reason from a report, a review or a failing test. No run
+The RTL is frozen at commit ``752de17``. Later RTL changes need a reason from a
+report, a review or a failing test, and the changes made since are listed
+below. No run
 since has shown a path that placement and routing cannot close. After the
 clock tree the top came within 27.6 ps (run ``ewc_top_cts_12``), and its
 routed misses come from a route of one round with no hold repair (run
@@ -1840,15 +1841,31 @@ return's chain ORs stand in a wrapper of their own (``ewc_or_gate``). The top's
 layout runs from ``ewc_top_cts_22`` on carry both changes, and runs 19 to 21
 carry neither.
 
-A fourth change frees a prefetch ID at its last beat's handshake instead of at
-its completion report (commits ``1d044e8`` and ``1a8a77a``), for two failing
-cases of the bench's axi test. READs of one slice held a last beat, and with it
-the ID, so that a queued prefetch was presented 868 cycles after the beat, and a
-last beat accepted late in a prediction put the first prefetch address up to one
-cycle past its bound at 32 and 8 lanes. No recorded layout run carries this
-change yet. The RTL of commit ``4384d65`` has 8,609 flip-flops in the top,
-counted in a flat generic synthesis (Yosys ``synth -flatten``) with the slices
-as black boxes.
+Five repairs followed, each for a case of the bench that failed on the RTL as
+it was:
+
+* A prefetch ID is freed at its last beat's handshake instead of at its
+  completion report, and the fill engine's register slice takes each beat's
+  slot, beat number and error as it enters. READs of one slice had held a last
+  beat, and with it the ID, so that a queued prefetch was presented 868 cycles
+  after the beat, and a late last beat put the first prefetch address one
+  cycle past its bound.
+* After a fabric reset alone no fetch is allocated until a copy with
+  ``CTRL.ENABLE`` set has arrived (one register), so that no fetch uses the
+  reset value of ``WEIGHT_BASE``.
+* The victim search's spare also takes a slot tied with the held count in the
+  cycle after a landing, which took a first prefetch address from 26 cycles
+  to 23.
+* The replaced count leaves out the entry that the landing's cancel clears in
+  the same cycle, so that no entry counts in both ``PREFETCHES`` and
+  ``PREFETCH_REPLACED``.
+* The slice bus row has a clock gate of its own that opens only on a gate-row
+  write, so that it never samples the fabric's hold register on a sketch.
+
+The top's layout runs from ``ewc_top_grt_45`` on carry them. The RTL of commit
+``1877ba1`` has 8,611 flip-flops and 210 clock gates in the top, as the flow's
+synthesis maps them, the same count as a flat generic synthesis (Yosys
+``synth -flatten``) with the slices as black boxes.
 
 The slice outline follows from the slice's routed area on the frozen RTL (run
 ``ewc_slice_signoff_4``), counted as the flow counts it, with taps and without
