@@ -187,10 +187,11 @@ revision keeps every pin, so they hold for both revisions.
      - 246.5 to 469.5
    * - north
      - M5
-     - ``axi_rvalid``, ``axi_rready``, ``axi_rid``, ``axi_rresp``, ``axi_rlast``
-       and the first half of ``axi_rdata``, then the read address channel at the
-       centre (``axi_ar*``, 227.6 to 249.9), then the rest of ``axi_rdata``
-     - 3.7 to 471.4
+     - the first half of ``axi_rdata``, then ``axi_rvalid``, ``axi_rready``,
+       ``axi_rid``, ``axi_rresp`` and ``axi_rlast`` (208.7 to 221.4), then the
+       read address channel at the centre (``axi_ar*``, 227.6 to 249.9), then
+       the rest of ``axi_rdata``
+     - 6.0 to 473.4
    * - west
      - M4
      - ``fabric_clk``, ``fabric_rst_n``, the AHB-Lite slave

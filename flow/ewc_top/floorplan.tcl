@@ -156,12 +156,16 @@ place_edge_pins [ordered_ports {req_stall rd_valid rd_last rd_data[*]}] \
     south $pin_layer_vertical [expr {$centre + $margin}] [expr {$die_width - $margin}]
 
 # North edge: the read address at the centre, above the south band's issue registers, with the read
-# data on both sides, each half nearest the columns that its fill buffers feed.
+# data on both sides, each half nearest the columns that its fill buffers feed. The read channel's
+# control pins stand at the inner end of the west half, beside the address, because the burst table
+# that axi_rid selects sits with the fill engine's control at the band's centre. At the edge's west
+# end the ID crossed 230 um of the band before its compare (run 40 of ewc_top_grt_38, -112.3 ps).
 set address_pins [ordered_ports {axi_arvalid axi_arready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*]}]
-set data_pins [ordered_ports {axi_rvalid axi_rready axi_rid[*] axi_rresp[*] axi_rlast axi_rdata[*]}]
+set control_pins [ordered_ports {axi_rvalid axi_rready axi_rid[*] axi_rresp[*] axi_rlast}]
+set data_pins [ordered_ports {axi_rdata[*]}]
 set address_span [expr {[llength $address_pins] * $address_pitch / 2}]
 set half [expr {[llength $data_pins] / 2}]
-place_edge_pins [lrange $data_pins 0 [expr {$half - 1}]] \
+place_edge_pins [concat [lrange $data_pins 0 [expr {$half - 1}]] $control_pins] \
     north $pin_layer_vertical $margin [expr {$centre - $address_span - $margin}]
 place_edge_pins $address_pins north $pin_layer_vertical [expr {$centre - $address_span}] [expr {$centre + $address_span}]
 place_edge_pins [lrange $data_pins $half end] \

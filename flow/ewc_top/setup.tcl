@@ -86,19 +86,25 @@ set tap_distance 25
 # column buffers and fixed registers
 set column_buffer BUFx4_ASAP7_75t_L
 set column_strip 6.0
-set slice_net_terminals 2
+
+# Repair keeps off a net at slice pins with at most this many other terminals until the global
+# route. The slices' read and fill strobes have a second load in the fill engine at the north band's
+# centre (a driver and two loads), and left unbuffered their NOR drove a slice pin across the band
+# with 415 ps of slew (run 46 of ewc_top_grt_45, -164.0 ps into the fill gate), so they stay free.
+set slice_net_terminals 1
 set south_anchors {u_tile_control.issue_address* u_tile_control.issue_id* u_tile_control.issue_slot* u_tile_control.issue_valid*
-    u_tile_control.done_* u_tile_control.taken_valid* pred_*}
+    u_tile_control.done_* u_tile_control.ended_* u_tile_control.taken_valid* pred_*}
 set north_registers {*u_fill_engine.entry_data* slice_fill_data*}
 
 # The rest of the fill engine's registers and clock gates stand in the north band too, at the read
 # address pins: the address issue, the burst table, the read buffer's control, the fill register's
-# row and valid, and the reports back to the allocation. Their only links to the south band are
-# register to register (the issue register, the reports) and the slices' read strobes.
+# row and valid, and the reports back to the allocation (burst written, last beat accepted). Their
+# only links to the south band are register to register (the issue register, the reports) and the
+# slices' read strobes. Synthesis names a report register after the tile control's net.
 # The event registers that feed the counters stay free: fixed in the north band, they put the
 # die's height between them and the counters' clock gates (run ewc_top_cts_6, -238 ps).
-set north_control {*u_fill_engine.* axi_ar* axi_rready* u_tile_control.complete_* u_tile_control.issue_taken*
-    slice_fill_row*}
+set north_control {*u_fill_engine.* axi_ar* axi_rready* u_tile_control.complete_* u_tile_control.end_*
+    u_tile_control.issue_taken* slice_fill_row*}
 
 # Width (um) over which the fill engine's control registers are spread at the centre of the north
 # band. Spread over 160 um (run ewc_top_cts_7), the free registers among them stretched the clock
