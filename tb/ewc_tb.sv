@@ -2892,6 +2892,24 @@ module ewc_tb;
     return select_sketch(base, base + 2, base + 4, base + 6);
   endfunction
 
+  // Send a sketch that selects four experts, and fail unless the reference model predicts exactly those.
+  task automatic send_named(int layer, int first, int second, int third, int fourth, output longint accepted);
+    logic [63:0] named;
+    logic [63:0] predicted;
+    named = '0;
+    named[first] = 1'b1;
+    named[second] = 1'b1;
+    named[third] = 1'b1;
+    named[fourth] = 1'b1;
+    send_sketch(layer, select_sketch(first, second, third, fourth), accepted);
+    if (abort_run) return;
+    predicted = tokens[tokens.size() - 1].known ? expert_mask(tokens[tokens.size() - 1].experts) : '0;
+    if (predicted != named) begin
+      fail($sformatf("layer %0d predicts %s, not experts %0d, %0d, %0d and %0d", layer, experts_name(tokens[tokens.size() - 1].experts),
+                     first, second, third, fourth));
+    end
+  endtask
+
   // Four layer-2 prefetches are outstanding with their last beats withheld, and four entries of
   // layer 1 and four of layer 0 (prediction A) are queued. A newer prediction of layer 0 (B) lands
   // in cycle T, and two last beats are returned from T - 11 to T + 1, so that one of A's entries
@@ -2901,8 +2919,11 @@ module ewc_tb;
     longint accepted;
     longint landing;
 
+    // Load plain rows into layers 0 to 2, so that each sketch predicts the experts that it names.
+    // Rows left by an earlier stream can make A and B share an expert, and B then finds that
+    // expert's tile filling and queues fewer than four entries.
     note("two returned bursts around the landing of a newer prediction, 42 rounds");
-    load_layer(2, 0);
+    for (int layer = 0; layer < 3; layer++) load_layer(layer, 0);
     axi_in_order = 0;
     axi_latency_min = 2;
     axi_latency_max = 2;
@@ -2916,15 +2937,15 @@ module ewc_tb;
 
         // queue the three predictions behind four withheld bursts
         axi_hold_last = 1;
-        send_sketch(2, select_sketch(0, 2, 4, 6), accepted);
+        send_named(2, 0, 2, 4, 6, accepted);
         wait_last_beats_held(4);
         axi_hold_last = 0;
-        send_sketch(1, select_sketch(8, 10, 12, 14), accepted);
-        send_sketch(0, select_sketch(27, 59, 13, 45), accepted);
+        send_named(1, 8, 10, 12, 14, accepted);
+        send_named(0, 27, 59, 13, 45, accepted);
         while (cycle - accepted < PREDICTION_SETTLED) @(posedge core_clk);
 
         // The prediction is ready at edge TOKEN_CYCLES + 11 and lands at the next.
-        send_sketch(0, select_sketch(21, 53, 7, 39), accepted);
+        send_named(0, 21, 53, 7, 39, accepted);
         landing = accepted + TOKEN_CYCLES + 12;
         release_last_beat(tile_key(2, 0, 0), landing - 7 + first);
         release_last_beat(tile_key(2, 2, 0), landing - 7 + second);
