@@ -186,7 +186,7 @@ commit ``7b2fb43``).
        D side and hold their value when nothing writes them, so only power
        changes.
      - None possible.
-   * - ``ewc_victim_search.sv:282``, ``spare_age[1]`` stuck at 1 in the hold
+   * - ``ewc_victim_search.sv:297``, ``spare_age[1]`` stuck at 1 in the hold
        arm
      - The age is changed only in cycles in which the spare is used or has
        aged out, and in both the spare is invalid afterwards. Every load of
@@ -199,7 +199,7 @@ commit ``7b2fb43``).
        after the allocation, and ``spare_ok`` rejects a filling slot, so no
        second allocation can take it. Only the slot's clock gate stays open.
      - None possible.
-   * - ``ewc_victim_search.sv:178``, ``recent_valid`` stuck at 0 in
+   * - ``ewc_victim_search.sv:179``, ``recent_valid`` stuck at 0 in
        ``result_usable``
      - In the cycle after an allocation from the spare or the freed list, a
        search result that names the slot just taken may replace a good held
@@ -212,19 +212,29 @@ commit ``7b2fb43``).
        beat in all twelve runs of the final bench, with and without this
        mutant, showed no difference.
 
-The comparison for the last row was made with a copy of the bench that prints
+   * - ``ewc_victim_search.sv:258``, ``tied_slots[23]`` stuck at 0
+     - Slot 23 is never taken as a spare tied with the held count, so a
+       landing that makes the held slot predicted, with slot 23 the only
+       unpredicted slot of that count, delays the first prefetch address by
+       up to three cycles.
+     - Not killed yet. The re-predicted victims case at the end of
+       ``replacement`` ties only slot 2. A case that puts the tie in each
+       slot in turn would catch it.
+
+The comparison for the ``recent_valid`` row was made with a copy of the bench that prints
 those events, built against the mutated netlist of the final run. That copy is
 not part of the repository.
 
-With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 2 --out
-build/signoff/mut_base`` on commit ``9252cfc`` catches 29 of the 30 mutants
-drawn over all modules and 19 of the 20 in control logic. The carry mutant of
-``RESERVED_OPS`` is caught by ``registers`` and the ``layer_match`` mutant by
-``reset_core``. The two that survive, ``ewc_victim_search.sv:178`` and ``ewc_victim_search.sv:282``,
-are those for which the table above gives no possible test.
+With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 2`` on
+commit ``5fc308c`` (in ``make ci``) catches 28 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic. The survivors are
+``ewc_victim_search.sv:258`` (the tied spare, which has no test yet),
+``ewc_victim_search.sv:179`` and ``ewc_victim_search.sv:297``, for which the
+table above gives no possible test.
 
-``make final-mutants SIGNOFF_JOBS=2`` on the same commit catches 28 of 30 and 18
-of 20. Its draw holds neither of the two mutants above. The four survivors are
-those for which the table above gives no test:
-``ewc_allocator.sv:349``, ``ewc_victim_search.sv:178``, ``ewc_directory.sv:86`` and
-``ewc_victim_search.sv:282``.
+``make final-mutants SIGNOFF_JOBS=2`` on commit ``9252cfc``, before the five
+repairs of *Toubkal-EWC specification*, section "RTL freeze and outlines",
+caught 28 of 30 and 18 of 20, with the four survivors for which the table
+gives no test: ``ewc_allocator.sv:349``, ``ewc_victim_search.sv:178``,
+``ewc_directory.sv:86`` and ``ewc_victim_search.sv:282`` (line numbers of that
+commit). It has not been run on the repaired RTL.

@@ -951,8 +951,11 @@ Clocks, resets and crossings
      - AHB-Lite slave, fabric-side registers and their side of the crossings
 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps on every clock in every
-mode. Hold closes at the fast corner too. ``func`` holds ``scan_en`` and
-``scan_mode`` at 0, and ``shift`` at 1.
+mode. Hold closes at the fast corner too. ``func`` holds ``scan_en`` at 0.
+``shift`` holds ``scan_mode`` at 1 and times ``scan_en`` as an input on its
+port budget, because OpenSTA passes no clock edge through a clock gate whose
+test enable is held at 1, and the registers behind the gates would then be
+unclocked in that mode.
 
 Every register has a synchronous reset or none, because ASAP7's scan flip-flops
 have no asynchronous reset. Each reset pin is synchronized into both domains by

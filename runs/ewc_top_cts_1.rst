@@ -1,5 +1,5 @@
 Top clock tree, clock gates and slice taps
-=========================================
+==========================================
 
 The tree was built on the placement of run ``ewc_top_place_2`` (45.36 um south
 band) with ``make top-grt THREADS=5``, which runs ``flow/ewc_top/cts.tcl`` and

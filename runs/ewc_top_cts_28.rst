@@ -1,5 +1,5 @@
 Global route without overflow, setup repair on its wires, and a first detailed route
-===================================================================================
+====================================================================================
 
 Runs 28 to 30 start from the placement of run 26 (record
 ``ewc_top_cts_25``: RTL of commit ``f4f2f26``, flow of ``3d02d9f``), whose

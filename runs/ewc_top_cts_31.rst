@@ -1,5 +1,5 @@
 Slew repair on the global route, a wider hold margin, and overflow at slice 2's edge
-===================================================================================
+====================================================================================
 
 Runs 31 to 35 start from the placement of run 26 (record ``ewc_top_cts_25``),
 unchanged since, and repeat the tree, hold repair and global route at 8 threads

@@ -1,5 +1,5 @@
 Hold repair on the global route, the first detailed route of the present flow, and the read channel's pins
-=========================================================================================================
+==========================================================================================================
 
 Run 36 starts from run 33's tree (record ``ewc_top_cts_31``; run 34 used the same
 tree) and repeats the global route with the setup repair left without buffer

@@ -12,23 +12,37 @@ per slice and 40 SRAMs.
 
 ![routed top](runs/ewc_top_signoff_4_routing.png)
 
-*The top as routed in run 28 (ewc_top_cts_28) and judged by sign-off in run
-ewc_top_signoff_4, not signed off: its own wires on M2 to M7, the eight slices as frames.
+*The top as routed in run 28 (ewc_top_cts_28), on the RTL before the five
+repairs, and judged by sign-off in run ewc_top_signoff_4, not signed off: its own wires on M2 to M7, the eight slices as frames.
 The read data and the sketch buses cross the slices on M7 (cyan), and the top's
 logic sits in the south band.*
 
 This is the base revision. The RTL is frozen at commit `752de17`. Three later
-changes each answer a finding of the design review's section "After RTL freeze":
-the merge pair's expert select (commit `bcd5deb`, for the rtl check), the
-victim search's slot select and the read return's OR wrapper (merged in
-`f4f2f26`). The slice and top outlines derived from the frozen RTL are given
-in doc/spec.rst, section "RTL freeze and outlines". The slice is signed off: a
-full `signoff run` on its final database and GDS ends in `SIGNOFF PASS` (run
-ewc_slice_signoff_3, repeated on the frozen RTL as ewc_slice_signoff_4 and on
-the merge pair's new select as ewc_slice_signoff_5, and on the victim search's
-and read return's changes as run 7 of ewc_slice_signoff_6).
+changes each answer a finding of the design review's section "After RTL freeze"
+(the merge pair's expert select, the victim search's slot select and the read
+return's OR wrapper), and five repairs each answer a failing case of the bench:
+fetches held after a fabric reset until the block is enabled again, a prefetch
+ID freed at its last beat's handshake, the victim search's spare from tied
+slots, the replaced count, and the slice bus row's own clock gate (*Toubkal-EWC
+specification*, section "RTL freeze and outlines", with the outlines derived
+from the frozen RTL). Shift mode now times `scan_en` and holds only
+`scan_mode`, so every register behind a clock gate is clocked in that mode.
 
-The top is not signed off. Its first detailed route that ran to its end (run
+The slice's RTL has not changed since the freeze. It is signed off: a full
+`signoff run` on its final database and GDS ends in `SIGNOFF PASS` (run
+ewc_slice_signoff_3, last repeated on the present RTL and constraints as
+ewc_slice_signoff_8).
+
+The top is not signed off. The present RTL has been laid out from its
+floorplan to its global route (runs 45 to 47 of ewc_top_grt_45). Run 46 reads
+-185.5 ps of setup at SS and -8.0 ps of hold at FF on its global route. Run 47
+(commit 4f6b188), with the read channel's control pins beside the read
+address, reads -101.3 ps after its tree stage, but its global route overflowed
+on a net across an upper slice and its setup repair there was stopped. The
+present RTL has no detailed route yet. Every routed figure of the top below
+is of the RTL before the five repairs, up to commit `897fa84`.
+
+On that RTL, the top's first detailed route that ran to its end (run
 28, 2.4 hours at 8 threads, 10 violations left) was judged by every sign-off
 check (run ewc_top_signoff_4). LVS, DRC (no counted marker in 356 windows), IR
 drop (VSS 0.97%, VDD 0.70%), the grid, placement and 17 more checks pass. Open
@@ -73,23 +87,23 @@ It has no detailed route yet.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the new RTL in ewc_slice_signoff_4, c236777 |
-| top timing | 1111 ps at SS | run 28 routed: -156.3 ps at SS in sign-off (open); present flow: run 40 routed reads -67.0 ps at SS on its extracted wires, and its ECO +0.6 ps on estimated new nets, route not finished (open); run 36 routed read -104.1 ps, and -1,026.7 ps after its ECO | ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee); run 40 of ewc_top_grt_38 (route of 8f46bed); run 44 of ewc_top_eco_44 (8188f19); run 36 of ewc_top_grt_36 (route 68d435a); run 39 of ewc_top_eco_39 (9e158d5) |
+| slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the present RTL and constraints in ewc_slice_signoff_8, 5fc308c |
+| top timing | 1111 ps at SS | present RTL: -185.5 ps on run 46's global route, -101.3 ps after run 47's tree stage, not routed in detail (open); RTL before the repairs: run 28 routed: -156.3 ps at SS in sign-off (open); present flow: run 40 routed reads -67.0 ps at SS on its extracted wires, and its ECO +0.6 ps on estimated new nets, route not finished (open); run 36 routed read -104.1 ps, and -1,026.7 ps after its ECO | runs 46 and 47 of ewc_top_grt_45 (4f6b188); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee); run 40 of ewc_top_grt_38 (route of 8f46bed); run 44 of ewc_top_eco_44 (8188f19); run 36 of ewc_top_grt_36 (route 68d435a); run 39 of ewc_top_eco_39 (9e158d5) |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
 | prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free; 812 behind a busy read channel, over every measured sketch (open) | bench on 1877ba1 |
 | slice size | about 22,000 cells | 17,551 after global routing at 32 lanes (15,194 synthesized; 10,330 at 16 lanes) | ewc_slice_route_1, 6590cb3 |
-| top size | about 16,000 cells of its own | 47,416 synthesized (43,474 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | run 26 of ewc_top_cts_25, f4f2f26; `make cell-table` |
-| slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in doc/spec.rst | ewc_slice_signoff_4, c236777 |
-| top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in doc/spec.rst | ewc_top_route_4, a08746a |
+| top size | about 16,000 cells of its own | 48,523 synthesized (44,583 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | `signoff run --only size` on the synthesis of 4f6b188 (run 47) |
+| slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_slice_signoff_4, c236777 |
+| top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: run 40 routed in detail with no violation, its ECO's route not finished (open); run 36 left 1 violation and its ECO's route 760; run 28 left 10, shorts into slice 2 | ewc_slice_signoff_3; run 40 of ewc_top_grt_38, 8f46bed; run 44 of ewc_top_eco_44, 8188f19; run 36 of ewc_top_grt_36, 68d435a; run 39 of ewc_top_eco_39, 9e158d5; ewc_top_signoff_4 |
-| coverage | 90% of lines and branches | top 99.83% and 99.77%, slice 100% | `signoff run --only coverage` on 556127a |
-| mutants | signoff's bar | top 29 of 30 and 19 of 20 in control logic (final top 28 and 18), survivors in doc/coverage.rst; slice passes the bar in sign-off | `signoff run --only mutants` and `make final-mutants` on 9252cfc, ewc_slice_signoff_4 |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: present RTL not routed in detail yet (open); RTL before the repairs: run 40 routed in detail with no violation, its ECO's route not finished (open); run 36 left 1 violation and its ECO's route 760; run 28 left 10, shorts into slice 2 | ewc_slice_signoff_3; run 40 of ewc_top_grt_38, 8f46bed; run 44 of ewc_top_eco_44, 8188f19; run 36 of ewc_top_grt_36, 68d435a; run 39 of ewc_top_eco_39, 9e158d5; ewc_top_signoff_4 |
+| coverage | 90% of lines and branches | top 99.84% and 99.77%, slice 100% | `signoff run --only coverage` in `make ci` on 5fc308c (top) and in ewc_slice_signoff_8 (slice) |
+| mutants | signoff's bar | top 28 of 30 and 19 of 20 in control logic, survivors in *Toubkal-EWC code coverage* (one without a test yet); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants` in `make ci` on 5fc308c; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VSS 0.97% and VDD 0.70% at the bump model's feed points on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 | clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top 4 of 8,594 register pins over 60 ps at TT on run 28's route, 240 ps worst (open) | ewc_slice_signoff_5; ewc_top_signoff_4 |
-| hold at FF | met | slice +12.6 ps in signoff; top -48.7 ps in sign-off on run 28's route; run 40 routed: -27.3 ps at FF and -19.6 ps at TT on its extracted wires, +0.4 ps at FF after its ECO on estimated new nets, route not finished (open); run 36's ECO read -34.0 ps at FF | ewc_slice_signoff_3; ewc_top_signoff_4; run 40 of ewc_top_grt_38; run 44 of ewc_top_eco_44; run 39 of ewc_top_eco_39 |
+| hold at FF | met | slice +12.6 ps in signoff (ewc_slice_signoff_8); top: present RTL -8.0 ps at FF on run 46's global route (open); RTL before the repairs: -48.7 ps in sign-off on run 28's route; run 40 routed: -27.3 ps at FF and -19.6 ps at TT on its extracted wires, +0.4 ps at FF after its ECO on estimated new nets, route not finished (open); run 36's ECO read -34.0 ps at FF | ewc_slice_signoff_3; ewc_top_signoff_4; run 40 of ewc_top_grt_38; run 44 of ewc_top_eco_44; run 39 of ewc_top_eco_39 |
 | DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top LVS traced clean and DRC without a counted marker in 356 windows on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 
 ## Tools
@@ -105,7 +119,8 @@ The test command is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench`, the mutants and coverage at
+It runs `signoff run --only lock,design,bench`, the sketch front end's unit
+bench (`make unit-bench`), the mutants and coverage at
 both levels, the own reset check and the self-tests of the own checks that need
 no layout (`check-own-ci`), the slice flow through global placement with its
 checks (`ci-place`), the early sign-off checks of both levels and the floorplan
@@ -137,7 +152,7 @@ at each corner, netlist, SPEF and the SDC of each mode, with the slice's views)
 from its final database into build/handoff/ewc_top, and
 `HANDOFF_REVISION=ewc_top_final` does the same for the final revision.
 `make check-revisions` compares the outlines and pins of the two revisions'
-routed databases. Both are described in doc/integration.rst.
+routed databases. Both are described in *Toubkal-EWC integration notes*.
 `make model` runs the Murphi protocol models (outside CI, about 19 minutes on 2 threads)
 and `make model-selftest` shows them failing on broken copies.
 build/ holds every result and may be a link to a cache folder.
@@ -161,7 +176,8 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- Routing of the top. Run 40's detailed route (ewc_top_grt_38) ended with no
+- Routing of the top. The present RTL has no detailed route yet. On the RTL
+  before the five repairs, run 40's detailed route (ewc_top_grt_38) ended with no
   violation in 10,520 s at 8 threads; run 36's had kept one sketch net shorted
   into slice 3, and run 28's two into slice 2. The ECO on run 36's route (run
   39 of ewc_top_eco_39) stopped once on a pin without an access point
@@ -173,7 +189,17 @@ SIGNOFF OPEN. In short:
   route was stopped before its end, so whether its slew buffers route in the
   channels is not known. Its incremental global route warned of congestion without a report,
   which `TOP_ALLOW_OVERFLOW=1` let through.
-- Top timing. Sign-off reads -156.3 ps of setup at SS and -48.7 ps of hold at
+- Top timing of the present RTL. Run 46 read -185.5 ps of setup at SS and
+  -8.0 ps of hold at FF on its global route, every miss over 40 ps from
+  `axi_rid` into the burst table at the north band's centre (ewc_top_grt_45).
+  With the read channel's control pins moved beside the read address and
+  the slices' read and fill strobes freed for repair, run 47 read -101.3 ps
+  after its tree stage (slice 7's scan output, the victim search and five of
+  the burst table's beat counts).
+  Its global route overflowed by 7 on one net between two repair buffers in
+  neighbouring column channels, routed straight across an upper slice, as
+  four such nets did in run 45, and the setup repair on it stalled.
+- Top timing of the RTL before the repairs. Sign-off reads -156.3 ps of setup at SS and -48.7 ps of hold at
   FF on run 28's route (ewc_top_signoff_4). Run 40's extracted route reads
   -67.0 ps of setup at SS (139 endpoints: the burst table's issue bits from
   axi_rid, the directory's clock-gate enables) and -27.3 ps of hold at FF, in

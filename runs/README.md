@@ -85,3 +85,7 @@ clock tree is built.
 | [ewc_top_grt_42](ewc_top_grt_42.rst) (run 42) | branch 6a5eec3, 4fb7c9d, 0f0accf, 38c88c6 (not merged) | floorplan to the hold repair on the global route: read channel pins at the centre, scan repeaters, buffers under the upper slices' pins | 0.0 (tree stage); -172.2 on the global route after its repairs | -7,153 (global route, before the hold stage) | +11.0 (SS), +15.8 (TT), +2.4 (FF), global route | 14 on the first route, in the row channel; 0 at the gates | not run | 206 of 378 slew misses on the new buffers' nets before the slew repair |
 | [ewc_top_grt_42](ewc_top_grt_42.rst) (run 43) | branch 0dbd6fd and b7df034 (not merged) | as run 42 without the buffers, with more setup repair rounds; stopped at the first repair's legalisation (DPL-0033, a resized fixed port buffer), then run again from the global route with c24028f | -52.9 (tree stage); -155.5 on the global route after three repair rounds (pred_experts) | -783 (global route) | -92.7 after the tree stage's hold repair | 16 on the first route, in cells cut by slice 1's edge; 0 after the repair's routes | not run | |
 | [ewc_top_eco_44](ewc_top_eco_44.rst) (run 44) | 8188f19 on run 40's route | ECO repairs at SS, TT and FF; its detailed route stopped on DRT-1231 in its first round, its second route stopped before its end | +0.6 (SS, estimated new nets) | 0 (estimated) | +15.1 (SS), +13.2 (TT), +0.4 (FF), estimated | incremental route warned of congestion, no report | not finished | 1,140 changed cells: 282 + 23 slew buffers, 14 setup buffers, 79 resized, 70 delay cells |
+| [ewc_slice_signoff_8](ewc_slice_signoff_8.rst) | 5fc308c (runs 1 and 2 on 9760d07 and c9a9e21) | slice rebuilt to GDS with scan_en timed in shift mode; full sign-off: SIGNOFF PASS (run 3) | +28.8 | 0 | +12.6 (FF) | 0 | 0 judged | 33.87 mW; 10,965 timed endpoints |
+| [ewc_top_grt_45](ewc_top_grt_45.rst) (run 45) | 1877ba1 | repaired RTL, floorplan to the global route's setup repair, stopped after 45 minutes in its first iteration | -403.8 (tree stage; fill gate and end report) | -46,192 (global route, before repair) | +2.5 (SS, tree stage) | 682, four nets across upper slices | not run | 8,611 flip-flops |
+| [ewc_top_grt_45](ewc_top_grt_45.rst) (run 46) | c9a9e21 with the end report's anchors of 4f6b188 | floorplan to the hold repair on the global route | -163.6 (tree stage); -185.5 on the global route after its repairs (axi_rid into the burst table) | -23,247 (global route, before the hold stage) | +20.5 (SS), +15.4 (TT), -8.0 (FF), global route | 0 | not run | 5 slew misses after the repairs |
+| [ewc_top_grt_45](ewc_top_grt_45.rst) (run 47) | 4f6b188 | floorplan to the global route's setup repair, read channel control pins beside the address, strobes free; stopped after 27 minutes in the repair's first iteration (GRT-0232) | -101.3 (tree stage; scan_out[15], victim search); -163.6 on the first global route | -994 (tree stage report) | +5.7 (SS, tree stage) | 7, one net across an upper slice | not run | 185.6 ps worst clock slew at SS (tree stage) |
