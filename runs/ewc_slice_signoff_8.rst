@@ -53,7 +53,7 @@ judged the top's RTL of its commit.
      - ``c9a9e21``, RTL and bench of ``1877ba1`` (with ``--record``)
      - FAIL
      - gatesim: all_miss fails from seed 3 on both netlists, the
-       replaced-count sweep reading one count less in 21 of 42 rounds
+       replaced-count sweep reading one count less in every round (the bench stops after 20 failures)
    * - 3
      - ``5fc308c`` (with ``--record``)
      - PASS
