@@ -128,9 +128,11 @@ final-coverage: final-rtl
 # The final top is built by the base revision's own top flow, run unchanged in a folder of its own
 # whose rtl/ is the patched copy and whose slice views are the real ones. Its floorplan then gets
 # a second session that holds the outline, rows, pins and slice placements to the base revision's
-# routed top, so that top is built first. FINAL_BASE_ODB names another routed top for a test.
+# floorplan. No later stage of the base moves any of them, and check-revisions compares them again
+# on both revisions' routed databases, so the final top can be laid out beside the base instead of
+# after it. FINAL_BASE_ODB names another top for a test.
 FINAL_LAYOUT := $(FINAL)/layout
-FINAL_BASE_ODB ?= $(TOP)/final/ewc_top.odb
+FINAL_BASE_ODB ?= $(TOP)/floorplan/ewc_top.odb
 FINAL_MAKE = $(MAKE) --no-print-directory -C $(FINAL_LAYOUT) THREADS=$(THREADS) TOP_FROZEN_ODB=$(abspath $(FINAL_BASE_ODB))
 
 .PHONY: final-folder final-floorplan final-place final-cts final-route final-eco final-layout final-signoff

@@ -324,7 +324,7 @@ The floorplan scripts derive the outline, rows, pins and slice placements from
 the slice outline and the top's settings, so the final floorplan comes out like
 the base revision's. A second session after the floorplan
 (``flow/ewc_top/frozen.tcl``) makes sure of it. It reads the base revision's
-routed top and compares:
+floorplan database and compares:
 
 * the die and core area,
 * every row, with its site, origin, orientation, direction, site count and
@@ -343,10 +343,12 @@ that global placement reads. Until then the floorplan session's database stays
 in ``floorplan/derived.odb``, where no later stage looks. Each item compared is
 listed in ``floorplan/frozen.log``.
 
-The base revision's routed top is ``build/ewc_top/final/ewc_top.odb``. It is a
-prerequisite of ``final-floorplan``, so on a clean checkout make builds the base
-top first. To try the final flow against another routed top, set
-``FINAL_BASE_ODB``, for example::
+The base database is the base revision's floorplan,
+``build/ewc_top/floorplan/ewc_top.odb``. No later stage of the base top moves
+a row, a pin or a slice, so the final top can be laid out beside the base top
+rather than after it. The base floorplan is a prerequisite of
+``final-floorplan``, so on a clean checkout make builds it first. To try the
+final flow against another top, set ``FINAL_BASE_ODB``, for example::
 
     make final-place FINAL_BASE_ODB=build/base_run28/ewc_top.odb THREADS=2
 

@@ -100,6 +100,8 @@ puts "clock: $freed_nets nets from port buffers freed for repair"
 # placement estimates took as 21 ps short and the global route as 2 ns of slew and 290 ps short
 # (run ewc_top_cts_13).
 repair_design -max_wire_length 100
+source flow/$block_name/channels.tcl
+channels::settle "after the slew repair" {-max_wire_length 100}
 
 # Repair setup on every failing path. Kept to the worst path and
 # five passes, run ewc_top_cts_9 left x1 gates driving 20 fF on the victim search's path at -224 ps.
@@ -109,8 +111,8 @@ repair_design -max_wire_length 100
 repair_timing -setup -repair_tns 100 -skip_pin_swap -verbose
 puts [format "clock: after setup repair, setup %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-# legalise
-detailed_placement
+# legalise, with the setup repair's new buffers kept off the slices
+channels::settle "after the setup repair" {-max_wire_length 100}
 optimize_mirroring
 check_placement -verbose
 

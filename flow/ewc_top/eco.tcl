@@ -28,9 +28,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# reopen the routing
+# Reopen the routing. Congestion is allowed in the repairs' incremental routes, which otherwise
+# stop on any overflow (GRT-0232), as in the global route stage; the gate below reads what is left.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Estimate every net's wires from the placement, then read the routed wires' parasitics from the
 # extraction session before this one over the estimates. The repairs then time each net they leave
@@ -294,7 +295,7 @@ set overflow [end_incremental_route $out/congestion.rpt]
 for {set round 1} {$round <= 3 && $overflow > 0} {incr round} {
     set nets [congestion_nets $block $out/congestion.rpt]
     file rename -force $out/congestion.rpt $out/congestion_$round.rpt
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -305,6 +306,8 @@ for {set round 1} {$round <= 3 && $overflow > 0} {incr round} {
     puts "eco: round $round, [llength $nets] nets of overflowing cells routed again"
 }
 puts "eco: overflow [overflow_text $overflow] on the incremental global route"
+source flow/$block_name/guides.tcl
+guides::report "after the incremental global route" [guides::inside_slices]
 if {$overflow != 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
     error "eco: overflow [overflow_text $overflow] left on the incremental global route, see $out/congestion.rpt and .log"
 }

@@ -28,10 +28,17 @@ puts "grt: non-default rules taken off $ndr_nets clock nets"
 # pin blocks, while the die used 23% of its tracks, and the router asked for 0.22. A region
 # adjustment over the row channel alone broke the router's capacity count (46 million tracks on
 # M4, 3,474 overflow).
-set grt_adjustment 0.22
+# Run 48 left 7 overflow at 0.22, each a hop from the column channel between slices 1 and 2 into
+# the cells that slice 2's west edge cuts, where the channel's vertical tracks were full. 0.18
+# gives the channels about 5% more tracks.
+set grt_adjustment 0.18
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_adjustment
 set_global_routing_layer_adjustment $max_routing_layer $routing_adjustment_top
 pin_access
+# Pin pairs that can't be joined without a horizontal wire across a slice (channels.tcl); the tree
+# stage moves the repeaters of such pairs, so a figure above zero here names what is left.
+source flow/$block_name/channels.tcl
+channels::report_blocked "ahead of the global route" [channels::slice_boxes]
 # Ten rounds against overflow rather than the settings' two: after two, run ewc_top_cts_4 kept
 # 18,933 overflow spread thinly, at most 8 in any one cell, with its non-default rules already off
 # so that no round restarts.
@@ -93,7 +100,10 @@ proc grt_worst {label} {
     }
 }
 set_dont_use $place_dont_use
-global_route -start_incremental
+# Allow congestion in the repair's incremental routes. Without it they stop on any overflow that
+# this route left (GRT-0232), and the repair of run 48 stalled after that error with 7 overflow.
+# The gates below and in the slew session still hold the stage to none.
+global_route -start_incremental -allow_congestion
 repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 grt_worst "after the setup repair"
 detailed_placement

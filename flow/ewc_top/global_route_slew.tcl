@@ -18,7 +18,7 @@ set_false_path -from [get_ports $test_enables]
 source flow/lib/congestion.tcl
 
 # route with the global route session's adjustments
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.22
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.18
 set_global_routing_layer_adjustment $max_routing_layer $routing_adjustment_top
 estimate_parasitics -global_routing
 # Read the constraints again on the estimated wires. They choose the port budgets' reference

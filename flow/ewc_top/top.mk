@@ -127,7 +127,7 @@ endef
 # both corners, which stood 86 ps earlier at the slow corner than sign-off's (run ewc_top_cts_10).
 $(TOP)/cts/inputs.sha1: $(TOP_ODB) FORCE
 	$(call top_stamp,$< flow/ewc_top/cts.tcl flow/ewc_top/hold.tcl flow/ewc_top/clock.tcl flow/ewc_top/gate_balance.tcl \
-		flow/ewc_top/port_balance.tcl flow/ewc_top/scan_order.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+		flow/ewc_top/port_balance.tcl flow/ewc_top/scan_order.tcl flow/ewc_top/channels.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 $(TOP)/cts/ewc_top.odb: $(TOP)/cts/inputs.sha1
 	$(call top_run,clock tree,$(TOP)/cts/cts.log,$(TOP_RUN) CORNERS=slow openroad -no_init -exit flow/ewc_top/cts.tcl)
@@ -137,7 +137,7 @@ $(eval $(call top_reports,cts))
 
 # global routing with setup repair on its wires, then slew repair and the overflow gate
 $(TOP)/grt/inputs.sha1: $(TOP)/cts/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/ewc_top/global_route_slew.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/ewc_top/global_route_slew.tcl flow/ewc_top/channels.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 TOP_ALLOW_OVERFLOW ?= 0
 $(TOP)/grt/ewc_top.odb: $(TOP)/grt/inputs.sha1
@@ -167,7 +167,7 @@ $(eval $(call top_reports,route))
 # ECO on the routed database, timed on its wires extracted in a session of their own, with hold
 # repaired at the same corners as on the global route.
 $(TOP)/eco/inputs.sha1: $(TOP)/route/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/lib/extract.tcl flow/lib/eco.tcl flow/ewc_top/eco.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS),CORNERS=$(TOP_HOLD_CORNERS))
+	$(call top_stamp,$< flow/lib/extract.tcl flow/lib/eco.tcl flow/ewc_top/eco.tcl flow/ewc_top/guides.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS),CORNERS=$(TOP_HOLD_CORNERS))
 
 $(TOP)/eco/ewc_top.odb: $(TOP)/eco/inputs.sha1
 	$(call top_run,extraction,$(TOP)/route/extract.log,$(TOP_RUN) STAGE=route openroad -no_init -exit flow/lib/extract.tcl)

@@ -137,7 +137,7 @@ hours. The stages can be made one at a time: `make slice-place`, `slice-cts`,
 `final-eco`, `final-layout`, `final-signoff`. Each stage saves its database and
 reruns only when the content of its inputs changes. The final revision runs the
 base top's flow in build/final/layout and holds its floorplan to the base
-revision's routed top (*Toubkal-EWC integration notes*, section "Building the
+revision's floorplan (*Toubkal-EWC integration notes*, section "Building the
 final revision").
 The top's `top-grt` routes globally and repairs setup in that session, then
 repairs slew, and hold at SS and FF, on the saved route in sessions of their
