@@ -4050,6 +4050,99 @@ module ewc_tb;
     check_counters("re-predicted victims", 0);
   endtask
 
+  // The tied spare in each of slots 6 to 63, one round per slot. Slots 0 and 1 hold experts 0 and 2
+  // of layer 3 at count 1, slot 2 the repeated expert of the first round and slots 3 to 5 the
+  // prefetches of experts 1, 3 and 5 with their last beats withheld. In round k slot k is at count 1,
+  // the swept slots below it at 3 and the rest at 2, so a prediction of experts 0 and 2 leaves slot k
+  // as the only slot tied with the held victim. Its prefetch must take slot k and meet the bound.
+  task automatic tied_spare_each_slot();
+    longint accepted;
+    int latency;
+    int repeated_expert;
+    int missing_expert;
+    int missing [$];
+    int planned [6] = '{0, 2, 6, 1, 3, 5};
+
+    note("core reset, then the tied spare in each of slots 6 to 63");
+    @(negedge core_clk);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    wait_ready("a core reset");
+    write_decay(0);
+    axi_in_order = 0;
+
+    // Order the missing experts so that two rounds in a row never use the same sketch byte. Expert
+    // 4 shares a byte with the withheld expert 5, so it goes last, where no sketch names both.
+    for (int expert = 8; expert < EXPERTS; expert += 2) missing.push_back(expert);
+    missing.push_back(7);
+    for (int expert = 9; expert < EXPERTS; expert += 2) missing.push_back(expert);
+    missing.push_back(4);
+
+    // demand fills of experts 0 and 2 into slots 0 and 1, count 1
+    expect_read(3, 0, 0, 0, "tied spare: expert 0 into slot 0");
+    expect_read(3, 2, 0, 0, "tied spare: expert 2 into slot 1");
+
+    // prefetch slots 2 to 5 and withhold the last beats of slots 3 to 5
+    axi_hold_last = 1;
+    send_sketch(3, select_sketch(6, 1, 3, 5), accepted);
+    wait_last_beats_held(4);
+    axi_hold_last = 0;
+    release_last_beat(tile_key(3, 6, 0), cycle + 2);
+    while (tile_in_flight(tile_key(3, 6, 0)) && !abort_run) @(posedge core_clk);
+    foreach (planned[slot]) begin
+      if (directory.find(tile_key(3, planned[slot], 0)) != slot) fail($sformatf("tied spare: the reference model did not place L3/E%0d/T0 in slot %0d", planned[slot], slot));
+    end
+    for (int read = 0; read < 3; read++) expect_read(3, 6, 0, 1, "tied spare: count of slot 2");
+
+    // fill slots 6 to 63 by demand, count 1, and raise slots 7 to 63 to count 2
+    note("tied spare: demand fills of slots 6 to 63");
+    for (int slot = 6; slot < SLOTS; slot++) push_request(OP_READ, 0, slot - 6, 1, 0, 0);
+    wait_reads_done();
+    for (int slot = 7; slot < SLOTS; slot++) push_request(OP_READ, 0, slot - 6, 1, 0, 0);
+    wait_reads_done();
+    if (abort_run) return;
+
+    repeated_expert = 6;
+    for (int slot = 6; slot < SLOTS; slot++) begin
+      missing_expert = missing.pop_front();
+
+      // predict experts 0 and 2 again, with the repeated expert and one miss
+      send_sketch(3, select_sketch(0, 2, repeated_expert, missing_expert), accepted);
+      wait_prefetch_address(3, missing_expert);
+      wait_cycles(1);
+      latency = newest_prefetch_latency();
+      note($sformatf("tied spare in slot %0d: first prefetch address %0d cycles after the sketch, bound %0d", slot, latency, PREFETCH_BOUND));
+      if (latency < 0 || latency > PREFETCH_BOUND) begin
+        fail($sformatf("tied spare in slot %0d: first prefetch address %0d cycles after the sketch, bound %0d", slot, latency, PREFETCH_BOUND));
+      end
+      if (directory.find(tile_key(3, missing_expert, 0)) != slot) fail($sformatf("the reference model did not place L3/E%0d/T0 in slot %0d", missing_expert, slot));
+
+      // raise the new tile to count 3, above every slot still to come
+      while (tile_in_flight(tile_key(3, missing_expert, 0)) && !abort_run) @(posedge core_clk);
+      for (int read = 0; read < 3; read++) expect_read(3, missing_expert, 0, 1, $sformatf("tied spare in slot %0d: prefetched tile", slot));
+      if (abort_run || slot == SLOTS - 1) break;
+
+      // drop the next slot to count 1 and clear the flags of experts 0 and 2
+      demand_victim(0, slot - 6, 2, slot + 1, $sformatf("tied spare: demand fill of slot %0d", slot + 1));
+      send_settled(3, select_sketch(missing_expert, 1, 3, 5));
+      repeated_expert = missing_expert;
+    end
+
+    // release the withheld beats and read every tile the reference model holds
+    release_last_beat(tile_key(3, 1, 0), cycle + 2);
+    release_last_beat(tile_key(3, 3, 0), cycle + 3);
+    release_last_beat(tile_key(3, 5, 0), cycle + 4);
+    wait_quiet(40);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (directory.state[slot] == SLOT_VALID) begin
+        push_request(OP_READ, key_layer(directory.key[slot]), key_expert(directory.key[slot]), key_tile(directory.key[slot]), 0, 0);
+      end
+    end
+    wait_reads_done();
+    check_counters("tied spare", 0);
+  endtask
+
   task automatic test_replacement();
     int saturated_slot;
     int saturated_key;
@@ -4170,6 +4263,7 @@ module ewc_tb;
 
     check_counters("replacement", 0);
     victim_repredicted();
+    tied_spare_each_slot();
     print_figures();
     print_prefetch_figure();
   endtask
