@@ -29,9 +29,10 @@ Results
 
 Measured on the RTL of commit 03989b7 at 32 lanes, with the exclusions below
 (``--only bench,coverage`` runs ``tb2_top`` and ``tb2_slice``). The bench had
-two more cases added after these runs (a layer-7 queued prefetch and a second
-permuted-row layer), so its final version has not yet had a coverage run of its
-own. The wall times are from the earlier runs on commit 00f0502.
+three more cases added after these runs (a layer-7 queued prefetch, a second
+permuted-row layer and the tied-spare case in ``replacement``), so its final
+version has not yet had a coverage run of its own. The wall times are from the
+earlier runs on commit 00f0502.
 
 .. list-table::
    :header-rows: 1
@@ -213,24 +214,36 @@ commit ``7b2fb43``).
        mutant, showed no difference.
 
    * - ``ewc_victim_search.sv:258``, ``tied_slots[23]`` stuck at 0
-     - Slot 23 is never taken as a spare tied with the held count, so a
-       landing that makes the held slot predicted, with slot 23 the only
-       unpredicted slot of that count, delays the first prefetch address by
-       up to three cycles.
-     - Not killed yet. The re-predicted victims case at the end of
-       ``replacement`` ties only slot 2. A case that puts the tie in each
-       slot in turn would catch it.
+     - Slot 23 is never taken as a spare tied with the held count. A
+       landing that makes the held slot and the runner-up predicted, with
+       slot 23 the only other unpredicted slot of that count, then waits
+       for the search, and the first prefetch address comes 26 cycles
+       after the sketch instead of 23 (bound 24 at 32 lanes).
+     - ``replacement``: the tied-spare case runs one round for each of
+       slots 6 to 63. Experts 0 and 2 of layer 3 sit at count 1 in slots 0
+       and 1, and in round k slot k is the only other unpredicted slot at
+       count 1, so a prediction of experts 0 and 2 with one miss needs the
+       tied spare. Each round checks the first prefetch address against
+       the bound, and the reference model checks that slot k is taken.
 
 The comparison for the ``recent_valid`` row was made with a copy of the bench that prints
 those events, built against the mutated netlist of the final run. That copy is
 not part of the repository.
 
-With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 2`` on
-commit ``5fc308c`` (in ``make ci``) catches 28 of the 30 mutants drawn over all
+With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 4`` on
+commit ``cd2e690`` (in ``make ci``) catches 29 of the 30 mutants drawn over all
 modules and 19 of the 20 in control logic. The survivors are
-``ewc_victim_search.sv:258`` (the tied spare, which has no test yet),
 ``ewc_victim_search.sv:179`` and ``ewc_victim_search.sv:297``, for which the
-table above gives no possible test.
+table above gives no possible test. The tied-spare mutant at line 258 is
+caught by ``replacement``.
+
+With ``tied_slots`` forced to 0 one slot at a time in a scratch copy of the
+RTL, ``replacement`` fails for slot 2 (the re-predicted victims case) and for
+slots 6 to 63, and passes for slots 0, 1 and 3 to 5. Slots 3 to 5 hold the
+withheld prefetches of the tied-spare case. Slot 0 or 1 ties with the held
+count only if its state changed inside the search window, because it would
+otherwise rank ahead of the held slot or be the runner-up, and no case sets
+that up.
 
 ``make final-mutants SIGNOFF_JOBS=2`` on commit ``9252cfc``, before the five
 repairs of *Toubkal-EWC specification*, section "RTL freeze and outlines",
