@@ -150,6 +150,16 @@ foreach net $kept_nets {
 read_sdc $sdc_func
 eco_report "after repair, new nets estimated"
 
+# split the nets that the detailed route left shorted into a slice
+source flow/$block_name/guides.tcl
+guides::report "on the routed database" [guides::inside_slices]
+set shorted {}
+if {[file exists build/$block_name/route/drc.rpt]} {
+    set shorted [guides::shorted_into_slices build/$block_name/route/drc.rpt]
+}
+puts "eco: [llength $shorted] nets shorted into a slice,\
+    [guides::split_nets $shorted BUFx4_ASAP7_75t_L 5000] split ahead of it"
+
 # Legalise the new and resized cells alone, with a site free on each side of a new cell. Every
 # other cell is locked, so that as few routed nets as possible are torn up.
 proc unchanged {inst} {
@@ -306,7 +316,6 @@ for {set round 1} {$round <= 3 && $overflow > 0} {incr round} {
     puts "eco: round $round, [llength $nets] nets of overflowing cells routed again"
 }
 puts "eco: overflow [overflow_text $overflow] on the incremental global route"
-source flow/$block_name/guides.tcl
 guides::report "after the incremental global route" [guides::inside_slices]
 if {$overflow != 0 && (![info exists ::env(ALLOW_OVERFLOW)] || !$::env(ALLOW_OVERFLOW))} {
     error "eco: overflow [overflow_text $overflow] left on the incremental global route, see $out/congestion.rpt and .log"
