@@ -117,5 +117,83 @@ their own, with the 186 nets on M7 within 15 um of them, gave the same guides
 in three rounds, and that step is not in the flow. The detailed route was
 started on this database with the two guides in it.
 
-Not checked in this record: the detailed route, extraction and sign-off, and
-the cause of the first route's overflow at slice 2's west edge.
+Run 49: the detailed route
+--------------------------
+
+``make top-route THREADS=8`` took 7,844 s and 20 rounds::
+
+    [INFO DRT-0199]   Number of violations = 43803.
+    [INFO DRT-0199]   Number of violations = 10958.
+    [INFO DRT-0199]   Number of violations = 658.
+    [INFO DRT-0199]   Number of violations = 123.
+    route: 24 violations after detailed routing
+
+.. list-table:: Violations left
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Nets
+   * - Short into slice 2 (M2 to M6)
+     - 13
+     - ``slice_sk_data_204``, ``205`` and ``208`` of column 2
+   * - Metal spacing and end-of-line spacing on M6 against a slice
+     - 11
+     - five nets along the east edges of slices 2 and 3, and the supplies
+
+The three shorts are the two nets with guides inside slice 2 and a third whose
+guide stood in the cell that the slice's edge cuts. The flow's reports on the
+extracted wires (``route/reports``)::
+
+    func, slow:    setup_wns -85.0  setup_tns -5776.1  hold_wns -10.5  setup_violations 262
+    func, typical: setup_wns 124.6  hold_wns -20.6
+    func, fast:    setup_wns 179.5  hold_wns -28.8
+    shift, slow:   setup_wns 93.2   hold_wns -561.6  hold_tns -1334588.0
+    clock_slew_max 220.4 at slice_sk_valid[6]$_SDFF_PN0_/CLK (typical)
+
+Shift mode
+~~~~~~~~~~
+
+Every shift-mode hold miss came from ``scan_en``, whose minimum input delay
+was 0 against both clocks. Against ``fabric_clk``, whose tree arrives at
+220 ps in this mode, the arrival reaches core flops clocked at about 880 ps::
+
+    Startpoint: scan_en (input port clocked by fabric_clk)
+    Endpoint: u_read_return.column_q[90]$_SDFF_PN0_
+      220.0  220.0   clock network delay (propagated)
+      332.3   data arrival time
+      879.3  879.3   clock network delay (propagated)
+     -561.6   slack (VIOLATED)
+
+With the minimum taken against ``core_clk`` alone (commit ``68683b2``) the
+same route reads -31.4 ps of hold in shift mode (TNS -64.2 ps): one test
+enable pin of a register clocked 129 ps after the mean, and slice 5's result
+scores into the merge's input registers (-10.5 ps), which miss in functional
+mode too. The flow's repairs give the test enables the functional budget of
+444 ps at both limits, so none of them repairs the first.
+
+Run 49: the ECO
+---------------
+
+``make top-eco THREADS=8`` repaired the route's misses on estimated new nets
+and split the three shorted nets::
+
+    eco: routed wires, setup -85.0 ps at the slow corner, hold -10.5 ps at the slow, -20.6 ps at the typical, -28.8 ps at the fast corner
+    eco: after repair, new nets estimated, setup 0.2 ps at the slow corner, hold 2.4 ps at the slow, 7.3 ps at the typical, 0.9 ps at the fast corner
+    eco: 3 nets shorted into a slice, 3 split ahead of it
+    eco: 1258 new or changed cells, 1327 nets torn up
+    guides: after the incremental global route, 71 guides inside a slice on 30 nets
+    Error: eco.tcl, 15 eco: overflow unknown (congestion without a report) left on the incremental global route
+
+The incremental route of the 1,327 torn-up nets warned of congestion, and 30
+nets got M4 or M6 guides in the cells within 3.5 um of a slice's east or west
+edge: 19 of the ECO's own new nets, ten read data nets and one result net. The
+three split sketch nets had none. Routed again alone in a session of their
+own, on the routed database, the eleven read data and result nets got no such
+guide, so the ECO's guides come from the congestion of its own incremental
+route. The unsplit sketch nets kept theirs there too. The stage stopped at its
+gate, as it should.
+
+Not checked in this record: sign-off of any of these databases, the cause of
+the first route's overflow at slice 2's west edge, and an ECO route that
+passes its gate.

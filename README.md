@@ -33,62 +33,40 @@ The slice's RTL has not changed since the freeze. It is signed off: a full
 ewc_slice_signoff_3, last repeated on the present RTL and constraints as
 ewc_slice_signoff_8).
 
-The top is not signed off. The present RTL has been laid out from its
-floorplan to its global route (runs 45 to 47 of ewc_top_grt_45). Run 46 reads
--185.5 ps of setup at SS and -8.0 ps of hold at FF on its global route. Run 47
-(commit 4f6b188), with the read channel's control pins beside the read
-address, reads -101.3 ps after its tree stage, but its global route overflowed
-on a net across an upper slice and its setup repair there was stopped. The
-present RTL has no detailed route yet. Every routed figure of the top below
-is of the RTL before the five repairs, up to commit `897fa84`.
-
-On that RTL, the top's first detailed route that ran to its end (run
-28, 2.4 hours at 8 threads, 10 violations left) was judged by every sign-off
-check (run ewc_top_signoff_4). LVS, DRC (no counted marker in 356 windows), IR
-drop (VSS 0.97%, VDD 0.70%), the grid, placement and 17 more checks pass. Open
-are setup (-156.3 ps at SS), hold (-48.7 ps at FF), slew at the upper slices'
-output pins (833 of 899 misses), the skew of four port registers and the two
-sketch nets shorted into slice 2. The present flow adds the port register
-balance, setup repair on the global route, slew and hold repairs there that
-reach the slice bus nets, and an ECO that repairs hold at SS, TT and FF. Its
-first detailed route (run 36 of ewc_top_grt_36, commit 68d435a) converged in 2.4
-hours at 8 threads to one violation, a sketch net shorted into slice 3, and
-reads -104.1 ps of setup at SS and -30.1 ps of hold at FF on its extracted
-wires. Its ECO ran to its end (run 39 of ewc_top_eco_39, commit 9e158d5): its
-repair reached -8.6 ps of setup and +0.2 ps of hold at FF on estimated new
-nets, but the route of its 1,570 changed cells left 760 violations in the column
-channels, and the final database reads -1,026.7 ps at SS in the flow's own
-reports, so it was not sent to sign-off. That ECO had timed every net that it
-made or changed without its wire (wire-load models); it now estimates them
-from the placement under the routed wires' SPEF (commit 8188f19, run 41 of
-ewc_top_eco_41). The present flow's next start, run 40 (ewc_top_grt_38,
-commit 0014121), read -114.4 ps on its global route; its detailed route ended
-with no violation and reads -67.0 ps of setup at SS and -27.3 ps of hold at FF
-on its extracted wires, with 290 slew misses at the upper slices' read-data
-outputs. The ECO on it (run 44 of ewc_top_eco_44) met setup (+0.6 ps at SS),
-hold (+0.4 ps at FF) and slew on its estimates with 1,140 changed cells; its
-detailed route stopped on a pin without an access point (DRT-1231) in its
-first round, and its second route was stopped before its end, so the base
-revision still has no database for sign-off. A branch with the read
-channel's control pins at the north edge's centre and repeaters on the upper row's scan nets (runs 42 and 43
-of ewc_top_grt_42) took those two paths out of the tree stage's misses, but
-its placements came out worse elsewhere on the global route, and it is not
-merged.
+The top is not signed off. The present RTL's top (run 49 of ewc_top_grt_48,
+flow of commit 130c8ca) was routed in detail in 7,844 s at 8 threads and left
+24 violations: three sketch column nets of column 2 shorted into slice 2,
+where no M7 track was free over its sketch pins, and M6 spacing at two slice
+edges. On its extracted wires the flow's reports read -85.0 ps of setup at SS
+(262 endpoints) and -10.5, -20.6 and -28.8 ps of hold at SS, TT and FF in
+functional mode. Its ECO repaired every miss on estimated new nets (+0.2 ps of
+setup at SS, +0.9 ps of hold at FF) with 1,258 changed cells, but its
+incremental global route warned of congestion and put 30 nets into the slices'
+edge cells, and the stage stopped at its overflow gate. The shift constraints
+gave `scan_en` a minimum arrival at `fabric_clk`'s edge, 660 ps before
+`core_clk`'s tree, which broke hold at every core flop's test enable (-561.6
+ps on run 49's route); they now time it from `core_clk`'s edge, and the same
+route then reads -31.4 ps in shift mode. The only sign-off run of a routed
+top is of the RTL before the five repairs (run ewc_top_signoff_4 on run 28),
+which passed LVS, DRC, IR drop, the grid and placement checks and failed on
+timing, slew and two shorts. The history of every run is in runs/README.md.
 
 The final revision (route commit) is specified, reviewed and model-checked. Its
-RTL and bench are patches in eco/ whose bench, mutants and coverage pass
-(ewc_top_final_bench_1), and its top is built by the base top's flow through
-global placement, with its outline held to the base's routed top
-(ewc_top_final_place_1), and on the present flow through its global route and
-the hold repair on it (ewc_top_final_grt_1: -120.5 ps at SS, TNS -11,016 ps).
-It has no detailed route yet.
+RTL and bench are patches in eco/ whose bench passes. Its top has been built
+on the present flow through the hold repair on its global route, with its
+floorplan held to the base floorplan (ewc_top_final_grt_2): -290.3 ps at SS and
+-79.5 ps of hold at FF, from one victim search cell that placement left in the
+north band and from the directory's tag gate enables. With that cell pulled
+back (commit 68683b2, a step that moves no cell of the base) its tree stage
+read -93.3 ps, but its global route still reads -291.8 ps on the tag gate
+enables. It has no detailed route yet.
 
 ## Targets and measured results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the present RTL and constraints in ewc_slice_signoff_8, 5fc308c |
-| top timing | 1111 ps at SS | present RTL: -185.5 ps on run 46's global route, -101.3 ps after run 47's tree stage, not routed in detail (open); RTL before the repairs: run 28 routed: -156.3 ps at SS in sign-off (open); present flow: run 40 routed reads -67.0 ps at SS on its extracted wires, and its ECO +0.6 ps on estimated new nets, route not finished (open); run 36 routed read -104.1 ps, and -1,026.7 ps after its ECO | runs 46 and 47 of ewc_top_grt_45 (4f6b188); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee); run 40 of ewc_top_grt_38 (route of 8f46bed); run 44 of ewc_top_eco_44 (8188f19); run 36 of ewc_top_grt_36 (route 68d435a); run 39 of ewc_top_eco_39 (9e158d5) |
+| top timing | 1111 ps at SS | present RTL: -85.0 ps at SS on run 49's detailed route (extracted wires, flow's report; 262 endpoints), +0.2 ps after its ECO on estimated new nets, whose route did not pass its gate (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 49 of ewc_top_grt_48 (flow of 130c8ca, route and ECO of ec2d033); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -98,12 +76,12 @@ It has no detailed route yet.
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_slice_signoff_4, c236777 |
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: present RTL not routed in detail yet (open); RTL before the repairs: run 40 routed in detail with no violation, its ECO's route not finished (open); run 36 left 1 violation and its ECO's route 760; run 28 left 10, shorts into slice 2 | ewc_slice_signoff_3; run 40 of ewc_top_grt_38, 8f46bed; run 44 of ewc_top_eco_44, 8188f19; run 36 of ewc_top_grt_36, 68d435a; run 39 of ewc_top_eco_39, 9e158d5; ewc_top_signoff_4 |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: run 49 left 24 violations (three sketch nets shorted into slice 2, M6 spacing at slice edges), its ECO's incremental route put 30 nets into the slices' edge cells (open) | ewc_slice_signoff_3; run 49 of ewc_top_grt_48 |
 | coverage | 90% of lines and branches | top 99.84% and 99.77%, slice 100% | `signoff run --only coverage` in `make ci` on 5fc308c (top) and in ewc_slice_signoff_8 (slice) |
-| mutants | signoff's bar | top 28 of 30 and 19 of 20 in control logic, survivors in *Toubkal-EWC code coverage* (one without a test yet); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants` in `make ci` on 5fc308c; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
+| mutants | signoff's bar | top 29 of 30 and 19 of 20 in control logic, survivors in *Toubkal-EWC code coverage* (each without a possible test); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants -j 4` on cd2e690; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VSS 0.97% and VDD 0.70% at the bump model's feed points on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
-| clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top 4 of 8,594 register pins over 60 ps at TT on run 28's route, 240 ps worst (open) | ewc_slice_signoff_5; ewc_top_signoff_4 |
-| hold at FF | met | slice +12.6 ps in signoff (ewc_slice_signoff_8); top: present RTL -8.0 ps at FF on run 46's global route (open); RTL before the repairs: -48.7 ps in sign-off on run 28's route; run 40 routed: -27.3 ps at FF and -19.6 ps at TT on its extracted wires, +0.4 ps at FF after its ECO on estimated new nets, route not finished (open); run 36's ECO read -34.0 ps at FF | ewc_slice_signoff_3; ewc_top_signoff_4; run 40 of ewc_top_grt_38; run 44 of ewc_top_eco_44; run 39 of ewc_top_eco_39 |
+| clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top: the flow's reports on run 49's route read 220.4 ps at TT as the worst clock-pin slew (slice_sk_valid[6]), sign-off has not judged it (open) | ewc_slice_signoff_5; run 49 of ewc_top_grt_48 |
+| hold at FF | met | slice +12.6 ps in sign-off; top: -28.8 ps at FF (-20.6 at TT, -10.5 at SS) on run 49's detailed route, +0.9 ps at FF after its ECO on estimated new nets (open); shift mode -31.4 ps at SS on the same route with the shift constraints of 68683b2 (open) | ewc_slice_signoff_8; run 49 of ewc_top_grt_48 |
 | DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top LVS traced clean and DRC without a counted marker in 356 windows on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 
 ## Tools
@@ -176,79 +154,39 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- Routing of the top. The present RTL has no detailed route yet. On the RTL
-  before the five repairs, run 40's detailed route (ewc_top_grt_38) ended with no
-  violation in 10,520 s at 8 threads; run 36's had kept one sketch net shorted
-  into slice 3, and run 28's two into slice 2. The ECO on run 36's route (run
-  39 of ewc_top_eco_39) stopped once on a pin without an access point
-  (DRT-1231) and then stayed at 760 violations on the nets of its own slew
-  buffers and delay cells in the column channels. The ECO on run 40's route
-  (run 44 of ewc_top_eco_44, commit 8188f19, with the delay cells freed for the
-  hold repair alone) changed 1,140 cells; its detailed route stopped on
-  DRT-1231 in its first round, on a scan flop's enable pin, and its second
-  route was stopped before its end, so whether its slew buffers route in the
-  channels is not known. Its incremental global route warned of congestion without a report,
-  which `TOP_ALLOW_OVERFLOW=1` let through.
-- Top timing of the present RTL. Run 46 read -185.5 ps of setup at SS and
-  -8.0 ps of hold at FF on its global route, every miss over 40 ps from
-  `axi_rid` into the burst table at the north band's centre (ewc_top_grt_45).
-  With the read channel's control pins moved beside the read address and
-  the slices' read and fill strobes freed for repair, run 47 read -101.3 ps
-  after its tree stage (slice 7's scan output, the victim search and five of
-  the burst table's beat counts).
-  Its global route overflowed by 7 on one net between two repair buffers in
-  neighbouring column channels, routed straight across an upper slice, as
-  four such nets did in run 45, and the setup repair on it stalled.
-- Top timing of the RTL before the repairs. Sign-off reads -156.3 ps of setup at SS and -48.7 ps of hold at
-  FF on run 28's route (ewc_top_signoff_4). Run 40's extracted route reads
-  -67.0 ps of setup at SS (139 endpoints: the burst table's issue bits from
-  axi_rid, the directory's clock-gate enables) and -27.3 ps of hold at FF, in
-  the flow's own timing. Its ECO reached +0.6 ps of setup at SS and +0.4 ps of
-  hold at FF on estimated new nets, which its route has not confirmed. Slice
-  7's scan output and axi_rid's paths left the tree stage's misses when the
-  read channel's control pins moved to the north edge's centre and the upper
-  row's scan nets got repeaters along the row channel (run 42 of
-  ewc_top_grt_42), but on the branch that carries them run 42 read -172.2 ps
-  on its global route and run 43 -147.3 ps after its first repair there, each
-  on another path family and worse than run 40, so it is not merged. The routes use LVT alone until the ECO.
-- Slew at the slices' outputs. 833 of the 899 slew misses at SS on run 28's
-  route are the upper row's read data and results, which cross the lower row
-  to the south band on about 6.6 kOhm and 49 fF of wire, driven by 2x output
-  buffers inside the slice (ewc_top_signoff_4); run 40's route has 290. A
-  trial slice whose SDC loads those outputs with 70 fF chose 3x buffers, took
-  a third off their transition and failed the slice's clocks check on one
-  register, so it was not kept (ewc_slice_signoff_7). The router sends these
-  nets down the column channel on M3 rather than straight over the lower slice
-  on M7. A BUFx4 under each pin in the row channel (run 42) moved the misses to
-  the buffers' nets (206 before the slew repair on the global route) and
-  overflowed the channel, so it was taken out. The ECO buffers them on the
-  extracted wires (282 buffers on run 40's route, no miss left on its
-  estimates); routing them on M7 has not been tried.
-- Clocks. Four port registers of run 28, which predates the port register
-  balance, lie up to 210 ps from the mean at SS. The present flow puts every
-  port register within 30 ps of the mean on its tree-stage database (run
-  ewc_top_clock_2). The registers arrive at 740.6 ps on average at SS against
-  the specification's 525 ps.
-- Flat timing across the hierarchy (`make check-flat-timing`) runs on routed
-  SPEF and fails on setup and hold (run ewc_top_flat_1).
-- The top's own logic is 47,416 cells against a first estimate of about 16,000.
+- Routing of the top. Run 49's detailed route (ewc_top_grt_48) left 24
+  violations. 13 are shorts of three sketch column nets into slice 2: the
+  global route had no free M7 track over slice 2's sketch pins and jogged them
+  on M6 through the slice's edge, which its overflow figures did not show after
+  the route was saved. The ECO splits such nets with a buffer in the column
+  channel. Its incremental global route, with 1,327 nets torn up, warned of
+  congestion and left 71 guides of 30 nets in the cells along the slices' east
+  and west edges, so the stage stopped at its gate.
+- Top timing. On run 49's extracted wires the flow reads -85.0 ps of setup at
+  SS and -28.8 ps of hold at FF in functional mode, and -31.4 ps of hold in
+  shift mode with the present shift constraints. The ECO's repairs met setup
+  and hold on estimated new nets; no routed database confirms it, and sign-off
+  has judged no routed top of the present RTL.
+- Slew and clock slew. Run 49's route has no slew miss in the flow's report
+  after the slew repair on the global route, but its worst clock pin reads
+  220.4 ps at TT (`slice_sk_valid[6]`) against sign-off's 60 ps. Sign-off's
+  run 28 found 4 of 8,594 clock pins over the limit.
+- Clocks. The port registers lie within 30 ps of the mean arrival on the tree
+  stage's database (runs ewc_top_clock_2 and 49). The registers arrive at about
+  740 ps on average at SS against the specification's 525 ps.
+- Flat timing across the hierarchy (`make check-flat-timing`) fails on routed
+  SPEF (run ewc_top_flat_1, on the RTL before the repairs).
+- The top's own logic is 48,523 cells (44,583 as sign-off counts them) against
+  a first estimate of about 16,000.
 - The first prefetch address is due 24 cycles after its sketch at 32 lanes.
   The bench measures it for every sketch whose prediction needs a fetch. It is
   met while fewer than four prefetches are outstanding and no demand fetch is
-  waiting, and missed behind a busy read channel: up to 812 cycles in all_miss
-  (a prediction left queued when a stream of 300 all-miss sketches stops), 355
-  at 8 lanes, so sign-off's goal `prefetch_cycles_beyond_prediction` fails.
-  Three attempts that paced `sk_ready` by the free prefetch IDs met the bound
-  at one seed only and cost the workload 37% of its sketch rate, so none was
-  kept (*Toubkal-EWC design review*, section "After RTL freeze", row 8).
-- The final revision's route commit is specified in *Toubkal-EWC
-  specification* and *Toubkal-EWC interface*, model-checked (`make model`) and
-  answered an independent review (*Toubkal-EWC design review*, section "Final
-  revision's drop"). Its RTL and bench are patches in eco/.
-- The final revision's top has been built through its global route and the
-  hold repair on it, held to run 36's routed base (ewc_top_final_grt_1): -120.5
-  ps at SS with a TNS six times the base's, from the directory's slot valid
-  bits into the slot count, the request pipe and the tag gates, and the
-  merge's first level. It has no detailed route yet, so `make check-revisions`
-  fails on its missing database. The hand-off views have
-  been built only from the one-round route of run ewc_top_route_4.
+  waiting, and missed behind a busy read channel: up to 812 cycles in all_miss,
+  355 at 8 lanes, so sign-off's goal `prefetch_cycles_beyond_prediction` fails
+  (*Toubkal-EWC design review*, section "After RTL freeze", row 8).
+- The final revision's top reads -290.3 ps at SS and -79.5 ps of hold at FF on
+  its global route (ewc_top_final_grt_2), from the directory's tag gate
+  enables and a victim search cell that placement left in the north band. It
+  has no detailed route, so `make check-revisions` fails on its missing
+  database, and the hand-off views have been built only from the one-round
+  route of run ewc_top_route_4.

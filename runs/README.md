@@ -89,3 +89,6 @@ clock tree is built.
 | [ewc_top_grt_45](ewc_top_grt_45.rst) (run 45) | 1877ba1 | repaired RTL, floorplan to the global route's setup repair, stopped after 45 minutes in its first iteration | -403.8 (tree stage; fill gate and end report) | -46,192 (global route, before repair) | +2.5 (SS, tree stage) | 682, four nets across upper slices | not run | 8,611 flip-flops |
 | [ewc_top_grt_45](ewc_top_grt_45.rst) (run 46) | c9a9e21 with the end report's anchors of 4f6b188 | floorplan to the hold repair on the global route | -163.6 (tree stage); -185.5 on the global route after its repairs (axi_rid into the burst table) | -23,247 (global route, before the hold stage) | +20.5 (SS), +15.4 (TT), -8.0 (FF), global route | 0 | not run | 5 slew misses after the repairs |
 | [ewc_top_grt_45](ewc_top_grt_45.rst) (run 47) | 4f6b188 | floorplan to the global route's setup repair, read channel control pins beside the address, strobes free; stopped after 27 minutes in the repair's first iteration (GRT-0232) | -101.3 (tree stage; scan_out[15], victim search); -163.6 on the first global route | -994 (tree stage report) | +5.7 (SS, tree stage) | 7, one net across an upper slice | not run | 185.6 ps worst clock slew at SS (tree stage) |
+| [ewc_top_grt_48](ewc_top_grt_48.rst) (run 48) | 4f6b188 with the repeater moves of 130c8ca | tree stage to the global route's setup repair, stopped after the repair stalled on GRT-0232 | -105.5 (tree stage, after hold repair); -121.4 on the first global route | not read | -4.3 (SS, tree stage) | 7, hops into the cells that slice 2's west edge cuts | not run | 0 blocked pin pairs after the tree stage |
+| [ewc_top_grt_48](ewc_top_grt_48.rst) (run 49) | 130c8ca on run 48's tree | global route with congestion allowed in the repair, adjustment 0.18, slew and hold repairs on it | -57.1 (SS, after the hold repair on the global route; scan_out[15], tag gates) | -1,360 (slew stage) | +16.8 (SS), +15.7 (TT), +8.9 (FF), global route | 0 at the gates; two sketch nets with M6 guides inside slice 2 | not run | 0 slew misses |
+| [ewc_top_final_grt_2](ewc_top_final_grt_2.rst) | 130c8ca, final RTL as of 5fc308c, 6 threads | final revision, synthesis to the hold repair on the global route, floorplan held to the base floorplan | -290.3 (SS; tag gates, scan_out[7]) | -96,869 | +8.2 (SS), -41.2 (TT), -79.5 (FF) | 0 at the gates | not run | one victim search cell placed in the north band |
