@@ -69,12 +69,14 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
 set_output_delay {*}$fabric_outside -max $shift_budget $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
-# test controls reach flops of both domains
+# Time the test controls against the flops of both domains, with their earliest change after
+# core_clk's edge. core_clk's tree arrives about 660 ps after fabric_clk's in this mode, so a
+# change at fabric_clk's edge would break hold at every core flop's SE pin, while one after
+# core_clk's edge keeps hold at the fabric flops too.
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -max $shift_budget $test_controls
 set_input_delay {*}$core_outside -min 0 $test_controls
 set_input_delay {*}$fabric_outside -max $shift_budget -add_delay $test_controls
-set_input_delay {*}$fabric_outside -min 0 -add_delay $test_controls
 
 # resets and crossings
 set crossing_bound 1111

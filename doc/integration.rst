@@ -476,7 +476,9 @@ Scan
 
 The block has 25 chains, assigned as *Toubkal-EWC interface*, section "Scan",
 lists them. In scan shift drive both clocks at 100 MHz and hold ``scan_en`` and
-``scan_mode`` high. Every clock gate is then open. The chains are stitched during
+``scan_mode`` high. Every clock gate is then open. Change ``scan_en`` no
+earlier than the rising edge of ``core_clk`` and no later than 40% of the shift
+period after it, as the shift constraints assume. The chains are stitched during
 layout, so their order and length come with the netlist of each revision.
 
 What else you should know

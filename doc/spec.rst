@@ -955,7 +955,10 @@ mode. Hold closes at the fast corner too. ``func`` holds ``scan_en`` at 0.
 ``shift`` holds ``scan_mode`` at 1 and times ``scan_en`` as an input on its
 port budget, because OpenSTA passes no clock edge through a clock gate whose
 test enable is held at 1, and the registers behind the gates would then be
-unclocked in that mode.
+unclocked in that mode. Its earliest change is taken after ``core_clk``'s
+edge, since ``core_clk``'s tree arrives about 660 ps after ``fabric_clk``'s in
+shift mode and a change at ``fabric_clk``'s edge would break hold at every
+core flop's test enable.
 
 Every register has a synchronous reset or none, because ASAP7's scan flip-flops
 have no asynchronous reset. Each reset pin is synchronized into both domains by

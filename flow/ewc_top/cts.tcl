@@ -8,6 +8,21 @@ set out build/$block_name/cts
 file mkdir $out
 
 read_db build/$block_name/place/$design.odb
+
+# pull back the cells that placement left in the far band
+source flow/$block_name/strays.tcl
+set slice_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend slice_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+    }
+}
+set slice_edges [lsort -integer $slice_edges]
+set pulled [strays::pull_back [lindex $slice_edges 0] [lindex $slice_edges end]]
+puts "strays: $pulled cells pulled back"
+if {$pulled > 0} {
+    detailed_placement
+}
 set_dont_use $dont_use
 set_dont_use $place_dont_use
 source flow/lib/constraints.tcl

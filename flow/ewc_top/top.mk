@@ -13,6 +13,8 @@ TOP_VIEWS = $(TOP_SLICE_VIEWS)/ewc_slice.lef $(TOP_SLICE_VIEWS)/ewc_slice_slow.l
 TOP_COMMON := flow/lib/platform.tcl flow/ewc_top/setup.tcl
 TOP_SESSION := $(TOP_COMMON) flow/lib/libraries.tcl
 TOP_SDC := constraints/ewc_top_func.sdc constraints/ewc_top_shift.sdc /opt/signoff/sdc.tcl
+# the layout stages read the functional constraints alone
+TOP_FLOW_SDC := constraints/ewc_top_func.sdc /opt/signoff/sdc.tcl
 TOP_ODB := $(TOP)/place/ewc_top.odb
 
 .PHONY: top-synth top-floorplan top-place top-reports top-cts top-grt top-route top-eco top-final top-gds top-signoff \
@@ -86,14 +88,14 @@ $(TOP)/floorplan/ewc_top.odb: $(TOP)/floorplan/inputs.sha1
 
 # global placement and scan chains
 $(TOP)/place/global.sha1: $(TOP)/floorplan/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/lib/global_place.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/lib/global_place.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_FLOW_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 $(TOP)/place/global.odb: $(TOP)/place/global.sha1
 	$(call top_run,global placement,$(TOP)/place/global.log,$(TOP_RUN) openroad -no_init -exit flow/lib/global_place.tcl)
 
 # repair and legalisation
 $(TOP)/place/inputs.sha1: $(TOP)/place/global.odb FORCE
-	$(call top_stamp,$< flow/lib/place.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/lib/place.tcl flow/lib/constraints.tcl $(TOP_FLOW_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 $(TOP_ODB): $(TOP)/place/inputs.sha1
 	$(call top_run,placement,$(TOP)/place/place.log,$(TOP_RUN) openroad -no_init -exit flow/lib/place.tcl)
@@ -127,7 +129,7 @@ endef
 # both corners, which stood 86 ps earlier at the slow corner than sign-off's (run ewc_top_cts_10).
 $(TOP)/cts/inputs.sha1: $(TOP_ODB) FORCE
 	$(call top_stamp,$< flow/ewc_top/cts.tcl flow/ewc_top/hold.tcl flow/ewc_top/clock.tcl flow/ewc_top/gate_balance.tcl \
-		flow/ewc_top/port_balance.tcl flow/ewc_top/scan_order.tcl flow/ewc_top/channels.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+		flow/ewc_top/port_balance.tcl flow/ewc_top/scan_order.tcl flow/ewc_top/channels.tcl flow/ewc_top/strays.tcl flow/lib/constraints.tcl flow/lib/scan.tcl $(TOP_FLOW_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 $(TOP)/cts/ewc_top.odb: $(TOP)/cts/inputs.sha1
 	$(call top_run,clock tree,$(TOP)/cts/cts.log,$(TOP_RUN) CORNERS=slow openroad -no_init -exit flow/ewc_top/cts.tcl)
@@ -137,7 +139,7 @@ $(eval $(call top_reports,cts))
 
 # global routing with setup repair on its wires, then slew repair and the overflow gate
 $(TOP)/grt/inputs.sha1: $(TOP)/cts/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/ewc_top/global_route_slew.tcl flow/ewc_top/channels.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/ewc_top/global_route.tcl flow/ewc_top/global_route_slew.tcl flow/ewc_top/channels.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_FLOW_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 TOP_ALLOW_OVERFLOW ?= 0
 $(TOP)/grt/ewc_top.odb: $(TOP)/grt/inputs.sha1
@@ -149,7 +151,7 @@ $(TOP)/grt/ewc_top.odb: $(TOP)/grt/inputs.sha1
 # ewc_top_grt_36).
 TOP_HOLD_CORNERS := slow typical fast
 $(TOP)/grt_hold/inputs.sha1: $(TOP)/grt/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/ewc_top/global_route_hold.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS),CORNERS=$(TOP_HOLD_CORNERS))
+	$(call top_stamp,$< flow/ewc_top/global_route_hold.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_FLOW_SDC) $(TOP_SESSION) $(TOP_VIEWS),CORNERS=$(TOP_HOLD_CORNERS))
 
 $(TOP)/grt_hold/ewc_top.odb: $(TOP)/grt_hold/inputs.sha1
 	$(call top_run,hold repair on the global route,$(TOP)/grt_hold/hold.log,$(TOP_RUN) CORNERS="$(TOP_HOLD_CORNERS)" ALLOW_OVERFLOW=$(TOP_ALLOW_OVERFLOW) openroad -no_init -exit flow/ewc_top/global_route_hold.tcl)
@@ -167,7 +169,7 @@ $(eval $(call top_reports,route))
 # ECO on the routed database, timed on its wires extracted in a session of their own, with hold
 # repaired at the same corners as on the global route.
 $(TOP)/eco/inputs.sha1: $(TOP)/route/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/lib/extract.tcl flow/lib/eco.tcl flow/ewc_top/eco.tcl flow/ewc_top/guides.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS),CORNERS=$(TOP_HOLD_CORNERS))
+	$(call top_stamp,$< flow/lib/extract.tcl flow/lib/eco.tcl flow/ewc_top/eco.tcl flow/ewc_top/guides.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_FLOW_SDC) $(TOP_SESSION) $(TOP_VIEWS),CORNERS=$(TOP_HOLD_CORNERS))
 
 $(TOP)/eco/ewc_top.odb: $(TOP)/eco/inputs.sha1
 	$(call top_run,extraction,$(TOP)/route/extract.log,$(TOP_RUN) STAGE=route openroad -no_init -exit flow/lib/extract.tcl)
@@ -175,7 +177,7 @@ $(TOP)/eco/ewc_top.odb: $(TOP)/eco/inputs.sha1
 
 # final database, DEF, netlist and SPEF
 $(TOP)/final/inputs.sha1: $(TOP)/eco/ewc_top.odb FORCE
-	$(call top_stamp,$< flow/lib/final.tcl $(TOP_SDC) $(TOP_SESSION) $(TOP_VIEWS))
+	$(call top_stamp,$< flow/lib/final.tcl $(TOP_FLOW_SDC) $(TOP_SESSION) $(TOP_VIEWS))
 
 $(TOP)/final/ewc_top.odb: $(TOP)/final/inputs.sha1
 	$(call top_run,final views,$(TOP)/final/final.log,$(TOP_RUN) CORNERS="slow fast" openroad -no_init -exit flow/lib/final.tcl)
