@@ -70,5 +70,31 @@ stage's database, the worst path of the merge's second level carries three
 hold delay cells (about 290 ps) right behind its launching register
 (``u_merge.g_input[4].score_q[1]``), so hold and setup compete on it.
 
+Trial: the cell pulled back
+---------------------------
+
+A trial in a copy of the build (worktree of branch ``exp-stray``, same 6
+threads, from the tree stage on the same placement) moved every logic cell
+whose neighbours all stand in the other band, with the repeaters between, to
+its neighbours' centre ahead of the tree (``flow/ewc_top/strays.tcl``, merged
+in ``68683b2``)::
+
+    strays: _62230_ (OA211x2_ASAP7_75t_L) from 361.2 355.6 to 368.3 46.3, 14 neighbours
+    clock: after setup repair, setup -93.3 ps
+    grt: overflow 14
+    grt: setup -202.9 ps, hold -84.5 ps
+    grt: after the setup repair, setup -166.3 ps, tns -87398.6 ps
+    grt: after the repair's routes, setup -291.8 ps, tns -93983.0 ps
+    grt: after the hold repair's routes, slow setup -238.5 ps, hold 17.4 ps; typical setup 29.4 ps, hold 15.3 ps; fast setup 121.1 ps, hold 8.2 ps
+
+The tree stage came out 15 ps better than the base's, and hold now closes at
+every corner on the global route, but setup on the global route is still far
+off. Its worst path after the hold repair, read with placement estimates
+(-141.7 ps), runs from slot 63's fill flag into the victim search's level-16
+register through three hold delay cells (277 ps together), with the capture
+clock 59 ps ahead of the launch. The tag gate enables lead after the repair's
+routes (-291.8 ps at slot 54).
+
 Not run or not checked: detailed routing, extraction and sign-off of the final
-top, the cause of the north-band cell's placement, and the tag gate paths.
+top, the cause of the north-band cell's placement, the tag gate paths, and why
+the hold repair puts delay cells on the victim search's setup paths.

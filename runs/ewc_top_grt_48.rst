@@ -19,6 +19,7 @@ across a slice, and moves the repeater of each to a free horizontal line (the
 row channel or a band) on the shortest path through it
 (``flow/ewc_top/channels.tcl``)::
 
+    clock: after, core_clk at slow: 1244 port registers -30.0 to +34.5 ps from the mean of 739.5 ps, 2 beyond 30 ps, 0 beyond 55.6 ps
     channels: after the slew repair, pass 1, round 1: 2 blocked pin pairs, 2 repeaters moved
     channels: after the slew repair, legal: 0 blocked pin pairs
     clock: after setup repair, setup -108.5 ps
