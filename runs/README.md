@@ -93,3 +93,4 @@ clock tree is built.
 | [ewc_top_grt_48](ewc_top_grt_48.rst) (run 49) | 130c8ca on run 48's tree | global route with congestion allowed in the repair, adjustment 0.18, slew and hold repairs on it | -57.1 (SS, after the hold repair on the global route; scan_out[15], tag gates) | -1,360 (slew stage) | +16.8 (SS), +15.7 (TT), +8.9 (FF), global route | 0 at the gates; two sketch nets with M6 guides inside slice 2 | not run | 0 slew misses |
 | [ewc_top_final_grt_2](ewc_top_final_grt_2.rst) | 130c8ca, final RTL as of 5fc308c, 6 threads | final revision, synthesis to the hold repair on the global route, floorplan held to the base floorplan | -290.3 (SS; tag gates, scan_out[7]) | -96,869 | +8.2 (SS), -41.2 (TT), -79.5 (FF) | 0 at the gates | not run | one victim search cell placed in the north band |
 | [ewc_top_final_grt_2](ewc_top_final_grt_2.rst) (trial) | exp-stray (strays.tcl of 68683b2), 6 threads | final revision from its tree stage with the north-band cell pulled back, to the hold repair on the global route | -93.3 (tree stage); -238.5 (SS, after the hold repair on the global route; victim search, tag gates) | -93,983 (after the repair's routes) | +17.4 (SS), +15.3 (TT), +8.2 (FF), global route | 0 at the gates | not run | 12 slew misses |
+| [ewc_top_grt_48](ewc_top_grt_48.rst) (run 49, route and ECO) | route 130c8ca, ECO ec2d033 | detailed route (7,844 s, 8 threads); ECO stopped at its overflow gate, and let through, its route stopped on DRT-1231 and was stopped in its second attempt | -85.0 (SS, extracted, flow's report, 262 endpoints); +0.2 after the ECO's repairs on estimated new nets | -5,776 | -10.5 (SS), -20.6 (TT), -28.8 (FF) on the route; shift -561.6, and -31.4 with the shift constraints of 68683b2 | ECO: 71 guides of 30 nets in slice edge cells | route: 24 violations (13 shorts of three sketch nets into slice 2) | 1,258 cells changed by the ECO |
