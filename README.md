@@ -42,7 +42,9 @@ edges. On its extracted wires the flow's reports read -85.0 ps of setup at SS
 functional mode. Its ECO repaired every miss on estimated new nets (+0.2 ps of
 setup at SS, +0.9 ps of hold at FF) with 1,258 changed cells, but its
 incremental global route warned of congestion and put 30 nets into the slices'
-edge cells, and the stage stopped at its overflow gate. The shift constraints
+edge cells, and the stage stopped at its overflow gate. Let through, its
+detailed route stopped on a pin without an access point (DRT-1231) and its
+second route was stopped in its first round. The shift constraints
 gave `scan_en` a minimum arrival at `fabric_clk`'s edge, 660 ps before
 `core_clk`'s tree, which broke hold at every core flop's test enable (-561.6
 ps on run 49's route); they now time it from `core_clk`'s edge, and the same
