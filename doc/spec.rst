@@ -101,18 +101,24 @@ an allocation needs it. A result serves one allocation and is then invalid until
 it has been computed again.
 
 The search takes three register stages, each a four-way minimum whose six key
-compares run side by side, and a held result behind them. When a prediction moves
-the predicted flags, the results in the pipeline still rank the old flags for four
-cycles, and the held slot may just have become predicted. The search therefore
-keeps a spare for three cycles from the second cycle after a prediction. It is the
-lowest valid slot, not in use, that the prediction released from its predicted
-flag, or that is still unpredicted and has the same use count as the held slot.
-A released slot changed inside the search window, and a slot of equal count
-ranks level with the held result, so taking either keeps to the replacement
-rule. The spare lets the prediction's first prefetch be allocated without
-waiting for the search to catch up, also when the prediction makes both the held
-slot and the runner-up behind it predicted. The 64 count compares feed only the
-spare and stand beside the search stages, not in them.
+compares run side by side, and a held result behind them. Its keys take each
+slot's predicted flag as a prediction landing in that cycle leaves it, so the
+search ranks the new flags from the landing cycle on; its first such result
+leaves the last stage in the second cycle after the landing, one cycle before it
+could reach the held register. Until then the held result still ranks the old
+flags, and the held slot may just have become predicted. The search therefore
+keeps a spare. In the first cycle after a landing it takes the lowest valid
+slot, not in use, that the prediction released from its predicted flag, or that
+is still unpredicted and has the same use count as the held slot, and keeps it
+for three cycles. In the second cycle it takes instead the last stage's result,
+when that is a valid unpredicted slot, and keeps it for two cycles. A released
+slot changed inside the search window, a slot of equal count ranks level with
+the held result, and the last stage's result is the lowest unpredicted slot of
+the landing cycle with the new flags and at most four cycles old when it is
+used, so taking any of them keeps to the replacement rule. The spare lets the
+prediction's first prefetch be allocated without waiting for the search to catch
+up, whatever slots the prediction makes predicted. The 64 count compares feed
+only the spare and stand beside the search stages, not in them.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``ewc_sram_64x256``,
 ``ewc_sram_256x64``, ``ewc_clock_gate`` (the kit's ICG cell), ``ewc_sync`` and
@@ -1847,7 +1853,7 @@ return's chain ORs stand in a wrapper of their own (``ewc_or_gate``). The top's
 layout runs from ``ewc_top_cts_22`` on carry both changes, and runs 19 to 21
 carry neither.
 
-Five repairs followed, each for a case of the bench that failed on the RTL as
+Six repairs followed, each for a case of the bench that failed on the RTL as
 it was:
 
 * A prefetch ID is freed at its last beat's handshake instead of at its
@@ -1862,6 +1868,12 @@ it was:
 * The victim search's spare also takes a slot tied with the held count in the
   cycle after a landing, which took a first prefetch address from 26 cycles
   to 23.
+* The victim search ranks the predicted flags that a landing leaves from the
+  landing cycle on, and its spare takes the last stage's first result on them
+  in the second cycle after the landing. A prediction that made the held slot
+  and the next-ranked slot predicted, with no slot tied with their count, had
+  put its first prefetch address at 26 cycles (50 at 8 lanes); it is now at 24
+  (48).
 * The replaced count leaves out the entry that the landing's cancel clears in
   the same cycle, so that no entry counts in both ``PREFETCHES`` and
   ``PREFETCH_REPLACED``.

@@ -378,7 +378,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    input  logic [SLOTS-1:0]        use_start,
    input  logic [SLOTS-1:0]        in_use_add,
    input  logic [SLOTS-1:0]        in_use_remove,
-@@ -80,7 +83,8 @@
+@@ -81,7 +84,8 @@
  
      // Open the gate for every slot that the allocation may take, and let the registers hold
      // on their D side. The allocation decides too late in the cycle for a gate enable.
@@ -388,7 +388,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  
      ewc_clock_gate u_clock_gate (
        .clk         (clk),
-@@ -135,6 +139,15 @@
+@@ -136,6 +140,15 @@
            valid_q <= 1'b1;
            filling_q <= 1'b0;
          end
@@ -404,7 +404,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        end
      end
  
-@@ -179,6 +192,14 @@
+@@ -182,6 +195,14 @@
      end
    end
  
@@ -868,7 +868,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  );
  
    // directory view
-@@ -124,16 +125,41 @@
+@@ -125,16 +126,41 @@
    logic        issue_taken;
    logic        complete_valid;
    logic [5:0]  complete_slot;
@@ -910,7 +910,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    // Give each part its own copy of the synchronized reset, one stage after the synchronizer
    // like every other copy. The copies are kept, because synthesis merges equal registers.
    logic reset_copy_control_q;
-@@ -203,6 +229,11 @@
+@@ -204,6 +230,11 @@
      .req_layer       (req_layer),
      .req_data        (req_data),
      .req_stall       (req_stall),
@@ -922,7 +922,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .valid_slots     (valid_slots),
      .filling_slots   (filling_slots),
      .slot_tag        (slot_tag),
-@@ -238,13 +269,14 @@
+@@ -239,13 +270,14 @@
      .test_enable     (test_enable),
      .alloc_valid     (fire),
      .alloc_onehot    (fire_onehot),
@@ -939,7 +939,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .use_start       (use_start),
      .in_use_add      (in_use_add),
      .in_use_remove   (in_use_remove),
-@@ -308,6 +340,13 @@
+@@ -311,6 +343,13 @@
      .skip_valid    (skip_valid),
      .skip_layer    (skip_layer),
      .skip_rank     (skip_rank),
@@ -953,7 +953,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .select_valid  (select_valid),
      .select_layer  (select_layer),
      .select_rank   (select_rank),
-@@ -355,6 +394,23 @@
+@@ -358,6 +397,23 @@
      .issue_taken      (taken_valid),
      .burst_end        (ended_valid),
      .burst_end_id     (ended_id),
@@ -977,7 +977,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .fire             (fire),
      .fire_demand      (fire_demand),
      .fire_slot        (fire_slot),
-@@ -382,9 +438,12 @@
+@@ -385,9 +441,12 @@
      .issue_slot       (issue_slot),
      .issue_address    (issue_address),
      .issue_taken      (issue_taken),
@@ -990,7 +990,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .complete_error   (complete_error),
      .end_valid        (end_valid),
      .end_id           (end_id),
-@@ -427,6 +486,7 @@
+@@ -430,6 +489,7 @@
    always_ff @(posedge clk) begin
      if (complete_valid) begin
        done_slot <= complete_slot;
@@ -998,7 +998,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        done_error <= complete_error;
      end
    end
-@@ -437,6 +497,67 @@
+@@ -440,6 +500,67 @@
      end
    end
  

@@ -32,6 +32,7 @@ module ewc_directory
   output logic [SLOTS-1:0]        valid_slots,
   output logic [SLOTS-1:0]        filling_slots,
   output logic [SLOTS-1:0]        predicted_slots,
+  output logic [SLOTS-1:0]        predicted_next,
   output logic [SLOTS-1:0]        in_use_slots,
   output logic [SLOTS-1:0][12:0]  slot_tag,
   output logic [SLOTS-1:0][7:0]   slot_count
@@ -156,6 +157,8 @@ module ewc_directory
     assign valid_slots[s] = valid_q;
     assign filling_slots[s] = filling_q;
     assign predicted_slots[s] = predicted_q;
+    // the flag as a prediction landing in this cycle leaves it, for the victim search's keys
+    assign predicted_next[s] = predicted_update ? |expert_match[s] : predicted_q;
     assign slot_count[s] = count_q;
     assign slot_tag[s] = tag_q;
     assign in_use_slots[s] = in_use_q != 2'd0;

@@ -61,6 +61,7 @@ module ewc_tile_control
   logic [SLOTS-1:0]       valid_slots;
   logic [SLOTS-1:0]       filling_slots;
   logic [SLOTS-1:0]       predicted_slots;
+  logic [SLOTS-1:0]       predicted_next;
   logic [SLOTS-1:0]       in_use_slots;
   logic [SLOTS-1:0][12:0] slot_tag;
   logic [SLOTS-1:0][7:0]  slot_count;
@@ -257,6 +258,7 @@ module ewc_tile_control
     .valid_slots     (valid_slots),
     .filling_slots   (filling_slots),
     .predicted_slots (predicted_slots),
+    .predicted_next  (predicted_next),
     .in_use_slots    (in_use_slots),
     .slot_tag        (slot_tag),
     .slot_count      (slot_count)
@@ -268,6 +270,7 @@ module ewc_tile_control
     .valid_slots     (valid_slots),
     .filling_slots   (filling_slots),
     .predicted_slots (predicted_slots),
+    .predicted_next  (predicted_next),
     .in_use_slots    (in_use_slots),
     .slot_tag        (slot_tag),
     .slot_count      (slot_count),

@@ -9,6 +9,8 @@ module ewc_victim_search
   input  logic [SLOTS-1:0]       valid_slots,
   input  logic [SLOTS-1:0]       filling_slots,
   input  logic [SLOTS-1:0]       predicted_slots,
+  // the predicted flags as a prediction landing in this cycle leaves them
+  input  logic [SLOTS-1:0]       predicted_next,
   input  logic [SLOTS-1:0]       in_use_slots,
   input  logic [SLOTS-1:0][12:0] slot_tag,
   input  logic [SLOTS-1:0][7:0]  slot_count,
@@ -105,12 +107,14 @@ module ewc_victim_search
   logic result_valid_q;
   logic [1:0] pipe_valid_q;
 
-  // keys of the snapshot; the held result is left out so the next result is the runner-up
+  // Keys of the snapshot; the held result is left out so the next result is the runner-up. The
+  // predicted flags are taken as a landing prediction leaves them, so that the search ranks them
+  // from the landing cycle on. A slot written in that cycle is filling and so excluded already.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       leaf[s].slot = 6'(s);
       leaf[s].key.excluded = filling_slots[s] || in_use_slots[s] || held_onehot[s];
-      leaf[s].key.predicted = !leaf[s].key.excluded && valid_slots[s] && predicted_slots[s];
+      leaf[s].key.predicted = !leaf[s].key.excluded && valid_slots[s] && predicted_next[s];
       leaf[s].key.valid = !leaf[s].key.excluded && valid_slots[s];
       leaf[s].key.count = (!leaf[s].key.excluded && valid_slots[s]) ? slot_count[s] : 8'd0;
     end
@@ -214,15 +218,21 @@ module ewc_victim_search
     end
   end
 
-  // Spare victim. When a prediction moves the predicted flags, every result in the search
-  // still ranks the old flags for four cycles, and the held slot may just have become
-  // predicted. A slot that the prediction released is one whose state changed in that
-  // window, so it may be taken, and it bridges the gap until the search has caught up.
-  // The same prediction often makes the held slot and the runner-up behind it predicted, so
-  // the spare also takes an unpredicted valid slot whose count equals the held count. Such a
-  // slot ranks level with the held result, so taking it keeps the replacement rule.
+  // Spare victim. When a prediction moves the predicted flags, the held result still ranks the
+  // old flags, and the held slot may just have become predicted. The search ranks the new flags
+  // from the landing cycle on, but its first such result leaves the last stage in the second
+  // cycle after the landing and would reach the held register a cycle later still. The spare
+  // bridges that gap in two steps. In the first cycle after the landing it takes a slot that the
+  // prediction released, whose state changed inside the search window and so may be taken, or an
+  // unpredicted valid slot whose count equals the held count, which ranks level with the held
+  // result. In the second cycle it takes the search's first result on the new flags straight from
+  // the last stage, when that result is a valid unpredicted slot; it is then the lowest such slot
+  // of the landing cycle, whatever the prediction made predicted. Either choice keeps to the
+  // replacement rule.
   logic [SLOTS-1:0] released_q;
   logic             landed_q;
+  logic             landed_second_q;
+  logic             result_spare;
   logic             tie_enable;
   logic [SLOTS-1:0] tied_slots;
   logic [SLOTS-1:0] spare_candidates;
@@ -237,11 +247,18 @@ module ewc_victim_search
     if (!rst_n) begin
       released_q <= '0;
       landed_q <= 1'b0;
+      landed_second_q <= 1'b0;
     end else begin
       released_q <= released_slots;
       landed_q <= landing;
+      landed_second_q <= landed_q;
     end
   end
+
+  // The last stage's result in the second cycle after a landing ranks the landing cycle's state
+  // with the new flags. It is kept for two cycles, so that it is never older than the four cycles
+  // that the replacement rule allows.
+  assign result_spare = landed_second_q && !result_d.key.excluded && result_d.key.valid && !result_d.key.predicted;
 
   // find the lowest candidate in two steps of eight, to keep the pick shallow
   logic [7:0]      group_any;
@@ -289,6 +306,11 @@ module ewc_victim_search
       spare_age <= '0;
       spare_onehot <= '0;
       spare_slot <= '0;
+    end else if (result_spare) begin
+      spare_valid <= 1'b1;
+      spare_age <= 2'd1;
+      spare_onehot <= SLOTS'(1) << result_d.slot;
+      spare_slot <= result_d.slot;
     end else if (spare_candidates != '0) begin
       spare_valid <= 1'b1;
       spare_age <= '0;

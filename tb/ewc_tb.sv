@@ -4050,6 +4050,81 @@ module ewc_tb;
     check_counters("re-predicted victims", 0);
   endtask
 
+  // A prediction that makes the held victim and the next-ranked slot predicted again while no other
+  // slot ties with their count. Slots 0 to 3 hold unpredicted prefetches of experts 1, 2, 4 and 7;
+  // two of them keep count 0 and the other two are read twice (count 2), slots 4 to 59 hold count 1
+  // and slots 60 to 63 are filling. A prediction of the two count-0 experts, the held expert 9 and
+  // the miss 17 leaves slot 4 as the victim that the rule names, and the miss's address must meet
+  // the bound. One round for each pair of count-0 slots, with the miss ranked last and second.
+  task automatic victim_pair_repredicted();
+    longint accepted;
+    int latency;
+    int experts [4] = '{1, 2, 4, 7};
+    int pairs [4][2] = '{'{0, 1}, '{0, 2}, '{1, 3}, '{2, 3}};
+    int first;
+    int second;
+    row_t sketch;
+
+    for (int round = 0; round < 8 && !abort_run; round++) begin
+      first = experts[pairs[round / 2][0]];
+      second = experts[pairs[round / 2][1]];
+      note($sformatf("core reset, then a prediction of the count-0 experts %0d and %0d with no tie (round %0d)", first, second, round));
+      @(negedge core_clk);
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      wait_ready("a core reset");
+      write_decay(0);
+      axi_in_order = 0;
+
+      // prefetch slots 0 to 3, count 0, and raise the two experts outside the pair to count 2
+      send_quiet(3, select_sketch(1, 2, 4, 7));
+      foreach (experts[index]) begin
+        if (experts[index] != first && experts[index] != second) begin
+          for (int read = 0; read < 2; read++) expect_read(3, experts[index], 0, 1, "count 2 outside the pair");
+        end
+      end
+
+      // fill slots 4 to 59 by demand, count 1
+      for (int expert = 0; expert < 56; expert++) push_request(OP_READ, 0, expert, 2, 0, 0);
+      wait_reads_done();
+
+      // prefetch slots 60 to 63 with their last beats withheld, so slots 0 to 3 lose their flags
+      axi_hold_last = 1;
+      send_sketch(3, select_sketch(9, 10, 13, 14), accepted);
+      wait_last_beats_held(4);
+      axi_hold_last = 0;
+      release_last_beat(tile_key(3, 9, 0), cycle + 2);
+      wait_cycles(62);
+      if (outstanding_prefetches() != 3) fail($sformatf("%0d prefetches outstanding, expected 3", outstanding_prefetches()));
+      if (directory.victim(0) != pairs[round / 2][0]) fail($sformatf("the reference model names slot %0d as victim, planned slot %0d", directory.victim(0), pairs[round / 2][0]));
+
+      // the pair, the held expert 9 and the miss 17, the miss last or second
+      sketch = (round % 2 == 0) ? select_sketch(first, second, 9, 17) : select_sketch(9, 17, first, second);
+      send_sketch(3, sketch, accepted);
+      wait_prefetch_address(3, 17);
+      wait_cycles(1);
+      latency = newest_prefetch_latency();
+      note($sformatf("pair %0d and %0d predicted again: first prefetch address %0d cycles after the sketch, bound %0d", first, second, latency, PREFETCH_BOUND));
+      if (latency < 0 || latency > PREFETCH_BOUND) begin
+        fail($sformatf("held victim and next-ranked slot predicted again (experts %0d and %0d, round %0d): first prefetch address %0d cycles after the sketch, bound %0d",
+                       first, second, round, latency, PREFETCH_BOUND));
+      end
+
+      // release the other last beats and check that the miss took slot 4
+      release_last_beat(tile_key(3, 10, 0), cycle + 2);
+      release_last_beat(tile_key(3, 13, 0), cycle + 3);
+      release_last_beat(tile_key(3, 14, 0), cycle + 4);
+      wait_quiet(40);
+      if (directory.find(tile_key(3, 17, 0)) != 4) fail($sformatf("the reference model placed L3/E17/T0 in slot %0d, planned slot 4", directory.find(tile_key(3, 17, 0))));
+      expect_read(3, 17, 0, 1, "prefetch after the held victim and the next-ranked slot were predicted again");
+      expect_read(3, first, 0, 1, "first slot of the pair predicted again");
+      expect_read(3, second, 0, 1, "second slot of the pair predicted again");
+      expect_read(0, 0, 2, 0, "slot 4 taken by the prefetch");
+      check_counters($sformatf("pair predicted again, round %0d", round), 0);
+    end
+  endtask
+
   // The tied spare in each of slots 6 to 63, one round per slot. Slots 0 and 1 hold experts 0 and 2
   // of layer 3 at count 1, slot 2 the repeated expert of the first round and slots 3 to 5 the
   // prefetches of experts 1, 3 and 5 with their last beats withheld. In round k slot k is at count 1,
@@ -4263,6 +4338,7 @@ module ewc_tb;
 
     check_counters("replacement", 0);
     victim_repredicted();
+    victim_pair_repredicted();
     tied_spare_each_slot();
     print_figures();
     print_prefetch_figure();
