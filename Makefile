@@ -151,7 +151,9 @@ final-folder: $(FINAL)/patched.stamp | $(TOP_MISSING_VIEWS)
 final-synth: final-folder
 	+$(FINAL_MAKE) top-synth
 
-final-floorplan: final-folder $(FINAL_BASE_ODB)
+# The base floorplan is built only when it is missing, so that a final stage at another thread
+# count never runs the base revision's stages again.
+final-floorplan: final-folder $(if $(wildcard $(FINAL_BASE_ODB)),,$(FINAL_BASE_ODB))
 	+$(FINAL_MAKE) top-floorplan
 
 final-place: final-floorplan
