@@ -78,9 +78,9 @@ estimate_parasitics -placement
 source flow/lib/constraints.tcl
 report_clock_skew -digits 1 > $out/skew.rpt
 
-# Leave the test enables out of timing repair. Sign-off holds them constant in both modes, and
-# their nets reach every register, so they would take the setup repair's whole effort and
-# thousands of hold buffers. Their nets keep slew and capacitance repair.
+# Leave the test enables out of setup repair. Sign-off holds them constant in the functional
+# mode, and their nets reach every register, so they would take the setup repair's whole effort.
+# Their nets keep slew and capacitance repair, and hold.tcl repairs scan_en's hold for shift.
 set_false_path -from [get_ports $test_enables]
 
 # Free the nets from input port buffers to slice pins. The floorplan leaves the nets that reach a

@@ -79,7 +79,11 @@ if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap 
 # slews reached 2.67 ns at the inputs of such buffers (run 39 of ewc_top_eco_39).
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 flow_constraints
-set_false_path -from [get_ports $test_enables]
+# The test enables as in the hold repair stages: out of setup, scan_mode out of hold, and scan_en
+# held to its earliest change at core_clk's mean arrival, as shift sign-off times it.
+set_false_path -setup -from [get_ports $test_enables]
+set_false_path -hold -from [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival $test_enable_clock] -min 0 [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
     puts "eco: hold repair stopped: $message"
 }

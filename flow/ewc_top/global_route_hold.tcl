@@ -15,7 +15,13 @@ set_dont_use $dont_use
 set_dont_use $place_dont_use
 set ::clock_tree_built 1
 source flow/lib/constraints.tcl
-set_false_path -from [get_ports $test_enables]
+# Leave the test enables out of setup repair, and scan_mode out of hold repair: sign-off holds
+# scan_mode by case analysis in both modes. Shift sign-off times scan_en's hold with its earliest
+# change at core_clk's mean arrival, so hold repair sees scan_en with that minimum. Set at both
+# limits, as the functional budget, it had left a scan enable pin 31 ps short at shift sign-off.
+set_false_path -setup -from [get_ports $test_enables]
+set_false_path -hold -from [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival $test_enable_clock] -min 0 [get_ports scan_en]
 source flow/lib/congestion.tcl
 
 # route with the global route session's adjustments
@@ -27,7 +33,10 @@ estimate_parasitics -global_routing
 # in it: one session on run 36's route read TT hold as -49.7 ps with the constraints read first and
 # -19.6 ps with them read after the parasitics.
 source flow/lib/constraints.tcl
-set_false_path -from [get_ports $test_enables]
+# the test enables as above, after the constraints are read again
+set_false_path -setup -from [get_ports $test_enables]
+set_false_path -hold -from [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival $test_enable_clock] -min 0 [get_ports scan_en]
 
 proc hold_summary {label} {
     set figures {}
