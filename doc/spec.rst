@@ -117,8 +117,13 @@ the held result, and the last stage's result is the lowest unpredicted slot of
 the landing cycle with the new flags and at most four cycles old when it is
 used, so taking any of them keeps to the replacement rule. The spare lets the
 prediction's first prefetch be allocated without waiting for the search to catch
-up, whatever slots the prediction makes predicted. The 64 count compares feed
-only the spare and stand beside the search stages, not in them.
+up, whatever slots the prediction makes predicted: from a released or tied slot
+its address leaves at edge 23 (47 at 8 lanes), from the last stage's result at
+edge 24 (48). The spare keeps its slot's tag, taken with the slot as the held
+result's is, so that a READ in its compare cycle blocks it only when the READ
+would hit that slot. Such a READ takes the slot, and the allocation then waits
+for the search, a few cycles past the bound. The 64 count compares feed only
+the spare and stand beside the search stages, not in them.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``ewc_sram_64x256``,
 ``ewc_sram_256x64``, ``ewc_clock_gate`` (the kit's ICG cell), ``ewc_sync`` and
@@ -1870,10 +1875,11 @@ it was:
   to 23.
 * The victim search ranks the predicted flags that a landing leaves from the
   landing cycle on, and its spare takes the last stage's first result on them
-  in the second cycle after the landing. A prediction that made the held slot
-  and the next-ranked slot predicted, with no slot tied with their count, had
-  put its first prefetch address at 26 cycles (50 at 8 lanes); it is now at 24
-  (48).
+  in the second cycle after the landing and keeps its slot's tag. A prediction
+  that made the held slot and the next-ranked slot predicted, with no slot tied
+  with their count, had put its first prefetch address at 26 cycles (50 at 8
+  lanes); it is now at 24 (48), also with a READ of another tile in the
+  spare's first cycle, which had blocked any spare.
 * The replaced count leaves out the entry that the landing's cancel clears in
   the same cycle, so that no entry counts in both ``PREFETCHES`` and
   ``PREFETCH_REPLACED``.

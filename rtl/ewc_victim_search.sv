@@ -240,6 +240,8 @@ module ewc_victim_search
   logic [5:0]       spare_first_slot;
   logic             spare_valid;
   logic [1:0]       spare_age;
+  logic [12:0]      spare_tag;
+  logic [5:0]       spare_load_slot;
 
   // Take the released slots first and pick one a cycle later, so that the spare is ready in
   // the second cycle after the prediction, when its first prefetch can be allocated.
@@ -324,8 +326,18 @@ module ewc_victim_search
     end
   end
 
-  // A READ in its compare cycle blocks the spare, since no tag of it is kept.
-  assign spare_ok = spare_valid && !request_read &&
+  // Keep the spare slot's tag, so that a READ in its compare cycle blocks the spare only when it
+  // would hit the spare slot. As with the held result, a slot's tag changes only when it is
+  // written, which makes it filling and fails the state check below.
+  assign spare_load_slot = result_spare ? result_d.slot : spare_first_slot;
+
+  always_ff @(posedge clk) begin
+    if (result_spare || spare_candidates != '0) begin
+      spare_tag <= slot_tag[spare_load_slot];
+    end
+  end
+
+  assign spare_ok = spare_valid && !(request_read && request_tag == spare_tag) &&
                     !(|(spare_onehot & (~valid_slots | filling_slots | in_use_slots | hit_pending | predicted_slots)));
 
 `ifndef SYNTHESIS

@@ -4056,16 +4056,19 @@ module ewc_tb;
   // and slots 60 to 63 are filling. A prediction of the two count-0 experts, the held expert 9 and
   // the miss 17 leaves slot 4 as the victim that the rule names, and the miss's address must meet
   // the bound. One round for each pair of count-0 slots, with the miss ranked last and second.
+  // Two more rounds send a READ hit of another tile (slot 14) whose compare cycle is the first or
+  // second cycle in which the spare holds the search's result: a READ of another tile must not
+  // block the spare.
   task automatic victim_pair_repredicted();
     longint accepted;
     int latency;
     int experts [4] = '{1, 2, 4, 7};
-    int pairs [4][2] = '{'{0, 1}, '{0, 2}, '{1, 3}, '{2, 3}};
+    int pairs [5][2] = '{'{0, 1}, '{0, 2}, '{1, 3}, '{2, 3}, '{0, 1}};
     int first;
     int second;
     row_t sketch;
 
-    for (int round = 0; round < 8 && !abort_run; round++) begin
+    for (int round = 0; round < 10 && !abort_run; round++) begin
       first = experts[pairs[round / 2][0]];
       second = experts[pairs[round / 2][1]];
       note($sformatf("core reset, then a prediction of the count-0 experts %0d and %0d with no tie (round %0d)", first, second, round));
@@ -4100,8 +4103,13 @@ module ewc_tb;
       if (directory.victim(0) != pairs[round / 2][0]) fail($sformatf("the reference model names slot %0d as victim, planned slot %0d", directory.victim(0), pairs[round / 2][0]));
 
       // the pair, the held expert 9 and the miss 17, the miss last or second
-      sketch = (round % 2 == 0) ? select_sketch(first, second, 9, 17) : select_sketch(9, 17, first, second);
+      sketch = (round % 2 == 0 || round >= 8) ? select_sketch(first, second, 9, 17) : select_sketch(9, 17, first, second);
       send_sketch(3, sketch, accepted);
+      if (round >= 8) begin
+        // sent three cycles before the bound, its compare cycle is the spare's first cycle, and
+        // one cycle later in the last round
+        push_request(OP_READ, 0, 10, 2, accepted + PREFETCH_BOUND - 3 + (round - 8), 0);
+      end
       wait_prefetch_address(3, 17);
       wait_cycles(1);
       latency = newest_prefetch_latency();
@@ -4110,6 +4118,7 @@ module ewc_tb;
         fail($sformatf("held victim and next-ranked slot predicted again (experts %0d and %0d, round %0d): first prefetch address %0d cycles after the sketch, bound %0d",
                        first, second, round, latency, PREFETCH_BOUND));
       end
+      wait_reads_done();
 
       // release the other last beats and check that the miss took slot 4
       release_last_beat(tile_key(3, 10, 0), cycle + 2);
@@ -4129,7 +4138,7 @@ module ewc_tb;
   // of layer 3 at count 1, slot 2 the repeated expert of the first round and slots 3 to 5 the
   // prefetches of experts 1, 3 and 5 with their last beats withheld. In round k slot k is at count 1,
   // the swept slots below it at 3 and the rest at 2, so a prediction of experts 0 and 2 leaves slot k
-  // as the only slot tied with the held victim. Its prefetch must take slot k and meet the bound.
+  // as the only slot tied with the held victim. Its prefetch must take slot k, one cycle before the bound.
   task automatic tied_spare_each_slot();
     longint accepted;
     int latency;
@@ -4187,9 +4196,13 @@ module ewc_tb;
       wait_prefetch_address(3, missing_expert);
       wait_cycles(1);
       latency = newest_prefetch_latency();
+      // The tied spare is taken in the second cycle after the landing, so the address leaves one
+      // cycle before the bound, as the specification gives it; the search's own result would be
+      // a cycle later.
       note($sformatf("tied spare in slot %0d: first prefetch address %0d cycles after the sketch, bound %0d", slot, latency, PREFETCH_BOUND));
-      if (latency < 0 || latency > PREFETCH_BOUND) begin
-        fail($sformatf("tied spare in slot %0d: first prefetch address %0d cycles after the sketch, bound %0d", slot, latency, PREFETCH_BOUND));
+      if (latency != PREFETCH_BOUND - 1) begin
+        fail($sformatf("tied spare in slot %0d: first prefetch address %0d cycles after the sketch, expected %0d (bound %0d)", slot, latency,
+                       PREFETCH_BOUND - 1, PREFETCH_BOUND));
       end
       if (directory.find(tile_key(3, missing_expert, 0)) != slot) fail($sformatf("the reference model did not place L3/E%0d/T0 in slot %0d", missing_expert, slot));
 
