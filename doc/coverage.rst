@@ -187,11 +187,11 @@ commit ``7b2fb43``).
        D side and hold their value when nothing writes them, so only power
        changes.
      - None possible.
-   * - ``ewc_victim_search.sv:297``, ``spare_age[1]`` stuck at 1 in the hold
+   * - ``ewc_victim_search.sv:321``, ``spare_age[1]`` stuck at 1 in the hold
        arm
      - The age is changed only in cycles in which the spare is used or has
        aged out, and in both the spare is invalid afterwards. Every load of
-       the spare clears the age, so the changed value is never read.
+       the spare sets the age, so the changed value is never read.
      - None possible.
    * - ``ewc_allocator.sv:349`` (final), ``fire`` stuck at 0 in
        ``spare_used``
@@ -200,7 +200,7 @@ commit ``7b2fb43``).
        after the allocation, and ``spare_ok`` rejects a filling slot, so no
        second allocation can take it. Only the slot's clock gate stays open.
      - None possible.
-   * - ``ewc_victim_search.sv:179``, ``recent_valid`` stuck at 0 in
+   * - ``ewc_victim_search.sv:183``, ``recent_valid`` stuck at 0 in
        ``result_usable``
      - In the cycle after an allocation from the spare or the freed list, a
        search result that names the slot just taken may replace a good held
@@ -213,37 +213,44 @@ commit ``7b2fb43``).
        beat in all twelve runs of the final bench, with and without this
        mutant, showed no difference.
 
-   * - ``ewc_victim_search.sv:258``, ``tied_slots[23]`` stuck at 0
+   * - ``ewc_victim_search.sv:277``, ``tied_slots[23]`` stuck at 0
      - Slot 23 is never taken as a spare tied with the held count. A
        landing that makes the held slot and the runner-up predicted, with
-       slot 23 the only other unpredicted slot of that count, then waits
-       for the search, and the first prefetch address comes 26 cycles
-       after the sketch instead of 23 (bound 24 at 32 lanes).
+       slot 23 the only other unpredicted slot of that count, then takes the
+       search's first result on the new flags a cycle later, and the first
+       prefetch address comes 24 cycles after the sketch instead of 23. The
+       bound (24 at 32 lanes) is still met, so a check of the bound alone
+       let this mutant survive once the search's result became a spare.
      - ``replacement``: the tied-spare case runs one round for each of
        slots 6 to 63. Experts 0 and 2 of layer 3 sit at count 1 in slots 0
        and 1, and in round k slot k is the only other unpredicted slot at
        count 1, so a prediction of experts 0 and 2 with one miss needs the
-       tied spare. Each round checks the first prefetch address against
-       the bound, and the reference model checks that slot k is taken.
+       tied spare. Each round checks that the first prefetch address leaves
+       at edge 23 (47 at 8 lanes), as *Toubkal-EWC specification*, section
+       "Top units", gives it, and the reference model checks that slot k is
+       taken.
 
 The comparison for the ``recent_valid`` row was made with a copy of the bench that prints
 those events, built against the mutated netlist of the final run. That copy is
 not part of the repository.
 
-With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 4`` on
-commit ``cd2e690`` (in ``make ci``) catches 29 of the 30 mutants drawn over all
-modules and 19 of the 20 in control logic. The survivors are
-``ewc_victim_search.sv:179`` and ``ewc_victim_search.sv:297``, for which the
-table above gives no possible test. The tied-spare mutant at line 258 is
-caught by ``replacement``.
+With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 2`` on
+commit ``75fce16`` catches 29 of the 30 mutants drawn over all modules and 19
+of the 20 in control logic. The survivors are ``ewc_victim_search.sv:183`` and
+``ewc_victim_search.sv:321``, for which the table above gives no possible
+test. The tied-spare mutant at line 277 is caught by ``replacement``. On
+commit ``d25898b``, before the tied-spare case checked the edge, it survived.
 
 With ``tied_slots`` forced to 0 one slot at a time in a scratch copy of the
-RTL, ``replacement`` fails for slot 2 (the re-predicted victims case) and for
-slots 6 to 63, and passes for slots 0, 1 and 3 to 5. Slots 3 to 5 hold the
+RTL of commit ``cd2e690``, before the search's result became a spare,
+``replacement`` failed for slot 2 (the re-predicted victims case) and for
+slots 6 to 63, and passed for slots 0, 1 and 3 to 5. Slots 3 to 5 hold the
 withheld prefetches of the tied-spare case. Slot 0 or 1 ties with the held
 count only if its state changed inside the search window, because it would
 otherwise rank ahead of the held slot or be the runner-up, and no case sets
-that up.
+that up. On the present RTL only slot 23 was forced so (it fails at 24
+cycles); the re-predicted victims case checks the bound alone and would now
+pass without its tie.
 
 ``make final-mutants SIGNOFF_JOBS=2`` on commit ``9252cfc``, before the five
 repairs of *Toubkal-EWC specification*, section "RTL freeze and outlines",
