@@ -27,12 +27,11 @@ jobs as ``-j`` gives, while the runs take a few seconds.
 Results
 -------
 
-Measured on the RTL of commit 03989b7 at 32 lanes, with the exclusions below
-(``--only bench,coverage`` runs ``tb2_top`` and ``tb2_slice``). The bench had
-three more cases added after these runs (a layer-7 queued prefetch, a second
-permuted-row layer and the tied-spare case in ``replacement``), so its final
-version has not yet had a coverage run of its own. The wall times are from the
-earlier runs on commit 00f0502.
+Measured at 32 lanes with the exclusions below: the top on commit ``75fce16``
+(``signoff run signoff/ewc_top.toml -j 2 --only coverage``, 204 s), the slice
+on the RTL of commit 03989b7 (``--only bench,coverage`` run ``tb2_slice``),
+whose slice modules have not changed since. The slice's wall times are from
+the earlier runs on commit 00f0502.
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +43,11 @@ earlier runs on commit 00f0502.
      - Points not reached
      - Wall time at ``-j 3``
    * - ``ewc_top``
-     - 1,077 of 1,079 (99.8%)
-     - 393 of 394 (99.7%)
-     - 3 lines, 3 branches
+     - 1,240 of 1,242 (99.8%)
+     - 447 of 448 (99.8%)
+     - 3 points
      - 2 lines, 1 branch
-     - 2 min 53 s to 3 min 39 s
+     - 3 min 24 s at ``-j 2``
    * - ``ewc_slice``
      - 141 of 141 (100%)
      - 54 of 54 (100%)
