@@ -26,6 +26,7 @@ module ewc_directory
   input  logic                    pred_valid,
   input  logic [2:0]              pred_layer,
   input  logic [23:0]             pred_experts,
+  input  logic [2:0]              pred_layer_next,
   output logic [3:0]              pred_present,
   output logic [SLOTS-1:0]        released_slots,
 
@@ -38,8 +39,11 @@ module ewc_directory
   output logic [SLOTS-1:0][7:0]   slot_count
 );
 
+  logic [SLOTS-1:0][3:0] expert_equal;
   logic [SLOTS-1:0][3:0] expert_match;
   logic [SLOTS-1:0]      layer_match;
+  logic [SLOTS-1:0]      layer_next_match;
+  logic [SLOTS-1:0]      layer_next_q;
 
   // prediction lookup of the four experts at tile 0
   always_comb begin
@@ -47,10 +51,25 @@ module ewc_directory
     for (int s = 0; s < SLOTS; s++) begin
       layer_match[s] = (valid_slots[s] || filling_slots[s]) && slot_tag[s][12:10] == pred_layer && slot_tag[s][3:0] == 4'd0;
       for (int k = 0; k < 4; k++) begin
-        expert_match[s][k] = layer_match[s] && slot_tag[s][9:4] == pred_experts[6*k +: 6];
+        expert_equal[s][k] = slot_tag[s][9:4] == pred_experts[6*k +: 6];
+        expert_match[s][k] = layer_match[s] && expert_equal[s][k];
       end
       pred_present = pred_present | expert_match[s];
     end
+  end
+
+  // The layer match of the prediction that lands in the next cycle, registered for the victim
+  // search's keys. It differs from the landing cycle's own match only in slots written or
+  // emptied at the edge between, which are filling or invalid then and so never ranked on
+  // their predicted flag.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      layer_next_match[s] = (valid_slots[s] || filling_slots[s]) && slot_tag[s][12:10] == pred_layer_next && slot_tag[s][3:0] == 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    layer_next_q <= layer_next_match;
   end
 
   // slots whose predicted flag the landing prediction clears
@@ -158,7 +177,7 @@ module ewc_directory
     assign filling_slots[s] = filling_q;
     assign predicted_slots[s] = predicted_q;
     // the flag as a prediction landing in this cycle leaves it, for the victim search's keys
-    assign predicted_next[s] = predicted_update ? |expert_match[s] : predicted_q;
+    assign predicted_next[s] = (pred_valid && layer_next_q[s]) ? |expert_equal[s] : predicted_q;
     assign slot_count[s] = count_q;
     assign slot_tag[s] = tag_q;
     assign in_use_slots[s] = in_use_q != 2'd0;
@@ -179,6 +198,13 @@ module ewc_directory
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && alloc_valid) begin
       assert ((alloc_onehot & ~alloc_candidates) == '0);
+    end
+  end
+
+  // the registered match of the landing layer agrees with the landing cycle's own on valid slots
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && pred_valid) begin
+      assert (((layer_next_q ^ layer_match) & valid_slots) == '0);
     end
   end
 

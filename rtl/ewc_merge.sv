@@ -19,7 +19,9 @@ module ewc_merge
   // prediction
   output logic             pred_valid,
   output logic [2:0]       pred_layer,
-  output logic [23:0]      pred_experts
+  output logic [23:0]      pred_experts,
+  // the layer of a prediction that lands in the next cycle
+  output logic [2:0]       pred_layer_next
 );
 
   localparam int FIFO_DEPTH = 4;
@@ -209,6 +211,7 @@ module ewc_merge
 
   assign pred_valid = pred_valid_q;
   assign pred_layer = pred_layer_q;
+  assign pred_layer_next = level2_layer_q;
   assign pred_experts = pred_experts_q;
 
 endmodule

@@ -16,6 +16,7 @@ module ewc_tile_control
   input  logic         pred_valid,
   input  logic [2:0]   pred_layer,
   input  logic [23:0]  pred_experts,
+  input  logic [2:0]   pred_layer_next,
 
   input  logic         req_valid,
   input  logic [1:0]   req_op,
@@ -253,6 +254,7 @@ module ewc_tile_control
     .pred_valid      (pred_valid),
     .pred_layer      (pred_layer),
     .pred_experts    (pred_experts),
+    .pred_layer_next (pred_layer_next),
     .pred_present    (pred_present),
     .released_slots  (released_slots),
     .valid_slots     (valid_slots),

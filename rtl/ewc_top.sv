@@ -127,6 +127,7 @@ module ewc_top (
   logic         token_accepted;
   logic         pred_valid;
   logic [2:0]   pred_layer;
+  logic [2:0]   pred_layer_next;
   logic [23:0]  pred_experts;
   logic         beat_valid;
   logic         beat_last;
@@ -507,7 +508,8 @@ module ewc_top (
     .token_layer  (slice_sk_layer),
     .pred_valid   (pred_valid),
     .pred_layer   (pred_layer),
-    .pred_experts (pred_experts)
+    .pred_experts (pred_experts),
+    .pred_layer_next (pred_layer_next)
   );
 
   // request pipeline, directory and fill engine
@@ -523,6 +525,7 @@ module ewc_top (
     .pred_valid           (pred_valid),
     .pred_layer           (pred_layer),
     .pred_experts         (pred_experts),
+    .pred_layer_next      (pred_layer_next),
     .req_valid            (req_valid),
     .req_op               (req_op),
     .req_layer            (req_layer),

@@ -50,9 +50,12 @@ module ewc_victim_search
     logic [7:0] count;
   } key_t;
 
+  // A candidate carries its slot's tag, so that the held result and the spare have the tag of
+  // their slot without a 64-way select behind the last stage.
   typedef struct packed {
-    key_t       key;
-    logic [5:0] slot;
+    key_t        key;
+    logic [5:0]  slot;
+    logic [12:0] tag;
   } candidate_t;
 
   // Lowest of four candidates in slot order. The six compares run side by side and a one-hot
@@ -80,17 +83,21 @@ module ewc_victim_search
     chosen.key = ({$bits(key_t){pick[0]}} & c0.key) | ({$bits(key_t){pick[1]}} & c1.key) |
                  ({$bits(key_t){pick[2]}} & c2.key) | ({$bits(key_t){pick[3]}} & c3.key);
 
-    // Pick the slot by a priority chain that ends in c3. The four slots share their upper bits,
-    // which an AND-OR select would turn into an OR of the picks held in registers.
+    // Pick the slot and its tag by a priority chain that ends in c3. The four slots share their
+    // upper bits, which an AND-OR select would turn into an OR of the picks held in registers.
     chosen.slot = c3.slot;
+    chosen.tag = c3.tag;
     if (pick[2]) begin
       chosen.slot = c2.slot;
+      chosen.tag = c2.tag;
     end
     if (pick[1]) begin
       chosen.slot = c1.slot;
+      chosen.tag = c1.tag;
     end
     if (pick[0]) begin
       chosen.slot = c0.slot;
+      chosen.tag = c0.tag;
     end
     return chosen;
   endfunction
@@ -113,6 +120,7 @@ module ewc_victim_search
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       leaf[s].slot = 6'(s);
+      leaf[s].tag = slot_tag[s];
       leaf[s].key.excluded = filling_slots[s] || in_use_slots[s] || held_onehot[s];
       leaf[s].key.predicted = !leaf[s].key.excluded && valid_slots[s] && predicted_next[s];
       leaf[s].key.valid = !leaf[s].key.excluded && valid_slots[s];
@@ -214,7 +222,7 @@ module ewc_victim_search
   // tag taken with the result stays right for as long as the result is usable.
   always_ff @(posedge clk) begin
     if (!(keep && !result_better) && result_usable) begin
-      held_tag <= slot_tag[result_q.slot];
+      held_tag <= result_q.tag;
     end
   end
 
@@ -241,7 +249,8 @@ module ewc_victim_search
   logic             spare_valid;
   logic [1:0]       spare_age;
   logic [12:0]      spare_tag;
-  logic [5:0]       spare_load_slot;
+  logic             spare_tag_known;
+  logic             spare_read_race;
 
   // Take the released slots first and pick one a cycle later, so that the spare is ready in
   // the second cycle after the prediction, when its first prefetch can be allocated.
@@ -326,18 +335,28 @@ module ewc_victim_search
     end
   end
 
-  // Keep the spare slot's tag, so that a READ in its compare cycle blocks the spare only when it
-  // would hit the spare slot. As with the held result, a slot's tag changes only when it is
-  // written, which makes it filling and fails the state check below.
-  assign spare_load_slot = result_spare ? result_d.slot : spare_first_slot;
-
+  // The search's result brings its slot's tag, so a READ in its compare cycle blocks that spare
+  // only when it would hit the spare slot. As with the held result, a slot's tag changes only
+  // when it is written, which makes it filling and fails the state check below. A released or
+  // tied slot is picked without its tag, so any READ in its compare cycle blocks it.
   always_ff @(posedge clk) begin
-    if (result_spare || spare_candidates != '0) begin
-      spare_tag <= slot_tag[spare_load_slot];
+    if (result_spare) begin
+      spare_tag <= result_d.tag;
     end
   end
 
-  assign spare_ok = spare_valid && !(request_read && request_tag == spare_tag) &&
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_tag_known <= 1'b0;
+    end else if (result_spare) begin
+      spare_tag_known <= 1'b1;
+    end else if (spare_candidates != '0) begin
+      spare_tag_known <= 1'b0;
+    end
+  end
+
+  assign spare_read_race = request_read && (!spare_tag_known || request_tag == spare_tag);
+  assign spare_ok = spare_valid && !spare_read_race &&
                     !(|(spare_onehot & (~valid_slots | filling_slots | in_use_slots | hit_pending | predicted_slots)));
 
 `ifndef SYNTHESIS
