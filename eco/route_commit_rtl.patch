@@ -378,7 +378,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    input  logic [SLOTS-1:0]        use_start,
    input  logic [SLOTS-1:0]        in_use_add,
    input  logic [SLOTS-1:0]        in_use_remove,
-@@ -81,7 +84,8 @@
+@@ -100,7 +103,8 @@
  
      // Open the gate for every slot that the allocation may take, and let the registers hold
      // on their D side. The allocation decides too late in the cycle for a gate enable.
@@ -388,7 +388,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  
      ewc_clock_gate u_clock_gate (
        .clk         (clk),
-@@ -136,6 +140,15 @@
+@@ -155,6 +159,15 @@
            valid_q <= 1'b1;
            filling_q <= 1'b0;
          end
@@ -404,7 +404,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        end
      end
  
-@@ -182,6 +195,14 @@
+@@ -208,6 +221,14 @@
      end
    end
  
@@ -858,7 +858,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        wait_onehot_q <= recent_onehot;
 --- a/rtl/ewc_tile_control.sv
 +++ b/rtl/ewc_tile_control.sv
-@@ -54,7 +54,8 @@
+@@ -55,7 +55,8 @@
    output logic [2:0]   ev_prefetch_replaced,
    output logic         ev_axi_error,
    output logic         ev_orphan_beat,
@@ -868,7 +868,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  );
  
    // directory view
-@@ -125,16 +126,41 @@
+@@ -126,16 +127,41 @@
    logic        issue_taken;
    logic        complete_valid;
    logic [5:0]  complete_slot;
@@ -910,7 +910,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
    // Give each part its own copy of the synchronized reset, one stage after the synchronizer
    // like every other copy. The copies are kept, because synthesis merges equal registers.
    logic reset_copy_control_q;
-@@ -204,6 +230,11 @@
+@@ -205,6 +231,11 @@
      .req_layer       (req_layer),
      .req_data        (req_data),
      .req_stall       (req_stall),
@@ -922,7 +922,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .valid_slots     (valid_slots),
      .filling_slots   (filling_slots),
      .slot_tag        (slot_tag),
-@@ -239,13 +270,14 @@
+@@ -240,13 +271,14 @@
      .test_enable     (test_enable),
      .alloc_valid     (fire),
      .alloc_onehot    (fire_onehot),
@@ -939,7 +939,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .use_start       (use_start),
      .in_use_add      (in_use_add),
      .in_use_remove   (in_use_remove),
-@@ -311,6 +343,13 @@
+@@ -313,6 +345,13 @@
      .skip_valid    (skip_valid),
      .skip_layer    (skip_layer),
      .skip_rank     (skip_rank),
@@ -953,7 +953,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .select_valid  (select_valid),
      .select_layer  (select_layer),
      .select_rank   (select_rank),
-@@ -358,6 +397,23 @@
+@@ -360,6 +399,23 @@
      .issue_taken      (taken_valid),
      .burst_end        (ended_valid),
      .burst_end_id     (ended_id),
@@ -977,7 +977,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .fire             (fire),
      .fire_demand      (fire_demand),
      .fire_slot        (fire_slot),
-@@ -385,9 +441,12 @@
+@@ -387,9 +443,12 @@
      .issue_slot       (issue_slot),
      .issue_address    (issue_address),
      .issue_taken      (issue_taken),
@@ -990,7 +990,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .complete_error   (complete_error),
      .end_valid        (end_valid),
      .end_id           (end_id),
-@@ -430,6 +489,7 @@
+@@ -432,6 +491,7 @@
    always_ff @(posedge clk) begin
      if (complete_valid) begin
        done_slot <= complete_slot;
@@ -998,7 +998,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
        done_error <= complete_error;
      end
    end
-@@ -440,6 +500,67 @@
+@@ -442,6 +502,67 @@
      end
    end
  
@@ -1068,7 +1068,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      if (!reset_copy_control_q) begin
 --- a/rtl/ewc_top.sv
 +++ b/rtl/ewc_top.sv
-@@ -139,6 +139,7 @@
+@@ -140,6 +140,7 @@
    logic         ev_axi_error;
    logic         ev_orphan_beat;
    logic         ev_reserved_op;
@@ -1076,7 +1076,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
  
    // Synchronize each reset pin into both domains, so each side knows when the other is in reset.
    ewc_reset_sync u_sync_core_reset (
-@@ -278,6 +279,7 @@
+@@ -279,6 +280,7 @@
      .ev_axi_error         (ev_axi_error),
      .ev_orphan_beat       (ev_orphan_beat),
      .ev_reserved_op       (ev_reserved_op),
@@ -1084,7 +1084,7 @@ Route commit, final revision: the top's RTL. make final-rtl applies this to a co
      .pred_valid           (pred_valid),
      .pred_layer           (pred_layer),
      .pred_experts         (pred_experts),
-@@ -556,7 +558,8 @@
+@@ -559,7 +561,8 @@
      .ev_prefetch_replaced (ev_prefetch_replaced),
      .ev_axi_error         (ev_axi_error),
      .ev_orphan_beat       (ev_orphan_beat),
