@@ -342,9 +342,9 @@ them from the pipeline model, which then fails as the last column says.
        last prediction cleared, or which is unpredicted and has the held
        slot's count. A READ in stage 1 blocks it. The RTL's spare also takes
        the search's first result on a landing's new flags, which the model,
-       with its one-stage search, does not have, and a READ blocks the RTL's
-       spare only when its tag is the spare slot's; the bench's replacement
-       test checks both.
+       with its one-stage search, does not have, and a READ blocks that spare
+       only when its tag is the spare slot's; the bench's replacement test
+       checks both.
      - the search ranks the old flags for four cycles after a prediction
      - not removed on its own
    * - A tile becomes valid after its last beat has been written from the fill

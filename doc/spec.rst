@@ -101,9 +101,13 @@ an allocation needs it. A result serves one allocation and is then invalid until
 it has been computed again.
 
 The search takes three register stages, each a four-way minimum whose six key
-compares run side by side, and a held result behind them. Its keys take each
-slot's predicted flag as a prediction landing in that cycle leaves it, so the
-search ranks the new flags from the landing cycle on; its first such result
+compares run side by side, and a held result behind them. Each candidate
+carries its slot's tag through the stages, so the held result and the spare
+take their tag from the result without a 64-way select. The keys take each
+slot's predicted flag as a prediction landing in that cycle leaves it, from the
+directory's expert compares and a registered match of the landing layer, which
+the merge gives a cycle ahead, so the search ranks the new flags from the
+landing cycle on; its first such result
 leaves the last stage in the second cycle after the landing, one cycle before it
 could reach the held register. Until then the held result still ranks the old
 flags, and the held slot may just have become predicted. The search therefore
@@ -119,10 +123,11 @@ used, so taking any of them keeps to the replacement rule. The spare lets the
 prediction's first prefetch be allocated without waiting for the search to catch
 up, whatever slots the prediction makes predicted: from a released or tied slot
 its address leaves at edge 23 (47 at 8 lanes), from the last stage's result at
-edge 24 (48). The spare keeps its slot's tag, taken with the slot as the held
-result's is, so that a READ in its compare cycle blocks it only when the READ
-would hit that slot. Such a READ takes the slot, and the allocation then waits
-for the search, a few cycles past the bound. The 64 count compares feed only
+edge 24 (48). A spare taken from the result keeps its slot's tag, so that a
+READ in its compare cycle blocks it only when the READ would hit that slot; a
+released or tied spare is picked without its tag, and any READ in its compare
+cycle blocks it. A READ that hits the spare's slot takes it, and the allocation
+then waits for the search, a few cycles past the bound. The 64 count compares feed only
 the spare and stand beside the search stages, not in them.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``ewc_sram_64x256``,
@@ -1875,7 +1880,7 @@ it was:
   to 23.
 * The victim search ranks the predicted flags that a landing leaves from the
   landing cycle on, and its spare takes the last stage's first result on them
-  in the second cycle after the landing and keeps its slot's tag. A prediction
+  in the second cycle after the landing with its slot's tag. A prediction
   that made the held slot and the next-ranked slot predicted, with no slot tied
   with their count, had put its first prefetch address at 26 cycles (50 at 8
   lanes); it is now at 24 (48), also with a READ of another tile in the
