@@ -20,12 +20,14 @@ logic sits in the south band.*
 This is the base revision. The RTL is frozen at commit `752de17`. Three later
 changes each answer a finding of the design review's section "After RTL freeze"
 (the merge pair's expert select, the victim search's slot select and the read
-return's OR wrapper), and five repairs each answer a failing case of the bench:
+return's OR wrapper), and six repairs each answer a failing case of the bench:
 fetches held after a fabric reset until the block is enabled again, a prefetch
 ID freed at its last beat's handshake, the victim search's spare from tied
-slots, the replaced count, and the slice bus row's own clock gate (*Toubkal-EWC
-specification*, section "RTL freeze and outlines", with the outlines derived
-from the frozen RTL). Shift mode now times `scan_en` and holds only
+slots, the replaced count, the slice bus row's own clock gate, and a victim
+search that ranks a landing prediction's flags from the landing cycle on, with
+the search's first result on them as the spare (*Toubkal-EWC specification*,
+section "RTL freeze and outlines", with the outlines derived from the frozen
+RTL). Shift mode now times `scan_en` and holds only
 `scan_mode`, so every register behind a clock gate is clocked in that mode.
 
 The slice's RTL has not changed since the freeze. It is signed off: a full
