@@ -101,9 +101,10 @@ an allocation needs it. A result serves one allocation and is then invalid until
 it has been computed again.
 
 The search takes three register stages, each a four-way minimum whose six key
-compares run side by side, and a held result behind them. Each candidate
-carries its slot's tag through the stages, so the held result and the spare
-take their tag from the result without a 64-way select. The keys take each
+compares run side by side, and a held result behind them. From the second
+stage on each candidate carries its slot's tag, which a first-stage result takes
+from the four slots of its group at the start of the second stage, so the held
+result and the spare take their tag from the result without a 64-way select. The keys take each
 slot's predicted flag as a prediction landing in that cycle leaves it, from the
 directory's expert compares and a registered match of the landing layer, which
 the merge gives a cycle ahead, so the search ranks the new flags from the

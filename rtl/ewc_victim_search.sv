@@ -50,13 +50,19 @@ module ewc_victim_search
     logic [7:0] count;
   } key_t;
 
-  // A candidate carries its slot's tag, so that the held result and the spare have the tag of
-  // their slot without a 64-way select behind the last stage.
+  // A candidate carries its slot's tag from the second stage on, so that the held result and the
+  // spare have the tag of their slot without a 64-way select behind the last stage.
   typedef struct packed {
     key_t        key;
     logic [5:0]  slot;
     logic [12:0] tag;
   } candidate_t;
+
+  // the first stage's register: key and slot only
+  typedef struct packed {
+    key_t       key;
+    logic [5:0] slot;
+  } ranked_t;
 
   // Lowest of four candidates in slot order. The six compares run side by side and a one-hot
   // select follows, which halves the depth of two chained pairwise steps.
@@ -106,7 +112,8 @@ module ewc_victim_search
   logic [12:0] held_tag;
   candidate_t leaf [SLOTS];
   candidate_t level16_d [16];
-  candidate_t level16_q [16];
+  ranked_t    level16_q [16];
+  candidate_t level16_tagged [16];
   candidate_t level4_d [4];
   candidate_t level4_q [4];
   candidate_t result_d;
@@ -120,7 +127,7 @@ module ewc_victim_search
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       leaf[s].slot = 6'(s);
-      leaf[s].tag = slot_tag[s];
+      leaf[s].tag = '0;
       leaf[s].key.excluded = filling_slots[s] || in_use_slots[s] || held_onehot[s];
       leaf[s].key.predicted = !leaf[s].key.excluded && valid_slots[s] && predicted_next[s];
       leaf[s].key.valid = !leaf[s].key.excluded && valid_slots[s];
@@ -135,10 +142,19 @@ module ewc_victim_search
     end
   end
 
-  // stage 2: 16 to 4
+  // Stage 2: 16 to 4. Each first-stage result takes its tag here, from the four slots of its
+  // group by the slot's two low bits, a select whose inputs are ready early in the cycle. The
+  // first stage carries no tag, which keeps its picks' fanout at the key and slot. A tag that
+  // changed since the snapshot belongs to a slot that was written and is filling, which the held
+  // result's and the spare's state checks reject.
   always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      level16_tagged[g].key = level16_q[g].key;
+      level16_tagged[g].slot = level16_q[g].slot;
+      level16_tagged[g].tag = slot_tag[4*g + int'(level16_q[g].slot[1:0])];
+    end
     for (int g = 0; g < 4; g++) begin
-      level4_d[g] = lowest(level16_q[4*g], level16_q[4*g+1], level16_q[4*g+2], level16_q[4*g+3]);
+      level4_d[g] = lowest(level16_tagged[4*g], level16_tagged[4*g+1], level16_tagged[4*g+2], level16_tagged[4*g+3]);
     end
   end
 
@@ -146,7 +162,10 @@ module ewc_victim_search
   assign result_d = lowest(level4_q[0], level4_q[1], level4_q[2], level4_q[3]);
 
   always_ff @(posedge clk) begin
-    level16_q <= level16_d;
+    for (int g = 0; g < 16; g++) begin
+      level16_q[g].key <= level16_d[g].key;
+      level16_q[g].slot <= level16_d[g].slot;
+    end
     level4_q <= level4_d;
     result_q <= result_d;
   end
@@ -373,6 +392,15 @@ module ewc_victim_search
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && spare_valid) begin
       assert (spare_onehot == SLOTS'(1) << spare_slot);
+    end
+  end
+
+  // a first-stage result names a slot of its own group once the pipeline has filled
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && pipe_valid_q[0]) begin
+      for (int g = 0; g < 16; g++) begin
+        assert (level16_q[g].slot[5:2] == 4'(g));
+      end
     end
   end
 `endif
