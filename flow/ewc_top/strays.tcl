@@ -3,8 +3,8 @@
 # Global placement can leave a logic cell in one band while every cell that it reads or drives,
 # through buffers, stands in the other: in the final revision's run beside base run 49 a victim
 # search compare stood in the north band with all its neighbours in the south band, and its path
-# crossed the die twice. Such a cell and the repeaters between it and its neighbours go to the
-# neighbours' centre; the caller legalises.
+# crossed the die twice. Such a cell and the repeaters between it and its neighbours that stand
+# outside their band go to the neighbours' centre; the caller legalises.
 
 namespace eval strays {}
 
@@ -100,9 +100,13 @@ proc strays::pull_back {south_top north_bottom} {
         }
         set cx [expr {$xs / [llength $ends]}]
         set cy [expr {$ys / [llength $ends]}]
+        # Every repeater found serves only the paths between the cell and its neighbours, so all
+        # that stand outside the neighbours' band move, also those in the channels between: in the
+        # final revision's run beside base run 52 the repeaters left in the column and row
+        # channels took two pulled-back cells' paths up to 146 um north and back.
         foreach cell [concat [list $inst] [lsort -unique $repeaters]] {
             lassign [$cell getLocation] rx ry
-            if {$in_north ? $ry > $north_bottom : $ry < $south_top} {
+            if {$in_north ? $ry > $south_top : $ry < $north_bottom} {
                 $cell setLocation $cx $cy
                 $cell setPlacementStatus PLACED
             }
