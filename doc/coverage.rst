@@ -27,8 +27,8 @@ jobs as ``-j`` gives, while the runs take a few seconds.
 Results
 -------
 
-Measured at 32 lanes with the exclusions below: the top on commit ``0249fba``
-(``signoff run signoff/ewc_top.toml -j 2 --only coverage``), the slice
+Measured at 32 lanes with the exclusions below: the top on commit ``d54010e``
+(``signoff run signoff/ewc_top.toml -j 2 --only coverage`` in ``make ci``), the slice
 on the RTL of commit 03989b7 (``--only bench,coverage`` run ``tb2_slice``),
 whose slice modules have not changed since. The slice's wall times are from
 the earlier runs on commit 00f0502.
@@ -43,11 +43,11 @@ the earlier runs on commit 00f0502.
      - Points not reached
      - Wall time at ``-j 3``
    * - ``ewc_top``
-     - 1,260 of 1,262 (99.8%)
-     - 451 of 452 (99.8%)
+     - 1,270 of 1,272 (99.8%)
+     - 453 of 454 (99.8%)
      - 3 points
      - 2 lines, 1 branch
-     - 2 min 49 s at ``-j 2``
+     - 3 min 4 s at ``-j 2``
    * - ``ewc_slice``
      - 141 of 141 (100%)
      - 54 of 54 (100%)
@@ -186,7 +186,7 @@ commit ``7b2fb43``).
        D side and hold their value when nothing writes them, so only power
        changes.
      - None possible.
-   * - ``ewc_victim_search.sv:330``, ``spare_age[1]`` stuck at 1 in the hold
+   * - ``ewc_victim_search.sv:349``, ``spare_age[1]`` stuck at 1 in the hold
        arm
      - The age is changed only in cycles in which the spare is used or has
        aged out, and in both the spare is invalid afterwards. Every load of
@@ -199,7 +199,7 @@ commit ``7b2fb43``).
        after the allocation, and ``spare_ok`` rejects a filling slot, so no
        second allocation can take it. Only the slot's clock gate stays open.
      - None possible.
-   * - ``ewc_victim_search.sv:191``, ``recent_valid`` stuck at 0 in
+   * - ``ewc_victim_search.sv:210``, ``recent_valid`` stuck at 0 in
        ``result_usable``
      - In the cycle after an allocation from the spare or the freed list, a
        search result that names the slot just taken may replace a good held
@@ -212,7 +212,7 @@ commit ``7b2fb43``).
        beat in all twelve runs of the final bench, with and without this
        mutant, showed no difference.
 
-   * - ``ewc_victim_search.sv:286``, ``tied_slots[23]`` stuck at 0
+   * - ``ewc_victim_search.sv:305``, ``tied_slots[23]`` stuck at 0
      - Slot 23 is never taken as a spare tied with the held count. A
        landing that makes the held slot and the runner-up predicted, with
        slot 23 the only other unpredicted slot of that count, then takes the
@@ -234,10 +234,10 @@ those events, built against the mutated netlist of the final run. That copy is
 not part of the repository.
 
 With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 2`` on
-commit ``0249fba`` catches 29 of the 30 mutants drawn over all modules and 19
-of the 20 in control logic. The survivors are ``ewc_victim_search.sv:191`` and
-``ewc_victim_search.sv:330``, for which the table above gives no possible
-test. The tied-spare mutant at line 286 is caught by ``replacement``. On
+commit ``d54010e`` (in ``make ci``) catches 29 of the 30 mutants drawn over all modules and 19
+of the 20 in control logic. The survivors are ``ewc_victim_search.sv:210`` and
+``ewc_victim_search.sv:349``, for which the table above gives no possible
+test. The tied-spare mutant at line 305 is caught by ``replacement``. On
 commit ``d25898b``, before the tied-spare case checked the edge, it survived.
 
 With ``tied_slots`` forced to 0 one slot at a time in a scratch copy of the

@@ -1892,10 +1892,12 @@ it was:
 * The slice bus row has a clock gate of its own that opens only on a gate-row
   write, so that it never samples the fabric's hold register on a sketch.
 
-The top's layout runs from ``ewc_top_grt_45`` on carry them. The RTL of commit
-``1877ba1`` has 8,611 flip-flops and 210 clock gates in the top, as the flow's
-synthesis maps them, the same count as a flat generic synthesis (Yosys
-``synth -flatten``) with the slices as black boxes.
+The top's layout runs from ``ewc_top_grt_45`` on carry the first five, and
+from run 53 of ``ewc_top_grt_50`` on all six. The RTL of commit ``12c4ea4``
+has 8,755 flip-flops and 210 clock gates in the top, as the flow's synthesis
+maps them. The RTL of commit ``1877ba1`` had 8,611, the same count as a flat
+generic synthesis (Yosys ``synth -flatten``) with the slices as black boxes;
+that comparison has not been repeated on the present RTL.
 
 The slice outline follows from the slice's routed area on the frozen RTL (run
 ``ewc_slice_signoff_4``), counted as the flow counts it, with taps and without

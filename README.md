@@ -35,57 +35,54 @@ The slice's RTL has not changed since the freeze. It is signed off: a full
 ewc_slice_signoff_3, last repeated on the present RTL and constraints as
 ewc_slice_signoff_8).
 
-The top is not signed off. The present RTL's top (run 49 of ewc_top_grt_48,
-flow of commit 130c8ca) was routed in detail in 7,844 s at 8 threads and left
-24 violations: three sketch column nets of column 2 shorted into slice 2,
-where no M7 track was free over its sketch pins, and M6 spacing at two slice
-edges. On its extracted wires the flow's reports read -85.0 ps of setup at SS
-(262 endpoints) and -10.5, -20.6 and -28.8 ps of hold at SS, TT and FF in
-functional mode. Its ECO repaired every miss on estimated new nets (+0.2 ps of
-setup at SS, +0.9 ps of hold at FF) with 1,258 changed cells, but its
-incremental global route warned of congestion and put 30 nets into the slices'
-edge cells, and the stage stopped at its overflow gate. Let through, its
-detailed route stopped on a pin without an access point (DRT-1231) and its
-second route was stopped in its first round. The shift constraints
-gave `scan_en` a minimum arrival at `fabric_clk`'s edge, 660 ps before
-`core_clk`'s tree, which broke hold at every core flop's test enable (-561.6
-ps on run 49's route); they now time it from `core_clk`'s edge, and the same
-route then reads -31.4 ps in shift mode. The only sign-off run of a routed
-top is of the RTL before the five repairs (run ewc_top_signoff_4 on run 28),
-which passed LVS, DRC, IR drop, the grid and placement checks and failed on
-timing, slew and two shorts. The history of every run is in runs/README.md.
+The top is not signed off, and the present RTL's top has no detailed route.
+The victim search was repaired once more (commits `d25898b` to `12c4ea4`): it
+now ranks a landing prediction's predicted flags from the landing cycle on, and
+takes the search's first result on them as a spare, so that a prediction that
+makes the held victim and the next-ranked slot predicted again meets the 24-cycle
+prefetch bound (the bench's replacement test: 26 cycles before, 24 after; 50 and
+48 at 8 lanes). The layout runs on that RTL (record ewc_top_grt_50) show its
+timing. Run 52 (`0249fba`) reached the hold repair on its global route with no
+overflow and no guide inside a slice, at -143.8 ps of setup at SS
+(`scan_out[15]`, then the search's first stage at -90.3 ps, with its capture
+clock about 150 ps before the directory's) and hold +19.2, +16.2 and +7.2 ps at
+SS, TT and FF; `12c4ea4` takes the tag out of that first stage. Run 53, on
+`12c4ea4`, reached the hold repair on its global route at -165.1 ps of setup at SS and hold +8.8, +15.1 and +5.8 ps at SS, TT and FF, with 26 slew misses left; its setup repair's incremental route had warned of congestion without a report (record ewc_top_grt_50, endpoints not yet read). The hold repairs now also see `scan_en`'s shift minimum
+(`e8fb578`). The only sign-off run of a routed top is of the RTL before the
+repairs (run ewc_top_signoff_4 on run 28), which passed LVS, DRC, IR drop, the
+grid and placement checks and failed on timing, slew and two shorts. The
+history of every run is in runs/README.md.
 
 The final revision (route commit) is specified, reviewed and model-checked. Its
-RTL and bench are patches in eco/ whose bench passes. Its top has been built
-on the present flow through the hold repair on its global route, with its
-floorplan held to the base floorplan (ewc_top_final_grt_2): -290.3 ps at SS and
--79.5 ps of hold at FF, from one victim search cell that placement left in the
-north band and from the directory's tag gate enables. With that cell pulled
-back (commit 68683b2, a step that moves no cell of the base) its tree stage
-read -93.3 ps, but its global route still reads -291.8 ps on the tag gate
-enables. It has no detailed route yet.
+RTL and bench are patches in eco/ whose bench passes. Its top was built to its
+tree stage beside runs 52 and 53 with its floorplan held to the base floorplan
+(record ewc_top_final_grt_3). There the tree stage's pull-back of two
+north-band victim search cells had left their wire repeaters in the channels
+(-469.2 ps); with the repeaters moved too (`8922451`) it read -84.6 ps, the
+directory slots' clock gate enables from `issue_valid` next after the scan
+outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not read further). It has no global or detailed route on the present RTL.
 
 ## Targets and measured results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the present RTL and constraints in ewc_slice_signoff_8, 5fc308c |
-| top timing | 1111 ps at SS | present RTL: -85.0 ps at SS on run 49's detailed route (extracted wires, flow's report; 262 endpoints), +0.2 ps after its ECO on estimated new nets, whose route did not pass its gate (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 49 of ewc_top_grt_48 (flow of 130c8ca, route and ECO of ec2d033); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
+| top timing | 1111 ps at SS | present RTL: no detailed route; run 53 (12c4ea4): -165.1 ps at SS after the hold repair on the global route; RTL of 0249fba: -143.8 ps at SS after the hold repair on the global route (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 53 of ewc_top_grt_50 (12c4ea4); run 52 (0249fba); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
-| prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free; 812 behind a busy read channel, over every measured sketch (open) | bench on 1877ba1 |
+| prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free, also when a landing predicts the held victim and the next-ranked slot (bench replacement; 48 at 8 lanes); 812 behind a busy read channel, over every measured sketch (open) | bench on 12c4ea4; all_miss on 1877ba1 |
 | slice size | about 22,000 cells | 17,551 after global routing at 32 lanes (15,194 synthesized; 10,330 at 16 lanes) | ewc_slice_route_1, 6590cb3 |
-| top size | about 16,000 cells of its own | 48,523 synthesized (44,583 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | `signoff run --only size` on the synthesis of 4f6b188 (run 47) |
+| top size | about 16,000 cells of its own | 50,310 synthesized (46,360 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | `signoff run --only size` on the synthesis of 12c4ea4 (run 53) |
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_slice_signoff_4, c236777 |
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: run 49 left 24 violations (three sketch nets shorted into slice 2, M6 spacing at slice edges), its ECO's incremental route put 30 nets into the slices' edge cells (open) | ewc_slice_signoff_3; run 49 of ewc_top_grt_48 |
-| coverage | 90% of lines and branches | top 99.84% and 99.77%, slice 100% | `signoff run --only coverage` in `make ci` on 5fc308c (top) and in ewc_slice_signoff_8 (slice) |
-| mutants | signoff's bar | top 29 of 30 and 19 of 20 in control logic, survivors in *Toubkal-EWC code coverage* (each without a possible test); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants -j 4` on cd2e690; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: the present RTL has no detailed route; run 52's global route had no overflow at its gates and no guide inside a slice; run 49, on earlier RTL, left 24 violations (open) | ewc_slice_signoff_3; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
+| coverage | 90% of lines and branches | top 99.84% and 99.78%, slice 100% | `signoff run --only coverage` in `make ci` on d54010e (top) and in ewc_slice_signoff_8 (slice) |
+| mutants | signoff's bar | top 29 of 30 and 19 of 20 in control logic, survivors in *Toubkal-EWC code coverage* (each without a possible test); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants` in `make ci` on d54010e; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VSS 0.97% and VDD 0.70% at the bump model's feed points on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
-| clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top: the flow's reports on run 49's route read 220.4 ps at TT as the worst clock-pin slew (slice_sk_valid[6]), sign-off has not judged it (open) | ewc_slice_signoff_5; run 49 of ewc_top_grt_48 |
-| hold at FF | met | slice +12.6 ps in sign-off; top: -28.8 ps at FF (-20.6 at TT, -10.5 at SS) on run 49's detailed route, +0.9 ps at FF after its ECO on estimated new nets (open); shift mode -31.4 ps at SS on the same route with the shift constraints of 68683b2 (open) | ewc_slice_signoff_8; run 49 of ewc_top_grt_48 |
+| clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top: no register clock pin over 60 ps at TT on run 52's tree stage (placement estimate); run 49's route read 220.4 ps at `slice_sk_valid[6]`; sign-off has not judged a routed top of the present RTL (open) | ewc_slice_signoff_5; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
+| hold at FF | met | slice +12.6 ps in sign-off; top: +7.2 ps at FF (+16.2 at TT, +19.2 at SS) after the hold repair on run 52's global route, no detailed route of the present RTL (open); shift mode -31.4 ps at SS on run 49's route, before the hold repairs saw scan_en's shift minimum (open) | ewc_slice_signoff_8; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
 | DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top LVS traced clean and DRC without a counted marker in 356 windows on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 
 ## Tools
@@ -158,39 +155,38 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- Routing of the top. Run 49's detailed route (ewc_top_grt_48) left 24
-  violations. 13 are shorts of three sketch column nets into slice 2: the
-  global route had no free M7 track over slice 2's sketch pins and jogged them
-  on M6 through the slice's edge, which its overflow figures did not show after
-  the route was saved. The ECO splits such nets with a buffer in the column
-  channel. Its incremental global route, with 1,327 nets torn up, warned of
-  congestion and left 71 guides of 30 nets in the cells along the slices' east
-  and west edges, so the stage stopped at its gate.
-- Top timing. On run 49's extracted wires the flow reads -85.0 ps of setup at
-  SS and -28.8 ps of hold at FF in functional mode, and -31.4 ps of hold in
-  shift mode with the present shift constraints. The ECO's repairs met setup
-  and hold on estimated new nets; no routed database confirms it, and sign-off
-  has judged no routed top of the present RTL.
-- Slew and clock slew. Run 49's route has no slew miss in the flow's report
-  after the slew repair on the global route, but its worst clock pin reads
-  220.4 ps at TT (`slice_sk_valid[6]`) against sign-off's 60 ps. Sign-off's
-  run 28 found 4 of 8,594 clock pins over the limit.
+- Routing and timing of the top. The present RTL (`12c4ea4`) has no detailed
+  route. Run 53 on it reached the hold repair on its global route at -165.1 ps of setup at SS and +5.8 ps of hold at FF, 26 slew misses left. Run 52, on the RTL before the last change of the victim
+  search, reached the hold repair on its global route with no overflow and no
+  guide inside a slice, at -143.8 ps of setup at SS: `scan_out[15]`, whose path
+  from slice 7 to the west edge no run has met, and the search's first stage,
+  whose capture clock is about 150 ps before the directory's slot registers.
+  Run 49's detailed route, on earlier RTL, left 24 violations (13 shorts of
+  three sketch column nets into slice 2, M6 spacing at two slice edges), and
+  its ECO's incremental route put 30 nets into the slices' edge cells.
+- Hold in shift mode. Run 49's route read -31.4 ps; the hold repairs now see
+  `scan_en`'s shift minimum, which no routed database has confirmed.
+- Clock slew. Run 49's route read 220.4 ps at TT at one clock pin against
+  sign-off's 60 ps; run 52's tree stage had none over 60 ps on placement
+  estimates.
 - Clocks. The port registers lie within 30 ps of the mean arrival on the tree
   stage's database (runs ewc_top_clock_2 and 49). The registers arrive at about
   740 ps on average at SS against the specification's 525 ps.
 - Flat timing across the hierarchy (`make check-flat-timing`) fails on routed
   SPEF (run ewc_top_flat_1, on the RTL before the repairs).
-- The top's own logic is 48,523 cells (44,583 as sign-off counts them) against
-  a first estimate of about 16,000.
+- The top's own logic is 50,310 cells (46,360 as sign-off counts them, bar
+  48,000) against a first estimate of about 16,000.
 - The first prefetch address is due 24 cycles after its sketch at 32 lanes.
   The bench measures it for every sketch whose prediction needs a fetch. It is
   met while fewer than four prefetches are outstanding and no demand fetch is
   waiting, and missed behind a busy read channel: up to 812 cycles in all_miss,
   355 at 8 lanes, so sign-off's goal `prefetch_cycles_beyond_prediction` fails
   (*Toubkal-EWC design review*, section "After RTL freeze", row 8).
-- The final revision's top reads -290.3 ps at SS and -79.5 ps of hold at FF on
-  its global route (ewc_top_final_grt_2), from the directory's tag gate
-  enables and a victim search cell that placement left in the north band. It
-  has no detailed route, so `make check-revisions` fails on its missing
-  database, and the hand-off views have been built only from the one-round
-  route of run ewc_top_route_4.
+- The final revision's top has been built on the present flow only to its
+  tree stage (ewc_top_final_grt_3), where the directory slots' clock gate
+  enables from `issue_valid` miss by up to 80.9 ps. It has no detailed route, so
+  `make check-revisions` fails on its missing database, and the hand-off views
+  have been built only from the one-round route of run ewc_top_route_4.
+- By reasoning, not in a bench run: a READ that hits the slot about to be a
+  prefetch's victim, sent in the last three cycles before the prefetch bound,
+  takes that slot, and the first address comes a few cycles late.

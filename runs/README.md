@@ -94,3 +94,8 @@ clock tree is built.
 | [ewc_top_final_grt_2](ewc_top_final_grt_2.rst) | 130c8ca, final RTL as of 5fc308c, 6 threads | final revision, synthesis to the hold repair on the global route, floorplan held to the base floorplan | -290.3 (SS; tag gates, scan_out[7]) | -96,869 | +8.2 (SS), -41.2 (TT), -79.5 (FF) | 0 at the gates | not run | one victim search cell placed in the north band |
 | [ewc_top_final_grt_2](ewc_top_final_grt_2.rst) (trial) | exp-stray (strays.tcl of 68683b2), 6 threads | final revision from its tree stage with the north-band cell pulled back, to the hold repair on the global route | -93.3 (tree stage); -238.5 (SS, after the hold repair on the global route; victim search, tag gates) | -93,983 (after the repair's routes) | +17.4 (SS), +15.3 (TT), +8.2 (FF), global route | 0 at the gates | not run | 12 slew misses |
 | [ewc_top_grt_48](ewc_top_grt_48.rst) (run 49, route and ECO) | route 130c8ca, ECO ec2d033 | detailed route (7,844 s, 8 threads); ECO stopped at its overflow gate, and let through, its route stopped on DRT-1231 and was stopped in its second attempt | -85.0 (SS, extracted, flow's report, 262 endpoints); +0.2 after the ECO's repairs on estimated new nets | -5,776 | -10.5 (SS), -20.6 (TT), -28.8 (FF) on the route; shift -561.6, and -31.4 with the shift constraints of 68683b2 | ECO: 71 guides of 30 nets in slice edge cells | route: 24 violations (13 shorts of three sketch nets into slice 2) | 1,258 cells changed by the ECO |
+| [ewc_top_grt_50](ewc_top_grt_50.rst) (run 50) | d25898b, hold repairs of e8fb578 | synthesis to the tree stage, stopped in its hold repair | -139.3 (tree stage; scan_out[15]) | not read | not run | not run | not run | 8,612 flip-flops |
+| [ewc_top_grt_50](ewc_top_grt_50.rst) (run 51) | 75fce16 | synthesis to the tree stage, stopped in its hold repair | -154.3 (tree stage; spare tag -150.0, first stage -102.3) | not read | not run | not run | not run | 8,625 flip-flops |
+| [ewc_top_grt_50](ewc_top_grt_50.rst) (run 52) | 0249fba | synthesis to the hold repair on the global route; detailed route stopped at 40% of round 0 | -124.3 (tree stage); -143.8 (SS, global route after hold repair; scan_out[15], first stage -90.3) | -11,408 (slew stage) | +19.2 (SS), +16.2 (TT), +7.2 (FF), global route | 4 on the first route; 0 at the gates; no guide inside a slice | 18,008 at 40% of round 0 (stopped) | 8,963 flip-flops, 2,871 hold buffers at the tree stage |
+| [ewc_top_grt_50](ewc_top_grt_50.rst) (run 53) | 12c4ea4, flow of d54010e | synthesis to the hold repair on the global route | -165.1 (SS, global route after hold repair; endpoints not read) | -4,489 (slew stage) | +8.8 (SS), +15.1 (TT), +5.8 (FF), global route | 5 on the first route; repair's routes warned of congestion | not run | 8,755 flip-flops; 26 slew misses |
+| [ewc_top_final_grt_3](ewc_top_final_grt_3.rst) (trials a, b) | final RTL on 0249fba, 6 threads; flows e8fb578 and 8922451 | tree stage | -469.2 (repeaters left in the channels); -84.6 with them moved (scan_out, slot gate enables -80.9) | not read | not run | not run | not run | 2 cells pulled back |
