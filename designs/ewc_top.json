@@ -67,7 +67,8 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=model_cases",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=victim_reads"
     ]
   },
   "spec": "doc/spec.rst",

@@ -560,9 +560,8 @@ below is still open.
    * - prefetch under load
      - the first prefetch address is due 24 cycles after the sketch at 32
        lanes. It is met while fewer than four prefetches are outstanding and no
-       demand fetch is waiting (a few cycles late when a READ hits the
-       victim in the last cycles before the bound, a case found by reasoning
-       that no bench run makes), and missed behind a busy read channel: up to
+       demand fetch is waiting, also when a READ hits the slot about to be the
+       victim (bench ``victim_reads``), and missed behind a busy read channel: up to
        812 cycles in ``all_miss``, a prediction left queued when a stream of
        300 all-miss sketches stops, with 324 sketches of that run over the
        bound, most of them replaced before an address. The figures at other

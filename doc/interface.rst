@@ -311,9 +311,9 @@ The first read address for a prediction that needs a fetch is due at most 32
 cycles after its sketch was accepted at 16 lanes, and 256 / ``LANES`` + 16
 cycles at other lane counts (24 at 32 lanes). The block meets this while fewer
 than four prefetches are outstanding and no demand fetch is waiting, and misses
-it otherwise. It also misses it by a few cycles when a READ that hits the slot about
-to be taken as the prefetch's victim is sent in the last three cycles before the
-bound; that READ keeps the slot, and the prefetch waits for the next victim.
+it otherwise. A READ that hits the slot about to be taken as the prefetch's
+victim keeps it, and the prefetch takes the next slot that the replacement rule
+names, within the same bound.
 Under a sustained stream of predictions that all miss, the AXI
 read channel carries one tile every 32 cycles against a sketch every 256 /
 ``LANES`` cycles, so prefetches wait in the queue, and a prediction can be

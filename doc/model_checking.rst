@@ -341,10 +341,10 @@ them from the pipeline model, which then fails as the last column says.
    * - The spare victim is a valid slot, not in use, whose predicted flag the
        last prediction cleared, or which is unpredicted and has the held
        slot's count. A READ in stage 1 blocks it. The RTL's spare also takes
-       the search's first result on a landing's new flags, which the model,
-       with its one-stage search, does not have, and a READ blocks that spare
-       only when its tag is the spare slot's; the bench's replacement test
-       checks both.
+       the search's first result on a landing's new flags and that ranking's
+       runner-up, which the model, with its one-stage search, does not have,
+       and a READ blocks either only when its tag is that slot's; the bench's
+       replacement and victim_reads tests check them.
      - the search ranks the old flags for four cycles after a prediction
      - not removed on its own
    * - A tile becomes valid after its last beat has been written from the fill

@@ -104,7 +104,17 @@ The search takes three register stages, each a four-way minimum whose six key
 compares run side by side, and a held result behind them. From the second
 stage on each candidate carries its slot's tag, which a first-stage result takes
 from the four slots of its group at the start of the second stage, so the held
-result and the spare take their tag from the result without a 64-way select. The keys take each
+result and the spare take their tag from the result without a 64-way select.
+Beside each minimum the same compares give the group's second-lowest: in the
+first stage the candidate that exactly one other is ahead of, and in the later
+stages the lower of that and the runner-up of the group that won. The last
+stage so gives the lowest slot and the runner-up of one snapshot. The keys
+leave out filling slots, slots in use, slots that a READ has hit but not yet
+marked in use, and the held slot. A result ranked before a READ hit its slot
+still names it for up to three cycles; it is checked against the slot's in-use
+and hit state, and against the tag of a READ in its compare cycle, before it may
+replace the held result, so that the held slot, which those rankings left out,
+is never lost for a slot of higher count. The keys take each
 slot's predicted flag as a prediction landing in that cycle leaves it, from the
 directory's expert compares and a registered match of the landing layer, which
 the merge gives a cycle ahead, so the search ranks the new flags from the
@@ -113,23 +123,27 @@ leaves the last stage in the second cycle after the landing, one cycle before it
 could reach the held register. Until then the held result still ranks the old
 flags, and the held slot may just have become predicted. The search therefore
 keeps a spare. In the first cycle after a landing it takes the lowest valid
-slot, not in use, that the prediction released from its predicted flag, or that
-is still unpredicted and has the same use count as the held slot, and keeps it
-for three cycles. In the second cycle it takes instead the last stage's result,
-when that is a valid unpredicted slot, and keeps it for two cycles. A released
-slot changed inside the search window, a slot of equal count ranks level with
-the held result, and the last stage's result is the lowest unpredicted slot of
-the landing cycle with the new flags and at most four cycles old when it is
-used, so taking any of them keeps to the replacement rule. The spare lets the
+slot, neither in use nor hit by a READ, that the prediction released from its
+predicted flag, or that is still unpredicted and has the same use count as the
+held slot, and keeps it for three cycles. In the second cycle it takes instead
+the last stage's result and its runner-up, each when it is a valid unpredicted
+slot, and keeps them for two cycles. A released slot changed inside the search
+window, a slot of equal count ranks level with the held result, and the last
+stage's result and runner-up are the lowest two unpredicted slots of the
+landing cycle with the new flags and at most four cycles old when used, so
+taking any of them keeps to the replacement rule. The spare lets the
 prediction's first prefetch be allocated without waiting for the search to catch
 up, whatever slots the prediction makes predicted: from a released or tied slot
 its address leaves at edge 23 (47 at 8 lanes), from the last stage's result at
 edge 24 (48). A spare taken from the result keeps its slot's tag, so that a
 READ in its compare cycle blocks it only when the READ would hit that slot; a
 released or tied spare is picked without its tag, and any READ in its compare
-cycle blocks it. A READ that hits the spare's slot takes it, and the allocation
-then waits for the search, a few cycles past the bound. The 64 count compares feed only
-the spare and stand beside the search stages, not in them.
+cycle blocks it. A READ that hits the spare's slot, in its compare cycle or
+later, leaves the runner-up to the allocation, which still leaves its address
+by edge 24 (48). The request rule puts at least 32 cycles between two READs,
+so no second READ can take the runner-up within the spare's cycles. The 64
+count compares feed only the spare and stand beside the search stages, not in
+them.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``ewc_sram_64x256``,
 ``ewc_sram_256x64``, ``ewc_clock_gate`` (the kit's ICG cell), ``ewc_sync`` and
@@ -1886,6 +1900,14 @@ it was:
   with their count, had put its first prefetch address at 26 cycles (50 at 8
   lanes); it is now at 24 (48), also with a READ of another tile in the
   spare's first cycle, which had blocked any spare.
+* The victim search leaves a slot that a READ has hit out of its keys from the
+  cycle after the READ's compare, checks each result against the in-use and
+  hit state before it replaces the held result, and keeps the runner-up of
+  the landing's ranking beside its spare. A READ that hit the spare's slot 3
+  to 7 cycles before the bound had put the first prefetch address up to 5
+  cycles past it, and a result ranked before a READ hit the held slot could
+  replace the held runner-up and let an allocation take a slot of higher
+  count.
 * The replaced count leaves out the entry that the landing's cancel clears in
   the same cycle, so that no entry counts in both ``PREFETCHES`` and
   ``PREFETCH_REPLACED``.

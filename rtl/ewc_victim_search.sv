@@ -64,6 +64,25 @@ module ewc_victim_search
     logic [5:0] slot;
   } ranked_t;
 
+  // A runner-up serves only when it and the result are valid, unpredicted and not excluded, so its
+  // key needs only that and the count: among such slots it orders as the full key does, and any
+  // other slot ranks behind them in both.
+  typedef struct packed {
+    logic       bad;
+    logic [7:0] count;
+  } short_key_t;
+
+  typedef struct packed {
+    short_key_t key;
+    logic [5:0] slot;
+  } runner_t;
+
+  function automatic short_key_t shorten(key_t key);
+    shorten.bad = key.excluded || key.predicted || !key.valid;
+    shorten.count = key.count;
+  endfunction
+
+
   // Lowest of four candidates in slot order. The six compares run side by side and a one-hot
   // select follows, which halves the depth of two chained pairwise steps.
   function automatic candidate_t lowest(candidate_t c0, candidate_t c1, candidate_t c2, candidate_t c3);
@@ -108,6 +127,59 @@ module ewc_victim_search
     return chosen;
   endfunction
 
+  // Second-lowest of four keys in slot order: the one that exactly one other is ahead of. The
+  // compares are those of lowest(), which synthesis shares. The runner-up carries no tag: a READ
+  // in its compare cycle is told apart by the first spare's tag (see the spare below).
+  function automatic logic [3:0] second_pick(key_t k0, key_t k1, key_t k2, key_t k3);
+    logic ahead01;
+    logic ahead02;
+    logic ahead03;
+    logic ahead12;
+    logic ahead13;
+    logic ahead23;
+    logic [3:0] next;
+
+    ahead01 = k0 <= k1;
+    ahead02 = k0 <= k2;
+    ahead03 = k0 <= k3;
+    ahead12 = k1 <= k2;
+    ahead13 = k1 <= k3;
+    ahead23 = k2 <= k3;
+    next[0] = 2'(!ahead01) + 2'(!ahead02) + 2'(!ahead03) == 2'd1;
+    next[1] = 2'(ahead01) + 2'(!ahead12) + 2'(!ahead13) == 2'd1;
+    next[2] = 2'(ahead02) + 2'(ahead12) + 2'(!ahead23) == 2'd1;
+    next[3] = 2'(ahead03) + 2'(ahead13) + 2'(ahead23) == 2'd1;
+    return next;
+  endfunction
+
+  function automatic logic [3:0] lowest_pick(key_t k0, key_t k1, key_t k2, key_t k3);
+    logic [3:0] pick;
+    pick[0] = k0 <= k1 && k0 <= k2 && k0 <= k3;
+    pick[1] = !(k0 <= k1) && k1 <= k2 && k1 <= k3;
+    pick[2] = !(k0 <= k2) && !(k1 <= k2) && k2 <= k3;
+    pick[3] = !(k0 <= k3) && !(k1 <= k3) && !(k2 <= k3);
+    return pick;
+  endfunction
+
+  function automatic runner_t select4(logic [3:0] pick, runner_t r0, runner_t r1, runner_t r2, runner_t r3);
+    return ({$bits(runner_t){pick[0]}} & r0) | ({$bits(runner_t){pick[1]}} & r1) |
+           ({$bits(runner_t){pick[2]}} & r2) | ({$bits(runner_t){pick[3]}} & r3);
+  endfunction
+
+  // Second-lowest of four group winners, given each group's own second-lowest: the lower of the
+  // second-lowest winner and the runner-up of the group that won. Of two equal keys the lower slot
+  // comes first.
+  function automatic runner_t runner_up(candidate_t c0, candidate_t c1, candidate_t c2, candidate_t c3,
+                                        runner_t r0, runner_t r1, runner_t r2, runner_t r3);
+    runner_t beside;
+    runner_t behind;
+    beside = select4(second_pick(c0.key, c1.key, c2.key, c3.key),
+                     '{shorten(c0.key), c0.slot}, '{shorten(c1.key), c1.slot},
+                     '{shorten(c2.key), c2.slot}, '{shorten(c3.key), c3.slot});
+    behind = select4(lowest_pick(c0.key, c1.key, c2.key, c3.key), r0, r1, r2, r3);
+    return {behind.key, behind.slot} < {beside.key, beside.slot} ? behind : beside;
+  endfunction
+
   key_t       held_key;
   logic [12:0] held_tag;
   candidate_t leaf [SLOTS];
@@ -118,27 +190,39 @@ module ewc_victim_search
   candidate_t level4_q [4];
   candidate_t result_d;
   candidate_t result_q;
+  // second-lowest of each group, for the spare's runner-up
+  runner_t    runner16_d [16];
+  short_key_t runner16_key_q [16];
+  logic [1:0] runner16_low_q [16];
+  runner_t    runner16 [16];
+  runner_t    runner4_d [4];
+  runner_t    runner4_q [4];
+  runner_t    runner_d;
   logic result_valid_q;
   logic [1:0] pipe_valid_q;
 
   // Keys of the snapshot; the held result is left out so the next result is the runner-up. The
   // predicted flags are taken as a landing prediction leaves them, so that the search ranks them
-  // from the landing cycle on. A slot written in that cycle is filling and so excluded already.
+  // from the landing cycle on. A slot written in that cycle is filling and so excluded already, and
+  // a slot that a READ has hit is left out from the cycle after the READ's compare.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       leaf[s].slot = 6'(s);
       leaf[s].tag = '0;
-      leaf[s].key.excluded = filling_slots[s] || in_use_slots[s] || held_onehot[s];
+      leaf[s].key.excluded = filling_slots[s] || in_use_slots[s] || hit_pending[s] || held_onehot[s];
       leaf[s].key.predicted = !leaf[s].key.excluded && valid_slots[s] && predicted_next[s];
       leaf[s].key.valid = !leaf[s].key.excluded && valid_slots[s];
       leaf[s].key.count = (!leaf[s].key.excluded && valid_slots[s]) ? slot_count[s] : 8'd0;
     end
   end
 
-  // stage 1: 64 to 16
+  // stage 1: 64 to 16, and each group's second-lowest
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       level16_d[g] = lowest(leaf[4*g], leaf[4*g+1], leaf[4*g+2], leaf[4*g+3]);
+      runner16_d[g] = select4(second_pick(leaf[4*g].key, leaf[4*g+1].key, leaf[4*g+2].key, leaf[4*g+3].key),
+                              '{shorten(leaf[4*g].key), leaf[4*g].slot}, '{shorten(leaf[4*g+1].key), leaf[4*g+1].slot},
+                              '{shorten(leaf[4*g+2].key), leaf[4*g+2].slot}, '{shorten(leaf[4*g+3].key), leaf[4*g+3].slot});
     end
   end
 
@@ -152,21 +236,31 @@ module ewc_victim_search
       level16_tagged[g].key = level16_q[g].key;
       level16_tagged[g].slot = level16_q[g].slot;
       level16_tagged[g].tag = slot_tag[4*g + int'(level16_q[g].slot[1:0])];
+      runner16[g].key = runner16_key_q[g];
+      runner16[g].slot = {4'(g), runner16_low_q[g]};
     end
     for (int g = 0; g < 4; g++) begin
       level4_d[g] = lowest(level16_tagged[4*g], level16_tagged[4*g+1], level16_tagged[4*g+2], level16_tagged[4*g+3]);
+      runner4_d[g] = runner_up(level16_tagged[4*g], level16_tagged[4*g+1], level16_tagged[4*g+2], level16_tagged[4*g+3],
+                               runner16[4*g], runner16[4*g+1], runner16[4*g+2], runner16[4*g+3]);
     end
   end
 
-  // stage 3: 4 to 1
+  // stage 3: 4 to 1, and the runner-up of the whole snapshot
   assign result_d = lowest(level4_q[0], level4_q[1], level4_q[2], level4_q[3]);
+  assign runner_d = runner_up(level4_q[0], level4_q[1], level4_q[2], level4_q[3],
+                              runner4_q[0], runner4_q[1], runner4_q[2], runner4_q[3]);
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
       level16_q[g].key <= level16_d[g].key;
       level16_q[g].slot <= level16_d[g].slot;
+      // the group's slot bits are known from its place, so only the low two are kept
+      runner16_key_q[g] <= runner16_d[g].key;
+      runner16_low_q[g] <= runner16_d[g].slot[1:0];
     end
     level4_q <= level4_d;
+    runner4_q <= runner4_d;
     result_q <= result_d;
   end
 
@@ -189,6 +283,7 @@ module ewc_victim_search
   logic held_is_predicted;
   logic held_state_bad;
   logic held_read_race;
+  logic result_busy;
   logic result_usable;
   logic result_better;
   logic keep;
@@ -206,7 +301,12 @@ module ewc_victim_search
     held_state_bad = held_state_bad || held_is_busy || held_is_predicted != held_key.predicted;
     held_read_race = request_read && held_key.valid && request_tag == held_tag;
     held_ok = held_valid && !held_key.excluded && !held_read_race && !held_state_bad;
-    result_usable = result_valid_q && !(held_valid && result_q.slot == held_slot) &&
+    // A result ranked before a READ hit its slot still names that slot for up to three cycles. It
+    // must not replace the held result, which the search has left out of those rankings: the held
+    // slot would be lost for the rankings' next slot. A READ in its compare cycle is matched by tag.
+    result_busy = in_use_slots[result_q.slot] || hit_pending[result_q.slot] ||
+                  (request_read && result_q.key.valid && request_tag == result_q.tag);
+    result_usable = result_valid_q && !result_busy && !(held_valid && result_q.slot == held_slot) &&
                     !(recent_valid && result_q.slot == recent_slot);
     keep = held_ok && !consume;
 
@@ -254,7 +354,9 @@ module ewc_victim_search
   // unpredicted valid slot whose count equals the held count, which ranks level with the held
   // result. In the second cycle it takes the search's first result on the new flags straight from
   // the last stage, when that result is a valid unpredicted slot; it is then the lowest such slot
-  // of the landing cycle, whatever the prediction made predicted. Either choice keeps to the
+  // of the landing cycle, whatever the prediction made predicted. With it comes the runner-up of
+  // the same ranking, which serves when a READ hits the first: the request rule lets only one READ
+  // meet the spare's cycles, so the two never both fail to a READ. Each choice keeps to the
   // replacement rule.
   logic [SLOTS-1:0] released_q;
   logic             landed_q;
@@ -270,6 +372,15 @@ module ewc_victim_search
   logic [12:0]      spare_tag;
   logic             spare_tag_known;
   logic             spare_read_race;
+  logic             first_ok;
+  logic             first_valid;
+  logic [5:0]       first_slot;
+  logic [SLOTS-1:0] first_onehot;
+  logic             result_runner;
+  logic             runner_valid;
+  logic             runner_ok;
+  logic [5:0]       runner_slot;
+  logic [SLOTS-1:0] runner_onehot;
 
   // Take the released slots first and pick one a cycle later, so that the spare is ready in
   // the second cycle after the prediction, when its first prefetch can be allocated.
@@ -289,6 +400,7 @@ module ewc_victim_search
   // with the new flags. It is kept for two cycles, so that it is never older than the four cycles
   // that the replacement rule allows.
   assign result_spare = landed_second_q && !result_d.key.excluded && result_d.key.valid && !result_d.key.predicted;
+  assign result_runner = result_spare && !runner_d.key.bad;
 
   // find the lowest candidate in two steps of eight, to keep the pick shallow
   logic [7:0]      group_any;
@@ -304,7 +416,7 @@ module ewc_victim_search
     for (int s = 0; s < SLOTS; s++) begin
       tied_slots[s] = tie_enable && !held_onehot[s] && !predicted_slots[s] && slot_count[s] == held_key.count;
     end
-    spare_candidates = (released_q | tied_slots) & valid_slots & ~in_use_slots;
+    spare_candidates = (released_q | tied_slots) & valid_slots & ~in_use_slots & ~hit_pending;
     for (int g = 0; g < 8; g++) begin
       group_any[g] = |spare_candidates[8*g +: 8];
       local_first[g] = '0;
@@ -334,30 +446,36 @@ module ewc_victim_search
     if (!rst_n) begin
       spare_valid <= 1'b0;
       spare_age <= '0;
-      spare_onehot <= '0;
-      spare_slot <= '0;
+      first_onehot <= '0;
+      first_slot <= '0;
+      runner_valid <= 1'b0;
+      runner_slot <= '0;
     end else if (result_spare) begin
       spare_valid <= 1'b1;
       spare_age <= 2'd1;
-      spare_onehot <= SLOTS'(1) << result_d.slot;
-      spare_slot <= result_d.slot;
+      first_onehot <= SLOTS'(1) << result_d.slot;
+      first_slot <= result_d.slot;
+      runner_valid <= result_runner;
+      runner_slot <= runner_d.slot;
     end else if (spare_candidates != '0) begin
       spare_valid <= 1'b1;
       spare_age <= '0;
-      spare_onehot <= spare_first;
-      spare_slot <= spare_first_slot;
+      first_onehot <= spare_first;
+      first_slot <= spare_first_slot;
+      runner_valid <= 1'b0;
     end else if (spare_used || spare_age == 2'd2) begin
       spare_valid <= 1'b0;
-      spare_onehot <= '0;
+      first_onehot <= '0;
+      runner_valid <= 1'b0;
     end else begin
       spare_age <= spare_age + 2'd1;
     end
   end
 
-  // The search's result brings its slot's tag, so a READ in its compare cycle blocks that spare
-  // only when it would hit the spare slot. As with the held result, a slot's tag changes only
-  // when it is written, which makes it filling and fails the state check below. A released or
-  // tied slot is picked without its tag, so any READ in its compare cycle blocks it.
+  // The search's results bring their slots' tags, so a READ in its compare cycle blocks such a
+  // spare only when it would hit the spare slot. As with the held result, a slot's tag changes
+  // only when it is written, which makes it filling and fails the state check below. A released
+  // or tied slot is picked without its tag, so any READ in its compare cycle blocks it.
   always_ff @(posedge clk) begin
     if (result_spare) begin
       spare_tag <= result_d.tag;
@@ -374,9 +492,22 @@ module ewc_victim_search
     end
   end
 
+  assign first_valid = spare_valid;
+  // the runner-up is decoded behind its register, since it serves only when the first does not
+  assign runner_onehot = runner_valid ? SLOTS'(1) << runner_slot : '0;
   assign spare_read_race = request_read && (!spare_tag_known || request_tag == spare_tag);
-  assign spare_ok = spare_valid && !spare_read_race &&
-                    !(|(spare_onehot & (~valid_slots | filling_slots | in_use_slots | hit_pending | predicted_slots)));
+  assign first_ok = first_valid && !spare_read_race &&
+                    !(|(first_onehot & (~valid_slots | filling_slots | in_use_slots | hit_pending | predicted_slots)));
+  // The runner-up is taken with the first spare and has no tag of its own. The request rule
+  // keeps a second READ out of the spare's cycles, so a READ in its compare cycle that hits the
+  // first spare cannot hit the runner-up, and only a READ of another tile blocks it.
+  assign runner_ok = runner_valid && !(request_read && request_tag != spare_tag) &&
+                     !(|(runner_onehot & (~valid_slots | filling_slots | in_use_slots | hit_pending | predicted_slots)));
+
+  // the first spare if it serves, else its runner-up
+  assign spare_ok = first_ok || runner_ok;
+  assign spare_slot = first_ok ? first_slot : runner_slot;
+  assign spare_onehot = first_ok ? first_onehot : runner_onehot;
 
 `ifndef SYNTHESIS
   // Check only after a reset has been seen, because gate-level runs start
@@ -391,7 +522,10 @@ module ewc_victim_search
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && spare_valid) begin
-      assert (spare_onehot == SLOTS'(1) << spare_slot);
+      assert (first_onehot == SLOTS'(1) << first_slot);
+    end
+    if (rst_n && reset_seen && runner_valid) begin
+      assert (spare_valid && runner_slot != first_slot);
     end
   end
 

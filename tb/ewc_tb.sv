@@ -4357,6 +4357,194 @@ module ewc_tb;
     print_prefetch_figure();
   endtask
 
+  // A READ of the slot that a prefetch is about to take, sent in each of eight cycles before the
+  // bound. Slots 0 to 3 hold unpredicted prefetches of experts 1, 2, 4 and 7 of layer 3, slots 4 to 59
+  // demand fills of count 1 and slots 60 to 63 prefetches with their last beats withheld. A
+  // prediction of experts 1, 2, 9 and 17 makes slots 0 and 1 predicted; the miss 17 must take the
+  // slot that the rule names. In the first eight rounds experts 4 and 7 are at count 2, so the victim
+  // is slot 4 and the READ goes to slot 4's tile, sent 10 to 3 cycles before the bound. In the last
+  // eight they stay at count 0, so slot 2 ties with the held count and the READ goes to slot 2's tile,
+  // sent 11 to 4 cycles before the bound, since the tied slot is allocated a cycle earlier. The
+  // address must meet the bound in every round; the READ keeps its slot, and the prefetch takes the
+  // next slot that the rule names (5 or 3). A READ sent later than these is compared after the
+  // allocation has taken its slot; the reference model allocates when the address is seen and so
+  // cannot follow that order, and such READs are not sent here.
+  task automatic victim_read_each_cycle();
+    longint accepted;
+    longint sent;
+    int latency;
+    int offset;
+    bit tied;
+    bit read_hit;
+    int read_key;
+    int next_key;
+    int read_slot;
+    int next_slot;
+
+    for (int round = 0; round < 16 && !abort_run; round++) begin
+      tied = round >= 8;
+      offset = PREFETCH_BOUND - (tied ? 11 : 10) + round % 8;
+      read_slot = tied ? 2 : 4;
+      next_slot = tied ? 3 : 5;
+      read_key = tied ? tile_key(3, 4, 0) : tile_key(0, 0, 2);
+      next_key = tied ? tile_key(3, 7, 0) : tile_key(0, 1, 2);
+      note($sformatf("core reset, then a READ of slot %0d sent %0d cycles after a prediction that makes it the victim (round %0d)", read_slot, offset, round));
+      @(negedge core_clk);
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      wait_ready("a core reset");
+      write_decay(0);
+      axi_in_order = 0;
+
+      // prefetch slots 0 to 3, count 0, and raise experts 4 and 7 to count 2 unless they tie
+      send_quiet(3, select_sketch(1, 2, 4, 7));
+      if (!tied) begin
+        for (int read = 0; read < 2; read++) expect_read(3, 4, 0, 1, "victim READ: count 2 of slot 2");
+        for (int read = 0; read < 2; read++) expect_read(3, 7, 0, 1, "victim READ: count 2 of slot 3");
+      end
+
+      // fill slots 4 to 59 by demand, count 1
+      for (int expert = 0; expert < 56; expert++) push_request(OP_READ, 0, expert, 2, 0, 0);
+      wait_reads_done();
+
+      // prefetch slots 60 to 63 with their last beats withheld; expert 9's lands
+      axi_hold_last = 1;
+      send_sketch(3, select_sketch(9, 10, 13, 14), accepted);
+      wait_last_beats_held(4);
+      axi_hold_last = 0;
+      release_last_beat(tile_key(3, 9, 0), cycle + 2);
+      wait_cycles(62);
+      if (outstanding_prefetches() != 3) fail($sformatf("%0d prefetches outstanding, expected 3", outstanding_prefetches()));
+      if (directory.find(read_key) != read_slot) fail($sformatf("the reference model holds %s in slot %0d, planned slot %0d", key_name(read_key), directory.find(read_key), read_slot));
+      if (directory.find(next_key) != next_slot) fail($sformatf("the reference model holds %s in slot %0d, planned slot %0d", key_name(next_key), directory.find(next_key), next_slot));
+
+      send_sketch(3, select_sketch(1, 2, 9, 17), accepted);
+      sent = accepted + offset;
+      push_request(OP_READ, key_layer(read_key), key_expert(read_key), key_tile(read_key), sent, 0);
+      wait_prefetch_address(3, 17);
+      wait_cycles(1);
+      latency = newest_prefetch_latency();
+      wait_reads_done();
+      read_hit = last_read_hit;
+      if (last_request_cycle != sent) fail($sformatf("victim READ: the READ went out %0d cycles after the sketch, planned %0d", last_request_cycle - accepted, offset));
+      note($sformatf("READ of slot %0d sent %0d cycles after the sketch (%s): first prefetch address %0d cycles after the sketch, bound %0d",
+                     read_slot, offset, outcome_name(read_hit), latency, PREFETCH_BOUND));
+      if (latency < 0 || latency > PREFETCH_BOUND) begin
+        fail($sformatf("READ of the victim slot %0d sent %0d cycles after the sketch (round %0d): first prefetch address %0d cycles after the sketch, bound %0d",
+                       read_slot, offset, round, latency, PREFETCH_BOUND));
+      end
+
+      // release the other last beats; a READ that hit keeps its slot and the next slot is taken
+      release_last_beat(tile_key(3, 10, 0), cycle + 2);
+      release_last_beat(tile_key(3, 13, 0), cycle + 3);
+      release_last_beat(tile_key(3, 14, 0), cycle + 4);
+      wait_quiet(40);
+      expect_read(3, 17, 0, 1, "victim READ: the prefetched tile");
+      if (!read_hit) fail($sformatf("victim READ: the READ of slot %0d sent %0d cycles after the sketch missed (round %0d)", read_slot, offset, round));
+      expect_read(key_layer(read_key), key_expert(read_key), key_tile(read_key), 1, $sformatf("victim READ: the READ's slot %0d kept (round %0d)", read_slot, round));
+      expect_read(key_layer(next_key), key_expert(next_key), key_tile(next_key), 0, $sformatf("victim READ: slot %0d taken by the prefetch (round %0d)", next_slot, round));
+      expect_read(3, 1, 0, 1, "victim READ: slot 0 predicted again");
+      expect_read(3, 2, 0, 1, "victim READ: slot 1 predicted again");
+      check_counters($sformatf("victim READ, round %0d", round), 0);
+    end
+  endtask
+
+  // A READ of the held victim A (slot 4, count 1) while a prefetch waits for a free ID. Four prefetches
+  // of layer 3 fill slots 0 to 3 with their last beats withheld, slots 4 to 63 hold demand fills of
+  // count 1 and slots 6 to 63 are read once more (count 2), so A and B (slot 5) are the only count-1
+  // slots. A prediction of layer 5 queues four prefetches. A READ of A's tile is sent a number of cycles
+  // before the last beat under ID 1 is taken, which lets the first queued prefetch allocate. That
+  // prefetch must take B, or A when its allocation goes before the READ's compare; slot 6 (count 2)
+  // must stay.
+  task automatic victim_read_runner_up();
+    longint accepted;
+    longint landing;
+    int early;
+    int id_key;
+    bit read_hit;
+    int layer3 [4] = '{1, 2, 4, 7};
+
+    for (int round = 0; round < 12 && !abort_run; round++) begin
+      early = 11 - round;
+      note($sformatf("core reset, then a READ of the held victim %0d cycles before a queued prefetch gets its ID (round %0d)", early, round));
+      @(negedge core_clk);
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      wait_ready("a core reset");
+      write_decay(0);
+      axi_in_order = 0;
+
+      // four prefetches into slots 0 to 3, each last beat withheld
+      axi_hold_last = 1;
+      send_sketch(3, select_sketch(1, 2, 4, 7), accepted);
+      wait_last_beats_held(4);
+      axi_hold_last = 0;
+
+      // slots 4 to 63 by demand at count 1, then slots 6 to 63 at count 2
+      for (int expert = 0; expert < 60; expert++) push_request(OP_READ, 0, expert, 2, 0, 0);
+      wait_reads_done();
+      for (int expert = 2; expert < 60; expert++) push_request(OP_READ, 0, expert, 2, 0, 0);
+      wait_reads_done();
+      if (directory.find(tile_key(0, 0, 2)) != 4 || directory.find(tile_key(0, 1, 2)) != 5 || directory.find(tile_key(0, 2, 2)) != 6) begin
+        fail("runner-up: the reference model did not place the demand fills in slots 4 to 6 as planned");
+      end
+
+      // a prediction of layer 5 queues four prefetches
+      send_sketch(5, select_sketch(1, 2, 4, 7), accepted);
+      wait_cycles(PREDICTION_SETTLED);
+      if (outstanding_prefetches() != 4) fail($sformatf("runner-up: %0d prefetches outstanding, expected 4", outstanding_prefetches()));
+
+      id_key = -1;
+      foreach (layer3[index]) begin
+        if (burst_id(tile_key(3, layer3[index], 0)) == 1) id_key = tile_key(3, layer3[index], 0);
+      end
+      if (id_key < 0) fail("runner-up: no withheld burst under ID 1");
+      landing = cycle + 40;
+      push_request(OP_READ, 0, 0, 2, landing - early, 0);
+      release_last_beat(id_key, landing);
+      // withhold the first queued prefetch's last beat too, so that its ID stays busy and no other
+      // prefetch follows it
+      axi_hold_last = 1;
+      wait_prefetch_address(5, 1);
+      wait_reads_done();
+      read_hit = last_read_hit;
+      if (last_request_cycle != landing - early) fail($sformatf("runner-up: the READ went out %0d cycles before the last beat, planned %0d", landing - last_request_cycle, early));
+      wait_last_beats_held(4);
+      axi_hold_last = 0;
+      note($sformatf("READ of slot 4 sent %0d cycles before the last beat under ID 1: %s", early, outcome_name(read_hit)));
+
+      // slot 6 stays; slot 4 stays when its READ hit
+      expect_read(0, 2, 2, 1, $sformatf("runner-up: slot 6 (count 2) kept while slot 5 (count 1) was free (round %0d)", round));
+      if (read_hit) expect_read(0, 0, 2, 1, $sformatf("runner-up: slot 4 kept after its READ hit (round %0d)", round));
+
+      // let the rest drain
+      foreach (layer3[index]) begin
+        if (tile_key(3, layer3[index], 0) != id_key) release_last_beat(tile_key(3, layer3[index], 0), cycle + 2 + index);
+      end
+      release_last_beat(tile_key(5, 1, 0), cycle + 6);
+      wait_quiet(40);
+      expect_read(5, 1, 0, 1, "runner-up: the first queued prefetch");
+      check_counters($sformatf("runner-up, round %0d", round), -1);
+    end
+  endtask
+
+  task automatic test_victim_reads();
+    watchdog_us = 300.0;
+    start_run(RESET_MIN_NS);
+    axi_latency_min = 2;
+    axi_latency_max = 2;
+    configure(40'h00_1000_0000, 4, CTRL_ENABLE | CTRL_PREDICT);
+    load_layer(3, 0);
+    load_layer(5, 0);
+    directory_checks = 1;
+    victim_read_each_cycle();
+    victim_read_runner_up();
+    print_figures();
+    print_prefetch_figure();
+  endtask
+
   // model-checker counterexamples
 
   int fresh_pool [2][$];
@@ -4542,6 +4730,7 @@ module ewc_tb;
       "reset_both": test_reset_both();
       "model_cases": test_model_cases();
       "replacement": test_replacement();
+      "victim_reads": test_victim_reads();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask

@@ -187,6 +187,3 @@ SIGNOFF OPEN. In short:
   enables from `issue_valid` miss by up to 80.9 ps. It has no detailed route, so
   `make check-revisions` fails on its missing database, and the hand-off views
   have been built only from the one-round route of run ewc_top_route_4.
-- By reasoning, not in a bench run: a READ that hits the slot about to be a
-  prefetch's victim, sent in the last three cycles before the prefetch bound,
-  takes that slot, and the first address comes a few cycles late.
