@@ -3,7 +3,7 @@ Toubkal-EWC code coverage
 
 Code coverage is measured on the RTL by the sign-off command, from the same
 testbench runs that ``signoff run ... --only bench`` makes. The top level takes
-the twelve runs of ``designs/ewc_top.json`` and counts every module of the block.
+the thirteen runs of ``designs/ewc_top.json`` and counts every module of the block.
 The slice level takes the eleven runs of ``designs/ewc_slice.json``, in which the
 slices are tested where they stand in the top, and counts only the slice's
 modules. Each module counts once however many instances it has. A line counts

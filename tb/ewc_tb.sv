@@ -4358,7 +4358,7 @@ module ewc_tb;
   endtask
 
   // A READ of the slot that a prefetch is about to take, sent in each of eight cycles before the
-  // bound. Slots 0 to 3 hold unpredicted prefetches of experts 1, 2, 4 and 7 of layer 3, slots 4 to 59
+  // bound, and in five of them with the runner-up further away. Slots 0 to 3 hold unpredicted prefetches of experts 1, 2, 4 and 7 of layer 3, slots 4 to 59
   // demand fills of count 1 and slots 60 to 63 prefetches with their last beats withheld. A
   // prediction of experts 1, 2, 9 and 17 makes slots 0 and 1 predicted; the miss 17 must take the
   // slot that the rule names. In the first eight rounds experts 4 and 7 are at count 2, so the victim
@@ -4366,9 +4366,11 @@ module ewc_tb;
   // eight they stay at count 0, so slot 2 ties with the held count and the READ goes to slot 2's tile,
   // sent 11 to 4 cycles before the bound, since the tied slot is allocated a cycle earlier. The
   // address must meet the bound in every round; the READ keeps its slot, and the prefetch takes the
-  // next slot that the rule names (5 or 3). A READ sent later than these is compared after the
-  // allocation has taken its slot; the reference model allocates when the address is seen and so
-  // cannot follow that order, and such READs are not sent here.
+  // next slot that the rule names (5 or 3). Ten more rounds raise slots 5 to 7, or 5 to 15, to
+  // count 2, so that the runner-up is slot 8, in another group of four, or slot 16, in another
+  // group of sixteen, and send the READ 7 to 3 cycles before the bound. A READ sent later than
+  // these is compared after the allocation has taken its slot; the reference model allocates when
+  // the address is seen and so cannot follow that order, and such READs are not sent here.
   task automatic victim_read_each_cycle();
     longint accepted;
     longint sent;
@@ -4381,13 +4383,15 @@ module ewc_tb;
     int read_slot;
     int next_slot;
 
-    for (int round = 0; round < 16 && !abort_run; round++) begin
-      tied = round >= 8;
-      offset = PREFETCH_BOUND - (tied ? 11 : 10) + round % 8;
+    for (int round = 0; round < 26 && !abort_run; round++) begin
+      tied = round >= 8 && round < 16;
+      offset = round < 16 ? PREFETCH_BOUND - (tied ? 11 : 10) + round % 8 : PREFETCH_BOUND - 7 + (round - 16) % 5;
       read_slot = tied ? 2 : 4;
-      next_slot = tied ? 3 : 5;
+      // the runner-up in slot 4's own group of four, in another group of the same sixteen, or
+      // in another sixteen, with the slots between at count 2
+      next_slot = tied ? 3 : round < 16 ? 5 : round < 21 ? 8 : 16;
       read_key = tied ? tile_key(3, 4, 0) : tile_key(0, 0, 2);
-      next_key = tied ? tile_key(3, 7, 0) : tile_key(0, 1, 2);
+      next_key = tied ? tile_key(3, 7, 0) : tile_key(0, next_slot - 4, 2);
       note($sformatf("core reset, then a READ of slot %0d sent %0d cycles after a prediction that makes it the victim (round %0d)", read_slot, offset, round));
       @(negedge core_clk);
       assert_core_reset();
@@ -4404,8 +4408,10 @@ module ewc_tb;
         for (int read = 0; read < 2; read++) expect_read(3, 7, 0, 1, "victim READ: count 2 of slot 3");
       end
 
-      // fill slots 4 to 59 by demand, count 1
+      // fill slots 4 to 59 by demand, count 1, and raise the slots between 4 and the runner-up
       for (int expert = 0; expert < 56; expert++) push_request(OP_READ, 0, expert, 2, 0, 0);
+      wait_reads_done();
+      for (int slot = 5; slot < next_slot && !tied; slot++) push_request(OP_READ, 0, slot - 4, 2, 0, 0);
       wait_reads_done();
 
       // prefetch slots 60 to 63 with their last beats withheld; expert 9's lands
@@ -4443,6 +4449,7 @@ module ewc_tb;
       expect_read(3, 17, 0, 1, "victim READ: the prefetched tile");
       if (!read_hit) fail($sformatf("victim READ: the READ of slot %0d sent %0d cycles after the sketch missed (round %0d)", read_slot, offset, round));
       expect_read(key_layer(read_key), key_expert(read_key), key_tile(read_key), 1, $sformatf("victim READ: the READ's slot %0d kept (round %0d)", read_slot, round));
+      if (next_slot > 5) expect_read(0, 1, 2, 1, $sformatf("victim READ: slot 5 (count 2) kept (round %0d)", round));
       expect_read(key_layer(next_key), key_expert(next_key), key_tile(next_key), 0, $sformatf("victim READ: slot %0d taken by the prefetch (round %0d)", next_slot, round));
       expect_read(3, 1, 0, 1, "victim READ: slot 0 predicted again");
       expect_read(3, 2, 0, 1, "victim READ: slot 1 predicted again");
@@ -4531,7 +4538,7 @@ module ewc_tb;
   endtask
 
   task automatic test_victim_reads();
-    watchdog_us = 300.0;
+    watchdog_us = 500.0;
     start_run(RESET_MIN_NS);
     axi_latency_min = 2;
     axi_latency_max = 2;

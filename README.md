@@ -20,12 +20,14 @@ logic sits in the south band.*
 This is the base revision. The RTL is frozen at commit `752de17`. Three later
 changes each answer a finding of the design review's section "After RTL freeze"
 (the merge pair's expert select, the victim search's slot select and the read
-return's OR wrapper), and six repairs each answer a failing case of the bench:
+return's OR wrapper), and seven repairs each answer a failing case of the bench:
 fetches held after a fabric reset until the block is enabled again, a prefetch
 ID freed at its last beat's handshake, the victim search's spare from tied
 slots, the replaced count, the slice bus row's own clock gate, and a victim
 search that ranks a landing prediction's flags from the landing cycle on, with
-the search's first result on them as the spare (*Toubkal-EWC specification*,
+the search's first result on them as the spare, and a search that leaves out a
+slot a READ has hit and keeps the runner-up of that ranking beside its spare
+(*Toubkal-EWC specification*,
 section "RTL freeze and outlines", with the outlines derived from the frozen
 RTL). Shift mode now times `scan_en` and holds only
 `scan_mode`, so every register behind a clock gate is clocked in that mode.
@@ -41,7 +43,14 @@ now ranks a landing prediction's predicted flags from the landing cycle on, and
 takes the search's first result on them as a spare, so that a prediction that
 makes the held victim and the next-ranked slot predicted again meets the 24-cycle
 prefetch bound (the bench's replacement test: 26 cycles before, 24 after; 50 and
-48 at 8 lanes). The layout runs on that RTL (record ewc_top_grt_50) show its
+48 at 8 lanes). A READ of the spare's slot in the cycles before the bound had
+still made the first address up to 5 cycles late, and a result ranked before a
+READ hit the held slot could let a prefetch take a slot of higher count; commit
+`0167925` leaves a hit slot out of the search, checks each result against the
+slots in use before it replaces the held result, and keeps the runner-up of the
+landing's ranking beside the spare (bench run victim_reads: 26 to 29 cycles
+before, 24 after; 50 to 53 and 48 at 8 lanes). The layout runs on the RTL before
+it (record ewc_top_grt_50) show its
 timing. Run 52 (`0249fba`) reached the hold repair on its global route with no
 overflow and no guide inside a slice, at -143.8 ps of setup at SS
 (`scan_out[15]`, then the search's first stage at -90.3 ps, with its capture
@@ -71,9 +80,9 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
-| prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free, also when a landing predicts the held victim and the next-ranked slot (bench replacement; 48 at 8 lanes); 812 behind a busy read channel, over every measured sketch (open) | bench on 12c4ea4; all_miss on 1877ba1 |
+| prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free, also when a landing predicts the held victim and the next-ranked slot (bench replacement) and when a READ hits the slot about to be the victim (bench victim_reads); 48 at 8 lanes; 812 behind a busy read channel, over every measured sketch (open) | bench on 0167925; all_miss on 1877ba1 |
 | slice size | about 22,000 cells | 17,551 after global routing at 32 lanes (15,194 synthesized; 10,330 at 16 lanes) | ewc_slice_route_1, 6590cb3 |
-| top size | about 16,000 cells of its own | 50,310 synthesized (46,360 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | `signoff run --only size` on the synthesis of 12c4ea4 (run 53) |
+| top size | about 16,000 cells of its own | 51,986 synthesized (47,710 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | `signoff run --only size` on the synthesis of 0167925 (run 54) |
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_slice_signoff_4, c236777 |
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
