@@ -4457,6 +4457,77 @@ module ewc_tb;
     end
   endtask
 
+  // The victim W and its runner-up R moved over the slots, one round each, so that every group of
+  // four and of sixteen serves once as the victim's group and once as the runner-up's. Slots below W
+  // are raised to count 3 and the slots between W and R to count 2; W and R keep count 1. Slots 0 to
+  // 3 and 60 to 63 are set up as in the rounds above, and a prediction of experts 1, 2, 9 and 17 makes
+  // W the victim. A READ of W's tile is sent 4 cycles before the bound. The prefetch must meet the
+  // bound and take R, and the slot after W must stay when it is not R. In the first 13 rounds R is
+  // the first slot of the next group of four (W = 4, 8, ..., 52), in the last 13 it is the slot after
+  // W in its own group.
+  task automatic victim_read_sweep();
+    longint accepted;
+    int latency;
+    int w;
+    int r;
+
+    for (int round = 0; round < 26 && !abort_run; round++) begin
+      w = 4 * (round % 13 + 1);
+      r = round < 13 ? w + 4 : w + 1;
+      note($sformatf("core reset, then a READ of the victim slot %0d with the runner-up in slot %0d (sweep round %0d)", w, r, round));
+      @(negedge core_clk);
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      wait_ready("a core reset");
+      write_decay(0);
+      axi_in_order = 0;
+
+      send_quiet(3, select_sketch(1, 2, 4, 7));
+      for (int read = 0; read < 2; read++) expect_read(3, 4, 0, 1, "victim sweep: count 2 of slot 2");
+      for (int read = 0; read < 2; read++) expect_read(3, 7, 0, 1, "victim sweep: count 2 of slot 3");
+      for (int expert = 0; expert < 56; expert++) push_request(OP_READ, 0, expert, 2, 0, 0);
+      wait_reads_done();
+      for (int slot = 4; slot < w; slot++) begin
+        for (int read = 0; read < 2; read++) push_request(OP_READ, 0, slot - 4, 2, 0, 0);
+      end
+      for (int slot = w + 1; slot < r; slot++) push_request(OP_READ, 0, slot - 4, 2, 0, 0);
+      wait_reads_done();
+
+      axi_hold_last = 1;
+      send_sketch(3, select_sketch(9, 10, 13, 14), accepted);
+      wait_last_beats_held(4);
+      axi_hold_last = 0;
+      release_last_beat(tile_key(3, 9, 0), cycle + 2);
+      wait_cycles(62);
+      if (directory.find(tile_key(0, w - 4, 2)) != w || directory.find(tile_key(0, r - 4, 2)) != r) begin
+        fail($sformatf("victim sweep: the reference model does not hold slots %0d and %0d as planned", w, r));
+      end
+
+      send_sketch(3, select_sketch(1, 2, 9, 17), accepted);
+      push_request(OP_READ, 0, w - 4, 2, accepted + PREFETCH_BOUND - 4, 0);
+      wait_prefetch_address(3, 17);
+      wait_cycles(1);
+      latency = newest_prefetch_latency();
+      wait_reads_done();
+      if (!last_read_hit) fail($sformatf("victim sweep: the READ of slot %0d missed (round %0d)", w, round));
+      if (latency < 0 || latency > PREFETCH_BOUND) begin
+        fail($sformatf("victim sweep: READ of the victim slot %0d (round %0d): first prefetch address %0d cycles after the sketch, bound %0d",
+                       w, round, latency, PREFETCH_BOUND));
+      end
+
+      release_last_beat(tile_key(3, 10, 0), cycle + 2);
+      release_last_beat(tile_key(3, 13, 0), cycle + 3);
+      release_last_beat(tile_key(3, 14, 0), cycle + 4);
+      wait_quiet(40);
+      expect_read(3, 17, 0, 1, "victim sweep: the prefetched tile");
+      expect_read(0, w - 4, 2, 1, $sformatf("victim sweep: the READ's slot %0d kept (round %0d)", w, round));
+      if (r != w + 1) expect_read(0, w - 3, 2, 1, $sformatf("victim sweep: slot %0d (count 2) kept (round %0d)", w + 1, round));
+      expect_read(0, r - 4, 2, 0, $sformatf("victim sweep: slot %0d taken by the prefetch (round %0d)", r, round));
+      check_counters($sformatf("victim sweep, round %0d", round), 0);
+    end
+  endtask
+
   // A READ of the held victim A (slot 4, count 1) while a prefetch waits for a free ID. Four prefetches
   // of layer 3 fill slots 0 to 3 with their last beats withheld, slots 4 to 63 hold demand fills of
   // count 1 and slots 6 to 63 are read once more (count 2), so A and B (slot 5) are the only count-1
@@ -4538,7 +4609,7 @@ module ewc_tb;
   endtask
 
   task automatic test_victim_reads();
-    watchdog_us = 500.0;
+    watchdog_us = 900.0;
     start_run(RESET_MIN_NS);
     axi_latency_min = 2;
     axi_latency_max = 2;
@@ -4547,6 +4618,7 @@ module ewc_tb;
     load_layer(5, 0);
     directory_checks = 1;
     victim_read_each_cycle();
+    victim_read_sweep();
     victim_read_runner_up();
     print_figures();
     print_prefetch_figure();
