@@ -166,18 +166,17 @@ module ewc_victim_search
            ({$bits(runner_t){pick[2]}} & r2) | ({$bits(runner_t){pick[3]}} & r3);
   endfunction
 
-  // Second-lowest of four group winners, given each group's own second-lowest: the lower of the
-  // second-lowest winner and the runner-up of the group that won. Of two equal keys the lower slot
+  // The runner-up of four group winners is the lower of two candidates: the second-lowest winner
+  // (beside) and the runner-up of the group that won (behind). Of two equal keys the lower slot
   // comes first.
-  function automatic runner_t runner_up(candidate_t c0, candidate_t c1, candidate_t c2, candidate_t c3,
-                                        runner_t r0, runner_t r1, runner_t r2, runner_t r3);
-    runner_t beside;
-    runner_t behind;
-    beside = select4(second_pick(c0.key, c1.key, c2.key, c3.key),
-                     '{shorten(c0.key), c0.slot}, '{shorten(c1.key), c1.slot},
-                     '{shorten(c2.key), c2.slot}, '{shorten(c3.key), c3.slot});
-    behind = select4(lowest_pick(c0.key, c1.key, c2.key, c3.key), r0, r1, r2, r3);
-    return {behind.key, behind.slot} < {beside.key, beside.slot} ? behind : beside;
+  function automatic runner_t beside_of(candidate_t c0, candidate_t c1, candidate_t c2, candidate_t c3);
+    return select4(second_pick(c0.key, c1.key, c2.key, c3.key),
+                   '{shorten(c0.key), c0.slot}, '{shorten(c1.key), c1.slot},
+                   '{shorten(c2.key), c2.slot}, '{shorten(c3.key), c3.slot});
+  endfunction
+
+  function automatic runner_t lower(runner_t a, runner_t b);
+    return {a.key, a.slot} < {b.key, b.slot} ? a : b;
   endfunction
 
   key_t       held_key;
@@ -195,8 +194,11 @@ module ewc_victim_search
   short_key_t runner16_key_q [16];
   logic [1:0] runner16_low_q [16];
   runner_t    runner16 [16];
-  runner_t    runner4_d [4];
-  runner_t    runner4_q [4];
+  runner_t    behind4_d [4];
+  runner_t    beside4_d [4];
+  runner_t    behind4_q [4];
+  runner_t    beside4_q [4];
+  runner_t    runner4 [4];
   runner_t    runner_d;
   logic result_valid_q;
   logic [1:0] pipe_valid_q;
@@ -241,15 +243,26 @@ module ewc_victim_search
     end
     for (int g = 0; g < 4; g++) begin
       level4_d[g] = lowest(level16_tagged[4*g], level16_tagged[4*g+1], level16_tagged[4*g+2], level16_tagged[4*g+3]);
-      runner4_d[g] = runner_up(level16_tagged[4*g], level16_tagged[4*g+1], level16_tagged[4*g+2], level16_tagged[4*g+3],
-                               runner16[4*g], runner16[4*g+1], runner16[4*g+2], runner16[4*g+3]);
+      // the second stage keeps both candidates and the third stage compares them, so that no
+      // compare follows the selects in this stage
+      behind4_d[g] = select4(lowest_pick(level16_tagged[4*g].key, level16_tagged[4*g+1].key, level16_tagged[4*g+2].key,
+                                         level16_tagged[4*g+3].key),
+                             runner16[4*g], runner16[4*g+1], runner16[4*g+2], runner16[4*g+3]);
+      beside4_d[g] = beside_of(level16_tagged[4*g], level16_tagged[4*g+1], level16_tagged[4*g+2], level16_tagged[4*g+3]);
     end
   end
 
-  // stage 3: 4 to 1, and the runner-up of the whole snapshot
-  assign result_d = lowest(level4_q[0], level4_q[1], level4_q[2], level4_q[3]);
-  assign runner_d = runner_up(level4_q[0], level4_q[1], level4_q[2], level4_q[3],
-                              runner4_q[0], runner4_q[1], runner4_q[2], runner4_q[3]);
+  // Stage 3: 4 to 1, and the runner-up of the whole snapshot. Each group's runner-up is the lower
+  // of its two registered candidates, compared beside the winner's picks.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      runner4[g] = lower(behind4_q[g], beside4_q[g]);
+    end
+    result_d = lowest(level4_q[0], level4_q[1], level4_q[2], level4_q[3]);
+    runner_d = lower(select4(lowest_pick(level4_q[0].key, level4_q[1].key, level4_q[2].key, level4_q[3].key),
+                             runner4[0], runner4[1], runner4[2], runner4[3]),
+                     beside_of(level4_q[0], level4_q[1], level4_q[2], level4_q[3]));
+  end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
@@ -260,7 +273,8 @@ module ewc_victim_search
       runner16_low_q[g] <= runner16_d[g].slot[1:0];
     end
     level4_q <= level4_d;
-    runner4_q <= runner4_d;
+    behind4_q <= behind4_d;
+    beside4_q <= beside4_d;
     result_q <= result_d;
   end
 
