@@ -159,8 +159,10 @@ Pins
 
 Every signal pin is 0.024 um wide and 0.2 um deep and stands on the die edge.
 The spans below are the pin centres along each edge, measured from the
-south-west corner in the hand-off LEF of run ``ewc_top_route_4``. The final
-revision keeps every pin, so they hold for both revisions.
+south-west corner. The south and north edges are as in the hand-off LEF of run
+``ewc_top_route_4``; the west and east edges are read from the present flow's
+floorplan (see below the table). The final revision keeps every pin, so they
+hold for both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -195,22 +197,34 @@ revision keeps every pin, so they hold for both revisions.
    * - west
      - M4
      - ``fabric_clk``, ``fabric_rst_n``, the AHB-Lite slave
-     - 3.5 to 45.2
+     - 2.6 to 48.5
    * - west
      - M4
-     - ``scan_mode``, ``scan_en``, and ``scan_in`` and ``scan_out`` of the
-       lower slice row (bits 7 to 0) and of the top (bits 24 to 16)
-     - 45.7 to 62.5
+     - ``scan_mode``, ``scan_en``, and ``scan_in`` and ``scan_out`` of slices
+       0 and 1 (bits 3 to 0) and of the top (bits 24 to 16)
+     - 49.1 to 63.3
+   * - east
+     - M4
+     - ``scan_in`` and ``scan_out`` of slices 2 and 3 (bits 7 to 4)
+     - 5.1 to 60.9
    * - west
      - M4
-     - ``scan_in`` and ``scan_out`` of the upper slice row (bits 15 to 8), at
-       the channel between the rows
-     - 203.3 to 209.8
+     - ``scan_in`` and ``scan_out`` of slices 4 and 5 (bits 11 to 8), at the
+       channel between the rows
+     - 203.5 to 209.6
+   * - east
+     - M4
+     - ``scan_in`` and ``scan_out`` of slices 6 and 7 (bits 15 to 12), at the
+       channel between the rows
+     - 203.5 to 209.6
 
 Every other west-edge pin stands in the south band (the lowest 66.96 um), and
-the east edge has no pins. Exact positions are those of the hand-off LEF, and
-``make check-revisions`` shows that the final revision keeps them (see
-`Comparing the revisions`_).
+the east edge has only the scan ports of the eastern slices. The spans above
+are those of the floorplan that ``make top-floorplan`` builds from the present
+flow; the hand-off LEF in the build folder was written from an earlier layout
+with every scan port on the west edge and must be rebuilt before use.
+``make check-revisions`` shows that the final revision keeps the base
+revision's pins (see `Comparing the revisions`_).
 
 Power
 -----
@@ -245,7 +259,7 @@ Using the abstracts
 ``ewc_top.lef`` is a ``CLASS BLOCK`` macro of 477.36 x 367.2 um. Every layer
 from M1 to M9 is obstructed over the whole block, so none of your wires can
 cross it. Reach the signal pins from outside the die edge on their own layer, M5
-on the south and north edges and M4 on the west edge. Connect the supplies only
+on the south and north edges and M4 on the west and east edges. Connect the supplies only
 through the bumps on the M9 straps.
 
 Take the Liberty view of each corner for that corner alone. Each view was

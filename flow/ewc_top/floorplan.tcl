@@ -139,6 +139,7 @@ proc place_edge_pins {names edge layer from to} {
             south { set location [list $along [expr {$pin_depth / 2}]]; set size [list $width $pin_depth] }
             north { set location [list $along [expr {$die_height - $pin_depth / 2}]]; set size [list $width $pin_depth] }
             west { set location [list [expr {$pin_depth / 2}] $along]; set size [list $pin_depth $width] }
+            east { set location [list [expr {$die_width - $pin_depth / 2}] $along]; set size [list $pin_depth $width] }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         incr index
@@ -171,19 +172,28 @@ place_edge_pins $address_pins north $pin_layer_vertical [expr {$centre - $addres
 place_edge_pins [lrange $data_pins $half end] \
     north $pin_layer_vertical [expr {$centre + $address_span + $margin}] [expr {$die_width - $margin}]
 
-# west edge, south band: fabric clock and reset, AHB-Lite, scan of the lower row and of the top
+# West edge, south band: fabric clock and reset, AHB-Lite, scan of the lower row's two western
+# slices and of the top. The scan ports of the two eastern slices of each row stand on the east
+# edge, nearer their slices' pins: from the west edge, slice 7's and slice 3's scan outputs crossed
+# most of the die and missed their budgets by up to 164 ps in every run.
 place_edge_pins [ordered_ports {fabric_clk fabric_rst_n ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_haddr[*]
     ahb_hwdata[*] ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_mode scan_en
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]
     scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]
     scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24]}] \
     west $pin_layer_horizontal 1.0 [expr {$lower_y - $slice_halo - 1.0}]
 
-# west edge, middle channel: scan of the upper row, whose ports face this channel
-place_edge_pins [ordered_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
-    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] \
+# east edge, south band: scan of slices 2 and 3
+place_edge_pins [ordered_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] \
+    east $pin_layer_horizontal 1.0 [expr {$lower_y - $slice_halo - 1.0}]
+
+# middle channel: scan of the upper row, whose ports face this channel, slices 4 and 5 on the west
+# edge and slices 6 and 7 on the east edge
+place_edge_pins [ordered_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}] \
     west $pin_layer_horizontal [expr {$lower_y + $slice_height + $slice_halo + 0.5}] [expr {$upper_y - $slice_halo - 0.5}]
+place_edge_pins [ordered_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] \
+    east $pin_layer_horizontal [expr {$lower_y + $slice_height + $slice_halo + 0.5}] [expr {$upper_y - $slice_halo - 0.5}]
 
 # Buffer the input ports now, because timing-driven placement adds buffers of its own behind a port
 # that fans out (the resets reach synchronizers in both domains), and the port then has no buffer.

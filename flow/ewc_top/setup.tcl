@@ -278,4 +278,4 @@ set scan_chain_end_avoid {*stage1_q* *reset_copy*}
 
 # floorplan and scan targets
 set aspect_target 1.3
-set pin_sides {ahb_* west fabric_* west scan_* west axi_* north * south}
+set pin_sides {ahb_* west fabric_* west {scan_*\[[4-7]\]} east {scan_*\[1[2-5]\]} east scan_* west axi_* north * south}
