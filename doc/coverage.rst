@@ -186,7 +186,7 @@ commit ``7b2fb43``).
        D side and hold their value when nothing writes them, so only power
        changes.
      - None possible.
-   * - ``ewc_victim_search.sv:349``, ``spare_age[1]`` stuck at 1 in the hold
+   * - ``ewc_victim_search.sv:466``, ``spare_age[1]`` stuck at 1 in the hold
        arm
      - The age is changed only in cycles in which the spare is used or has
        aged out, and in both the spare is invalid afterwards. Every load of
@@ -234,11 +234,20 @@ those events, built against the mutated netlist of the final run. That copy is
 not part of the repository.
 
 With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 2`` on
-commit ``d54010e`` (in ``make ci``) catches 29 of the 30 mutants drawn over all modules and 19
-of the 20 in control logic. The survivors are ``ewc_victim_search.sv:210`` and
-``ewc_victim_search.sv:349``, for which the table above gives no possible
-test. The tied-spare mutant at line 305 is caught by ``replacement``. On
-commit ``d25898b``, before the tied-spare case checked the edge, it survived.
+commit ``5afac7a`` catches all 30 mutants drawn over all modules and 19
+of the 20 in control logic. The survivor is ``ewc_victim_search.sv:466``, for
+which the table above gives no possible test. On commits ``0167925`` and
+``44dd4d7`` a mutant of the victim search's runner-up survived:
+``!key.valid`` stuck at 1 where the second stage shortens the key of the first
+stage's winner of slots 20 to 23, so that a runner-up there was never taken
+and the prefetch took a later slot of the same count. ``victim_reads`` now
+sweeps the victim and its runner-up over the slots (``victim_read_sweep``); a
+scratch copy of the RTL with that key marked unusable fails the round with the
+victim in slot 16 and the runner-up in slot 20, and passes the others. On
+commit ``d54010e``, before the runner-up, the run caught 29 of 30 and 19 of 20,
+with ``ewc_victim_search.sv:210`` (``recent_valid``, in the table above) also
+surviving; the tied-spare mutant at line 305 of that commit is caught by
+``replacement``.
 
 With ``tied_slots`` forced to 0 one slot at a time in a scratch copy of the
 RTL of commit ``cd2e690``, before the search's result became a spare,

@@ -196,8 +196,10 @@ module ewc_victim_search
   runner_t    runner16 [16];
   runner_t    behind4_d [4];
   runner_t    beside4_d [4];
-  runner_t    behind4_q [4];
-  runner_t    beside4_q [4];
+  short_key_t behind4_key_q [4];
+  logic [3:0] behind4_low_q [4];
+  short_key_t beside4_key_q [4];
+  logic [3:0] beside4_low_q [4];
   runner_t    runner4 [4];
   runner_t    runner_d;
   logic result_valid_q;
@@ -256,7 +258,7 @@ module ewc_victim_search
   // of its two registered candidates, compared beside the winner's picks.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      runner4[g] = lower(behind4_q[g], beside4_q[g]);
+      runner4[g] = lower('{behind4_key_q[g], {2'(g), behind4_low_q[g]}}, '{beside4_key_q[g], {2'(g), beside4_low_q[g]}});
     end
     result_d = lowest(level4_q[0], level4_q[1], level4_q[2], level4_q[3]);
     runner_d = lower(select4(lowest_pick(level4_q[0].key, level4_q[1].key, level4_q[2].key, level4_q[3].key),
@@ -273,8 +275,13 @@ module ewc_victim_search
       runner16_low_q[g] <= runner16_d[g].slot[1:0];
     end
     level4_q <= level4_d;
-    behind4_q <= behind4_d;
-    beside4_q <= beside4_d;
+    // a second-stage candidate lies in its group of sixteen, so its slot's two high bits are known
+    for (int g = 0; g < 4; g++) begin
+      behind4_key_q[g] <= behind4_d[g].key;
+      behind4_low_q[g] <= behind4_d[g].slot[3:0];
+      beside4_key_q[g] <= beside4_d[g].key;
+      beside4_low_q[g] <= beside4_d[g].slot[3:0];
+    end
     result_q <= result_d;
   end
 
@@ -548,6 +555,15 @@ module ewc_victim_search
     if (rst_n && reset_seen && pipe_valid_q[0]) begin
       for (int g = 0; g < 16; g++) begin
         assert (level16_q[g].slot[5:2] == 4'(g));
+      end
+    end
+  end
+
+  // the second stage's runner-up candidates name slots of their own group of sixteen
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && pipe_valid_q[1]) begin
+      for (int g = 0; g < 4; g++) begin
+        assert (behind4_d[g].slot[5:4] == 2'(g) && beside4_d[g].slot[5:4] == 2'(g));
       end
     end
   end
