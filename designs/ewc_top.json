@@ -67,8 +67,7 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=model_cases",
-      "+test=replacement",
-      "+test=victim_reads"
+      "+test=replacement"
     ]
   },
   "spec": "doc/spec.rst",

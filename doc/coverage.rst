@@ -3,7 +3,7 @@ Toubkal-EWC code coverage
 
 Code coverage is measured on the RTL by the sign-off command, from the same
 testbench runs that ``signoff run ... --only bench`` makes. The top level takes
-the thirteen runs of ``designs/ewc_top.json`` and counts every module of the block.
+the twelve runs of ``designs/ewc_top.json`` and counts every module of the block.
 The slice level takes the eleven runs of ``designs/ewc_slice.json``, in which the
 slices are tested where they stand in the top, and counts only the slice's
 modules. Each module counts once however many instances it has. A line counts
@@ -240,7 +240,7 @@ which the table above gives no possible test. On commits ``0167925`` and
 ``44dd4d7`` a mutant of the victim search's runner-up survived:
 ``!key.valid`` stuck at 1 where the second stage shortens the key of the first
 stage's winner of slots 20 to 23, so that a runner-up there was never taken
-and the prefetch took a later slot of the same count. ``victim_reads`` now
+and the prefetch took a later slot of the same count. ``replacement`` now
 sweeps the victim and its runner-up over the slots (``victim_read_sweep``); a
 scratch copy of the RTL with that key marked unusable fails the round with the
 victim in slot 16 and the runner-up in slot 20, and passes the others. On

@@ -575,7 +575,7 @@ below is still open.
      - the first prefetch address is due 24 cycles after the sketch at 32
        lanes. It is met while fewer than four prefetches are outstanding and no
        demand fetch is waiting, also when a READ hits the slot about to be the
-       victim (bench ``victim_reads``), and missed behind a busy read channel: up to
+       victim (bench ``replacement``), and missed behind a busy read channel: up to
        812 cycles in ``all_miss``, a prediction left queued when a stream of
        300 all-miss sketches stops, with 324 sketches of that run over the
        bound, most of them replaced before an address. The figures at other

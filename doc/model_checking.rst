@@ -344,7 +344,7 @@ them from the pipeline model, which then fails as the last column says.
        the search's first result on a landing's new flags and that ranking's
        runner-up, which the model, with its one-stage search, does not have,
        and a READ blocks either only when its tag is that slot's; the bench's
-       replacement and victim_reads tests check them.
+       replacement test checks them.
      - the search ranks the old flags for four cycles after a prediction
      - not removed on its own
    * - A tile becomes valid after its last beat has been written from the fill

@@ -4235,7 +4235,7 @@ module ewc_tb;
     int saturated_slot;
     int saturated_key;
 
-    watchdog_us = 150.0;
+    watchdog_us = 750.0;
     start_run(RESET_MIN_NS);
     axi_latency_min = 2;
     axi_latency_max = 2;
@@ -4353,6 +4353,9 @@ module ewc_tb;
     victim_repredicted();
     victim_pair_repredicted();
     tied_spare_each_slot();
+    victim_read_each_cycle();
+    victim_read_sweep();
+    victim_read_runner_up();
     print_figures();
     print_prefetch_figure();
   endtask
@@ -4608,21 +4611,6 @@ module ewc_tb;
     end
   endtask
 
-  task automatic test_victim_reads();
-    watchdog_us = 900.0;
-    start_run(RESET_MIN_NS);
-    axi_latency_min = 2;
-    axi_latency_max = 2;
-    configure(40'h00_1000_0000, 4, CTRL_ENABLE | CTRL_PREDICT);
-    load_layer(3, 0);
-    load_layer(5, 0);
-    directory_checks = 1;
-    victim_read_each_cycle();
-    victim_read_sweep();
-    victim_read_runner_up();
-    print_figures();
-    print_prefetch_figure();
-  endtask
 
   // model-checker counterexamples
 
@@ -4809,7 +4797,6 @@ module ewc_tb;
       "reset_both": test_reset_both();
       "model_cases": test_model_cases();
       "replacement": test_replacement();
-      "victim_reads": test_victim_reads();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask

@@ -1,0 +1,87 @@
+Victim search's runner-up, scan ports on the east edge, and run 53's detailed route
+===================================================================================
+
+This record holds the detailed route of run 53 (record ``ewc_top_grt_50``),
+run 54, which lays the top out again on the victim search that leaves a
+READ's slot out and keeps a runner-up beside its spare (``0167925``), and run
+55, a trial of the scan ports of the eastern slices on the east edge. Figures
+are the flow's own reports at SS unless a corner is named; no sign-off run was
+made of any of these databases.
+
+Run 53: detailed route, stopped
+-------------------------------
+
+``make top-route THREADS=8`` on run 53's global route (RTL of ``12c4ea4``,
+flow of ``d54010e``). Violations after each round::
+
+    round 0   54,041
+    round 1   17,322
+    round 2   13,635
+    round 3    3,505
+    round 4    3,087
+    round 5    3,034
+    round 6    2,972
+    round 7    2,970
+
+It was stopped by hand in round 8 (about 2 h 20 min in), since it had stopped
+converging and its RTL had been replaced. Of the 2,643 markers in the router's
+report after round 5, 2,581 lie at x = 20 to 30 um and y = 40 to 210 um: in
+the west band, along the west edges of slices 0 and 4 (x = 29.376 um). They
+are mostly shorts and end-of-line spacing on M3 (910 shorts) and M5 (457) of
+vertical wires on the last tracks before the slice's obstruction, and the
+slice (``inst:u_slice0``) is one of the two sources of many of them. Run 49's
+route on an older RTL (record ``ewc_top_grt_48``) had 44 violations after round
+10 and 24 after round 20. The cause
+in the global route (demand in the west band against tracks that the slice
+edge makes unusable) was not examined further.
+
+The endpoints of its global route after the hold repair (read again with
+global-route parasitics; 300 listed, all missing)::
+
+    -164.4  scan_out[15]
+    -133.7  scan_out[7]
+    -105.4  scan_out[6]
+    -105.2  u_merge.g_level2[0].u_merge_pair.second_key[19]   101 second_key bits in all
+     -98.7  pred_experts[20]                                  15 bits
+     -78.4  u_tile_control.u_victim_search.level4_q[*]        15 bits; level16_q 40 bits
+
+The merge path starts at a merge input register clocked at 805.7 ps (its gate
+delayed by two of the tree stage's gate-balance buffers) and ends at a level-2
+register clocked at 663.9 ps, through a hold buffer of 100 ps: 142 ps of skew
+against it. The victim search's level-4 path has 69 ps of skew against it and
+a hold buffer of 90 ps.
+
+Run 54: RTL of ``0167925``
+--------------------------
+
+``make top-grt THREADS=8``, flow of ``5a1b5c5`` to the tree stage's hold
+repair; the later stages ran with the setup file of ``e0c094a``, whose only
+change is the pin sides that the floorplan check reads. Synthesis: 51,986
+cells, 47,710 counted by ``signoff run --only size`` (bar 48,000)::
+
+    clock: after setup repair, setup -121.7 ps          (scan_out[15]; 72 endpoints)
+    clock: after hold repair, setup -116.2 ps, hold -11.6 ps
+    grt: overflow 3                                    (GRT-0115 on the first route)
+    grt: setup -250.9 ps, hold -34.6 ps                 (victim search, before the repair)
+
+Run 55: scan ports of slices 2, 3, 6 and 7 on the east edge (trial)
+-------------------------------------------------------------------
+
+RTL of ``b075d42`` (that of ``0167925``), flow of ``a59e730``, 4 threads,
+synthesis to the tree stage. The tree stage's setup repair ended at -114.5 ps,
+41 endpoints, the worst the victim search's second-stage runner-up register.
+On placement estimates after that repair::
+
+    scan_out[13]   +2.7
+    scan_out[11]  +34.4
+    scan_out[10]  +76.1
+    scan_out[12]  +77.0
+    u_tile_control.u_victim_search.runner4_q[0]   -109.4   (the eight worst core_clk endpoints are runner4_q bits)
+
+So ``7ad2b99`` registers the runner-up's two candidates and compares them in
+the third stage, and ``c78aff4`` keeps only their low slot bits (47,836 cells
+counted, bar 48,000). Neither has been laid out.
+
+Not done in this record: a detailed route of any RTL with the runner-up, the
+ECO, any sign-off run, the final revision on this RTL, and a cure for the west
+band's violations and for the clock skew between the merge's stages.

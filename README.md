@@ -48,7 +48,7 @@ still made the first address up to 5 cycles late, and a result ranked before a
 READ hit the held slot could let a prefetch take a slot of higher count; commit
 `0167925` leaves a hit slot out of the search, checks each result against the
 slots in use before it replaces the held result, and keeps the runner-up of the
-landing's ranking beside the spare (bench run victim_reads: 26 to 29 cycles
+landing's ranking beside the spare (the bench's replacement run: 26 to 29 cycles
 before, 24 after; 50 to 53 and 48 at 8 lanes). The layout runs on the RTL before
 it (record ewc_top_grt_50) show its
 timing. Run 52 (`0249fba`) reached the hold repair on its global route with no
@@ -80,7 +80,7 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
-| prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free, also when a landing predicts the held victim and the next-ranked slot (bench replacement) and when a READ hits the slot about to be the victim (bench victim_reads); 48 at 8 lanes; 812 behind a busy read channel, over every measured sketch (open) | bench on 0167925; all_miss on 1877ba1 |
+| prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free, also when a landing predicts the held victim and the next-ranked slot (bench replacement) and when a READ hits the slot about to be the victim (bench replacement); 48 at 8 lanes; 812 behind a busy read channel, over every measured sketch (open) | bench on 0167925; all_miss on 1877ba1 |
 | slice size | about 22,000 cells | 17,551 after global routing at 32 lanes (15,194 synthesized; 10,330 at 16 lanes) | ewc_slice_route_1, 6590cb3 |
 | top size | about 16,000 cells of its own | 51,986 synthesized (47,710 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | `signoff run --only size` on the synthesis of 0167925 (run 54) |
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_slice_signoff_4, c236777 |
