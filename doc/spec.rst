@@ -107,8 +107,11 @@ from the four slots of its group at the start of the second stage, so the held
 result and the spare take their tag from the result without a 64-way select.
 Beside each minimum the same compares give the group's second-lowest: in the
 first stage the candidate that exactly one other is ahead of, and in the later
-stages the lower of that and the runner-up of the group that won. The last
-stage so gives the lowest slot and the runner-up of one snapshot. The keys
+stages the lower of that and the runner-up of the group that won; the second
+stage registers both of these and the third stage compares them, so that no
+compare follows a select in the second stage. The last stage so gives the
+lowest slot and the runner-up of one snapshot. The runner-up carries a short
+key (whether it can serve, and its count) and no tag. The keys
 leave out filling slots, slots in use, slots that a READ has hit but not yet
 marked in use, and the held slot. A result ranked before a READ hit its slot
 still names it for up to three cycles; it is checked against the slot's in-use

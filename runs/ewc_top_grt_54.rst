@@ -63,6 +63,23 @@ cells, 47,710 counted by ``signoff run --only size`` (bar 48,000)::
     clock: after hold repair, setup -116.2 ps, hold -11.6 ps
     grt: overflow 3                                    (GRT-0115 on the first route)
     grt: setup -250.9 ps, hold -34.6 ps                 (victim search, before the repair)
+    grt: after the setup repair, setup -228.3 ps, tns -66690.2 ps
+
+It was stopped in the repair's incremental route, since the RTL had changed
+again. On the first global route (before the repair, read again with
+global-route parasitics), 300 endpoints miss, led by the search's first
+stage::
+
+    -250.9  u_tile_control.u_victim_search.level16_q[1][83]    62 level16_q bits
+    -244.6  u_tile_control.u_victim_search.runner16[59]        47 runner16 bits
+            u_tile_control.u_request_pipe.wait_onehot_q[*]     55 bits
+            u_tile_control.u_victim_search.first_onehot[*]     34 bits
+
+The worst path starts at ``pred_experts[20]``, clocked at 874.7 ps, runs
+through the directory's expert compare that gives the landing's predicted
+flags, and ends at the first stage, clocked at 691.6 ps: 183 ps of skew against
+it on top of about 1,135 ps of logic and wire. The repair's worst endpoint was
+the first stage's runner-up register.
 
 Run 55: scan ports of slices 2, 3, 6 and 7 on the east edge (trial)
 -------------------------------------------------------------------
@@ -84,4 +101,5 @@ counted, bar 48,000). Neither has been laid out.
 
 Not done in this record: a detailed route of any RTL with the runner-up, the
 ECO, any sign-off run, the final revision on this RTL, and a cure for the west
-band's violations and for the clock skew between the merge's stages.
+band's violations and for the clock skew between the merge's stages and
+between ``pred_experts`` and the search's first stage.

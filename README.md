@@ -49,14 +49,18 @@ READ hit the held slot could let a prefetch take a slot of higher count; commit
 `0167925` leaves a hit slot out of the search, checks each result against the
 slots in use before it replaces the held result, and keeps the runner-up of the
 landing's ranking beside the spare (the bench's replacement run: 26 to 29 cycles
-before, 24 after; 50 to 53 and 48 at 8 lanes). The layout runs on the RTL before
-it (record ewc_top_grt_50) show its
-timing. Run 52 (`0249fba`) reached the hold repair on its global route with no
-overflow and no guide inside a slice, at -143.8 ps of setup at SS
-(`scan_out[15]`, then the search's first stage at -90.3 ps, with its capture
-clock about 150 ps before the directory's) and hold +19.2, +16.2 and +7.2 ps at
-SS, TT and FF; `12c4ea4` takes the tag out of that first stage. Run 53, on
-`12c4ea4`, reached the hold repair on its global route at -165.1 ps of setup at SS and hold +8.8, +15.1 and +5.8 ps at SS, TT and FF, with 26 slew misses left; its setup repair's incremental route had warned of congestion without a report (record ewc_top_grt_50, endpoints not yet read). The hold repairs now also see `scan_en`'s shift minimum
+before, 24 after; 50 to 53 and 48 at 8 lanes); `7ad2b99` and `c78aff4` move the
+runner-up's last compare into the third stage. The scan ports of slices 2, 3, 6
+and 7 now stand on the east edge (`e0c094a`), since from the west edge those
+slices' scan outputs missed their budgets in every run (run 55, a trial to the
+tree stage: scan_out[15] from -121.7 to passing, worst scan output +2.7 ps).
+No layout of the present RTL and flow has been read yet. On the RTL of
+`0167925`, run 54 read -228.3 ps after the setup repair on its global route,
+worst the search's first-stage runner-up, and was stopped there; run 53 (RTL of
+`12c4ea4`) read -165.1 ps after the hold repair on its global route, with the
+merge's level-2 registers clocked 142 ps before the merge inputs that feed them,
+and its detailed route stopped converging at about 2,970 violations along the
+west edges of slices 0 and 4 (records ewc_top_grt_50 and ewc_top_grt_54). The hold repairs now also see `scan_en`'s shift minimum
 (`e8fb578`). The only sign-off run of a routed top is of the RTL before the
 repairs (run ewc_top_signoff_4 on run 28), which passed LVS, DRC, IR drop, the
 grid and placement checks and failed on timing, slew and two shorts. The
@@ -76,13 +80,13 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the present RTL and constraints in ewc_slice_signoff_8, 5fc308c |
-| top timing | 1111 ps at SS | present RTL: no detailed route; run 53 (12c4ea4): -165.1 ps at SS after the hold repair on the global route; RTL of 0249fba: -143.8 ps at SS after the hold repair on the global route (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 53 of ewc_top_grt_50 (12c4ea4); run 52 (0249fba); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
+| top timing | 1111 ps at SS | present RTL (c78aff4): no layout read; RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 54 of ewc_top_grt_54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
 | prefetch | first AR within prediction time + 16 (24 at 32 lanes) | 24 with the read channel free, also when a landing predicts the held victim and the next-ranked slot (bench replacement) and when a READ hits the slot about to be the victim (bench replacement); 48 at 8 lanes; 812 behind a busy read channel, over every measured sketch (open) | bench on 0167925; all_miss on 1877ba1 |
 | slice size | about 22,000 cells | 17,551 after global routing at 32 lanes (15,194 synthesized; 10,330 at 16 lanes) | ewc_slice_route_1, 6590cb3 |
-| top size | about 16,000 cells of its own | 51,986 synthesized (47,710 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | `signoff run --only size` on the synthesis of 0167925 (run 54) |
+| top size | about 16,000 cells of its own | 52,077 synthesized (47,836 counted by sign-off's size check, bar 48,000); the specification plans the top at its measured count by module (open against the first estimate) | `signoff run --only size` on the synthesis of c78aff4 |
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_slice_signoff_4, c236777 |
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
@@ -164,15 +168,17 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- Routing and timing of the top. The present RTL (`12c4ea4`) has no detailed
-  route. Run 53 on it reached the hold repair on its global route at -165.1 ps of setup at SS and +5.8 ps of hold at FF, 26 slew misses left. Run 52, on the RTL before the last change of the victim
-  search, reached the hold repair on its global route with no overflow and no
-  guide inside a slice, at -143.8 ps of setup at SS: `scan_out[15]`, whose path
-  from slice 7 to the west edge no run has met, and the search's first stage,
-  whose capture clock is about 150 ps before the directory's slot registers.
-  Run 49's detailed route, on earlier RTL, left 24 violations (13 shorts of
-  three sketch column nets into slice 2, M6 spacing at two slice edges), and
-  its ECO's incremental route put 30 nets into the slices' edge cells.
+- Routing and timing of the top. The present RTL (`c78aff4`) and flow have no
+  layout yet. Run 54, on the RTL of `0167925`, read -228.3 ps of setup at SS
+  after the setup repair on its global route, worst the victim search's
+  first-stage runner-up. Run 53 (RTL of `12c4ea4`) read -165.1 ps after the
+  hold repair on its global route; its worst paths after the scan outputs were
+  the merge's level-2 registers, clocked 142 ps before the merge inputs that
+  feed them, and its detailed route stopped converging at about 2,970
+  violations along the west edges of slices 0 and 4. Run 49's detailed route,
+  on earlier RTL, left 24 violations (13 shorts of three sketch column nets
+  into slice 2, M6 spacing at two slice edges), and its ECO's incremental route
+  put 30 nets into the slices' edge cells.
 - Hold in shift mode. Run 49's route read -31.4 ps; the hold repairs now see
   `scan_en`'s shift minimum, which no routed database has confirmed.
 - Clock slew. Run 49's route read 220.4 ps at TT at one clock pin against
@@ -183,8 +189,12 @@ SIGNOFF OPEN. In short:
   740 ps on average at SS against the specification's 525 ps.
 - Flat timing across the hierarchy (`make check-flat-timing`) fails on routed
   SPEF (run ewc_top_flat_1, on the RTL before the repairs).
-- The top's own logic is 50,310 cells (46,360 as sign-off counts them, bar
-  48,000) against a first estimate of about 16,000.
+- The top's own logic is 52,077 cells (47,836 as sign-off counts them, bar
+  48,000, 164 to spare) against a first estimate of about 16,000.
+- The bench sends no READ of the victim slot in the last two cycles before the
+  prefetch bound (three for a tied slot). Such a READ is compared after the
+  allocation has taken its slot, and the reference model, which allocates when
+  the address is seen, cannot follow that order.
 - The first prefetch address is due 24 cycles after its sketch at 32 lanes.
   The bench measures it for every sketch whose prediction needs a fetch. It is
   met while fewer than four prefetches are outstanding and no demand fetch is

@@ -99,3 +99,6 @@ clock tree is built.
 | [ewc_top_grt_50](ewc_top_grt_50.rst) (run 52) | 0249fba | synthesis to the hold repair on the global route; detailed route stopped at 40% of round 0 | -124.3 (tree stage); -143.8 (SS, global route after hold repair; scan_out[15], first stage -90.3) | -11,408 (slew stage) | +19.2 (SS), +16.2 (TT), +7.2 (FF), global route | 4 on the first route; 0 at the gates; no guide inside a slice | 18,008 at 40% of round 0 (stopped) | 8,963 flip-flops, 2,871 hold buffers at the tree stage |
 | [ewc_top_grt_50](ewc_top_grt_50.rst) (run 53) | 12c4ea4, flow of d54010e | synthesis to the hold repair on the global route | -165.1 (SS, global route after hold repair; endpoints not read) | -4,489 (slew stage) | +8.8 (SS), +15.1 (TT), +5.8 (FF), global route | 5 on the first route; repair's routes warned of congestion | not run | 8,755 flip-flops; 26 slew misses |
 | [ewc_top_final_grt_3](ewc_top_final_grt_3.rst) (trials a, b) | final RTL on 0249fba, 6 threads; flows e8fb578 and 8922451 | tree stage | -469.2 (repeaters left in the channels); -84.6 with them moved (scan_out, slot gate enables -80.9) | not read | not run | not run | not run | 2 cells pulled back |
+| [ewc_top_grt_54](ewc_top_grt_54.rst) (run 53, route) | 12c4ea4, flow of d54010e | detailed route of run 53's global route, stopped by hand in round 8 | not read | not read | not read | 5 on the first route | 2,970 after round 7; 2,581 of round 5's 2,643 along the west edges of slices 0 and 4 | |
+| [ewc_top_grt_54](ewc_top_grt_54.rst) (run 54) | 0167925, flow of 5a1b5c5 | synthesis to the setup repair on the global route, stopped in its incremental route | -121.7 (tree stage; scan_out[15]); -228.3 (SS, global route after the setup repair; the search's first-stage runner-up) | -66,690 (global route) | -11.6 (after the tree stage's hold repair) | 3 on the first route (GRT-0115) | not run | 47,710 cells counted |
+| [ewc_top_grt_54](ewc_top_grt_54.rst) (run 55, trial) | RTL of b075d42, flow of a59e730, 4 threads | synthesis to the tree stage, scan ports of slices 2, 3, 6 and 7 on the east edge | -114.5 (tree stage; runner4_q); worst scan output +2.7 | not read | not run | not run | not run | 16 scan pins on the east edge |
