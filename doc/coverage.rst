@@ -27,7 +27,7 @@ jobs as ``-j`` gives, while the runs take a few seconds.
 Results
 -------
 
-Measured at 32 lanes with the exclusions below: the top on commit ``d54010e``
+Measured at 32 lanes with the exclusions below: the top on commit ``741f575``
 (``signoff run signoff/ewc_top.toml -j 2 --only coverage`` in ``make ci``), the slice
 on the RTL of commit 03989b7 (``--only bench,coverage`` run ``tb2_slice``),
 whose slice modules have not changed since. The slice's wall times are from
@@ -43,11 +43,11 @@ the earlier runs on commit 00f0502.
      - Points not reached
      - Wall time at ``-j 3``
    * - ``ewc_top``
-     - 1,270 of 1,272 (99.8%)
-     - 453 of 454 (99.8%)
+     - 1,347 of 1,349 (99.9%)
+     - 465 of 466 (99.8%)
      - 3 points
      - 2 lines, 1 branch
-     - 3 min 4 s at ``-j 2``
+     - 3 min 56 s at ``-j 2``
    * - ``ewc_slice``
      - 141 of 141 (100%)
      - 54 of 54 (100%)
@@ -186,7 +186,7 @@ commit ``7b2fb43``).
        D side and hold their value when nothing writes them, so only power
        changes.
      - None possible.
-   * - ``ewc_victim_search.sv:466``, ``spare_age[1]`` stuck at 1 in the hold
+   * - ``ewc_victim_search.sv:487``, ``spare_age[1]`` stuck at 1 in the hold
        arm
      - The age is changed only in cycles in which the spare is used or has
        aged out, and in both the spare is invalid afterwards. Every load of
@@ -234,15 +234,15 @@ those events, built against the mutated netlist of the final run. That copy is
 not part of the repository.
 
 With these tests, ``signoff run signoff/ewc_top.toml --only mutants -j 2`` on
-commit ``5afac7a`` catches all 30 mutants drawn over all modules and 19
-of the 20 in control logic. The survivor is ``ewc_victim_search.sv:466``, for
+commit ``741f575`` (in ``make ci``) catches all 30 mutants drawn over all modules and 19
+of the 20 in control logic. The survivor is ``ewc_victim_search.sv:487``, for
 which the table above gives no possible test. On commits ``0167925`` and
 ``44dd4d7`` a mutant of the victim search's runner-up survived:
 ``!key.valid`` stuck at 1 where the second stage shortens the key of the first
 stage's winner of slots 20 to 23, so that a runner-up there was never taken
 and the prefetch took a later slot of the same count. ``replacement`` now
 sweeps the victim and its runner-up over the slots (``victim_read_sweep``); a
-scratch copy of the RTL with that key marked unusable fails the round with the
+scratch copy of the RTL of ``5afac7a`` with that key marked unusable fails the round with the
 victim in slot 16 and the runner-up in slot 20, and passes the others. On
 commit ``d54010e``, before the runner-up, the run caught 29 of 30 and 19 of 20,
 with ``ewc_victim_search.sv:210`` (``recent_valid``, in the table above) also

@@ -99,6 +99,22 @@ So ``7ad2b99`` registers the runner-up's two candidates and compares them in
 the third stage, and ``c78aff4`` keeps only their low slot bits (47,836 cells
 counted, bar 48,000). Neither has been laid out.
 
+Run 56: the present RTL and flow
+--------------------------------
+
+``make top-grt THREADS=8`` on ``741f575`` (RTL of ``c78aff4``, scan ports of
+``e0c094a``)::
+
+    clock: after, core_clk at slow: 1264 port registers -29.8 to +220.0 ps from the mean of 717.3 ps, 4 beyond 55.6 ps
+    clock: after setup repair, setup -48.3 ps          (2 endpoints, the search's first stage)
+    clock: after hold repair, setup -45.6 ps, hold -8.6 ps
+
+The tree stage's misses fell from 72 endpoints at -121.7 ps (run 54) to 2 at
+-48.3 ps. Four port registers stayed 201.8 to 220.0 ps behind the mean, which
+the port balance did not move in four passes; they were not identified before
+this record was written. The global route had not been read when the record
+was written.
+
 Not done in this record: a detailed route of any RTL with the runner-up, the
 ECO, any sign-off run, the final revision on this RTL, and a cure for the west
 band's violations and for the clock skew between the merge's stages and

@@ -54,7 +54,9 @@ runner-up's last compare into the third stage. The scan ports of slices 2, 3, 6
 and 7 now stand on the east edge (`e0c094a`), since from the west edge those
 slices' scan outputs missed their budgets in every run (run 55, a trial to the
 tree stage: scan_out[15] from -121.7 to passing, worst scan output +2.7 ps).
-No layout of the present RTL and flow has been read yet. On the RTL of
+Run 56, on the present RTL and flow, read -48.3 ps after the tree stage's
+setup repair (two endpoints, the search's first stage); its global route had
+not been read when this was written. On the RTL of
 `0167925`, run 54 read -228.3 ps after the setup repair on its global route,
 worst the search's first-stage runner-up, and was stopped there; run 53 (RTL of
 `12c4ea4`) read -165.1 ps after the hold repair on its global route, with the
@@ -80,7 +82,7 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the present RTL and constraints in ewc_slice_signoff_8, 5fc308c |
-| top timing | 1111 ps at SS | present RTL (c78aff4): no layout read; RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 54 of ewc_top_grt_54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
+| top timing | 1111 ps at SS | present RTL (c78aff4): -48.3 ps at SS after the tree stage's setup repair (run 56, global route not read); RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 56 of ewc_top_grt_54 (741f575); run 54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -91,8 +93,8 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
 | routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: the present RTL has no detailed route; run 52's global route had no overflow at its gates and no guide inside a slice; run 49, on earlier RTL, left 24 violations (open) | ewc_slice_signoff_3; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
-| coverage | 90% of lines and branches | top 99.84% and 99.78%, slice 100% | `signoff run --only coverage` in `make ci` on d54010e (top) and in ewc_slice_signoff_8 (slice) |
-| mutants | signoff's bar | top 29 of 30 and 19 of 20 in control logic, survivors in *Toubkal-EWC code coverage* (each without a possible test); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants` in `make ci` on d54010e; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
+| coverage | 90% of lines and branches | top 99.85% and 99.79%, slice 100% | `signoff run --only coverage` in `make ci` on 741f575 (top) and in ewc_slice_signoff_8 (slice) |
+| mutants | signoff's bar | top 30 of 30 and 19 of 20 in control logic, the survivor in *Toubkal-EWC code coverage* (without a possible test); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants` in `make ci` on 741f575; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VSS 0.97% and VDD 0.70% at the bump model's feed points on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 | clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top: no register clock pin over 60 ps at TT on run 52's tree stage (placement estimate); run 49's route read 220.4 ps at `slice_sk_valid[6]`; sign-off has not judged a routed top of the present RTL (open) | ewc_slice_signoff_5; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
 | hold at FF | met | slice +12.6 ps in sign-off; top: +7.2 ps at FF (+16.2 at TT, +19.2 at SS) after the hold repair on run 52's global route, no detailed route of the present RTL (open); shift mode -31.4 ps at SS on run 49's route, before the hold repairs saw scan_en's shift minimum (open) | ewc_slice_signoff_8; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
@@ -168,8 +170,9 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
-- Routing and timing of the top. The present RTL (`c78aff4`) and flow have no
-  layout yet. Run 54, on the RTL of `0167925`, read -228.3 ps of setup at SS
+- Routing and timing of the top. The present RTL (`c78aff4`) and flow have
+  been laid out to the tree stage (run 56: -48.3 ps of setup at SS after its
+  setup repair, four port registers about 210 ps behind the mean). Run 54, on the RTL of `0167925`, read -228.3 ps of setup at SS
   after the setup repair on its global route, worst the victim search's
   first-stage runner-up. Run 53 (RTL of `12c4ea4`) read -165.1 ps after the
   hold repair on its global route; its worst paths after the scan outputs were
