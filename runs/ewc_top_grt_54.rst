@@ -106,14 +106,43 @@ Run 56: the present RTL and flow
 ``e0c094a``)::
 
     clock: after, core_clk at slow: 1264 port registers -29.8 to +220.0 ps from the mean of 717.3 ps, 4 beyond 55.6 ps
-    clock: after setup repair, setup -48.3 ps          (2 endpoints, the search's first stage)
+    clock: after setup repair, setup -48.3 ps          (the repair's count: 2 endpoints, the search's first stage)
     clock: after hold repair, setup -45.6 ps, hold -8.6 ps
 
-The tree stage's misses fell from 72 endpoints at -121.7 ps (run 54) to 2 at
--48.3 ps. Four port registers stayed 201.8 to 220.0 ps behind the mean, which
+The tree stage's reports (``make top-cts`` after the run had passed it), on
+placement estimates::
+
+    func slow     setup -45.6 ps (68 endpoints, tns -739.8 ps), hold -3.8 ps
+    func typical  setup +120.4 ps, hold -4.7 ps
+    func fast     setup +173.4 ps, hold -8.6 ps
+    shift slow    setup +170.1 ps, hold -3.8 ps
+    clock slew    199.2 ps at g_slice_reset[3].reset_copy_q (slow), 193.0 ps at typical
+
+.. image:: ewc_top_grt_54_run56_cts.png
+
+*Run 56 after the tree stage: the eight slices as frames, the top's logic in
+the south band, the fill engine's registers in the north band.*
+
+The setup repair's own count of missing endpoints ended at 2 (-48.3 ps),
+against 72 at -121.7 ps in run 54; after the hold repair the functional report
+counts 68 endpoints, down to -45.6 ps. Four port registers stayed 201.8 to 220.0 ps behind the mean, which
 the port balance did not move in four passes; they were not identified before
-this record was written. The global route had not been read when the record
-was written.
+this record was written.
+
+Its global route::
+
+    grt: overflow 0
+    grt: setup -175.8 ps, hold -19.9 ps
+    grt: after the setup repair, setup -48.8 ps, tns -711.7 ps
+    grt: the incremental route warned of congestion (GRT-0115) and wrote no report of it
+    grt: after the repair's routes, setup -88.0 ps, tns -11929.8 ps
+    grt: 671 slew and 1 capacitance misses on the global route
+    grt: 0 slew and 0 capacitance misses after the repair, 4999 slice nets freed for it
+    grt: slow setup -88.0 ps, tns -12374.9 ps, hold -49.9 ps
+
+As in runs 49 and 53, the setup repair's incremental route warned of
+congestion and the rerouted nets lost much of the repair's gain (-48.8 to
+-88.0 ps). The endpoints of this global route were not read.
 
 Not done in this record: a detailed route of any RTL with the runner-up, the
 ECO, any sign-off run, the final revision on this RTL, and a cure for the west

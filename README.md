@@ -55,8 +55,10 @@ and 7 now stand on the east edge (`e0c094a`), since from the west edge those
 slices' scan outputs missed their budgets in every run (run 55, a trial to the
 tree stage: scan_out[15] from -121.7 to passing, worst scan output +2.7 ps).
 Run 56, on the present RTL and flow, read -48.3 ps after the tree stage's
-setup repair (two endpoints, the search's first stage); its global route had
-not been read when this was written. On the RTL of
+setup repair (68 endpoints after its hold repair, the worst in the search's
+first stage) and, with no overflow, -88.0 ps after the slew repair on its
+global route, whose setup repair (-48.8 ps) lost ground on its rerouted nets.
+On the RTL of
 `0167925`, run 54 read -228.3 ps after the setup repair on its global route,
 worst the search's first-stage runner-up, and was stopped there; run 53 (RTL of
 `12c4ea4`) read -165.1 ps after the hold repair on its global route, with the
@@ -82,7 +84,7 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the present RTL and constraints in ewc_slice_signoff_8, 5fc308c |
-| top timing | 1111 ps at SS | present RTL (c78aff4): -48.3 ps at SS after the tree stage's setup repair (run 56, global route not read); RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 56 of ewc_top_grt_54 (741f575); run 54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
+| top timing | 1111 ps at SS | present RTL (c78aff4): -88.0 ps at SS after the slew repair on the global route (run 56); RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 56 of ewc_top_grt_54 (741f575); run 54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -171,8 +173,9 @@ Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
 - Routing and timing of the top. The present RTL (`c78aff4`) and flow have
-  been laid out to the tree stage (run 56: -48.3 ps of setup at SS after its
-  setup repair, four port registers about 210 ps behind the mean). Run 54, on the RTL of `0167925`, read -228.3 ps of setup at SS
+  been laid out to the global route (run 56: -88.0 ps of setup at SS after the
+  slew repair on the global route, no overflow, no slew miss; four port
+  registers about 210 ps behind the mean after the tree stage). Run 54, on the RTL of `0167925`, read -228.3 ps of setup at SS
   after the setup repair on its global route, worst the victim search's
   first-stage runner-up. Run 53 (RTL of `12c4ea4`) read -165.1 ps after the
   hold repair on its global route; its worst paths after the scan outputs were
