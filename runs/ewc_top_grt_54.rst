@@ -142,7 +142,22 @@ Its global route::
 
 As in runs 49 and 53, the setup repair's incremental route warned of
 congestion and the rerouted nets lost much of the repair's gain (-48.8 to
--88.0 ps). The endpoints of this global route were not read.
+-88.0 ps). The hold repair on the global route then gave::
+
+    grt: after the hold repair's routes, slow setup -88.0 ps, hold 12.5 ps; typical setup 112.8 ps, hold 13.9 ps; fast setup 169.2 ps, hold 8.5 ps
+    grt: 0 slew and 0 capacitance misses after the hold repair
+
+with no overflow after its routes. The endpoints of this global route were not
+read, and no detailed route was started.
+
+Final revision on the present RTL
+---------------------------------
+
+``make final-cts THREADS=6`` on ``741f575``, its floorplan held to run 56's,
+to the tree stage's setup repair: -181.9 ps, 1,285 endpoints, the worst the
+search's first-stage runner-up register; the port registers ended within
+-28.1 to +30.7 ps of the mean. Its hold repair had not ended when this record
+was written.
 
 Not done in this record: a detailed route of any RTL with the runner-up, the
 ECO, any sign-off run, the final revision on this RTL, and a cure for the west

@@ -57,7 +57,9 @@ tree stage: scan_out[15] from -121.7 to passing, worst scan output +2.7 ps).
 Run 56, on the present RTL and flow, read -48.3 ps after the tree stage's
 setup repair (68 endpoints after its hold repair, the worst in the search's
 first stage) and, with no overflow, -88.0 ps after the slew repair on its
-global route, whose setup repair (-48.8 ps) lost ground on its rerouted nets.
+global route, whose setup repair (-48.8 ps) lost ground on its rerouted nets;
+after the hold repair there, hold is +12.5, +13.9 and +8.5 ps at SS, TT and FF
+with no slew miss.
 On the RTL of
 `0167925`, run 54 read -228.3 ps after the setup repair on its global route,
 worst the search's first-stage runner-up, and was stopped there; run 53 (RTL of
@@ -207,8 +209,10 @@ SIGNOFF OPEN. In short:
   waiting, and missed behind a busy read channel: up to 812 cycles in all_miss,
   355 at 8 lanes, so sign-off's goal `prefetch_cycles_beyond_prediction` fails
   (*Toubkal-EWC design review*, section "After RTL freeze", row 8).
-- The final revision's top has been built on the present flow only to its
-  tree stage (ewc_top_final_grt_3), where the directory slots' clock gate
-  enables from `issue_valid` miss by up to 80.9 ps. It has no detailed route, so
+- The final revision's top has been built on the present RTL and flow only to
+  its tree stage's setup repair (record ewc_top_grt_54): -181.9 ps at 1,285
+  endpoints, led by the victim search's first-stage runner-up; on the RTL of
+  `0249fba` (ewc_top_final_grt_3) the directory slots' clock gate enables from
+  `issue_valid` had missed by up to 80.9 ps. It has no detailed route, so
   `make check-revisions` fails on its missing database, and the hand-off views
   have been built only from the one-round route of run ewc_top_route_4.
