@@ -102,4 +102,5 @@ clock tree is built.
 | [ewc_top_grt_54](ewc_top_grt_54.rst) (run 53, route) | 12c4ea4, flow of d54010e | detailed route of run 53's global route, stopped by hand in round 8 | not read | not read | not read | 5 on the first route | 2,970 after round 7; 2,581 of round 5's 2,643 along the west edges of slices 0 and 4 | |
 | [ewc_top_grt_54](ewc_top_grt_54.rst) (run 54) | 0167925, flow of 5a1b5c5 | synthesis to the setup repair on the global route, stopped in its incremental route | -121.7 (tree stage; scan_out[15]); -228.3 (SS, global route after the setup repair; the search's first-stage runner-up) | -66,690 (global route) | -11.6 (after the tree stage's hold repair) | 3 on the first route (GRT-0115) | not run | 47,710 cells counted |
 | [ewc_top_grt_54](ewc_top_grt_54.rst) (run 55, trial) | RTL of b075d42, flow of a59e730, 4 threads | synthesis to the tree stage, scan ports of slices 2, 3, 6 and 7 on the east edge | -114.5 (tree stage; runner4_q); worst scan output +2.7 | not read | not run | not run | not run | 16 scan pins on the east edge |
-| [ewc_top_grt_54](ewc_top_grt_54.rst) (run 56) | 741f575 (RTL of c78aff4, scan ports of e0c094a) | synthesis to the slew repair on the global route | -48.3 (tree stage); -88.0 (SS, global route after the slew repair) | -12,375 (slew stage) | -8.6 (FF, tree stage); -49.9 (SS, before the global route's hold repair) | 0 on the first route; the repair's routes warned of congestion | not run | 0 slew misses; 4 port registers about 210 ps late |
+| [ewc_top_grt_54](ewc_top_grt_54.rst) (run 56) | 741f575 (RTL of c78aff4, scan ports of e0c094a) | synthesis to the hold repair on the global route | -48.3 (tree stage); -88.0 (SS, global route after the hold repair) | -12,375 (slew stage) | +12.5 (SS), +13.9 (TT), +8.5 (FF), global route | 0 on the first route; the repair's routes warned of congestion | not run | 0 slew misses; 4 port registers about 210 ps late |
+| [ewc_top_grt_54](ewc_top_grt_54.rst) (final revision) | 741f575, 6 threads, floorplan held to run 56's | final revision, synthesis to the tree stage's setup repair | -181.9 (tree stage; the search's first-stage runner-up, 1,285 endpoints) | not read | not run | not run | not run | port registers -28.1 to +30.7 ps from the mean |
