@@ -1,0 +1,105 @@
+Run 56's detailed route, and the final revision's global route
+===============================================================
+
+This record holds the detailed route of run 56 (present RTL ``c78aff4``, flow
+of ``741f575``; its earlier stages are in record ``ewc_top_grt_54``) and the
+final revision's global route on the same RTL and flow. Figures are the flow's
+own reports unless said otherwise; no sign-off run was made of either
+database.
+
+Run 56: detailed route
+----------------------
+
+``make top-route THREADS=8`` on run 56's global route after its hold repair:
+7,078 s at 8 threads, 20 rounds. Violations after each round::
+
+    round 0   51,932      round 7      50      round 14     12
+    round 1   11,996      round 8      48      round 15      7
+    round 2    8,980      round 9      48      round 16      9
+    round 3      483      round 10     40      round 17      7
+    round 4      120      round 11     40      round 18      7
+    round 5       73      round 12     20      round 19      7
+    round 6       54      round 13     12      route: 7 violations after detailed routing
+
+The west band's markers of run 53 (record ``ewc_top_grt_54``) did not come
+back. The seven markers left, all shorts into a slice's obstruction, from the
+router's report::
+
+    x 243.9, y 122.3   M2, M3, M4, M5, M6   slice_sk_data_216__column22257 into slice 2
+    x 233.2, y 95.7    M6                   slice_rd_data[1395] into slice 1
+    x 447.4, y 137.4   M6                   net24009 into slice 3
+
+The first is the same kind as run 49's 13 shorts of sketch column nets into
+slice 2 (record ``ewc_top_grt_48``), which the ECO stage splits with a buffer in
+the column channel (``guides.tcl``). Antenna check: 0 net and 0 pin
+violations. Design area 114,733 um2, 66% utilization.
+
+The flow's reports on the extracted wires (``build/ewc_top/route/ewc_top.spef``,
+written by the route stage's extraction)::
+
+    mode  corner   setup WNS   setup TNS   failing   hold WNS    hold TNS    clock slew max
+    func  SS       -116.2      -3,992.8    132       -113.9      -32,152.6   58.4
+    func  TT       +158.4         0.0        0       -98.2       -44,744.0   51.8
+    func  FF       +212.4         0.0        0       -92.1       -64,839.9   48.9
+    shift SS       +297.6         0.0        0       -113.9      -32,152.6   58.4
+
+On its global route after the hold repair the same database read -88.0 ps of
+setup and +12.5, +13.9 and +8.5 ps of hold at SS, TT and FF. The worst hold
+paths at SS::
+
+    -113.9  directory g_slot[54].predicted_q -> g_slot[51].filling_q/SI   launch clock 573.3 ps, capture 757.8 ps
+    -109.2  read return column_q[550] -> rd_data[38]/D                    launch clock 565.8 ps, capture 784.3 ps
+    -103.0  victim search level16_q[1][69] -> slot_count[264]/SI          launch clock 610.8 ps
+    -102.1  directory g_slot[54].valid_q -> g_slot[37].valid_q/SI
+
+The flow's reports leave the test enables free (``flow/lib/constraints.tcl``),
+so its functional report also times the scan paths into SI; the second path is
+a functional one. Both kinds have about 180 to 220 ps between launch and
+capture clock at the slow corner (early launch, late capture), where the
+global route's estimates had left the hold repair's margin. The cause of the
+difference between the routed clock wires and their estimates was not traced
+before this record was written.
+
+``make top-eco THREADS=8`` was started on this database; see the end of this
+record.
+
+*Run 56 after detailed routing and fill (``runs/ewc_top_route_56.png``, the
+flow's own picture): the fillers cover the rows, so the picture shows little
+beyond the slices and the pin columns.*
+
+.. image:: ewc_top_route_56.png
+
+Useful skew, a trial outside the flow
+-------------------------------------
+
+The 300 worst endpoints of run 56's global route (read again with global-route
+parasitics) are 107 bits of the victim search's runner-up (``runner16``), 92
+of its first stage (``level16_q``), 48 of the merge's level-2 registers and a
+few others. On the worst path the landing's expert registers launch at 836.0
+ps and the first stage captures at 671.9 ps (late and early arrivals with the
+5% derates). Of the 161 leaf nets behind the failing endpoints, 117 have at
+least 10 ps more setup slack on the paths that their registers launch than
+their worst capture misses by, so delaying such a leaf's clock could mend its
+endpoints without a new setup miss. A scratch script that puts one or two buffers ahead of such
+a leaf buffer (the method that ``signoff help closing`` names for useful skew)
+delayed 53 leaves by 59 buffers in an OpenROAD run on this global route; each moved
+its leaf's worst capture by 30 to 50 ps. In every such run the whole
+design's worst slack then read -2,119.3 to -2,132.8 ps in ``sta::worst_slack_cmd`` while
+``report_checks`` showed -20 to -119 ps, which was not explained, so the
+script is not in the flow.
+
+Final revision: global route
+----------------------------
+
+``make final-route THREADS=6`` (floorplan held to run 56's). The tree stage's
+functional report read -178.2 ps of setup at SS (1,537 endpoints) and +7.9 ps
+of hold; its setup repair stayed at -181.9 ps on ``runner16[12]`` for 1,300
+iterations. Global route: overflow 62 on the first route, -427.5 ps before
+and -378.2 ps after its setup repair (``runner16[55]``), -370.0 ps after the
+repair's routes, which warned of congestion (GRT-0115); 6,034 s. The slew
+repair mended 860 of 862 slew misses with no overflow left; after the hold
+repair, setup -365.0 ps at SS and hold -11.8, -19.3 and -24.3 ps at SS, TT and
+FF. Its detailed route read 85,090 violations after round 0 (run 56's: 51,932)
+and 72,426 at 30% of round 1; it was stopped by hand, since it was not
+converging, its setup was far from met and it could not have ended in the
+time left for it.

@@ -37,7 +37,8 @@ The slice's RTL has not changed since the freeze. It is signed off: a full
 ewc_slice_signoff_3, last repeated on the present RTL and constraints as
 ewc_slice_signoff_8).
 
-The top is not signed off, and the present RTL's top has no detailed route.
+The top is not signed off. The present RTL's top has one detailed route (run 56,
+record ewc_top_route_56) with 7 violations left and no ECO or sign-off run yet.
 The victim search was repaired once more (commits `d25898b` to `12c4ea4`): it
 now ranks a landing prediction's predicted flags from the landing cycle on, and
 takes the search's first result on them as a spare, so that a prediction that
@@ -59,7 +60,13 @@ setup repair (68 endpoints after its hold repair, the worst in the search's
 first stage) and, with no overflow, -88.0 ps after the slew repair on its
 global route, whose setup repair (-48.8 ps) lost ground on its rerouted nets;
 after the hold repair there, hold is +12.5, +13.9 and +8.5 ps at SS, TT and FF
-with no slew miss.
+with no slew miss. Its detailed route (7,078 s at 8 threads) left 7 violations,
+shorts of three nets into slices 1, 2 and 3, and the west band's markers of run
+53 did not come back. On its extracted wires the flow's reports read -116.2 ps
+of setup at SS (132 endpoints) and -113.9, -98.2 and -92.1 ps of hold at SS, TT
+and FF, with about 180 to 220 ps between the early launch and late capture
+clocks of the worst hold paths, which the global route's estimates did not
+show; that difference is not yet traced.
 On the RTL of
 `0167925`, run 54 read -228.3 ps after the setup repair on its global route,
 worst the search's first-stage runner-up, and was stopped there; run 53 (RTL of
@@ -86,7 +93,7 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the present RTL and constraints in ewc_slice_signoff_8, 5fc308c |
-| top timing | 1111 ps at SS | present RTL (c78aff4): -88.0 ps at SS after the slew repair on the global route (run 56); RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 56 of ewc_top_grt_54 (741f575); run 54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
+| top timing | 1111 ps at SS | present RTL (c78aff4): -116.2 ps at SS on run 56's detailed route, flow's report on its extracted wires (132 endpoints; -88.0 ps on its global route); RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 56 of ewc_top_route_56 and ewc_top_grt_54 (741f575); run 54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -96,12 +103,12 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | slice utilization | 53% | 53.3% of a 96.012 x 133.38 um core (cells and taps 2,456.9 um2, SRAMs 4,365.1 um2); outline 97.2 x 134.46 um derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_slice_signoff_4, c236777 |
 | top outline | about 1:1.3, channels at most 12 um | 477.36 x 367.2 um (1.300), channels 9.936 and 10.26 um, side bands 29.376 um, south band 66.96 um, north band 21.06 um; derived at freeze in *Toubkal-EWC specification*, section "RTL freeze and outlines" | ewc_top_route_4, a08746a |
 | SLVT share | at most 25% | slice 0.11% (20 of 17,551), top 0% | `make check-vt` after the clock trees, c602189 |
-| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: the present RTL has no detailed route; run 52's global route had no overflow at its gates and no guide inside a slice; run 49, on earlier RTL, left 24 violations (open) | ewc_slice_signoff_3; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
+| routing | slices M1 to M6, top M1 to M7 | slice routed on M2 to M6 with no violation; top: run 56's detailed route (present RTL) left 7 violations, shorts of three nets into slices 1, 2 and 3 (open) | ewc_slice_signoff_3; run 56 of ewc_top_route_56 (741f575) |
 | coverage | 90% of lines and branches | top 99.85% and 99.79%, slice 100% | `signoff run --only coverage` in `make ci` on 741f575 (top) and in ewc_slice_signoff_8 (slice) |
 | mutants | signoff's bar | top 30 of 30 and 19 of 20 in control logic, the survivor in *Toubkal-EWC code coverage* (without a possible test); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants` in `make ci` on 741f575; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VSS 0.97% and VDD 0.70% at the bump model's feed points on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
-| clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top: no register clock pin over 60 ps at TT on run 52's tree stage (placement estimate); run 49's route read 220.4 ps at `slice_sk_valid[6]`; sign-off has not judged a routed top of the present RTL (open) | ewc_slice_signoff_5; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
-| hold at FF | met | slice +12.6 ps in sign-off; top: +7.2 ps at FF (+16.2 at TT, +19.2 at SS) after the hold repair on run 52's global route, no detailed route of the present RTL (open); shift mode -31.4 ps at SS on run 49's route, before the hold repairs saw scan_en's shift minimum (open) | ewc_slice_signoff_8; run 52 of ewc_top_grt_50; run 49 of ewc_top_grt_48 |
+| clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top: 51.8 ps at TT at most on run 56's detailed route (flow's report on its extracted wires); sign-off has not judged a routed top of the present RTL (open) | ewc_slice_signoff_5; run 56 of ewc_top_route_56 (741f575) |
+| hold at FF | met | slice +12.6 ps in sign-off; top: -92.1 ps at FF (-98.2 at TT, -113.9 at SS) on run 56's detailed route, flow's reports on its extracted wires, against +8.5, +13.9 and +12.5 ps on its global route (open); shift mode -31.4 ps at SS on run 49's route, before the hold repairs saw scan_en's shift minimum (open) | ewc_slice_signoff_8; run 56 of ewc_top_route_56 (741f575); run 49 of ewc_top_grt_48 |
 | DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top LVS traced clean and DRC without a counted marker in 356 windows on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 
 ## Tools
@@ -209,9 +216,11 @@ SIGNOFF OPEN. In short:
   waiting, and missed behind a busy read channel: up to 812 cycles in all_miss,
   355 at 8 lanes, so sign-off's goal `prefetch_cycles_beyond_prediction` fails
   (*Toubkal-EWC design review*, section "After RTL freeze", row 8).
-- The final revision's top has been built on the present RTL and flow only to
-  its tree stage's setup repair (record ewc_top_grt_54): -181.9 ps at 1,285
-  endpoints, led by the victim search's first-stage runner-up; on the RTL of
+- The final revision's top has been built on the present RTL and flow to the
+  hold repair on its global route (record ewc_top_route_56): -365.0 ps of setup
+  at SS, led by the victim search's first-stage runner-up, and hold -11.8,
+  -19.3 and -24.3 ps at SS, TT and FF; its detailed route was stopped in its
+  second round (85,090 violations after the first); on the RTL of
   `0249fba` (ewc_top_final_grt_3) the directory slots' clock gate enables from
   `issue_valid` had missed by up to 80.9 ps. It has no detailed route, so
   `make check-revisions` fails on its missing database, and the hand-off views
