@@ -34,31 +34,28 @@ slice 2 (record ``ewc_top_grt_48``), which the ECO stage splits with a buffer in
 the column channel (``guides.tcl``). Antenna check: 0 net and 0 pin
 violations. Design area 114,733 um2, 66% utilization.
 
-The flow's reports on the extracted wires (``build/ewc_top/route/ewc_top.spef``,
-written by the route stage's extraction)::
+Timing on the extracted wires. The ECO stage's extraction
+(``flow/lib/extract.tcl``, in a session of its own) and its first report, with
+the test enables held as sign-off holds them, read::
 
-    mode  corner   setup WNS   setup TNS   failing   hold WNS    hold TNS    clock slew max
-    func  SS       -116.2      -3,992.8    132       -113.9      -32,152.6   58.4
-    func  TT       +158.4         0.0        0       -98.2       -44,744.0   51.8
-    func  FF       +212.4         0.0        0       -92.1       -64,839.9   48.9
-    shift SS       +297.6         0.0        0       -113.9      -32,152.6   58.4
+    eco: routed wires, setup -118.8 ps at the slow corner, hold -20.8 ps at the slow,
+         -21.6 ps at the typical, -31.8 ps at the fast corner
 
-On its global route after the hold repair the same database read -88.0 ps of
-setup and +12.5, +13.9 and +8.5 ps of hold at SS, TT and FF. The worst hold
-paths at SS::
+A separate OpenROAD run at the slow corner alone on the same SPEF read the same
+-118.8 ps of setup and -20.8 ps of hold, the worst hold at the merge's input
+registers of slice 6 (``u_merge.g_input[6].score_q``). On its global route
+after the hold repair this database read -88.0 ps of setup and +12.5, +13.9
+and +8.5 ps of hold at SS, TT and FF.
 
-    -113.9  directory g_slot[54].predicted_q -> g_slot[51].filling_q/SI   launch clock 573.3 ps, capture 757.8 ps
-    -109.2  read return column_q[550] -> rd_data[38]/D                    launch clock 565.8 ps, capture 784.3 ps
-    -103.0  victim search level16_q[1][69] -> slot_count[264]/SI          launch clock 610.8 ps
-    -102.1  directory g_slot[54].valid_q -> g_slot[37].valid_q/SI
-
-The flow's reports leave the test enables free (``flow/lib/constraints.tcl``),
-so its functional report also times the scan paths into SI; the second path is
-a functional one. Both kinds have about 180 to 220 ps between launch and
-capture clock at the slow corner (early launch, late capture), where the
-global route's estimates had left the hold repair's margin. The cause of the
-difference between the routed clock wires and their estimates was not traced
-before this record was written.
+The route stage's own reports (``make top-route``) disagree with these, and are
+not used: they read -116.2 ps of setup at SS (132 endpoints) and -113.9, -98.2
+and -92.1 ps of hold at SS, TT and FF, but ``flow/ewc_top/report.tcl``
+extracts the routed database itself when the stage has no SPEF yet, and its
+parasitic annotation reports 11,210 unannotated and 55,356 partially
+unannotated drivers. On its worst functional hold path (``column_q[550]`` to
+``rd_data[38]``, -109.2 ps) the launch clock read 565.8 ps there and 720.6 ps
+on the ECO's SPEF, where the same path has +62.4 ps. The report is to be read
+from the ECO stage's extraction instead; that change is not made yet.
 
 ``make top-eco THREADS=8`` was started on this database; see the end of this
 record.

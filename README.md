@@ -62,11 +62,11 @@ global route, whose setup repair (-48.8 ps) lost ground on its rerouted nets;
 after the hold repair there, hold is +12.5, +13.9 and +8.5 ps at SS, TT and FF
 with no slew miss. Its detailed route (7,078 s at 8 threads) left 7 violations,
 shorts of three nets into slices 1, 2 and 3, and the west band's markers of run
-53 did not come back. On its extracted wires the flow's reports read -116.2 ps
-of setup at SS (132 endpoints) and -113.9, -98.2 and -92.1 ps of hold at SS, TT
-and FF, with about 180 to 220 ps between the early launch and late capture
-clocks of the worst hold paths, which the global route's estimates did not
-show; that difference is not yet traced.
+53 did not come back. On the ECO stage's extraction of it, before any change,
+setup reads -118.8 ps at SS and hold -20.8, -21.6 and -31.8 ps at SS, TT and
+FF. The route stage's own reports (-116.2 ps of setup, -113.9 ps of hold at SS)
+come from an extraction in the report's session that leaves 11,210 drivers
+unannotated, and are not used.
 On the RTL of
 `0167925`, run 54 read -228.3 ps after the setup repair on its global route,
 worst the search's first-stage runner-up, and was stopped there; run 53 (RTL of
@@ -93,7 +93,7 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | slice timing | 1111 ps at SS, hold at FF | signoff: setup +28.8 ps at SS, hold +12.6 ps at FF, slew within 320 ps | ewc_slice_signoff_3, 93e868d; repeated on the present RTL and constraints in ewc_slice_signoff_8, 5fc308c |
-| top timing | 1111 ps at SS | present RTL (c78aff4): -116.2 ps at SS on run 56's detailed route, flow's report on its extracted wires (132 endpoints; -88.0 ps on its global route); RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 56 of ewc_top_route_56 and ewc_top_grt_54 (741f575); run 54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
+| top timing | 1111 ps at SS | present RTL (c78aff4): -118.8 ps at SS on run 56's detailed route, before any ECO, on the ECO stage's extraction (-88.0 ps on its global route); RTL of 0167925: -228.3 ps at SS after the setup repair on the global route (run 54, stopped); RTL of 12c4ea4: -165.1 ps at SS after the hold repair on the global route (run 53) (open); RTL before the repairs: -156.3 ps in sign-off on run 28's route (open) | run 56 of ewc_top_route_56 and ewc_top_grt_54 (741f575); run 54 (0167925); run 53 of ewc_top_grt_50 (12c4ea4); ewc_top_signoff_4 on run 28 of ewc_top_cts_28 (ef6a6ee) |
 | stall answer | at most 3 cycles | 3 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | hit first beat | at most 9 cycles | 8 cycles (bench, worst seen) | bench in ewc_slice_signoff_3, 93e868d |
 | throughput | 256 / LANES cycles a token | 8 cycles at 32 lanes | bench workload in ewc_slice_signoff_3, 93e868d |
@@ -107,8 +107,8 @@ outputs. On 12c4ea4 its tree stage read -153.5 ps after the setup repair (not re
 | coverage | 90% of lines and branches | top 99.85% and 99.79%, slice 100% | `signoff run --only coverage` in `make ci` on 741f575 (top) and in ewc_slice_signoff_8 (slice) |
 | mutants | signoff's bar | top 30 of 30 and 19 of 20 in control logic, the survivor in *Toubkal-EWC code coverage* (without a possible test); final top 28 and 18 before the repairs; slice passes the bar in sign-off | `signoff run --only mutants` in `make ci` on 741f575; `make final-mutants` on 9252cfc; ewc_slice_signoff_8 |
 | static IR drop | 3% per rail (slice 0.6%, top 2.4%) | slice 0.374% with ideal supplies at its M6 pins; top VSS 0.97% and VDD 0.70% at the bump model's feed points on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
-| clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top: 51.8 ps at TT at most on run 56's detailed route (flow's report on its extracted wires); sign-off has not judged a routed top of the present RTL (open) | ewc_slice_signoff_5; run 56 of ewc_top_route_56 (741f575) |
-| hold at FF | met | slice +12.6 ps in sign-off; top: -92.1 ps at FF (-98.2 at TT, -113.9 at SS) on run 56's detailed route, flow's reports on its extracted wires, against +8.5, +13.9 and +12.5 ps on its global route (open); shift mode -31.4 ps at SS on run 49's route, before the hold repairs saw scan_en's shift minimum (open) | ewc_slice_signoff_8; run 56 of ewc_top_route_56 (741f575); run 49 of ewc_top_grt_48 |
+| clock slew at registers | sign-off's 60 ps at TT | slice 47.1 ps; top: sign-off has not judged a routed top of the present RTL (open) | ewc_slice_signoff_5; run 52 of ewc_top_grt_50 |
+| hold at FF | met | slice +12.6 ps in sign-off; top: -31.8 ps at FF (-21.6 at TT, -20.8 at SS) on run 56's detailed route before any ECO, on the ECO stage's extraction, against +8.5, +13.9 and +12.5 ps on its global route (open); shift mode -31.4 ps at SS on run 49's route, before the hold repairs saw scan_en's shift minimum (open) | ewc_slice_signoff_8; run 56 of ewc_top_route_56 (741f575); run 49 of ewc_top_grt_48 |
 | DRC and LVS | clean | slice clean in signoff (traced LVS, the kit has no deck); top LVS traced clean and DRC without a counted marker in 356 windows on run 28's route | ewc_slice_signoff_3, 93e868d; ewc_top_signoff_4 |
 
 ## Tools
@@ -182,8 +182,15 @@ Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
 - Routing and timing of the top. The present RTL (`c78aff4`) and flow have
-  been laid out to the global route (run 56: -88.0 ps of setup at SS after the
-  slew repair on the global route, no overflow, no slew miss; four port
+  been laid out to the detailed route (run 56, record ewc_top_route_56: 7
+  violations, shorts of three nets into slices 1, 2 and 3; -118.8 ps of setup
+  at SS and -20.8, -21.6 and -31.8 ps of hold at SS, TT and FF on the ECO
+  stage's extraction, before any ECO; no ECO, final views or sign-off run
+  yet). The route stage's own timing reports extract the routed database in
+  their own session when the stage has no SPEF yet, which leaves 11,210 drivers
+  unannotated, so their figures for a routed stage are not to be used; not
+  mended yet. On its global route run 56 read -88.0 ps of setup at SS after the
+  slew repair, no overflow, no slew miss; four port
   registers about 210 ps behind the mean after the tree stage). Run 54, on the RTL of `0167925`, read -228.3 ps of setup at SS
   after the setup repair on its global route, worst the victim search's
   first-stage runner-up. Run 53 (RTL of `12c4ea4`) read -165.1 ps after the

@@ -104,5 +104,5 @@ clock tree is built.
 | [ewc_top_grt_54](ewc_top_grt_54.rst) (run 55, trial) | RTL of b075d42, flow of a59e730, 4 threads | synthesis to the tree stage, scan ports of slices 2, 3, 6 and 7 on the east edge | -114.5 (tree stage; runner4_q); worst scan output +2.7 | not read | not run | not run | not run | 16 scan pins on the east edge |
 | [ewc_top_grt_54](ewc_top_grt_54.rst) (run 56) | 741f575 (RTL of c78aff4, scan ports of e0c094a) | synthesis to the hold repair on the global route | -48.3 (tree stage); -88.0 (SS, global route after the hold repair) | -12,375 (slew stage) | +12.5 (SS), +13.9 (TT), +8.5 (FF), global route | 0 on the first route; the repair's routes warned of congestion | not run | 0 slew misses; 4 port registers about 210 ps late |
 | [ewc_top_grt_54](ewc_top_grt_54.rst) (final revision) | 741f575, 6 threads, floorplan held to run 56's | final revision, synthesis to the tree stage's setup repair | -181.9 (tree stage; the search's first-stage runner-up, 1,285 endpoints) | not read | not run | not run | not run | port registers -28.1 to +30.7 ps from the mean |
-| [ewc_top_route_56](ewc_top_route_56.rst) (run 56) | 741f575 (RTL of c78aff4) | detailed route of run 56's global route, 20 rounds, 7,078 s at 8 threads | -116.2 (SS, flow's report on extracted wires; 132 endpoints) | -3,992.8 | -113.9 (SS), -98.2 (TT), -92.1 (FF) | 0 (global route) | 7 (shorts into slices 1, 2 and 3) | 114,733 placed, 66% |
+| [ewc_top_route_56](ewc_top_route_56.rst) (run 56) | 741f575 (RTL of c78aff4) | detailed route of run 56's global route, 20 rounds, 7,078 s at 8 threads | -118.8 (SS, before any ECO, on the ECO stage's extraction) | not read | -20.8 (SS), -21.6 (TT), -31.8 (FF) | 0 (global route) | 7 (shorts into slices 1, 2 and 3) | 114,733 placed, 66% |
 | [ewc_top_route_56](ewc_top_route_56.rst) (final revision) | 741f575, 6 threads, floorplan held to run 56's | final revision to the hold repair on its global route; detailed route stopped in round 1 | -178.2 (tree stage); -365.0 (SS, global route after the hold repair) | -231,429 (slew stage) | -11.8 (SS), -19.3 (TT), -24.3 (FF), global route | 62 on the first route; 0 after the slew repair | 85,090 after round 0, stopped | |
