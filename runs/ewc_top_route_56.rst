@@ -77,13 +77,16 @@ ps and the first stage captures at 671.9 ps (late and early arrivals with the
 5% derates). Of the 161 leaf nets behind the failing endpoints, 117 have at
 least 10 ps more setup slack on the paths that their registers launch than
 their worst capture misses by, so delaying such a leaf's clock could mend its
-endpoints without a new setup miss. A scratch script that puts one or two buffers ahead of such
-a leaf buffer (the method that ``signoff help closing`` names for useful skew)
-delayed 53 leaves by 59 buffers in an OpenROAD run on this global route; each moved
-its leaf's worst capture by 30 to 50 ps. In every such run the whole
-design's worst slack then read -2,119.3 to -2,132.8 ps in ``sta::worst_slack_cmd`` while
-``report_checks`` showed -20 to -119 ps, which was not explained, so the
-script is not in the flow.
+endpoints without a new setup miss. A scratch script that puts one or two
+buffers ahead of such a leaf buffer (the method that ``signoff help closing``
+names for useful skew) delayed 53 leaves by 59 buffers in an OpenROAD run on
+this global route; each moved its leaf's worst capture by 30 to 50 ps. In
+every such run the whole
+design's worst slack then read -2,119.3 to -2,132.8 ps in
+``sta::worst_slack_cmd`` and ``report_worst_slack`` (total negative slack about
+-1,960,000 ps), while ``report_checks -slack_max -1000`` found no such path
+and the worst path of each group was -20 to -119 ps. This was not explained,
+so the script is not in the flow.
 
 Final revision: global route
 ----------------------------
