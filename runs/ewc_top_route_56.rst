@@ -57,8 +57,8 @@ unannotated drivers. On its worst functional hold path (``column_q[550]`` to
 on the ECO's SPEF, where the same path has +62.4 ps. The report is to be read
 from the ECO stage's extraction instead; that change is not made yet.
 
-``make top-eco THREADS=8`` was started on this database; see the end of this
-record.
+``make top-eco THREADS=8`` was run on this database; see "ECO, stopped at its
+split of shorted nets" below.
 
 *Run 56 after detailed routing and fill (``runs/ewc_top_route_56.png``, the
 flow's own picture): the fillers cover the rows, so the picture shows little
@@ -87,6 +87,37 @@ design's worst slack then read -2,119.3 to -2,132.8 ps in
 -1,960,000 ps), while ``report_checks -slack_max -1000`` found no such path
 and the worst path of each group was -20 to -119 ps. This was not explained,
 so the script is not in the flow.
+
+ECO, stopped at its split of shorted nets
+-----------------------------------------
+
+``make top-eco THREADS=8`` (flow of ``741f575``) extracted the route (48 s) and
+ran the ECO's repairs on the routed wires, with new and changed nets
+estimated from their placement. From its log::
+
+    eco: routed wires, setup -118.8 ps at the slow corner, hold -20.8 ps at the slow,
+         -21.6 ps at the typical, -31.8 ps at the fast corner
+    slew repair: 259 slew violations, 267 buffers
+    setup repair: 1,012 endpoints, -118.8 ps to +0.1 ps; 430 cells resized (413 by
+         threshold voltage), 72 buffers
+    hold repair: 1,015 endpoints, worst -53.9 ps (a scan enable pin of the sketch
+         front end at scan_en's shift minimum); 14 hold buffers
+    eco: 89 delay cells in front of endpoints still short, 0 left
+    eco: after repair, new nets estimated, setup 0.1 ps at the slow corner,
+         hold 0.5 ps at the slow, 11.2 ps at the typical, 0.1 ps at the fast corner
+    guides: on the routed database, 0 guides inside a slice on 0 nets
+    Error: eco.tcl, 15 guides: net slice_rd_data[1395] of build/ewc_top/route/drc.rpt not found
+
+The split of the nets that the route left shorted into a slice reads the
+router's report by net name after the repairs. In the routed database the net
+is named ``slice_rd_data\[1395\]`` and is found by that name (checked in a
+separate OpenROAD run on ``build/ewc_top/route/ewc_top.odb``); in the ECO's
+session, after the repairs, neither spelling was found, so a repair had
+renamed or replaced the net. The stage stopped there, before legalisation,
+its incremental routes and its detailed route, and wrote no database. The
+mend, resolving the report's nets before the repairs change them, is not made
+yet; the setup and hold figures above are estimates for the new nets and not
+a routed result.
 
 Final revision: global route
 ----------------------------

@@ -38,7 +38,8 @@ ewc_slice_signoff_3, last repeated on the present RTL and constraints as
 ewc_slice_signoff_8).
 
 The top is not signed off. The present RTL's top has one detailed route (run 56,
-record ewc_top_route_56) with 7 violations left and no ECO or sign-off run yet.
+record ewc_top_route_56) with 7 violations left; its ECO stopped before its
+routes, and no sign-off run has been made of it.
 The victim search was repaired once more (commits `d25898b` to `12c4ea4`): it
 now ranks a landing prediction's predicted flags from the landing cycle on, and
 takes the search's first result on them as a spare, so that a prediction that
@@ -185,8 +186,12 @@ SIGNOFF OPEN. In short:
   been laid out to the detailed route (run 56, record ewc_top_route_56: 7
   violations, shorts of three nets into slices 1, 2 and 3; -118.8 ps of setup
   at SS and -20.8, -21.6 and -31.8 ps of hold at SS, TT and FF on the ECO
-  stage's extraction, before any ECO; no ECO, final views or sign-off run
-  yet). The route stage's own timing reports extract the routed database in
+  stage's extraction, before any ECO). Its ECO's repairs reached +0.1 ps of
+  setup and +0.5, +11.2 and +0.1 ps of hold at SS, TT and FF with the new nets
+  estimated, but the stage stopped before its routes: its split of the nets
+  shorted into a slice looks the router's report up by net name after the
+  repairs, and `slice_rd_data[1395]` was no longer found (not mended yet). No
+  ECO'd database, final views or sign-off run yet. The route stage's own timing reports extract the routed database in
   their own session when the stage has no SPEF yet, which leaves 11,210 drivers
   unannotated, so their figures for a routed stage are not to be used; not
   mended yet. On its global route run 56 read -88.0 ps of setup at SS after the

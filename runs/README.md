@@ -105,4 +105,5 @@ clock tree is built.
 | [ewc_top_grt_54](ewc_top_grt_54.rst) (run 56) | 741f575 (RTL of c78aff4, scan ports of e0c094a) | synthesis to the hold repair on the global route | -48.3 (tree stage); -88.0 (SS, global route after the hold repair) | -12,375 (slew stage) | +12.5 (SS), +13.9 (TT), +8.5 (FF), global route | 0 on the first route; the repair's routes warned of congestion | not run | 0 slew misses; 4 port registers about 210 ps late |
 | [ewc_top_grt_54](ewc_top_grt_54.rst) (final revision) | 741f575, 6 threads, floorplan held to run 56's | final revision, synthesis to the tree stage's setup repair | -181.9 (tree stage; the search's first-stage runner-up, 1,285 endpoints) | not read | not run | not run | not run | port registers -28.1 to +30.7 ps from the mean |
 | [ewc_top_route_56](ewc_top_route_56.rst) (run 56) | 741f575 (RTL of c78aff4) | detailed route of run 56's global route, 20 rounds, 7,078 s at 8 threads | -118.8 (SS, before any ECO, on the ECO stage's extraction) | not read | -20.8 (SS), -21.6 (TT), -31.8 (FF) | 0 (global route) | 7 (shorts into slices 1, 2 and 3) | 114,733 placed, 66% |
+| [ewc_top_route_56](ewc_top_route_56.rst) (run 56, ECO) | 741f575 | ECO repairs on run 56's route; stopped at its split of shorted nets, before its routes | +0.1 (SS, new nets estimated) | not read | +0.5 (SS), +11.2 (TT), +0.1 (FF), new nets estimated | not run | not run | 267 slew buffers, 72 setup buffers, 14 hold buffers, 89 delay cells |
 | [ewc_top_route_56](ewc_top_route_56.rst) (final revision) | 741f575, 6 threads, floorplan held to run 56's | final revision to the hold repair on its global route; detailed route stopped in round 1 | -178.2 (tree stage); -365.0 (SS, global route after the hold repair) | -231,429 (slew stage) | -11.8 (SS), -19.3 (TT), -24.3 (FF), global route | 62 on the first route; 0 after the slew repair | 85,090 after round 0, stopped | |
