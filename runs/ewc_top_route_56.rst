@@ -113,7 +113,11 @@ router's report by net name after the repairs. In the routed database the net
 is named ``slice_rd_data\[1395\]`` and is found by that name (checked in a
 separate OpenROAD run on ``build/ewc_top/route/ewc_top.odb``); in the ECO's
 session, after the repairs, neither spelling was found, so a repair had
-renamed or replaced the net. The stage stopped there, before legalisation,
+renamed or replaced the net. The net runs from ``u_slice5/rd_data[115]`` to one
+gate over slice 1. A separate run of the ECO's opening and its slew repair
+alone on the same database left the net under its name, with the slew repair's
+buffer in front of the gate, so a later step (the setup repair, the hold repair
+or the delay cells) changed it; which one was not found. The stage stopped there, before legalisation,
 its incremental routes and its detailed route, and wrote no database. The
 mend, resolving the report's nets before the repairs change them, is not made
 yet; the setup and hold figures above are estimates for the new nets and not
