@@ -23,6 +23,24 @@ proc flow_constraints {} {
 
 set_dont_use $dont_use
 set block [ord::get_db_block]
+
+# Take the nets that the detailed route left with a violation by their drivers, before the repairs
+# rename or replace them.
+source flow/$block_name/guides.tcl
+set route_report build/$block_name/route/drc.rpt
+if {![file exists $route_report]} {
+    error "eco: $route_report not found"
+}
+set shorted_drivers {}
+foreach item [guides::shorted_into_slices $route_report] {
+    lassign $item net layer box slice
+    lappend shorted_drivers [list [guides::driver_of $net] $layer $box $slice]
+}
+set violated_drivers {}
+foreach net [guides::report_nets $route_report] {
+    lappend violated_drivers [guides::driver_of $net]
+}
+puts "eco: [llength $violated_drivers] nets with routing violations, [llength $shorted_drivers] of them shorted into a slice"
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -155,11 +173,11 @@ read_sdc $sdc_func
 eco_report "after repair, new nets estimated"
 
 # split the nets that the detailed route left shorted into a slice
-source flow/$block_name/guides.tcl
 guides::report "on the routed database" [guides::inside_slices]
 set shorted {}
-if {[file exists build/$block_name/route/drc.rpt]} {
-    set shorted [guides::shorted_into_slices build/$block_name/route/drc.rpt]
+foreach item $shorted_drivers {
+    lassign $item driver layer box slice
+    lappend shorted [list [guides::net_of $driver] $layer $box $slice]
 }
 puts "eco: [llength $shorted] nets shorted into a slice,\
     [guides::split_nets $shorted BUFx4_ASAP7_75t_L 5000] split ahead of it"
@@ -282,25 +300,13 @@ proc reconnect {net} {
     $net setDoNotTouch $kept
 }
 set violated 0
-set route_report build/$block_name/route/drc.rpt
-if {[file exists $route_report]} {
-    set fh [open $route_report]
-    set names [regexp -all -inline {net:(\S+)} [read $fh]]
-    close $fh
-    foreach {whole name} $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "eco: net $name of $route_report not found"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr violated
-        }
-        reconnect $net
+foreach driver $violated_drivers {
+    set net [guides::net_of $driver]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr violated
     }
+    reconnect $net
 }
 puts "eco: $violated nets with routing violations torn up"
 set overflow [end_incremental_route $out/congestion.rpt]

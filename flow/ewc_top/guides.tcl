@@ -112,6 +112,72 @@ proc guides::shorted_into_slices {report} {
     return $found
 }
 
+# A net by its driver, as {inst NAME PIN} or {port NAME}. The repairs rename or replace nets, so
+# that a name from the router's report is no longer found after them (run 56's ECO lost
+# slice_rd_data[1395] so), while a driver keeps its cell and pin.
+proc guides::driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list inst [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    error "guides: net [$net getName] has no driver"
+}
+
+# the net that a driver of guides::driver_of drives now
+proc guides::net_of {driver} {
+    set block [ord::get_db_block]
+    if {[lindex $driver 0] eq "port"} {
+        set bterm [$block findBTerm [lindex $driver 1]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "guides: port [lindex $driver 1] or its net not found"
+        }
+        return [$bterm getNet]
+    }
+    lassign $driver kind name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "guides: driving cell $name not found"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "guides: pin $name/$pin or its net not found"
+    }
+    return [$iterm getNet]
+}
+
+# every net that a detailed route's violation report names
+proc guides::report_nets {report} {
+    set block [ord::get_db_block]
+    set fh [open $report]
+    set names [regexp -all -inline {net:(\S+)} [read $fh]]
+    close $fh
+    set nets {}
+    foreach {whole name} $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "guides: net $name of $report not found"
+        }
+        # the supply nets' wires are the grid's, and no route of theirs is torn up
+        if {[$net isSpecial]} {
+            puts "guides: supply net [$net getName] of $report left as it is"
+            continue
+        }
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Split each net of a list ahead of its slice. The loads beyond the slice, seen
 # from the driver, get a buffer in the column channel beside it at the row channel's height, so
 # that neither new net needs M7 over the slice. Run 49's three sketch column nets of column 2 had
