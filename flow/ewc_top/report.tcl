@@ -17,17 +17,13 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $wire_rc_clock_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
-# Estimate wires until they are routed, then time the extracted ones. The timer reads parasitics
-# only from SPEF: extract_parasitics alone leaves it with pin loads and no wire, which read -108.6 ps
-# of setup at the slow corner where the written SPEF reads -373.2 ps (run ewc_top_route_4). The
-# final stage's SPEF is read as written; a routed stage is extracted here and its SPEF read back.
+# Estimate wires until they are routed, then time the extracted ones, from the SPEF that the
+# stage's extraction session wrote. Extracted in this session instead, 11,210 drivers of run 56's
+# route were left unannotated.
 if {$stage in {route final}} {
     set spef build/$block_name/$stage/$design.spef
     if {![file exists $spef]} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        set spef $out/$design.spef
-        write_spef $spef
+        error "report: $spef not found, the stage's wires are not extracted"
     }
     read_spef $spef
     puts "report: parasitics from $spef"

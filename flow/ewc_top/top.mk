@@ -164,15 +164,21 @@ $(TOP)/route/inputs.sha1: $(TOP)/grt_hold/ewc_top.odb FORCE
 $(TOP)/route/ewc_top.odb: $(TOP)/route/inputs.sha1
 	$(call top_run,detailed routing,$(TOP)/route/route.log,$(TOP_RUN) openroad -no_init -exit flow/ewc_top/route.tcl)
 
+# The routed wires, extracted in a session of their own for the route stage's reports and the ECO.
+# Extracted in the report's session, after the libraries and wire settings, 11,210 drivers of run
+# 56's route were left unannotated.
+$(TOP)/route/ewc_top.spef: $(TOP)/route/ewc_top.odb
+	$(call top_run,extraction,$(TOP)/route/extract.log,$(TOP_RUN) STAGE=route openroad -no_init -exit flow/lib/extract.tcl)
+
 $(eval $(call top_reports,route))
+$(TOP)/route/reports/ewc_top.png: $(TOP)/route/ewc_top.spef
 
 # ECO on the routed database, timed on its wires extracted in a session of their own, with hold
 # repaired at the same corners as on the global route.
 $(TOP)/eco/inputs.sha1: $(TOP)/route/ewc_top.odb FORCE
 	$(call top_stamp,$< flow/lib/extract.tcl flow/lib/eco.tcl flow/ewc_top/eco.tcl flow/ewc_top/guides.tcl flow/lib/congestion.tcl flow/lib/constraints.tcl $(TOP_FLOW_SDC) $(TOP_SESSION) $(TOP_VIEWS),CORNERS=$(TOP_HOLD_CORNERS))
 
-$(TOP)/eco/ewc_top.odb: $(TOP)/eco/inputs.sha1
-	$(call top_run,extraction,$(TOP)/route/extract.log,$(TOP_RUN) STAGE=route openroad -no_init -exit flow/lib/extract.tcl)
+$(TOP)/eco/ewc_top.odb: $(TOP)/eco/inputs.sha1 $(TOP)/route/ewc_top.spef
 	$(call top_run,eco,$(TOP)/eco/eco.log,$(TOP_RUN) CORNERS="$(TOP_HOLD_CORNERS)" ALLOW_OVERFLOW=$(TOP_ALLOW_OVERFLOW) openroad -no_init -exit flow/lib/eco.tcl)
 
 # final database, DEF, netlist and SPEF
