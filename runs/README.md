@@ -107,3 +107,4 @@ clock tree is built.
 | [ewc_top_route_56](ewc_top_route_56.rst) (run 56) | 741f575 (RTL of c78aff4) | detailed route of run 56's global route, 20 rounds, 7,078 s at 8 threads | -118.8 (SS, before any ECO, on the ECO stage's extraction) | not read | -20.8 (SS), -21.6 (TT), -31.8 (FF) | 0 (global route) | 7 (shorts into slices 1, 2 and 3) | 114,733 placed, 66% |
 | [ewc_top_route_56](ewc_top_route_56.rst) (run 56, ECO) | 741f575 | ECO repairs on run 56's route; stopped at its split of shorted nets, before its routes | +0.1 (SS, new nets estimated) | not read | +0.5 (SS), +11.2 (TT), +0.1 (FF), new nets estimated | not run | not run | 267 slew buffers, 72 setup buffers, 14 hold buffers, 89 delay cells |
 | [ewc_top_route_56](ewc_top_route_56.rst) (final revision) | 741f575, 6 threads, floorplan held to run 56's | final revision to the hold repair on its global route; detailed route stopped in round 1 | -178.2 (tree stage); -365.0 (SS, global route after the hold repair) | -231,429 (slew stage) | -11.8 (SS), -19.3 (TT), -24.3 (FF), global route | 62 on the first route; 0 after the slew repair | 85,090 after round 0, stopped | |
+| [ewc_slice_signoff_9](ewc_slice_signoff_9.rst) | f5d7f05 | slice rebuilt from an empty build folder to GDS and views; full sign-off: SIGNOFF PASS, the same layout and figures as ewc_slice_signoff_8 | +28.8 | 0 | +12.6 (FF) | 0 | 0 judged | 33.87 mW; 2,399.2 um2 cell area |
