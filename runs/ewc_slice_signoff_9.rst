@@ -3,7 +3,7 @@ Slice rebuilt from a clean build folder and signed off again
 
 The slice was rebuilt from synthesis to GDS and its three views from an empty
 build folder with ``make slice-final THREADS=8`` and ``make slice-abstract
-THREADS=8`` at commit ``f5d7f05``, whose slice RTL, constraints and flow are
+THREADS=8`` at commit ``1a945ca`` (signed off at ``f5d7f05``, which changes no slice file), whose slice RTL, constraints and flow are
 those of run ``ewc_slice_signoff_8``. The flow gave the same layout: the
 repair and final reports are line for line those of that run::
 
