@@ -96,7 +96,23 @@ brought setup back to -51.7 ps. The first pass of delay cells checks no setup
 slack at its endpoints, and on run 56's route the same steps had kept setup at
 +0.1 ps; which endpoints lost it here was not read.
 
-ECO_ROUTE
+The stage then stopped at its overflow gate, after the incremental global
+route, and wrote no database::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    eco: overflow unknown (congestion without a report) on the incremental global route
+    guides: after the incremental global route, 42 guides inside a slice on 16 nets
+    Error: eco.tcl, 15 eco: overflow unknown (congestion without a report) left on the incremental global route
+
+The 16 nets with M6 guides inside a slice are seven read-data nets
+(``slice_rd_data[1234]``, ``[1246]``, ``[1271]`` and ``[1278]`` inside slice 0,
+``[1510]``, ``[1511]`` and ``[1530]`` inside slice 1) and nine new nets of the
+repairs (``net26518`` to ``net26605``, inside slice 0). The routed database had
+no guide inside a slice before the ECO. As in run 49's ECO, the incremental
+route of the repairs' cells found no room over the lower slices for nets that
+the repairs had moved, and the flow gives no report of where. Which repair
+made those nets, and whether a gate on the read-data nets' repair (they are
+left untouched on the global route) would keep them, was not examined.
 
 Final top: tree stage and a useful-skew trial
 ---------------------------------------------

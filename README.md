@@ -31,8 +31,8 @@ The design is not signed off. Each level stands as follows.
 | base top | `c78aff4` | run 28 at `ef6a6ee`, on the RTL before the later changes | SIGNOFF FAIL on timing, slew and two shorts (ewc_top_signoff_4) |
 | final top | `c78aff4` with eco/ | none | not run |
 
-On the present RTL the base top has been laid out through its detailed route
-and into its ECO (run 57, record ewc_top_route_57), and the final top to its
+On the present RTL the base top has been laid out to its detailed route, and
+its ECO stopped before its routes (run 57, record ewc_top_route_57), and the final top to its
 tree stage. What each still misses is listed under "Open items" below.
 
 ## Targets and measured results
@@ -128,6 +128,13 @@ build/ holds every result and may be a link to a cache folder.
 Open items stand in `signoff/pending`, a row each, and `make ci` reports them as
 SIGNOFF OPEN. In short:
 
+- The RTL changes since run 28 are in no finished layout, and each stays open
+  until both tops carry it through sign-off: fetches held after a reset until
+  a configuration with `CTRL.ENABLE` arrives (so that no fetch uses the reset
+  value of `WEIGHT_BASE`), the prefetch ID freed at its last beat's handshake,
+  the replaced count, the victim search's ranking of a landing prediction and
+  its runner-up, the slice bus row's own clock gate, and shift mode with
+  `scan_en` timed. The bench passes with their tests at 32 lanes (`make ci` on `8cb84db`).
 - Layout of the base top. The present RTL has no finished layout. Run 56 and
   run 57, from the same commit and thread count, reached the detailed route;
   their global routes came out 148 ps apart in setup (-88.0 and -236.3 ps at
@@ -138,8 +145,11 @@ SIGNOFF OPEN. In short:
   path) and -12.6, -8.0 and -18.2 ps of hold at SS, TT and FF. Its ECO split
   the two shorted nets ahead of the slice, and its repairs reached +0.3 ps of
   setup before the hold repair and -51.7 ps after it, with the new nets
-  estimated. ECO_STATE The clock slew at the slices' reset copies (236.6 ps at
-  SS, 230.1 ps at TT) is over sign-off's 60 ps.
+  estimated. The ECO then stopped at its overflow gate: its incremental
+  global route warned of congestion and left M6 guides inside slices 0 and 1
+  on 16 nets, seven of them read-data nets, so it wrote no database. The
+  clock slew at the slices' reset copies (236.6 ps at SS, 230.1 ps at TT) is
+  over sign-off's 60 ps.
 - Layout of the final top. Its tree stage reads -178.2 ps of setup at SS on
   the victim search's first stage, against -45.8 ps in the base top, with a
   mean clock arrival 79 ps later. Useful skew on it took the failing endpoints

@@ -109,5 +109,5 @@ clock tree is built.
 | [ewc_top_route_56](ewc_top_route_56.rst) (final revision) | 741f575, 6 threads, floorplan held to run 56's | final revision to the hold repair on its global route; detailed route stopped in round 1 | -178.2 (tree stage); -365.0 (SS, global route after the hold repair) | -231,429 (slew stage) | -11.8 (SS), -19.3 (TT), -24.3 (FF), global route | 62 on the first route; 0 after the slew repair | 85,090 after round 0, stopped | |
 | [ewc_slice_signoff_9](ewc_slice_signoff_9.rst) | f5d7f05 | slice rebuilt from an empty build folder to GDS and views; full sign-off: SIGNOFF PASS, the same layout and figures as ewc_slice_signoff_8 | +28.8 | 0 | +12.6 (FF) | 0 | 0 judged | 33.87 mW; 2,399.2 um2 cell area |
 | [ewc_top_route_57](ewc_top_route_57.rst) (run 57) | f5d7f05 (RTL of c78aff4), from an empty build folder | synthesis to the detailed route, 20 rounds, 7,440 s at 8 threads | -45.8 (tree stage, run 56: -45.6); -236.3 (SS, global route after the hold repair, run 56: -88.0); -280.2 (SS, routed, merge level 2 to pred_experts) | -67,351 (routed) | -12.6 (SS), -8.0 (TT), -18.2 (FF), routed | 6 on the first route; 0 at the gates | 7 (shorts of two sketch column nets into slice 2, one M6 spacing) | 236.6 ps clock slew at the slices' reset copies |
-| [ewc_top_route_57](ewc_top_route_57.rst) (run 57, ECO) | f5d7f05 | ECO on run 57's route: repairs, split of the two shorted nets, incremental routes | +0.3 after the setup repair, -51.7 after the hold repair and delay cells (SS, new nets estimated) | not read | +2.5 (SS), +4.1 (TT), +0.8 (FF), new nets estimated | ECO_OVERFLOW | ECO_DRC | 223 slew buffers, 143 setup buffers and 659 resizes, 42 hold buffers, 21 delay cells |
+| [ewc_top_route_57](ewc_top_route_57.rst) (run 57, ECO) | f5d7f05 | ECO on run 57's route: repairs and the split of the two shorted nets; stopped at its overflow gate after the incremental global route | +0.3 after the setup repair, -51.7 after the hold repair and delay cells (SS, new nets estimated) | not read | +2.5 (SS), +4.1 (TT), +0.8 (FF), new nets estimated | unknown (GRT-0115 without a report); 42 guides inside slices 0 and 1 on 16 nets; stopped at the gate | not run | 223 slew buffers, 143 setup buffers and 659 resizes, 42 hold buffers, 21 delay cells |
 | [ewc_top_route_57](ewc_top_route_57.rst) (final revision) | f5d7f05, 6 threads, floorplan held to run 57's | final revision to the tree stage; useful-skew trial on its database | -181.9 (tree stage's setup repair), -178.2 after its hold repair; -168.6 after the skew trial (1,258 to 410 endpoints) | -67,750 before, -23,213 after the skew | +7.9 (tree stage) | not run | not run | 851 delay buffers in the trial |
