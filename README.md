@@ -95,8 +95,7 @@ The top's `top-grt` routes globally and repairs setup in that session, then
 repairs slew, and hold at SS and FF, on the saved route in sessions of their
 own. It stops on any overflow, as the ECO's incremental global route does,
 unless `TOP_ALLOW_OVERFLOW=1` is given, and its
-detailed routing runs up to 20 rounds, which takes longer than a working
-session at present. `ROUTE_ITERATIONS=N` in the environment
+detailed routing runs up to 20 rounds (7,440 s at 8 threads in run 57). `ROUTE_ITERATIONS=N` in the environment
 caps the router at rounds 0 to N, for a database that is only to be read (run
 ewc_top_route_4 used 0).
 `make top-handoff` writes the hand-off views of the top (GDS, LEF, Liberty
